@@ -119,6 +119,14 @@ $(eval $(call tile_stage,6_final,flow/dtc_tile/final.tcl,$(TILE)/5_3_fill.odb $(
 
 $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb ;
 
+# Thread counts are pinned, since a stage repeats exactly only at a fixed
+# count: placement at 8, and from the clock tree on at 4, the counts of the
+# recorded runs 002 and 012.
+TILE_PLACE_STAGES  := 2_1_floorplan 2_2_scan 2_3_pdn 3_1_place_rough 3_2_scan_stitch 3_3_place
+TILE_LAYOUT_STAGES := 4_1_cts 4_2_repair 5_1_route_global 5_2_route 5_3_fill 6_final
+$(foreach stage,$(TILE_PLACE_STAGES),$(TILE)/stamps/$(stage) $(TILE)/$(stage).odb): private override THREADS := 8
+$(foreach stage,$(TILE_LAYOUT_STAGES) views,$(TILE)/stamps/$(stage) $(TILE)/$(stage).odb) $(TILE)/dtc_tile.lef: private override THREADS := 4
+
 # ============================================================================
 # GDS
 # ============================================================================
