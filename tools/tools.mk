@@ -79,3 +79,19 @@ PROVE_BUDGET_S ?= 1800
 
 # $(call early,CONFIG,LAYOUT)
 early = $(SIGNOFF) run $(1) --early $(2)
+
+# ============================================================================
+# Netlist simulation and timing
+# ============================================================================
+
+SIMULATE_THREADS ?= 4
+STA              := sta
+
+# $(call simulate,TOPS,FILES,LOG,SEED,INCLUDE_DIRS,DEFINES,PLUSARGS): four
+# states from X with the kit's cell models, without specify blocks. The run
+# exits 1 on $error or a failed assertion.
+simulate = $(SIMULATE) sim -nospecify --threads $(SIMULATE_THREADS) $(foreach top,$(1),--top $(top)) --seed $(4) \
+	$(foreach dir,$(5),+incdir+$(dir)) $(foreach name,$(6),+define+$(name)) $(7) $(2) > $(3) 2>&1
+
+# $(call timer,SCRIPT,LOG): a timing script in the open timer
+timer = $(STA) -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
