@@ -556,8 +556,13 @@ with its supply pins on M6.
 --------
 
 The die follows the data flow from west to east. The tile column stands
-flush with the west edge, so the 1,536-bit west bus lands on each tile's own
-west pins at the same height, and the tiles are stacked with 10 um channels.
+behind a west channel of 4.32 um (2.16 um of rows and the tiles' 2.16 um
+halo), and each west port sits at the height of its tile pin, so the
+1,536-bit west bus crosses the channel straight to each tile's own west
+pins. The channel holds the port buffers and the hold padding of the west
+bus. A column flush with the die edge leaves no room for either, since the
+tile's obstruction covers its pins on M1 to M5. The tiles are stacked with
+10 um channels.
 East of the column, a clamp channel holds the clamps and the signature paths
 against each tile's east pins. The six SRAMs stand in two columns of three,
 mirrored so that their pins face a central channel that holds the compare
@@ -565,9 +570,9 @@ unit and the coalescer. The egress and the east output registers form a
 strip along the east edge. The AHB registers, the sequencer and the clock
 entry sit at the north end, and the ``iso_en`` register at the middle of the
 column, so that its farthest clamp is about 330 um away. The die is
-158.976 x 673.920 um: eight tiles of 74.52 um with seven channels of 9.72 um
-set its height, and the tile column, the clamp channel, two SRAM columns of
-20.33 um and the compare channel set its width.
+163.296 x 673.920 um: eight tiles of 74.52 um with seven channels of 9.72 um
+set its height, and the west channel, the tile column, the clamp channel,
+two SRAM columns of 20.33 um and the compare channel set its width.
 
 The top routes to M7. Its grid has M1 and M2 rails, M5 and M6 straps over the
 SRAMs and top logic, M7 straps, and an M8 and M9 mesh fed from bumps on a
@@ -598,7 +603,8 @@ Shift      both            2,500 ps     2,472 ps
 ---------------
 
 The tile budgets follow from the top's. West pins take the top's 380 ps plus
-40 ps for the wire from the die edge, so 420 ps. Every other tile input
+40 ps for the port buffer and the 4 um of wire across the west channel, so
+420 ps. Every other tile input
 comes from a top register and every tile output goes to one, with about 60%
 of the period (566 ps) on the top side and 40% inside the tile. Tile inputs
 and outputs other than west therefore have 566 ps of external delay.
