@@ -46,6 +46,7 @@ endef
 # ============================================================================
 
 include $(wildcard flow/*/rules.mk)
+include scripts/rules.mk
 
 .PHONY: all versions
 all: $(LEVEL_TARGETS)

@@ -1,0 +1,230 @@
+# ============================================================================
+# rules.mk: the project's own checks beside sign-off
+# ============================================================================
+
+CHECKS        := $(BUILD)/checks
+CHECK_THREADS := 4
+CHECK_TILE    := $(BUILD)/dtc_tile
+CHECK_TOP     := $(BUILD)/dtc_top
+CHECK_VT      := R L SL
+CHECK_SEED    ?= 1
+CHECK_SDC_DIR ?= constraints
+
+# Targets: eight tiles of 231 outputs, the Vt mix, the channels between
+# tiles and the west channel before the tile column (specification, section 12.2)
+CLAMP_COUNT     := 1848
+SLVT_LIMIT_PCT  := 35
+CHANNEL_MAX_UM  := 10
+WEST_GAP_MAX_UM := 4.32
+
+# The newest layout of the top: final, routed or placed
+CHECK_TOP_STAGE   ?= $(firstword $(foreach stage,6_final 5_3_route 3_3_place,$(if $(wildcard $(CHECK_TOP)/$(stage).v),$(stage))))
+CHECK_TOP_NETLIST ?= $(CHECK_TOP)/$(CHECK_TOP_STAGE).v
+CHECK_TOP_DEF     ?= $(CHECK_TOP)/$(CHECK_TOP_STAGE).def
+CHECK_TOP_SPEF    ?= $(CHECK_TOP)/$(CHECK_TOP_STAGE).spef
+CHECK_TOP_REPORT  ?= $(CHECK_TOP)/reports/$(CHECK_TOP_STAGE).txt
+
+# The tile's final layout and its sign-off run
+CHECK_TILE_NETLIST ?= $(CHECK_TILE)/6_final.v
+CHECK_TILE_DEF     ?= $(CHECK_TILE)/6_final.def
+CHECK_TILE_SPEF    ?= $(CHECK_TILE)/6_final.spef
+CHECK_TILE_RUN     ?= $(BUILD)/signoff/dtc_tile
+
+CHECK_SRAM_LEF  := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+CHECK_SRAM_LIB  := $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+CHECK_TOP_LEFS   = $(CHECK_TILE)/dtc_tile.lef $(CHECK_SRAM_LEF)
+CHECK_LAYOUT     = PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(CHECK_VT)"
+
+# Every check runs on four threads.
+check-clamps scan-shift-tile scan-shift-top four-state flat-timing-% level-figures: private override THREADS := $(CHECK_THREADS)
+
+# A check that can't find its input fails.
+# $(call need,FILES)
+need = for file in $(1); do test -s "$$file" || { echo "$@: $$file is missing"; exit 1; }; done
+
+# ============================================================================
+# Kit views for the checks
+# ============================================================================
+
+# The kit's cell models, with a clock-to-output delay on flops and the LVT
+# and SLVT names
+$(CHECKS)/cells/asap7_cells.v: tests/netlist/cell_models.tcl
+	@mkdir -p $(@D)
+	tclsh tests/netlist/cell_models.tcl $(PLATFORM_DIR)/verilog/stdcell $@
+
+# OpenSTA passes no rising edge through a clock gate whose enable or test
+# enable is held at 1 by case analysis, so the arc's condition is taken out
+# of a copy of the sequential views. Without it every register behind a
+# clock gate is untimed in shift mode.
+$(CHECKS)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	@test $$(grep -c 'when : "(ENA)' $@) -eq 0
+
+# $(call check_liberty,CORNER): cell views of every flavour and the SRAM's
+check_liberty = $(foreach vt,RVT LVT SLVT,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(CHECKS)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(CHECK_SRAM_LIB)
+
+CHECK_SEQ_LIBS = $(foreach corner,SS FF,$(foreach vt,RVT LVT SLVT,$(CHECKS)/liberty/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+# ============================================================================
+# Clamps
+# ============================================================================
+
+.PHONY: check-clamps
+check-clamps:
+	@mkdir -p $(CHECKS)/clamps
+	@rm -f $(CHECKS)/clamps/report.txt
+	@$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TOP_LEFS))
+	@$(CHECK_LAYOUT) MACRO_LEFS="$(CHECK_TOP_LEFS)" NETLIST=$(CHECK_TOP_NETLIST) CLAMP_COUNT=$(CLAMP_COUNT) \
+		REPORT=$(CHECKS)/clamps/report.txt \
+		$(call openroad,scripts/check_clamps.tcl,$(CHECKS)/clamps/check_clamps.log) \
+		|| { cat $(CHECKS)/clamps/report.txt 2>/dev/null || tail -20 $(CHECKS)/clamps/check_clamps.log; exit 1; }
+	@cat $(CHECKS)/clamps/report.txt
+	@grep -q '^CLAMPS PASS' $(CHECKS)/clamps/report.txt
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+SCAN := $(CHECKS)/scan_shift
+
+# $(call scan_trace,LEVEL,NETLIST,LEFS,CHAIN_REPORT,FOLDER)
+scan_trace = $(CHECK_LAYOUT) LEVEL=$(1) NETLIST=$(2) MACRO_LEFS="$(3)" CHAIN_REPORT=$(4) \
+	TILE_TABLE=$(SCAN)/tile/chains.txt CHAIN_TABLE=$(5)/chains.txt CHAIN_INCLUDE=$(5)/scan_chains.svh \
+	$(call openroad,scripts/scan_shift.tcl,$(5)/trace.log) || { tail -20 $(5)/trace.log; exit 1; }
+
+# $(call scan_check,FOLDER): the simulation ran to its verdict and passed
+scan_check = grep -q '^SCAN PASS' $(1)/simulation.log || { tail -30 $(1)/simulation.log; exit 1; }
+
+.PHONY: scan-shift scan-shift-tile scan-shift-top
+scan-shift-tile: $(CHECKS)/cells/asap7_cells.v
+	@mkdir -p $(SCAN)/tile
+	@rm -f $(SCAN)/tile/*
+	@$(call need,$(CHECK_TILE_NETLIST) $(CHECK_TILE)/reports/scan_chains.txt)
+	@$(call scan_trace,dtc_tile,$(CHECK_TILE_NETLIST),,$(CHECK_TILE)/reports/scan_chains.txt,$(SCAN)/tile)
+	@$(call simulate,scan_shift_tb,tests/netlist/scan_shift_tb.sv $(CHECKS)/cells/asap7_cells.v $(CHECK_TILE_NETLIST),\
+		$(SCAN)/tile/simulation.log,$(CHECK_SEED),$(SCAN)/tile) \
+		|| { tail -30 $(SCAN)/tile/simulation.log; exit 1; }
+	@$(call scan_check,$(SCAN)/tile)
+	@grep -E '^(chain|SCAN)' $(SCAN)/tile/simulation.log
+
+scan-shift-top: scan-shift-tile
+	@mkdir -p $(SCAN)/top
+	@rm -f $(SCAN)/top/*
+	@$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TOP)/reports/scan_chains.txt)
+	@$(call scan_trace,dtc_top,$(CHECK_TOP_NETLIST),$(CHECK_TOP_LEFS),$(CHECK_TOP)/reports/scan_chains.txt,$(SCAN)/top)
+	@$(call simulate,scan_shift_tb,tests/netlist/scan_shift_tb.sv $(CHECKS)/cells/asap7_cells.v tb/fakeram7_2048x39.sv \
+		$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(SCAN)/top/simulation.log,$(CHECK_SEED),$(SCAN)/top,SCAN_TOP) \
+		|| { tail -30 $(SCAN)/top/simulation.log; exit 1; }
+	@$(call scan_check,$(SCAN)/top)
+	@grep -E '^(chain|isolation|pmic|SCAN)' $(SCAN)/top/simulation.log
+
+scan-shift: scan-shift-top
+
+# ============================================================================
+# Four-state simulation
+# ============================================================================
+
+FOUR_STATE       := $(CHECKS)/four_state
+FOUR_STATE_BENCH := rtl/dtc_pkg.sv \
+	$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+
+.PHONY: four-state
+four-state: $(CHECKS)/cells/asap7_cells.v
+	@mkdir -p $(FOUR_STATE)
+	@rm -f $(FOUR_STATE)/*
+	@$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_TOP_LEFS) tests/cases/four_state.exp)
+	@$(CHECK_LAYOUT) NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) MACRO_LEFS="$(CHECK_TOP_LEFS)" \
+		INCLUDE=$(FOUR_STATE)/four_state.svh $(call openroad,scripts/four_state.tcl,$(FOUR_STATE)/four_state.log) \
+		|| { tail -20 $(FOUR_STATE)/four_state.log; exit 1; }
+	@$(call simulate,dtc_tb four_state_monitor,$(FOUR_STATE_BENCH) tests/netlist/four_state_monitor.sv \
+		$(CHECKS)/cells/asap7_cells.v $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(FOUR_STATE)/simulation.log,\
+		$(CHECK_SEED),$(FOUR_STATE),,+test=four_state) || { tail -30 $(FOUR_STATE)/simulation.log; exit 1; }
+	@grep -E '^(four-state|BENCH|FOUR-STATE)' $(FOUR_STATE)/simulation.log
+	@grep -q '^BENCH PASS' $(FOUR_STATE)/simulation.log && grep -q '^FOUR-STATE PASS' $(FOUR_STATE)/simulation.log
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+FLAT      := $(CHECKS)/flat_timing
+FLAT_RUNS := func_SS shift_SS func_FF shift_FF
+
+.PHONY: flat-timing
+flat-timing-%: $(CHECK_SEQ_LIBS)
+	@mkdir -p $(FLAT)
+	@rm -f $(FLAT)/$*.txt
+	@$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TOP_DEF) $(CHECK_TOP_SPEF) $(CHECK_TILE_DEF) $(CHECK_TILE_RUN)/report.json)
+	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		LIBERTY="$(call check_liberty,$(word 2,$(subst _, ,$*)))" SDC=$(CHECK_SDC_DIR)/dtc_top.$(word 1,$(subst _, ,$*)).sdc \
+		TILE_RUN=$(CHECK_TILE_RUN) TILE_DEF=$(CHECK_TILE_DEF) TOP_DEF=$(CHECK_TOP_DEF) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+		TOP_SPEF=$(CHECK_TOP_SPEF) TOP_FLOW_REPORT=$(CHECK_TOP_REPORT) SIGNOFF_DIR=$(BUILD)/signoff REPORT=$(FLAT)/$*.txt \
+		$(call timer,scripts/flat_timing.tcl,$(FLAT)/$*.log) || { cat $(FLAT)/$*.txt 2>/dev/null || tail -20 $(FLAT)/$*.log; exit 1; }
+	@cat $(FLAT)/$*.txt
+	@grep -q '^FLAT PASS' $(FLAT)/$*.txt
+
+# Every corner and mode runs, and the report holds them all.
+flat-timing:
+	@failed=0; \
+	for run in $(FLAT_RUNS); do \
+		$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-timing-$$run || failed=$$((failed + 1)); \
+	done; \
+	cat $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt) > $(FLAT)/report.txt 2>/dev/null; \
+	test $$failed -eq 0
+
+# ============================================================================
+# Level figures
+# ============================================================================
+
+LEVELS := $(CHECKS)/level_figures
+
+# $(call level_figures,LEVEL,CORNER,DEF,SPEF,LEFS,LIBERTY)
+level_figures = $(CHECK_LAYOUT) LEVEL=$(1) CORNER=$(2) DEF=$(3) SPEF=$(4) MACRO_LEFS="$(5)" LIBERTY="$(6)" \
+	SDC=$(CHECK_SDC_DIR)/$(1).func.sdc SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) CHANNEL_MAX_UM=$(CHANNEL_MAX_UM) \
+	WEST_GAP_MAX_UM=$(WEST_GAP_MAX_UM) TILE_RESULTS=$(LEVELS)/dtc_tile_$(2).results \
+	RESULTS=$(LEVELS)/$(1)_$(2).results REPORT=$(LEVELS)/$(1)_$(2).txt \
+	$(call openroad,scripts/level_figures.tcl,$(LEVELS)/$(1)_$(2).log) \
+	|| { test -s $(LEVELS)/$(1)_$(2).txt || tail -20 $(LEVELS)/$(1)_$(2).log; failed=1; }
+
+.PHONY: level-figures
+level-figures: $(CHECK_SEQ_LIBS)
+	@mkdir -p $(LEVELS)
+	@rm -f $(LEVELS)/*
+	@$(call need,$(CHECK_TILE_DEF) $(CHECK_TILE_SPEF) $(CHECK_TOP_DEF) $(CHECK_TOP_SPEF) $(CHECK_TOP_LEFS))
+	@failed=0; \
+	for corner in SS FF; do \
+		$(call level_figures,dtc_tile,$${corner},$(CHECK_TILE_DEF),$(CHECK_TILE_SPEF),,$(call check_liberty,$${corner})); \
+	done; \
+	for corner in SS FF; do \
+		$(call level_figures,dtc_top,$${corner},$(CHECK_TOP_DEF),$(CHECK_TOP_SPEF),$(CHECK_TOP_LEFS),\
+			$(call check_liberty,$${corner}) $(CHECK_TILE)/dtc_tile_$${corner}.lib); \
+	done; \
+	cat $(LEVELS)/*.txt > $(LEVELS)/report.txt; \
+	cat $(LEVELS)/report.txt; \
+	test $$failed -eq 0 && test $$(grep -c '^LEVEL PASS' $(LEVELS)/report.txt) -eq 4
+
+# ============================================================================
+# All own checks
+# ============================================================================
+
+OWN_CHECKS := check-clamps scan-shift four-state flat-timing level-figures
+
+# Every check runs, and the last line counts them.
+.PHONY: own-checks
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+		echo "=== $$check"; \
+		if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check; then \
+			passed=$$((passed + 1)); echo "=== $$check: pass"; \
+		else \
+			failed=$$((failed + 1)); echo "=== $$check: FAIL"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
