@@ -77,5 +77,6 @@ swap had made 30 ps shorter.
 3. What was not checked
 =======================
 
-Only the swap layout (fourth column) and the last column went to the
-sign-off command (run 023). The other trees were judged by the flow alone.
+The swap layout (fourth column) went to the sign-off command in run 023,
+and the last column's settings, on the tile's final views, in run 024. The
+other trees were judged by the flow alone.

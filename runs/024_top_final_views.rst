@@ -83,4 +83,48 @@ Router violations              0
 4. Sign-off
 ===========
 
-SIGNOFF_RESULT_PLACEHOLDER
+The layout went to a whole run, ``signoff run signoff/dtc_top.toml -j 4
+--record`` (63 minutes), with the tile's views and GDS of its commit and
+its whole run's report under ``build/signoff/dtc_tile``. The summary is in
+``runs/signoff/dtc_top_excerpt.txt``::
+
+    PASS  slack        36 of 36 items passed, 676 s
+    PASS  drc          3 of 3 items passed, 3749 s
+    OPEN  mutants      1 of 2 items passed, 3770 s
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail dtc_tile: build/signoff/dtc_tile/report.json says OPEN
+    SIGNOFF OPEN dtc_top (not signed off): 27 passed; open: mutants, levels;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+The sign-off figures against the flow's own are given in the following
+table.
+
+===========================  ============  =============
+Figure                       Flow          Sign-off
+===========================  ============  =============
+Setup WNS, SS (ps)           +15.5         +8.4
+Hold WNS, SS (ps)            +30.2         +30.1
+Hold WNS, FF (ps)            +10.4         +3.0
+Clock skew (ps)                            30.2
+Port skew (ps)                             12.1
+Clock slew, TT (ps)                        31.1
+IR drop                                    1.25% (8.8 mV)
+Power (mW)                                 118.7, of which tiles and SRAMs 106.9
+Cell area (um2)              4,870.7       4,870.7
+===========================  ============  =============
+
+The worst hold, at FF, is on the west bus into ``u_tile_7``, whose port
+buffers repair turned into delay cells (``HB1xp67``): sign-off reads it
+7 ps worse than the flow's extraction. The worst setup path runs from
+``u_tile_0``'s signature outputs to the compare unit (``u_compare.op_data``).
+
+5. What is open or unchecked
+============================
+
+Two checks stay open, and neither is the layout's. ``mutants`` stands in
+``signoff/pending`` for the testbench (24 of 30 caught). ``levels`` needs
+the tile's own whole run to pass on this GDS: the run that this one read
+(tile run 015) is OPEN on mutants, and the item is listed in
+``signoff/pending`` until that run is repeated. DRC ran on 232 of the
+1,156 windows of the die, as the command chooses, and the SRAM is a black
+box with its typical view alone.

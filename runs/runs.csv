@@ -17,3 +17,4 @@ dtc_top,022,route,30.8,0.0,10.8,0,0,4887.8,ff0ec61,022_top_route.rst
 dtc_tile,016,bench,,,,,,,ff0ec61,016_tile_bench.rst
 dtc_top,023,signoff,23.4,,10.3,0,0,,1f13463,023_top_signoff_first.rst
 dtc_top,024,route,15.5,0.0,10.4,0,0,,f96c7a7,024_top_final_views.rst
+dtc_top,024,signoff,8.4,0.0,3.0,0,0,4870.7,5d41041,024_top_final_views.rst

@@ -26,7 +26,8 @@ foreach corner $::env(TIMING_CORNERS) {
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DFFHQN* DHL* DLL*}
 
-# The kit's delay cells pad hold at the SRAM pins in a fifth of the buffers.
+# The kit's delay cells pad the 50 ps of hold at the SRAM pins with fewer
+# cells than plain buffers.
 unset_dont_use {HB*xp67_ASAP7_75t_*}
 
 # ============================================================================
