@@ -1,5 +1,5 @@
 # ============================================================================
-# rules.mk: top stages from RTL to GDS, grid and checks
+# rules.mk: top stages from RTL to GDS, views and hand-off
 # ============================================================================
 
 TOP         := $(BUILD)/dtc_top
@@ -331,3 +331,87 @@ top-signoff: top-final
 	$(SIGNOFF) run $(TOP_CONFIG) -j $(TOP_THREADS)
 
 LEVEL_TARGETS += top
+
+# ============================================================================
+# Views for the integrator
+# ============================================================================
+
+# Abstract and timing models of the routed top, one corner a session, from
+# the constraints without their driving cells. Each session reads the tiles'
+# view of its own corner.
+TOP_VIEW_DIR     := $(TOP)/views
+TOP_VIEW_CORNERS := SS TT FF
+TOP_VIEW_LIBS    := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEW_DIR)/dtc_top_$(corner).lib)
+TOP_TILE_LIBS    := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_TILE)/dtc_tile_$(corner).lib)
+
+$(TOP)/5_3_route.spef: $(TOP)/5_3_route.odb ;
+
+$(TOP_VIEW_DIR)/stamps/views: flow/dtc_top/views.tcl $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_SDC) \
+		$(TOP_TILE_LIBS) $(TOP_COMMON) FORCE
+	$(call stamp,$(TOP_SETUP) $(TOP_VIEW_CORNERS) $(LAYOUT_VERSION))
+
+$(TOP_VIEW_DIR)/dtc_top.lef: $(TOP_VIEW_DIR)/stamps/views
+	@mkdir -p $(TOP_VIEW_DIR)/logs
+	@echo "dtc_top: views"
+	@for corner in $(TOP_VIEW_CORNERS); do \
+		$(TOP_SETUP) CORNER=$$corner $(call layout,flow/dtc_top/views.tcl,$(TOP_VIEW_DIR)/logs/views_$$corner.log) \
+			|| { tail -20 $(TOP_VIEW_DIR)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@tail -1 $(TOP_VIEW_DIR)/logs/views_SS.log
+
+$(TOP_VIEW_LIBS): $(TOP_VIEW_DIR)/dtc_top.lef ;
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# What the integrator receives, as NAME=SOURCE. The top's GDS already holds
+# the tiles' layout, and the tile's own files serve flat timing at the next
+# level.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES = \
+	dtc_top.gds=$(TOP)/6_final.gds \
+	dtc_top.lef=$(TOP_VIEW_DIR)/dtc_top.lef \
+	$(foreach corner,$(TOP_VIEW_CORNERS),dtc_top_$(corner).lib=$(TOP_VIEW_DIR)/dtc_top_$(corner).lib) \
+	dtc_top.v=$(TOP)/5_3_route.v \
+	dtc_top.spef=$(TOP)/5_3_route.spef \
+	dtc_top.func.sdc=constraints/dtc_top.func.sdc \
+	dtc_top.shift.sdc=constraints/dtc_top.shift.sdc \
+	dtc_top.upf=rtl/dtc_top.upf \
+	dtc_top_bumps.csv=$(TOP_BUMPS) \
+	dtc_tile.gds=$(TOP_TILE)/6_final.gds \
+	dtc_tile.lef=$(TOP_TILE)/dtc_tile.lef \
+	$(foreach corner,$(TOP_VIEW_CORNERS),dtc_tile_$(corner).lib=$(TOP_TILE)/dtc_tile_$(corner).lib) \
+	dtc_tile.v=$(TOP_TILE)/6_final.v \
+	dtc_tile.spef=$(TOP_TILE)/6_final.spef \
+	integration.rst=doc/integration.rst
+HANDOFF_SOURCES = $(foreach file,$(HANDOFF_FILES),$(lastword $(subst =, ,$(file))))
+
+# $(call gather,FOLDER,FILES): copies FILES (NAME=SOURCE) into FOLDER and
+# seals it with their hashes. A missing or empty source fails, and takes
+# the folder away, so that no partial hand-off is left to pass for one.
+define gather
+	@rm -rf $(1) && mkdir -p $(1)
+	@missing=0; \
+	for file in $(2); do \
+		name=$${file%%=*}; source=$${file#*=}; \
+		if [ -s "$$source" ]; then cp "$$source" $(1)/$$name; \
+		else echo "handoff: $$source is missing or empty"; missing=$$((missing + 1)); fi; \
+	done; \
+	if [ $$missing -ne 0 ]; then rm -rf $(1); echo "handoff: $$missing files missing or empty"; exit 1; fi
+	@cd $(1) && sha256sum $(foreach file,$(2),$(firstword $(subst =, ,$(file)))) > manifest.sha256.new
+	@mv $(1)/manifest.sha256.new $(1)/manifest.sha256
+	@echo "handoff: $(words $(2)) files in $(1)"
+endef
+
+$(TOP_VIEW_DIR)/stamps/handoff: $(HANDOFF_SOURCES) FORCE
+	$(call stamp,$(HANDOFF_FILES))
+
+$(HANDOFF)/manifest.sha256: $(TOP_VIEW_DIR)/stamps/handoff
+	@echo "dtc_top: handoff"
+	$(call gather,$(HANDOFF),$(HANDOFF_FILES))
+	@cat $@
+
+.PHONY: top-views handoff
+top-views: $(TOP_VIEW_DIR)/dtc_top.lef
+handoff:   $(HANDOFF)/manifest.sha256

@@ -1,0 +1,300 @@
+==============================
+Oamaru-DTC Integration Notes
+==============================
+
+Oamaru-DTC is delivered as one hardened block, ``dtc_top``, of 163.296 x
+673.920 um in ASAP7. It holds the eight tiles of the compositor on the
+switched rail VDD_SW and the rest of the design, with its six SRAM macros, on
+VDD. The fetch engine abuts its west edge, the compressor sits across a
+channel from its east edge, and the fabric, the PMIC and the tester connect on
+its north edge. Both rails and ground come from bumps over the block. The
+ports, registers and commands are given in the interface specification, and
+the design in the specification.
+
+1. Hand-off files
+=================
+
+``make handoff`` gathers the files of the following table into
+``build/handoff/`` and writes ``manifest.sha256``, which holds the SHA-256 of
+each of them and can be checked with ``sha256sum -c``. The target fails when
+any of them is missing or empty.
+
+=================================  ===========================================================
+File                               Contents
+=================================  ===========================================================
+``dtc_top.gds``                    Layout of the routed top, with the tiles' layout merged in
+``dtc_top.lef``                    Abstract of the top (section 8)
+``dtc_top_SS.lib``                 Timing model at the slow corner (section 7)
+``dtc_top_TT.lib``                 Timing model at the typical corner
+``dtc_top_FF.lib``                 Timing model at the fast corner
+``dtc_top.v``                      Routed netlist of the top, with the tiles and SRAMs as
+                                   instances of ``dtc_tile`` and ``fakeram7_2048x39``
+``dtc_top.spef``                   Parasitics of the top's routed nets
+``dtc_top.func.sdc``               Constraints of the functional mode
+``dtc_top.shift.sdc``              Constraints of the scan shift mode
+``dtc_top.upf``                    Power intent: domains, supply states and the tile clamps
+``dtc_top_bumps.csv``              Bump map: name, net, pad centre and pad side in um
+``dtc_tile.gds``                   Layout of the tile, as merged into the top's
+``dtc_tile.lef``                   Abstract of the tile
+``dtc_tile_SS.lib`` (TT, FF)       Timing models of the tile, one for each corner
+``dtc_tile.v``                     Routed netlist of the tile
+``dtc_tile.spef``                  Parasitics of the tile's routed nets
+``integration.rst``                These notes
+=================================  ===========================================================
+
+The top's own files are enough to place the block and to time it at the next
+level. The tile's files serve a flat analysis, which reads the tile's netlist
+and parasitics once for each of the eight instances. The netlists carry no
+supply pins, and the UPF assigns the supplies.
+
+2. Supplies and bumps
+=====================
+
+2.1 Rails
+---------
+
+The supplies are listed in the following table. The nominal voltage is that
+of the UPF's supply states.
+
+==========  ========  ========  ===================================================
+Net         Nominal   Domain    Supplies
+==========  ========  ========  ===================================================
+VDD         0.70 V    PD_TOP    Top logic, clamps and the six SRAMs, always on
+VDD_SW      0.70 V    PD_TILE   The eight tiles, off during panel self-refresh
+VSS         0 V       both      Ground of both domains
+==========  ========  ========  ===================================================
+
+VDD_SW is switched by the PMIC outside the die, so the block contains no
+power switch. The UPF has two supply states, RUN with every rail on and
+TILES_OFF with VDD_SW off. Both rails share one nominal voltage, and the UPF
+holds no level shifter. Every tile output passes an AND gate on VDD that
+clamps it to 0 (specification, section 10.1), and the UPF's isolation
+strategy describes those gates, so that no tool inserts more.
+
+2.2 Bump map
+------------
+
+The 42 bumps stand on a 50 um pitch with 16 um square pads, the first at
+(12, 12) um from the south-west corner, in three columns of 14. Nets alternate
+along each row and column. The columns over the tile column and its clamp
+channel carry VDD_SW, and the one east of them VDD, as the following table
+gives.
+
+===========  ========================  ======
+Column x     Nets                      Bumps
+===========  ========================  ======
+12 um        VDD_SW and VSS, 7 each    14
+62 um        VDD_SW and VSS, 7 each    14
+112 um       VDD and VSS, 7 each       14
+===========  ========================  ======
+
+In all there are 7 VDD, 14 VDD_SW and 21 VSS bumps. Each bump is a pin of the
+abstract on the two 1.6 um M9 straps of its net under its pad. The block
+draws nothing above M9, so the pads and their V9 vias are the integrator's, at
+the centres that the bump map gives.
+
+The static IR drop limit is 3% at 1.25 times the power of a full-panel blend,
+that is 2.4% at the blend's own power, shared as 2.0% for the top from bump to
+tile pin and 0.4% inside each tile (specification, section 13.3). The shares
+count from the bumps, and drop ahead of them is outside these figures.
+
+3. Power-down sequence
+======================
+
+The PMIC handshake uses the two ports of the following table, both on the
+north edge.
+
+=================  ===  =========================================================
+Port               Dir  Description
+=================  ===  =========================================================
+``pmic_sw_req``    out  VDD_SW requested on, from a ``clk_core`` register
+``pmic_sw_ack``    in   VDD_SW good, asynchronous, taken by a two-stage synchronizer
+=================  ===  =========================================================
+
+Software puts the block to sleep with a ``CTRL.SLEEP`` command and wakes it
+with ``CTRL.WAKE``, or with a ``CTRL.KICK`` that wakes it first (interface
+specification, section 3). The steps of each sequence are given in the
+following table (specification, section 10.2).
+
+=====  ====================================================  ==============================
+Step   Block                                                 PMIC
+=====  ====================================================  ==============================
+Sleep
+1      Asserts ``iso_en``, so the top reads every tile
+       output as 0
+2      Asserts the tile reset and stops the tile clocks
+3      Lowers ``pmic_sw_req``                                Turns VDD_SW off, and lowers
+                                                             ``pmic_sw_ack``
+4      Waits for ``pmic_sw_ack`` to fall, sets
+       ``IRQ_STATUS.ASLEEP``
+Wake
+1      Raises ``pmic_sw_req``                                Turns VDD_SW on, and raises
+                                                             ``pmic_sw_ack`` once it is good
+2      Waits for ``pmic_sw_ack``, then starts the tile
+       clocks with the tile reset asserted
+3      Releases the tile reset after 8 cycles
+       (``TILE_RESET_CYCLES``)
+4      Releases ``iso_en`` two cycles later, sets
+       ``IRQ_STATUS.AWAKE``
+=====  ====================================================  ==============================
+
+After a core reset the block starts with ``iso_en`` and the tile reset
+asserted and ``pmic_sw_req`` low. It waits until ``pmic_sw_ack`` has been low
+for 1,024 core cycles in a row (``PMIC_OFF_CYCLES``) and then wakes as above,
+so an acknowledge left high from before the reset is never taken as power
+being good (specification, section 10.3). The PMIC must answer a request
+within 1,024 core cycles (about 0.97 us).
+
+While the tiles are off, the registers, the AHB-Lite slave and the SRAM
+contents stay on VDD, and ``west_ready`` stays 0. ``pmic_sw_req`` is held at
+1 while ``test_mode`` is 1, so VDD_SW stays on through test.
+
+4. Clocks and resets
+====================
+
+The clock ports are listed in the following table. Both are on the north
+edge and are asynchronous to each other. The uncertainty is 28 ps for setup
+and 8 ps for hold in both modes.
+
+============  ================  ==========  ============================================
+Clock         Functional mode   Shift mode  Logic
+============  ================  ==========  ============================================
+``clk_core``  943 ps            5,000 ps    Tiles, compare, coalescer, egress, BIST and
+                                            power sequencer
+``clk_fab``   1,876 ps          5,000 ps    AHB-Lite slave, registers and interrupt
+============  ================  ==========  ============================================
+
+The insertion delay of each clock from its port to the registers, as the
+timing models give it at 20 ps of input slew, is given in the following table
+(early to late).
+
+======  ==================  ==================
+Corner  ``clk_core``        ``clk_fab``
+======  ==================  ==================
+SS      453 to 529 ps       184 to 200 ps
+TT      334 to 394 ps       143 to 156 ps
+FF      267 to 318 ps       119 to 131 ps
+======  ==================  ==================
+
+These figures belong to the routed layout of the hand-off and move with it.
+The models carry them as the clock pins' tree delays. OpenSTA adds
+them to the models' arcs where the next level's clocks are propagated, and
+with ideal clocks it takes the edge to arrive at the block's registers.
+
+``rst_core_n`` and ``rst_fab_n`` are asynchronous and active low. Each is
+synchronized in its own domain, must be held for at least four cycles of its
+clock, and needs that clock running while it is asserted (specification,
+section 2.3). In the functional mode the constraints hold the wire from each
+reset port and from ``pmic_sw_ack`` to its first synchronizer stage to
+943 ps, and the wire from the register of ``pmic_sw_req`` to its port to
+943 ps, with no hold check on any of these four ports.
+
+5. Port timing
+==============
+
+The port budgets of the constraints are given in the following table. They
+count from the mean clock arrival at the port registers, not from the clock
+port (specification, section 13.1). Every interface has a minimum delay of
+0, and the constraints drive every input with a ``BUFx2_ASAP7_75t_R``.
+
+========================================  ============  ==========  =========  =================
+Ports                                     Clock         Max delay   Load       Left in the block
+========================================  ============  ==========  =========  =================
+West (``west_*``)                         ``clk_core``  380 ps      2 fF       535 ps
+East (``east_*``)                         ``clk_core``  430 ps      4 fF       485 ps
+AHB-Lite (``ahb_*``, ``irq``)             ``clk_fab``   940 ps      4 fF       908 ps
+Chain ports 0 to 37, functional mode      ``clk_core``  100 ps      4 fF
+Chain ports 38 and 39, functional mode    ``clk_fab``   100 ps      4 fF
+Every port, shift mode                    own clock     2,500 ps    4 fF       2,472 ps
+========================================  ============  ==========  =========  =================
+
+The constraints choose the register nearest the mean arrival with the SDC
+helper of the sign-off command, which they source from its installation
+(``/opt/signoff/sdc.tcl``). A tool that reads them needs that file, and before
+a clock tree is built the helper counts the budgets from the clock edge.
+
+6. Scan
+=======
+
+The block has 40 scan chains, with their ports on the north edge. Each
+stays inside one clock domain and is at most 800 flops long. The chains are
+listed in the following table, with their lengths as the flow stitched them.
+
+=================================  ============  =========================  ============
+``scan_in`` and ``scan_out`` bits  Clock         Chain                      Flops
+=================================  ============  =========================  ============
+4k + j, k = 0 to 7, j = 0 to 3     ``clk_core``  Chain j of tile k          693 or 694
+32 to 37                           ``clk_core``  Top chains 0 to 5          675 or 676
+38 and 39                          ``clk_fab``   Top chains 6 and 7         418
+=================================  ============  =========================  ============
+
+In the shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+5,000 ps (200 MHz). ``test_mode`` holds every clock gate open and the clamps
+open, so that the tile chains reach their ports. The kit's scan flop has an
+inverted output only, so a chain can invert its data. The scan shift check
+(``make scan-shift``) reports the polarity of each chain on the routed
+netlists.
+
+7. Timing models
+================
+
+The models of the top and of the tile are given for the corners of the
+following table, whose conditions are those of the kit's libraries.
+
+======  ======================  ================================
+Corner  Voltage, temperature    Use
+======  ======================  ================================
+SS      0.63 V, 100 C           Setup and hold sign-off
+TT      0.70 V, 25 C            Typical figures, not signed off
+FF      0.77 V, 0 C             Hold sign-off
+======  ======================  ================================
+
+Each model is written in a session of its own, from the routed top with its
+parasitics and propagated clocks, the tiles' models of the same corner and
+the SRAM's typical view. The functional constraints are read without their
+driving cell, which the next level supplies, and with ``scan_en`` and
+``test_mode`` left free, so that every model holds the arcs of both modes at
+the functional periods. The derates of the constraints are in force: 5% on
+cells and nets, and 10% on the SRAM.
+
+8. Abstract and layout
+======================
+
+The abstract's pins stand on the die edges where the layout places them, as
+the following table gives. The supply pins are those of section 2.2.
+
+=======  =====  =====  =======================================================
+Edge     Layer  Pins   Ports
+=======  =====  =====  =======================================================
+West     M4     1,598  ``west_*``, the west bus at the height of its tile pins
+East     M4     298    ``east_*``
+North    M5     175    AHB-Lite, ``irq``, clocks, resets, test and PMIC ports
+=======  =====  =====  =======================================================
+
+The top routes to M7 and carries its supply mesh on M8 and M9, so M1 to M8
+and the implant layers are blocked over the whole die. M9 is blocked
+everywhere except on the bump pins, so that the pads' vias can land on the
+pins alone and no wire of the next level crosses the mesh.
+
+The GDS has the top cell ``dtc_top``. Its eight ``dtc_tile`` instances hold
+the tile's own layout, the same as ``dtc_tile.gds``, and the kit's cells are
+instances of the kit's layouts. The six ``fakeram7_2048x39`` instances are
+empty cells, because the kit gives this macro an abstract and a typical
+timing view but no layout.
+
+9. Open and estimated
+=====================
+
+The following points are open, or rest on estimates.
+
+* The SRAM has a typical view only, which serves every corner with a 10%
+  derate, so the top's timing around the SRAMs is an estimate at SS and FF.
+* The SRAM's layout must be supplied at the next level (section 8).
+* The tool that writes the models leaves out path exceptions with
+  ``-through`` or ``-to``. ``pmic_sw_req`` is therefore modelled as an
+  ordinary ``clk_core`` output, without the 943 ps bound and the absent hold
+  check of section 4.
+* The sign-off status of both levels and the measured figures stand in the
+  README (sections 1 and 2). The block is not signed off until the README
+  says so.
+
