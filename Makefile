@@ -72,16 +72,20 @@ model-check:
 # Continuous integration
 # ============================================================================
 
-# Bench and mutants on the RTL, the tile through placement with its checks,
-# proof and early sign-off, and the top's constraints on its netlist
-.PHONY: bench-check top-synth-early ci
+# Bench, coverage and mutants on the RTL at both levels, the tile through
+# placement with its checks, proof and early sign-off, and the top's
+# constraints on its netlist
+.PHONY: bench-check tile-bench-check top-synth-early ci
 bench-check:
-	$(SIGNOFF) run signoff/dtc_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_bench -j 4
+	$(SIGNOFF) run signoff/dtc_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_bench -j 4
+
+tile-bench-check:
+	$(SIGNOFF) run signoff/dtc_tile.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tile_bench -j 4
 
 top-synth-early: tile-views $(BUILD)/dtc_top/1_synth.v
 	$(SIGNOFF) run signoff/dtc_top.toml --early $(BUILD)/dtc_top/1_synth.v --out $(BUILD)/signoff/ci_top_early
 
-CI_STEPS := model-check bench-check tile-ci top-synth-early
+CI_STEPS := model-check bench-check tile-bench-check tile-ci top-synth-early
 
 # Every step runs, and the last line counts them
 ci:
