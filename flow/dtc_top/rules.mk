@@ -186,15 +186,14 @@ $(TOP)/5_3_route.v: $(TOP)/5_3_route.odb ;
 # GDS
 # ============================================================================
 
-# Kit cells and the tiles stay instances of their own layouts. The tile's
-# GDS is taken from its build once it is there, and until then the tile is
-# a black box like the SRAM, which has no layout.
+# Kit cells and the tiles stay instances of their own layouts. The SRAM
+# has no layout and stays a black box.
 TOP_LEFS      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                 $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(CURDIR)/$(TOP_TILE)/dtc_tile.lef $(TOP_SRAM_LEF)
 TOP_KIT_GDS   = $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-TOP_TILE_GDS  = $(wildcard $(TOP_TILE)/6_final.gds)
-TOP_BOXES     = fakeram7_2048x39 $(if $(TOP_TILE_GDS),,dtc_tile)
+TOP_TILE_GDS  = $(TOP_TILE)/6_final.gds
+TOP_BOXES     = fakeram7_2048x39
 
 $(TOP)/stamps/6_gds: flow/dtc_top/stream.py $(TOP)/5_3_route.def $(TOP_TILE_GDS) FORCE
 	$(call stamp,$(TOP_LEFS) $(TOP_KIT_GDS) $(TOP_BOXES))
