@@ -130,6 +130,10 @@ set_max_delay -ignore_clock_latency 943 -to [get_ports pmic_sw_req]
 # The PMIC has no clock edge against which a hold time could count.
 set_false_path -hold -to [get_ports pmic_sw_req]
 
+# An output delay of 0, as on the asynchronous inputs, so that the port
+# counts as constrained. The bound above stays the requirement.
+set_output_delay {*}$core_outside 0 [get_ports pmic_sw_req]
+
 # ============================================================================
 # Isolation enable
 # ============================================================================
