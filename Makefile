@@ -85,7 +85,21 @@ tile-bench-check:
 top-synth-early: tile-views $(BUILD)/dtc_top/1_synth.v
 	$(SIGNOFF) run signoff/dtc_top.toml --early $(BUILD)/dtc_top/1_synth.v --out $(BUILD)/signoff/ci_top_early
 
-CI_STEPS := model-check bench-check tile-bench-check tile-ci top-synth-early
+# The top routed on the tile's views, and the own checks that need no
+# sign-off run. Each check runs in a make of its own, which finds the
+# layout that the first one built.
+TOP_CI_CHECKS := check-clamps scan-shift four-state level-figures
+
+.PHONY: top-ci
+top-ci:
+	@$(MAKE) --no-print-directory top-route
+	@failed=0; \
+	for check in $(TOP_CI_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+CI_STEPS := model-check bench-check tile-bench-check tile-ci top-synth-early top-ci
 
 # Every step runs, and the last line counts them
 ci:
