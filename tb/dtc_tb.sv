@@ -260,6 +260,9 @@ module dtc_tb;
   int           measure_frame  = 0;
   ahb_txn       measure_kick   = null;
 
+  // SRAM faults armed by '@bist_fault' for the next BIST run
+  int           bist_faults    = 0;
+
   // Reset times
   realtime      core_release_time = 0;
   bit           hold_check        = 1'b0;
@@ -324,6 +327,35 @@ module dtc_tb;
     if (bus_enable && $isunknown(irq)) bench_fail("irq unknown after reset");
     if (irq === 1'b1 && irq_prev !== 1'b1) irq_rise_time = $realtime;
     irq_prev = irq;
+  end
+
+  // ==========================================================================
+  // Ports while the tiles are isolated
+  // ==========================================================================
+
+  // VDD_SW may be off from the fall of pmic_sw_req until pmic_sw_ack is high
+  // again. The clamps stay closed through that and for the tile reset after
+  // it, which lasts TILE_RESET_CYCLES once the sequencer has seen the
+  // acknowledge, and two cycles more. In that window the tile chains reach
+  // scan_out only as 0, and the west and east ports are idle.
+  localparam int ISOLATION_TAIL = TILE_RESET_CYCLES + 2;
+
+  int isolation_left   = 0;
+  int isolation_resets = 0;
+
+  always @(posedge clk_core) begin
+    isolation_resets = (rst_core_n !== 1'b1) ? isolation_resets + 1 : 0;
+    if (pmic_sw_req !== 1'b1 || !power_good) isolation_left = ISOLATION_TAIL;
+    else if (isolation_left > 0) isolation_left--;
+    if (checks_on && isolation_left > 0 && (isolation_resets == 0 || isolation_resets >= RESET_SETTLE)) begin
+      if (scan_out[TILE_CHAINS*LANE_COUNT-1:0] !== '0) begin
+        bench_fail($sformatf("tile chain outputs %08h on scan_out while the tiles are isolated",
+                             scan_out[TILE_CHAINS*LANE_COUNT-1:0]));
+      end
+      if (east_hdr_valid !== 1'b0 || east_valid !== '0) bench_fail("east beat offered while the tiles are isolated");
+      if (west_ready !== 1'b0) bench_fail("west_ready high while the tiles are isolated");
+      if (west_req_valid !== 1'b0) bench_fail("request offered while the tiles are isolated");
+    end
   end
 
   // ==========================================================================
@@ -969,12 +1001,58 @@ module dtc_tb;
     end
   endtask
 
+  // March C- as the specification lists it, over the faults armed in the
+  // SRAM models: the expected FAIL bits and the address of the first
+  // failing read of each macro
+  task automatic march_expect(output bit [LAYER_COUNT-1:0] fail, output int first [LAYER_COUNT]);
+    bit [38:0] image [SRAM_WORDS];
+    bit [38:0] data;
+    bit [38:0] word;
+    int        address;
+    bit        up    [6] = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1};
+    int        reads [6] = '{-1, 0, 1, 0, 1, 0};
+    int        writes[6] = '{0, 1, 0, 1, 0, -1};
+    fail = '0;
+    foreach (first[m]) first[m] = 0;
+    if (fakeram7_2048x39_faults::armed == 0) return;
+    for (int m = 0; m < LAYER_COUNT; m++) begin
+      foreach (image[a]) image[a] = '0;
+      for (int e = 0; e < 6; e++) begin
+        for (int i = 0; i < SRAM_WORDS; i++) begin
+          address = up[e] ? i : SRAM_WORDS - 1 - i;
+          if (reads[e] >= 0) begin
+            data = fakeram7_2048x39_faults::stuck(m, 11'(address), image[address]);
+            if (data != {39{reads[e][0]}} && !fail[m]) begin
+              fail[m]  = 1'b1;
+              first[m] = address;
+            end
+          end
+          if (writes[e] >= 0) begin
+            word = fakeram7_2048x39_faults::stuck(m, 11'(address), {39{writes[e][0]}});
+            for (int slot = 0; slot < fakeram7_2048x39_faults::SLOTS; slot++) begin
+              if (fakeram7_2048x39_faults::coupled(slot, m, 11'(address), image[address], word)) begin
+                image[fakeram7_2048x39_faults::address[slot]] =
+                  (image[fakeram7_2048x39_faults::address[slot]] & ~fakeram7_2048x39_faults::mask[slot]) |
+                  (fakeram7_2048x39_faults::value[slot] & fakeram7_2048x39_faults::mask[slot]);
+              end
+            end
+            image[address] = word;
+          end
+        end
+      end
+    end
+  endtask
+
   task automatic do_bist();
-    ahb_txn    t;
-    bit [31:0] data;
-    bit        timed;
-    real       cycles;
+    ahb_txn                 t;
+    bit [31:0]              data;
+    bit                     timed;
+    real                    cycles;
+    bit [LAYER_COUNT-1:0]   fail;
+    int                     first [LAYER_COUNT];
+    string                  result;
     timed = (outstanding.size() == 0) && irq_enable[1];
+    march_expect(fail, first);
     t = command(REG_BIST, 32'h1);
     wait_txn(t, outstanding_limit() + 2000, "BIST.START");
     wait_frames("frames before BIST");
@@ -994,15 +1072,81 @@ module dtc_tb;
         bench_fail($sformatf("BIST ended %0.0f cycles after BIST.START, expected 20,480 to 22,000", cycles));
       end
     end
-    expect_reg(REG_BIST, 32'h2, "BIST after a passing run");
-    for (int m = 0; m < LAYER_COUNT; m++) expect_reg(REG_BIST_ADDR + 12'(4 * m), 32'h0, "BIST_ADDR after a passing run");
+    result = (fail == '0) ? "a passing run" : $sformatf("a run with FAIL %02h expected", fail);
+    expect_reg(REG_BIST, {18'b0, fail, 8'h02}, {"BIST after ", result});
+    for (int m = 0; m < LAYER_COUNT; m++) begin
+      expect_reg(REG_BIST_ADDR + 12'(4 * m), fail[m] ? 32'(first[m]) : 32'h0, {"BIST_ADDR after ", result});
+    end
     read_reg(REG_STATUS, data);
     if (data[6] || data[0]) bench_fail($sformatf("STATUS reads %08h after BIST", data));
     if (asleep) begin
       if (data[5:4] != 2) bench_fail($sformatf("STATUS.POWER %0d after BIST while asleep", data[5:4]));
       if ((events & EVENT_AWAKE) != 0) bench_fail("AWAKE set by BIST while asleep");
     end
-    bist_done = 1'b1;
+    if (bist_faults > 0) bench_note($sformatf("BIST with %0d SRAM faults: FAIL %02h", bist_faults, fail));
+    fakeram7_2048x39_faults::disarm_all();
+    bist_faults = 0;
+    bist_done   = 1'b1;
+  endtask
+
+  // The numbers of 'upset' and '@bist_fault' lines are checked when the line
+  // runs. Checked in the scenario loader, they made the coverage build split
+  // its setup code in a way that the sign-off's compile step cannot build.
+  function automatic bit sram_line_ok(scenario_line line);
+    int count;
+    count = line.words.size() - 1;
+    if (line.words[0] == "upset") begin
+      for (int i = 1; i <= 4; i++) if (!line.is_number(i)) return 0;
+      return count == 4 && line.value(1) < LAYER_COUNT && line.value(2) < PANEL_COLUMNS &&
+             line.value(3) < PANEL_ROWS && line.value(4) < SRAM_BITS;
+    end
+    for (int i = 2; i <= 5; i++) if (!line.is_number(i)) return 0;
+    if (count != 5 || line.value(2) >= LAYER_COUNT || line.value(3) >= SRAM_WORDS) return 0;
+    if (line.words[1] == "stuck") return line.value(4) < SRAM_BITS && line.value(5) <= 1;
+
+    // The victim comes after the aggressor in the first, upward element, so
+    // the unknown start content cannot leave it wrong.
+    return line.words[1] == "coupled" && line.value(4) < SRAM_WORDS && line.value(4) > line.value(3) &&
+           line.value(5) < SRAM_BITS;
+  endfunction
+
+  // Faults for the next BIST run, which only it sees
+  task automatic arm_bist_fault(scenario_line line);
+    int        m;
+    bit        stuck;
+    bit        ok;
+    bit [38:0] mask;
+    if (!sram_line_ok(line)) begin
+      bench_fail($sformatf("scenario line %0d not understood: %s", line.number, line.text()));
+      give_up();
+    end
+    m     = int'(line.value(2));
+    stuck = (line.words[1] == "stuck");
+    mask  = 39'd1 << (stuck ? line.value(4) : line.value(5));
+    if (!fakeram7_2048x39_faults::present[m]) bench_fail($sformatf("no SRAM model u_sram_%0d for a fault", m));
+    if (stuck) begin
+      ok = fakeram7_2048x39_faults::arm(fakeram7_2048x39_faults::KIND_STUCK, m, 11'(line.value(3)), 11'd0, mask,
+                                        (line.value(5) != 0) ? mask : '0);
+    end else begin
+      ok = fakeram7_2048x39_faults::arm(fakeram7_2048x39_faults::KIND_COUPLED, m, 11'(line.value(4)),
+                                        11'(line.value(3)), mask, mask);
+    end
+    if (!ok) bench_fail("no free SRAM fault slot");
+    bist_faults++;
+  endtask
+
+  // A stored signature word flips between frames, as in a soft error.
+  task automatic do_upset(int l, int tx, int ty, int bit_index);
+    int address;
+    wait_frames("frames before an upset");
+    address = ty * PANEL_COLUMNS + tx;
+    if (!fakeram7_2048x39_faults::present[l]) bench_fail($sformatf("no SRAM model u_sram_%0d for an upset", l));
+    if (!fakeram7_2048x39_faults::arm(fakeram7_2048x39_faults::KIND_UPSET, l, 11'(address), 11'd0,
+                                      39'd1 << bit_index, '0)) begin
+      bench_fail("no free SRAM fault slot");
+    end
+    repeat (2) @(posedge clk_core);
+    fakeram7_2048x39_faults::disarm_all();
   endtask
 
   task automatic do_sleep();
@@ -1167,6 +1311,7 @@ module dtc_tb;
                          end
       "kick":            return count == 0 || (count == 1 && line.words[1] == "full");
       "kick_reset_core": return count == 1 && line.is_number(1);
+      "upset":           return count == 4;
       "reset_core", "reset_fab", "bist", "sleep", "wake": return count == 0;
       "@west":           return (count == 1 && (line.words[1] == "none" || line.words[1] == "wait_ready")) ||
                                 (count == 2 && line.words[1] == "random" && line.is_number(2)) ||
@@ -1180,6 +1325,7 @@ module dtc_tb;
                                  line.value(2) > 0);
       "@pmic":           return count == 2 && line.is_number(1) && line.is_number(2);
       "@irq_enable":     return count == 1 && line.is_number(1);
+      "@bist_fault":     return count == 5;
       "@measure":        return count == 1;
       "@cover":          return count == 1 && (line.words[1] == "bubble_stall" || line.words[1] == "hash_held" ||
                                                line.words[1] == "owed_at_cancel");
@@ -1300,6 +1446,11 @@ module dtc_tb;
   //   @east_hold                 east_ready is held low until the next beat is offered
   //   @pmic ON OFF               PMIC answers a rise after ON and a fall after OFF cycles
   //   @irq_enable MASK           IRQ_ENABLE value written and kept from here
+  //   @bist_fault stuck M A B V  bit B of word A of SRAM M stores and reads V in the
+  //                              next BIST run
+  //   @bist_fault coupled M A V B
+  //                              in the next BIST run, a write that takes bit B of
+  //                              word A of SRAM M from 1 to 0 sets bit B of word V
   //   @nowait                    the next kick does not wait for its frame to end
   //   @measure NAME              figures of the next kick: update (the workload's)
   //                              or any other name for a throughput figure
@@ -1353,6 +1504,7 @@ module dtc_tb;
       end
       "@east_hold":        u_east.hold_until_offer();
       "@pmic":             u_pmic.set_delays(int'(line.value(1)), int'(line.value(2)));
+      "@bist_fault":       arm_bist_fault(line);
       "@irq_enable": begin
         irq_enable = 5'(line.value(1));
         write_reg(REG_IRQ_ENABLE, {27'b0, irq_enable});
@@ -1383,6 +1535,10 @@ module dtc_tb;
       bench_fail("@nested_resets must be followed by reset_core and then reset_fab");
       give_up();
     end
+    if (bist_faults > 0 && op != "bist" && op.substr(0, 0) != "@") begin
+      bench_fail("@bist_fault must be followed by bist");
+      give_up();
+    end
     case (op)
       "panel":  do_panel(int'(line.value(1)), int'(line.value(2)));
       "layer":  do_layer(int'(line.value(1)), line.value(2) != 0, int'(line.value(3)), int'(line.value(4)),
@@ -1402,6 +1558,13 @@ module dtc_tb;
       end
       "kick":            do_kick(line.words.size() == 2);
       "kick_reset_core": do_kick_reset_core(int'(line.value(1)), index);
+      "upset": begin
+        if (!sram_line_ok(line)) begin
+          bench_fail($sformatf("scenario line %0d not understood: %s", line.number, line.text()));
+          give_up();
+        end
+        do_upset(int'(line.value(1)), int'(line.value(2)), int'(line.value(3)), int'(line.value(4)));
+      end
       "reset_core":      do_reset_core();
       "reset_fab":       do_reset_fab();
       "bist":            do_bist();
