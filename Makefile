@@ -88,7 +88,7 @@ top-synth-early: tile-views $(BUILD)/dtc_top/1_synth.v
 # The top routed on the tile's views, and the own checks that need no
 # sign-off run. Each check runs in a make of its own, which finds the
 # layout that the first one built.
-TOP_CI_CHECKS := check-clamps scan-shift four-state level-figures
+TOP_CI_CHECKS := check-clamps scan-shift four-state tiles-off level-figures
 
 .PHONY: top-ci
 top-ci:

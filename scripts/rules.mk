@@ -36,7 +36,7 @@ CHECK_TOP_LEFS   = $(CHECK_TILE)/dtc_tile.lef $(CHECK_SRAM_LEF)
 CHECK_LAYOUT     = PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(CHECK_VT)"
 
 # Every check runs on four threads.
-check-clamps scan-shift-tile scan-shift-top four-state flat-timing-% level-figures: private override THREADS := $(CHECK_THREADS)
+check-clamps scan-shift-tile scan-shift-top four-state tiles-off flat-timing-% level-figures: private override THREADS := $(CHECK_THREADS)
 
 # A check that can't find its input fails.
 # $(call need,FILES)
@@ -149,6 +149,32 @@ four-state: $(CHECKS)/cells/asap7_cells.v
 	@grep -q '^BENCH PASS' $(FOUR_STATE)/simulation.log && grep -q '^FOUR-STATE PASS' $(FOUR_STATE)/simulation.log
 
 # ============================================================================
+# Tiles off
+# ============================================================================
+
+# The RTL testbench with every tile output random while the tiles may be
+# off. It forces the tile instances' outputs, which the sign-off bench may
+# not do, so it runs here, on the runs that sleep and wake.
+TILES_OFF       := $(CHECKS)/tiles_off
+TILES_OFF_TESTS := power four_state
+TILES_OFF_BENCH := $(TOP_RTL) \
+	$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json) \
+	tb/dtc_tb_tiles_off.sv
+
+.PHONY: tiles-off
+tiles-off: $(CHECKS)/cells/asap7_cells.v
+	@mkdir -p $(TILES_OFF)
+	@rm -f $(TILES_OFF)/*
+	@failed=0; \
+	for test in $(TILES_OFF_TESTS); do \
+		$(call simulate,dtc_tb_tiles_off,$(CHECKS)/cells/asap7_cells.v $(TILES_OFF_BENCH),$(TILES_OFF)/$$test.log,\
+			$(CHECK_SEED),tb,,+test=$$test) || failed=$$((failed + 1)); \
+		grep -E '^(note.*random|BENCH)' $(TILES_OFF)/$$test.log || tail -20 $(TILES_OFF)/$$test.log; \
+		grep -q '^BENCH PASS' $(TILES_OFF)/$$test.log || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+# ============================================================================
 # Flat timing
 # ============================================================================
 
@@ -212,7 +238,7 @@ level-figures: $(CHECK_SEQ_LIBS)
 # All own checks
 # ============================================================================
 
-OWN_CHECKS := check-clamps scan-shift four-state flat-timing level-figures
+OWN_CHECKS := check-clamps scan-shift four-state tiles-off flat-timing level-figures
 
 # Every check runs, and the last line counts them.
 .PHONY: own-checks
