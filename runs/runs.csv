@@ -19,3 +19,4 @@ dtc_top,023,signoff,23.4,,10.3,0,0,,1f13463,023_top_signoff_first.rst
 dtc_top,024,route,15.5,0.0,10.4,0,0,,f96c7a7,024_top_final_views.rst
 dtc_top,024,signoff,8.4,0.0,3.0,0,0,4870.7,5d41041,024_top_final_views.rst
 dtc_tile,017,signoff,36.9,0.0,13.3,0,,2348.7,482b79d,017_tile_signoff_pass.rst
+dtc_top,018,bench,,,,,,,99b2005,018_bench_faults.rst
