@@ -53,9 +53,9 @@ while the tiles are isolated``).
 ===============
 
 Five survivors remain, so the bar for all modules is unmet and stays in
-``signoff/pending``. The clamp held open on one signature bit shows only in
-the tiles-off bench, and only if a hash pass ran while a tile was off, which
-the specification never allows. The others are those of run 005: a tile
+``signoff/pending``. The clamp held open on one signature bit is not caught
+even by the tiles-off bench, because ``sig_data`` is read only in a hash
+pass, which never runs while a tile is off. The others are those of run 005: a tile
 egress hold branch, a consistent inversion of one CRC bit, extra SRAM reads
 while coalescing and a request field's reset value while the request is not
 valid. The coverage points left are a default branch of frame control and
