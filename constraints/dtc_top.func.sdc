@@ -151,6 +151,21 @@ set_multicycle_path -setup 2 -from $iso_register -through $clamp_enables
 set_multicycle_path -hold  1 -from $iso_register -through $clamp_enables
 
 # ============================================================================
+# Signatures
+# ============================================================================
+
+# A tile loads sig_data with its strobe and holds it for at least 64 cycles,
+# and the compare unit selects a lane into op_data no sooner than three
+# cycles after the strobe. The way from the tile pins through the clamps and
+# the lane select to op_data therefore gets two core cycles. An assertion
+# in dtc_compare checks in every testbench run that sig_data is unchanged in
+# the cycle before op_data takes it.
+set signature_pins      [get_pins {u_tile_*/sig_data[*]}]
+set signature_registers [get_cells {u_compare.op_data*}]
+set_multicycle_path -setup 2 -through $signature_pins -to $signature_registers
+set_multicycle_path -hold  1 -through $signature_pins -to $signature_registers
+
+# ============================================================================
 # Crossings between clk_fab and clk_core
 # ============================================================================
 

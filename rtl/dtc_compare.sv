@@ -417,4 +417,11 @@ module dtc_compare
     (hash_active && strobe_lanes != '0) |-> !burst_active
   );
 
+  // The top times the tiles' signatures into op_data over two cycles, so
+  // sig_data must hold through the cycle before op_data takes it.
+  signature_held_before_select: assert property (
+    @(posedge clk) disable iff (reset || !reset_seen)
+    stage2_valid |-> $stable(sig_data)
+  );
+
 endmodule
