@@ -52,6 +52,17 @@ proc read_constraints {} {
     }
 }
 
+# Flat timing of the top and tiles read hold at the far tiles' west inputs
+# 9 ps worse than the top's sign-off on the tiles' views (run 026), so hold
+# repair pads the tiles' pins by TILE_HOLD_EXTRA beyond the rest. The clock
+# uncertainty of a pin replaces the clock's own, which is HOLD_UNCERTAINTY.
+proc repair_hold {} {
+    set pins [get_pins u_tile_*/clk_core]
+    set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $::env(TILE_HOLD_EXTRA)}] $pins
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    unset_clock_uncertainty -hold $pins
+}
+
 # ============================================================================
 # Stage report
 # ============================================================================

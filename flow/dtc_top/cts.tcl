@@ -122,7 +122,7 @@ set_opt_config -area_per_period $::env(AREA_PER_PERIOD) -close_reachable 1
 
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 check_placement -verbose
 

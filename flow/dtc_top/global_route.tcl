@@ -28,7 +28,7 @@ set_opt_config -area_per_period $::env(AREA_PER_PERIOD) -close_reachable 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 global_route -end_incremental -verbose \
     -congestion_report_file $::env(BUILD_DIR)/reports/5_1_congestion_repair.rpt
