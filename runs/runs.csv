@@ -22,3 +22,4 @@ dtc_tile,017,signoff,36.9,0.0,13.3,0,,2348.7,482b79d,017_tile_signoff_pass.rst
 dtc_top,018,bench,,,,,,,99b2005,018_bench_faults.rst
 dtc_top,025,signoff,8.4,0.0,3.0,0,0,4870.7,b5c4b36,025_top_signoff_levels.rst
 dtc_top,026,checks,13.2,0.0,-6.1,,,,b5c4b36,026_own_checks.rst
+dtc_top,027,route,6.5,0.0,10.2,0,0,5105.3,0b87d18,027_top_tile_hold.rst
