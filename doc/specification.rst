@@ -616,3 +616,28 @@ The limit is 3% at 1.25 times the power of a full-panel blend with every
 pixel changing. Drop scales with current, so at the blend workload's own power
 it is 2.4%, shared as 2.0% for the top (bump to tile pin) and 0.4% inside the
 tile. Each SRAM is counted at 3 mW.
+
+13.4 Timing exceptions
+----------------------
+
+The top's functional constraints hold the exceptions of the following
+table. Each same-clock multicycle path is backed by an assertion in the RTL
+that runs in every testbench run.
+
+============================  =========================  ====================================================
+Paths                         Exception                  Reason
+============================  =========================  ====================================================
+``iso_en`` through the        Two core cycles            ``iso_en`` changes only while the tiles are idle,
+clamp enables                                            and no register behind the clamps takes a tile
+                                                         output around the change (assertions in
+                                                         ``dtc_top``)
+Tile ``sig_data`` to the      Two core cycles            ``sig_data`` holds for at least 64 cycles after its
+compare unit's ``op_data``                               strobe (section 4.2), and a lane is selected three
+                                                         cycles after it at the earliest (assertion in
+                                                         ``dtc_compare``)
+Resets and ``pmic_sw_ack``    943 ps, no hold check      Asynchronous, each taken by a two-stage
+to their synchronizers                                   synchronizer
+Sequencer to ``pmic_sw_req``  943 ps, no hold check      The PMIC takes the request without a clock
+``clk_fab`` to ``clk_core``   943 ps each way, no hold   Handshakes hold their data from request to
+and back                      check                      acknowledge (section 2.4)
+============================  =========================  ====================================================
