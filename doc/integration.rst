@@ -171,12 +171,13 @@ timing models give it at 20 ps of input slew, is given in the following table
 ======  ==================  ==================
 Corner  ``clk_core``        ``clk_fab``
 ======  ==================  ==================
-SS      453 to 529 ps       184 to 200 ps
-TT      334 to 394 ps       143 to 156 ps
-FF      267 to 318 ps       119 to 131 ps
+SS      459 to 559 ps       184 to 207 ps
+TT      337 to 434 ps       143 to 162 ps
+FF      267 to 365 ps       120 to 136 ps
 ======  ==================  ==================
 
-These figures belong to the routed layout of the hand-off and move with it.
+These figures belong to the routed layout of the hand-off (run 027 in the
+run records) and move with it.
 The models carry them as the clock pins' tree delays. OpenSTA adds
 them to the models' arcs where the next level's clocks are propagated, and
 with ideal clocks it takes the edge to arrive at the block's registers.
