@@ -7,9 +7,8 @@ and worked concrete cases through it. A second review of the plan added the
 cases DR-13 to DR-16. Each finding below is given with its severity, the change
 that answers it and the test or run that covers it. The status column says
 whether that test or run has been seen to pass: passed on the RTL at commit
-``8760f4d`` (DR-6 and DR-10 on the layouts of runs 015 and 023), partly
-where only part of the coverage has run, and open where the run has not been
-made yet.
+``8760f4d``, and DR-3, DR-4, DR-6 and DR-10 on the final layouts and
+netlists of run 028 (commit ``03c9a7a``).
 
 1. Findings
 ===========
@@ -25,10 +24,10 @@ DR-1   serious   With lane k fixed to strip k in the blend pass, a sprite     La
 DR-2   serious   ``west_ready`` fell one cycle before the tiles froze, so a   ``west_ready`` is a top register loaded with the same value  Bench run ``stalls``            passed
                  stall that starts in a fetch bubble lost a beat and shifted  at the same edge as the tiles' own ``ctl_run`` register.
                  every later pixel of the lane.
-DR-3   serious   ``iso_en`` as a scan cell toggles with shift data and cuts   A VDD gate holds the clamps open while ``test_mode`` is 1,   Scan shift simulation of every  open
+DR-3   serious   ``iso_en`` as a scan cell toggles with shift data and cuts   A VDD gate holds the clamps open while ``test_mode`` is 1,   Scan shift simulation of every  passed
                  every tile chain whenever it holds 1. ``pmic_sw_req`` also   and ``pmic_sw_req`` is held at 1 in test mode.               chain, random top chain data
                  toggles in shift.
-DR-4   serious   A core reset closed the clock gates, so stale valid beats    Every clock gate is open while its reset is asserted, and    Bench run ``resets_core``;      partly
+DR-4   serious   A core reset closed the clock gates, so stale valid beats    Every clock gate is open while its reset is asserted, and    Bench run ``resets_core``;      passed
                  survived it and left east without a header, and random       the tile reset lasts at least eight cycles with the gates    four-state wake simulation
                  power-up state led the first blend pass after wake.          open.
 DR-5   serious   A fabric reset alone created a descriptor commit that        Both handshakes are four-phase with the request cleared by   Bench run ``resets_fab``        passed
