@@ -359,6 +359,146 @@ module dtc_tb;
   end
 
   // ==========================================================================
+  // SRAM accesses
+  // ==========================================================================
+
+  // The SRAM models count every access from one hash request to the next and
+  // from the end of each core reset. Such a span holds at most one frame,
+  // because the next hash request comes only after that frame has ended, and
+  // the BIST runs that end in it. A span touched by a core reset, and a frame
+  // span touched by a fabric reset, is not checked.
+  localparam int MARCH_READS  = 5;
+  localparam int MARCH_WRITES = 5;
+
+  frame_content access_request   = null;
+  frame_content access_frame     = null;
+  int           access_bist      = 0;
+  bit           access_core_hit  = 1'b1;
+  bit           access_fab_hit   = 1'b0;
+  logic         access_core_prev = 1'b0;
+  int           access_frames    = 0;
+  int           access_idle      = 0;
+  int           access_skipped   = 0;
+
+  initial fakeram7_2048x39_faults::counting = 1'b1;
+
+  function automatic void open_access_span();
+    fakeram7_2048x39_faults::clear_counts();
+    access_request  = u_fetch.current;
+    access_frame    = u_fetch.current;
+    access_bist     = 0;
+    access_core_hit = 1'b0;
+    access_fab_hit  = 1'b0;
+  endfunction
+
+  // Words of the panel: one compare read and write, then one coalescer read,
+  // before the March C- accesses of any BIST run. A band fallback ends the
+  // scan, so the coalescer reads only a raster prefix of the panel in a frame
+  // whose last window is that band.
+  function automatic void check_access_span();
+    frame_content f;
+    int           columns;
+    int           rows;
+    int           cells;
+    int           tx;
+    int           ty;
+    int           scanned;
+    int           coalesce;
+    int           total_reads;
+    int           total_writes;
+    int           shown;
+    bit           in_panel;
+    bit           word_ok;
+    int           want_head;
+    int           want_writes;
+    int           want_tail;
+    window_record band;
+    string        span;
+    string        place;
+    f       = access_frame;
+    columns = (f != null) ? ceil_div(f.width, TILE) : 0;
+    rows    = (f != null) ? ceil_div(f.height, TILE) : 0;
+    cells   = columns * rows;
+    span    = (f != null) ? $sformatf("frame %0d", f.number) : "idle span";
+    if (f != null) access_frames++;
+    else access_idle++;
+
+    for (int m = 0; m < LAYER_COUNT; m++) begin
+      if (!fakeram7_2048x39_faults::present[m]) begin
+        bench_fail($sformatf("SRAM access check: no model u_sram_%0d to count", m));
+        continue;
+      end
+      scanned      = -1;
+      total_reads  = 0;
+      total_writes = 0;
+      shown        = 0;
+      for (int a = 0; a < SRAM_WORDS; a++) begin
+        tx     = a % PANEL_COLUMNS;
+        ty     = a / PANEL_COLUMNS;
+        in_panel = (tx < columns) && (ty < rows);
+        total_reads  += fakeram7_2048x39_faults::reads[m][a];
+        total_writes += fakeram7_2048x39_faults::writes[m][a];
+        want_head    = in_panel ? 1 : 0;
+        want_writes  = want_head + MARCH_WRITES * access_bist;
+        coalesce     = fakeram7_2048x39_faults::reads[m][a] - want_head - MARCH_READS * access_bist;
+        want_tail    = (access_bist > 0) ? 1 : coalesce;
+        word_ok = fakeram7_2048x39_faults::head_reads[m][a] == want_head &&
+                  fakeram7_2048x39_faults::writes[m][a] == want_writes &&
+                  fakeram7_2048x39_faults::tail_reads[m][a] == want_tail &&
+                  (coalesce == 0 || (in_panel && coalesce == 1 && scanned < 0));
+        if (in_panel && coalesce == 0 && scanned < 0) scanned = ty * columns + tx;
+        if (!word_ok && shown < 4) begin
+          shown++;
+          place = in_panel ? "inside" : "outside";
+          bench_fail($sformatf("%s: SRAM %0d word %0d (tx %0d, ty %0d, %s the %0dx%0d grid) has %0d reads before its first write, %0d writes and %0d reads after the last, %0d reads in all, with %0d BIST runs",
+                               span, m, a, tx, ty, place, columns, rows,
+                               fakeram7_2048x39_faults::head_reads[m][a], fakeram7_2048x39_faults::writes[m][a],
+                               fakeram7_2048x39_faults::tail_reads[m][a], fakeram7_2048x39_faults::reads[m][a],
+                               access_bist));
+        end
+      end
+      if (scanned < 0) scanned = cells;
+      if (shown > 0) begin
+        bench_fail($sformatf("%s: SRAM %0d has %0d reads and %0d writes, expected %0d and %0d for a %0dx%0d grid with %0d BIST runs",
+                             span, m, total_reads, total_writes, cells + scanned + MARCH_READS * SRAM_WORDS * access_bist,
+                             cells + MARCH_WRITES * SRAM_WORDS * access_bist, columns, rows, access_bist));
+      end
+
+      // A shortened scan must end on the band tile.
+      if (f != null && scanned < cells && m == 0) begin
+        bench_note($sformatf("%s: the coalescer scan ended after %0d of %0d screen tiles", span, scanned, cells));
+      end
+      if (f != null && scanned < cells) begin
+        band = (f.windows.size() > 0) ? f.windows[f.windows.size() - 1] : null;
+        if (scanned == 0 || band == null || band.x0 != 0 || band.x1 != f.width - 1 || band.y1 != f.height - 1 ||
+            band.y0 != TILE * ((scanned - 1) / columns)) begin
+          bench_fail($sformatf("%s: the coalescer read SRAM %0d at only the first %0d of %0d screen tiles, and the frame ends on no band from that row",
+                               span, m, scanned, cells));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void close_access_span();
+    if (access_core_hit || (access_frame != null && (access_frame.aborted || access_fab_hit))) access_skipped++;
+    else check_access_span();
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (rst_core_n !== 1'b1) access_core_hit = 1'b1;
+    if (rst_fab_n !== 1'b1) access_fab_hit = 1'b1;
+    if (rst_core_n === 1'b1 && access_core_prev !== 1'b1) begin
+      close_access_span();
+      open_access_span();
+      access_frame = null;
+    end else if (u_fetch.current != access_request) begin
+      close_access_span();
+      open_access_span();
+    end
+    access_core_prev = rst_core_n;
+  end
+
+  // ==========================================================================
   // Register access
   // ==========================================================================
 
@@ -1062,6 +1202,7 @@ module dtc_tb;
     read_reg(REG_STATUS, data);
     if (!data[6] || !data[0]) bench_fail($sformatf("STATUS reads %08h during BIST", data));
     wait_event(EVENT_BIST_DONE, 16000, "BIST_DONE");
+    access_bist++;
 
     // March C- makes ten accesses to each of the 2,048 words, one a cycle,
     // and the specification gives about 20,500 cycles for the run.
@@ -1629,6 +1770,9 @@ module dtc_tb;
     if (u_east.expected.size() > 0) bench_fail($sformatf("%0d expected windows never sent", u_east.expected.size()));
     if (u_fetch.owed() > 0) bench_fail($sformatf("%0d west beats still owed at the end", u_fetch.owed()));
     repeat (200) @(posedge clk_core);
+    close_access_span();
+    bench_note($sformatf("SRAM accesses: %0d frames and %0d idle spans checked, %0d spans cut by a reset not checked",
+                         access_frames, access_idle, access_skipped));
     bench_note($sformatf("west: %0d hash and %0d window beats, %0d bubbles, %0d stalls starting in a bubble, %0d beats dropped by west_cancel",
                          u_fetch.hash_beats, u_fetch.window_beats, u_fetch.bubbles, u_fetch.bubble_stalls, u_fetch.dropped_beats));
     bench_note($sformatf("east: %0d windows, %0d pixel beats, %0d stall cycles, %0d of %0d hash passes with east_ready low",

@@ -85,6 +85,44 @@ package fakeram7_2048x39_faults;
     return data;
   endfunction
 
+  // ==========================================================================
+  // Access counts
+  // ==========================================================================
+
+  // With counting set, the model counts each access of every word. Head
+  // reads come before the first write of the word since the counts were
+  // cleared, and tail reads after its latest write.
+  bit        counting                  = 1'b0;
+  int        reads       [10][2048]    = '{default: '{default: 0}};
+  int        writes      [10][2048]    = '{default: '{default: 0}};
+  int        head_reads  [10][2048]    = '{default: '{default: 0}};
+  int        tail_reads  [10][2048]    = '{default: '{default: 0}};
+
+  function automatic void count_access(int macro_number, logic [10:0] word_address, logic write);
+    int a;
+    if (macro_number < 0 || macro_number > 9 || $isunknown(word_address) || $isunknown(write)) return;
+    a = int'(word_address);
+    if (write) begin
+      writes[macro_number][a]++;
+      tail_reads[macro_number][a] = 0;
+    end else begin
+      reads[macro_number][a]++;
+      tail_reads[macro_number][a]++;
+      if (writes[macro_number][a] == 0) head_reads[macro_number][a]++;
+    end
+  endfunction
+
+  function automatic void clear_counts();
+    for (int m = 0; m < 10; m++) begin
+      for (int a = 0; a < 2048; a++) begin
+        reads[m][a]      = 0;
+        writes[m][a]     = 0;
+        head_reads[m][a] = 0;
+        tail_reads[m][a] = 0;
+      end
+    end
+  endfunction
+
   function automatic bit coupled(int slot, int macro_number, logic [10:0] word_address, logic [38:0] old_word,
                                  logic [38:0] new_word);
     return slot_armed[slot] && kind[slot] == KIND_COUPLED && macro[slot] == macro_number &&
@@ -127,6 +165,8 @@ module fakeram7_2048x39 (
       end
       rd_out <= stuck(number, addr_in, mem[addr_in]);
     end
+
+    if (counting && ce_in === 1'b1) count_access(number, addr_in, we_in);
 
     // Faults that reach other words
     if (armed != 0) begin
