@@ -25,3 +25,5 @@ dtc_top,026,checks,13.2,0.0,-6.1,,,,b5c4b36,026_own_checks.rst
 dtc_top,027,route,6.5,0.0,10.2,0,0,5105.3,0b87d18,027_top_tile_hold.rst
 dtc_tile,028,signoff,36.9,0.0,13.3,0,,2348.7,03c9a7a,028_final_signoff.rst
 dtc_top,028,signoff,9.4,0.0,9.6,0,0,5105.3,03c9a7a,028_final_signoff.rst
+dtc_tile,029,signoff,36.9,0.0,13.3,0,,2348.7,db78ead,029_signoff_pass.rst
+dtc_top,029,signoff,9.4,0.0,9.6,0,0,5105.3,db78ead,029_signoff_pass.rst
