@@ -580,6 +580,19 @@ SRAMs and top logic, M7 straps, and an M8 and M9 mesh fed from bumps on a
 62 um) and carry VDD_SW and VSS. The others carry VDD and VSS. The bump map
 is a committed file.
 
+12.3 Outline
+------------
+
+The outline is frozen with the RTL. The die areas in the following table are
+upper limits of the sign-off, and a layout change must keep within them.
+
+========  ======================  =================  ======================
+Level     Die (um)                Die area (um2)     Limit (um2)
+========  ======================  =================  ======================
+Tile      49.572 x 74.520         3,694.1            3,695
+Top       163.296 x 673.920       110,048            110,050
+========  ======================  =================  ======================
+
 13. Timing budgets
 ==================
 

@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 49.572 x 74.520 um from 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3695

@@ -85,3 +85,8 @@ max = 287
 [[goal]]
 figure = "bench_west_to_east_cycles"
 max = 17
+
+# Outline at RTL freeze: 163.296 x 673.920 um, set by the tile column
+[[goal]]
+figure = "die_area_um2"
+max = 110050
