@@ -41,6 +41,12 @@ if {$corner eq "SS"} {
     set lef [open $lef_file]
     set lines [split [read $lef] \n]
     close $lef
+    # The bloat reaches past the die by half a spacing. Obstructions are
+    # clipped to the die, so that the top's wires may pass beside the tile.
+    set die [[ord::get_db_block] getDieArea]
+    set die_width  [ord::dbu_to_microns [$die dx]]
+    set die_height [ord::dbu_to_microns [$die dy]]
+
     set kept {}
     set in_obstruction 0
     set dropping 0
@@ -53,6 +59,12 @@ if {$corner eq "SS"} {
             set dropping 0
         } elseif {$in_obstruction && [regexp {^LAYER\s+(\S+)} $words -> layer]} {
             set dropping [expr {$layer eq $::env(SUPPLY_PIN_LAYER)}]
+        } elseif {$in_obstruction && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $words -> x0 y0 x1 y1]} {
+            set x0 [expr {max($x0, 0.0)}]
+            set y0 [expr {max($y0, 0.0)}]
+            set x1 [expr {min($x1, $die_width)}]
+            set y1 [expr {min($y1, $die_height)}]
+            set line [format "     RECT  %g %g %g %g ;" $x0 $y0 $x1 $y1]
         }
         if {!$dropping} {
             lappend kept $line
