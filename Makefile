@@ -99,18 +99,32 @@ top-ci:
 	done; \
 	test $$failed -eq 0
 
-CI_STEPS := model-check bench-check tile-bench-check tile-ci top-synth-early top-ci
+# Three lanes run side by side, each at its own pinned thread count: the
+# top's bench, the tile's bench, and the flow from the model through the
+# routed top. Steps of a lane run in order, and every step runs.
+CI_LANES := bench-check tile-bench-check "model-check tile-ci top-synth-early top-ci"
+CI_LOGS  := $(BUILD)/ci
 
-# Every step runs, and the last line counts them
 ci:
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@lane=0; \
+	for steps in $(CI_LANES); do \
+		lane=$$((lane + 1)); \
+		( for step in $$steps; do \
+			start=$$(date +%s); \
+			if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+				verdict=pass; else verdict=FAIL; fi; \
+			echo "$$step $$verdict $$(( $$(date +%s) - start ))" >> $(CI_LOGS)/lane_$$lane.txt; \
+		done ) & \
+	done; \
+	wait
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then \
-			passed=$$((passed + 1)); echo "=== $$step: pass"; \
-		else \
-			failed=$$((failed + 1)); echo "=== $$step: FAIL"; \
-		fi; \
+	for log in $(CI_LOGS)/lane_*.txt; do \
+		while read -r step verdict seconds; do \
+			echo "=== $$step"; cat $(CI_LOGS)/$$step.log; \
+			echo "=== $$step: $$verdict ($$seconds s)"; \
+			if [ "$$verdict" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+		done < $$log; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -eq 6
