@@ -36,7 +36,7 @@ module dtc_egress
 
   localparam int HEADER_DEPTH  = 2;
   localparam int HEADER_BITS   = 4 * COORD_BITS;
-  localparam int SKID_DEPTH    = 5;
+  localparam int SKID_DEPTH    = 6;
   localparam int SKID_BITS     = $clog2(SKID_DEPTH + 1);
   localparam int SKID_INDEX    = $clog2(SKID_DEPTH);
   localparam int COLUMN_BITS   = COORD_BITS - 3;
@@ -82,23 +82,46 @@ module dtc_egress
   end
 
   // ==========================================================================
+  // Lane registers
+  // ==========================================================================
+
+  // A tile holds its last beat while frozen, so a beat is taken only in the
+  // cycle after one in which the tiles advanced. Each lane register stands
+  // level with its tile, so that no tile output crosses the die to the skid
+  // buffer in the same cycle.
+  logic                   advanced;
+  logic [LANES-1:0]       lane_valid;
+  logic [EAST_BITS-1:0]   lane_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      advanced   <= 1'b0;
+      lane_valid <= '0;
+      lane_data  <= '0;
+    end else begin
+      advanced   <= tiles_advanced;
+      lane_valid <= advanced ? tile_east_valid : '0;
+      if (advanced) begin
+        lane_data <= tile_east_data;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Skid buffer
   // ==========================================================================
 
-  // A tile holds its last beat while frozen, so a beat is captured only in
-  // the cycle after one in which the tiles advanced.
-
   // Skid depth, by cycle count. room is loaded at edge m from the fill of
   // cycle m - 1, tile_run follows it in cycle m, the tiles' ctl_run and
-  // west_ready load it at edge m + 1, the tiles advance at edge m + 2 and
-  // the beat they then present is captured at edge m + 3. A capture at edge
-  // m + 3 thus needs a fill of at most 1 in cycle m - 1, and at most four
-  // beats (edges m to m + 3) arrive after that, so the fill never exceeds
-  // five when no beat leaves. With east_ready held at 1 each beat leaves one
-  // edge after its capture, the fill stays at 1 and the tiles never stall.
+  // west_ready load it at edge m + 1, the tiles advance at edge m + 2, the
+  // lane registers take the beat that they then present at edge m + 3 and
+  // the skid buffer captures it at edge m + 4. A capture at edge m + 4 thus
+  // needs a fill of at most 1 in cycle m - 1, and at most five beats (edges
+  // m to m + 4) arrive after that, so the fill never exceeds six when no
+  // beat leaves. With east_ready held at 1 each beat leaves one edge after
+  // its capture, the fill stays at 1 and the tiles never stall.
   // The registered east_ready is not used: it cannot promise that a beat
   // will leave, and stopping the tiles on it only costs throughput.
-  logic                   advanced;
   logic                   capture;
   logic [LANES-1:0]       skid_valid [SKID_DEPTH];
   logic [EAST_BITS-1:0]   skid_data  [SKID_DEPTH];
@@ -107,7 +130,7 @@ module dtc_egress
   logic [SKID_BITS-1:0]   skid_fill;
   logic                   skid_pop;
 
-  assign capture = advanced && (tile_east_valid != '0);
+  assign capture = (lane_valid != '0);
 
   function automatic logic [SKID_INDEX-1:0] skid_next(input logic [SKID_INDEX-1:0] index);
     return (index == SKID_INDEX'(SKID_DEPTH - 1)) ? '0 : index + 1'b1;
@@ -115,7 +138,6 @@ module dtc_egress
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      advanced <= 1'b0;
       for (int index = 0; index < SKID_DEPTH; index++) begin
         skid_valid[index] <= '0;
         skid_data[index]  <= '0;
@@ -125,10 +147,9 @@ module dtc_egress
       skid_fill        <= '0;
       room             <= 1'b0;
     end else begin
-      advanced <= tiles_advanced;
       if (capture) begin
-        skid_valid[skid_write_index] <= tile_east_valid;
-        skid_data[skid_write_index]  <= tile_east_data;
+        skid_valid[skid_write_index] <= lane_valid;
+        skid_data[skid_write_index]  <= lane_data;
         skid_write_index             <= skid_next(skid_write_index);
       end
       if (skid_pop) begin

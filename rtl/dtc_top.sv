@@ -694,8 +694,8 @@ module dtc_top
 
   // The paths from iso_en through the clamps are timed over two cycles, so
   // no register behind the clamps may take a tile output at the first edge
-  // after iso_en changes. The skid buffer captures under advanced, the
-  // signature strobe under hash_active and the signature select under
+  // after iso_en changes. The egress lane registers load under advanced,
+  // the signature strobe under hash_active and the signature select under
   // stage2_valid, and the strobe column is used only after a strobe. All
   // three must be off in that cycle, and the tiles must present no valid
   // beat or signature. In the cycle before the change and the one after it,
