@@ -86,9 +86,8 @@ module dtc_egress
   // ==========================================================================
 
   // A tile holds its last beat while frozen, so a beat is taken only in the
-  // cycle after one in which the tiles advanced. Each lane register stands
-  // level with its tile, so that no tile output crosses the die to the skid
-  // buffer in the same cycle.
+  // cycle after one in which the tiles advanced. These registers keep the
+  // tile outputs off the skid write enable, which spans the whole column.
   logic                   advanced;
   logic [LANES-1:0]       lane_valid;
   logic [EAST_BITS-1:0]   lane_data;
