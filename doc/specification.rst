@@ -63,7 +63,9 @@ with ``RECT_SLOTS`` at 4, because each of its 4,892 flops costs a flop and an
 inverter, and because the two descriptor copies and the five-entry skid buffer
 of 248-bit beats hold about 2,400 flops between them. The planned sizes are
 therefore 12,300 synthesized instances for the tile and 21,900 for the top,
-about 120,300 in all, and no function was added or removed to move them.
+about 120,300 in all, and no function was added or removed to move them. The
+lane registers and the sixth skid buffer entry of section 7 later brought the
+top to 23,507 synthesized instances and 5,386 flops.
 
 1.2 Sizing parameter
 --------------------
@@ -143,6 +145,24 @@ Every clock gate is open while the reset of its domain is asserted, so that a
 synchronous reset reaches every stage. No port accepts a transfer while the
 logic behind it is in reset.
 
+Registers power up in any state. Both resets must therefore be asserted at
+power-up, with their clocks running, for the four cycles given above. The AHB
+front end holds a transfer that starts during the fabric reset until the reset
+ends, so a data phase that it holds from power-up cannot be told from such a
+transfer. It is cleared either in the first cycle of the fabric reset, which
+the block sees only when ``rst_fab_n`` falls after the synchronizer has shown
+it high, or in a cycle of the reset in which ``ahb_hready`` is 1 and no
+transfer to the block starts.
+
+An AHB-Lite interconnect in reset selects its default slave, which drives
+``ahb_hready`` to 1, and its masters drive IDLE, so a power-up reset shared
+with the bus meets the second condition. Where ``ahb_hready`` is looped back
+from ``ahb_hreadyout`` with no interconnect, ``rst_fab_n`` must be high for at
+least three ``clk_fab`` cycles before it is first asserted. Otherwise a data
+phase held from power-up ends, when the reset ends, as a transfer that no
+master made, and a four-state simulation that starts from all X can keep
+``ahb_hreadyout`` unknown.
+
 2.4 Crossings
 -------------
 
@@ -163,6 +183,26 @@ The receiving synchronizers are cleared by their own domain's reset. Because
 both handshakes are four-phase and the request register of each sender is
 cleared by its own reset, a reset on either side never creates a request
 (section 9.4 of the interface specification gives the cases).
+
+The core takes a new status snapshot as soon as the fabric has acknowledged
+the last one. With each synchronizer counted at three cycles of its receiving
+clock, one round of the handshake takes at most 6 fabric and 8 core cycles,
+and the next request reaches the fabric within 3 more fabric cycles. The
+fabric therefore loads the snapshot that carries a change of a core status
+field within 8 core cycles and 9 fabric cycles of the change, 24.4 ns with the
+clocks of section 2.1, and shows it one fabric cycle later.
+
+The fabric compares the counts of each snapshot with those of the one before.
+A step of the frame, BIST, sleep or wake count sets ``FRAME_DONE``,
+``BIST_DONE``, ``ASLEEP`` or ``AWAKE`` in ``IRQ_STATUS``, but only when its
+snapshot is loaded while the fabric sees the core out of reset. A step that
+the core makes less than 8 core cycles and 9 fabric cycles before
+``rst_core_n`` is asserted can therefore be lost: its interrupt bit is not
+set, and the core reset clears the count. The frame control lowers its busy
+bit at the edge at which the frame count steps, so for a lost frame step the
+fabric's last snapshot shows the frame busy and ``IRQ_STATUS.ABORT`` is set
+instead. A step made earlier is loaded while the fabric still sees the core
+out of reset.
 
 3. Frame sequence
 =================
@@ -246,12 +286,13 @@ Tile west input register                          0
 Expansion to 10 bits                              1
 Five over stages, two edges each                  2 to 11
 Tile east output register                         12
-Top skid buffer entry, behind the clamp           13
-Top east output register                          14
+Top lane register, behind the clamp               13
+Top skid buffer entry                             14
+Top east output register                          15
 ================================================  =======
 
 A pixel that enters the tile west input register at edge 0 is presented on
-the east port after edge 14 when the east port does not stall. The
+the east port after edge 15 when the east port does not stall. The
 requirement is 17 at most.
 
 4.2 Hash pass
@@ -426,20 +467,33 @@ requests the window from the fetch engine and hands its header to the egress.
 The egress sends a header beat for each window, followed by the window's
 pixel beats in order. It counts the pixel beats of each window, rows x
 ceil(w / 8), and starts the next header only when the count is complete. The
-east output register is a skid buffer, so ``east_ready`` only enables
-registers there. A pixel beat is taken from the tiles only in a cycle after
-one in which the tiles advanced, since a frozen tile holds its last beat on
-its outputs.
+east output register is fed from a skid buffer, so ``east_ready`` only enables
+registers there.
 
-The fill of the skid buffer, registered, gives ``room``, and ``ctl_run`` in
-the blend pass is ``room``. Each tile registers ``ctl_run``, and the top
-register that drives ``west_ready`` loads the same value at the same edge, so
-``west_ready`` is 1 in exactly the cycles in which the tiles advance. The
-skid buffer has five entries, which hold the beats that are in flight while a
-stall reaches the tiles. ``east_ready`` enables only the east output register
-and the read side of the skid buffer. A registered copy of ``east_ready``
-could not promise that a beat leaves, so it is not used for ``room``.
-The hash pass sends nothing east and never waits for ``east_ready``.
+Each lane has a lane register behind its clamps, which loads the lane's
+``east_valid`` and ``east_data`` in a cycle after one in which the tiles
+advanced, since a frozen tile holds its last beat on its outputs. In every
+other cycle the lane valid is cleared. The skid buffer takes the eight lane
+registers as one beat at the next edge when any lane valid is 1. The lane
+registers keep the tile outputs off the skid buffer's write enable, which
+spans the whole column.
+
+The fill of the skid buffer, registered, gives ``room``, which is 1 while the
+fill is 1 or less, and ``ctl_run`` in the blend pass is ``room``. Each tile
+registers ``ctl_run``, and the top register that drives ``west_ready`` loads
+the same value at the same edge, so ``west_ready`` is 1 in exactly the cycles
+in which the tiles advance. The skid buffer holds the beats that are in flight
+while a stall reaches the tiles. A beat that enters the skid buffer at
+edge m + 4 was let through by ``room`` loaded at edge m. The tiles load that
+value into ``ctl_run`` at edge m + 1, advance at edge m + 2, and the lane
+registers take the beat at edge m + 3. That ``room`` needs a fill of 1 or less in cycle
+m - 1, and at most five beats (edges m to m + 4) enter after it, so the fill
+never exceeds six when no beat leaves and the skid buffer has six entries.
+With ``east_ready`` held at 1 each beat leaves one edge after it enters, the
+fill stays at 1, and the tiles never stall. ``east_ready`` enables only the
+east output register and the read side of the skid buffer. A registered copy
+of ``east_ready`` could not promise that a beat leaves, so it is not used for
+``room``. The hash pass sends nothing east and never waits for ``east_ready``.
 
 8. Fetch port
 =============
