@@ -185,10 +185,13 @@ with ideal clocks it takes the edge to arrive at the block's registers.
 ``rst_core_n`` and ``rst_fab_n`` are asynchronous and active low. Each is
 synchronized in its own domain, must be held for at least four cycles of its
 clock, and needs that clock running while it is asserted (specification,
-section 2.3). In the functional mode the constraints hold the wire from each
-reset port and from ``pmic_sw_ack`` to its first synchronizer stage to
-943 ps, and the wire from the register of ``pmic_sw_req`` to its port to
-943 ps, with no hold check on any of these four ports.
+section 2.3). Both must be asserted at power-up. Where ``ahb_hready`` is
+looped back from ``ahb_hreadyout`` with no interconnect, ``rst_fab_n`` must
+also be high for a few ``clk_fab`` cycles before it is first asserted, as that
+section gives. In the functional mode the constraints hold the wire from each
+reset port and from ``pmic_sw_ack`` to its first synchronizer stage to 943 ps,
+and the wire from the register of ``pmic_sw_req`` to its port to 943 ps, with
+no hold check on any of these four ports.
 
 5. Port timing
 ==============

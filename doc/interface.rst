@@ -265,6 +265,9 @@ Stall that starts in a fetch bubble               ``west_ready`` falls in the sa
 Core reset during a frame                         The frame ends, ``IRQ_STATUS.ABORT`` is set,
                                                   ``west_cancel`` runs, and the next frame is a
                                                   full refresh
+Count step just before a core reset               Its ``IRQ_STATUS`` bit can be lost within the
+                                                  window of section 2.4 of the specification. A
+                                                  frame then sets ``IRQ_STATUS.ABORT`` instead
 Core reset with a command in the slot             The command stays in the slot and is taken
                                                   once the core is idle after its reset
 Command write during a core reset                 Held until ``STATUS.CORE_RESET`` is 0
