@@ -27,3 +27,5 @@ dtc_tile,028,signoff,36.9,0.0,13.3,0,,2348.7,03c9a7a,028_final_signoff.rst
 dtc_top,028,signoff,9.4,0.0,9.6,0,0,5105.3,03c9a7a,028_final_signoff.rst
 dtc_tile,029,signoff,36.9,0.0,13.3,0,,2348.7,db78ead,029_signoff_pass.rst
 dtc_top,029,signoff,9.4,0.0,9.6,0,0,5105.3,db78ead,029_signoff_pass.rst
+dtc_top,035,synth,1.0,0.0,,,,,eb55fb1,035_egress_stage.rst
+dtc_top,035,bench,,,,,,,eb55fb1,035_egress_stage.rst
