@@ -128,3 +128,40 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -eq 6
+
+# ============================================================================
+# Release
+# ============================================================================
+
+# Both levels to GDS, the whole sign-off of the tile and then the top, the
+# own checks on those runs, and the release bars at both levels. Every step
+# runs, one sign-off at a time, and the last line counts them.
+# make signoff RECORD=--record renews runs/signoff.csv.
+SIGNOFF_JOBS := 8
+RECORD       ?=
+
+SIGNOFF_STEPS := \
+	"tile-gds tile-views tile-picture top-final" \
+	"SIGNOFF:signoff/dtc_tile.toml" \
+	"SIGNOFF:signoff/dtc_top.toml" \
+	"own-checks" \
+	"SIGNOFF:signoff/dtc_tile.toml --release --out $(BUILD)/signoff/dtc_tile.release" \
+	"SIGNOFF:signoff/dtc_top.toml --release --out $(BUILD)/signoff/dtc_top.release"
+
+.PHONY: signoff
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step ($$(date -u +%H:%M:%S))"; \
+		case "$$step" in \
+			SIGNOFF:*) command="$(SIGNOFF) run $${step#SIGNOFF:} -j $(SIGNOFF_JOBS) $(RECORD)";; \
+			*)         command="$(MAKE) --no-print-directory $$step";; \
+		esac; \
+		if $$command; then \
+			passed=$$((passed + 1)); echo "=== $$step: pass"; \
+		else \
+			failed=$$((failed + 1)); echo "=== $$step: FAIL"; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed ($$(date -u +%H:%M:%S))"; \
+	test $$failed -eq 0
