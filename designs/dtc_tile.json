@@ -25,51 +25,20 @@
     "sync": true
   },
   "bench": {
-    "top": "dtc_tb",
+    "top": "dtc_tile_tb",
     "files": [
-      "rtl/dtc_sync.sv",
-      "rtl/dtc_reset_sync.sv",
-      "rtl/dtc_clamp.sv",
-      "rtl/dtc_sram.sv",
-      "rtl/dtc_ahb_regs.sv",
-      "rtl/dtc_cdc.sv",
-      "rtl/dtc_power_seq.sv",
-      "rtl/dtc_frame_ctrl.sv",
-      "rtl/dtc_compare.sv",
-      "rtl/dtc_coalesce.sv",
-      "rtl/dtc_rect_queue.sv",
-      "rtl/dtc_egress.sv",
-      "rtl/dtc_bist.sv",
-      "rtl/dtc_top.sv",
-      "tb/fakeram7_2048x39.sv",
       "tb/dtc_tb_pkg.sv",
-      "tb/dtc_tb_ahb.sv",
-      "tb/dtc_tb_fetch.sv",
-      "tb/dtc_tb_east.sv",
-      "tb/dtc_tb_pmic.sv",
-      "tb/dtc_tb.sv"
+      "tb/dtc_tile_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=sprite",
-      "+test=split",
-      "+test=stalls",
-      "+test=lanes",
-      "+test=resets_core",
-      "+test=resets_fab",
-      "+test=bist",
-      "+test=power",
-      "+test=coalesce",
-      "+test=edges",
-      "+test=regs"
-    ],
-    "instance": "dut.u_tile_0"
+      "+test=hash +seed=1",
+      "+test=blend +seed=2",
+      "+test=passes +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dtc_model.py",

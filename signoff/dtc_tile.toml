@@ -5,6 +5,9 @@
 include = "signoff/dtc_tile.limits.toml"
 design  = "designs/dtc_tile.json"
 
+# The tile is judged by its own testbench alone. The top's testbench runs the
+# tile RTL in place in all eight tiles, and is judged with the top.
+
 [files]
 synth = "build/dtc_tile/1_synth.v"
 def   = "build/dtc_tile/6_final.def"
@@ -67,12 +70,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops and stitched on the layout database, and the RTL ties scan_out low"
-
-# ============================================================================
-# Tile testbench
-# ============================================================================
-
-[[extra_bench]]
-top      = "dtc_tile_tb"
-files    = ["tb/dtc_tb_pkg.sv", "tb/dtc_tile_tb.sv"]
-plusargs = ["+test=hash +seed=1", "+test=blend +seed=2", "+test=passes +seed=3"]
