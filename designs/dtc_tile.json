@@ -35,6 +35,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+test=workload",
       "+test=hash +seed=1",
       "+test=blend +seed=2",
       "+test=passes +seed=3"

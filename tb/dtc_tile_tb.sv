@@ -283,6 +283,7 @@ module dtc_tile_tb;
       fail($sformatf("%s: east_data %08h, expected %08h (valid %b) for%s", pass, east_data,
                      expected_rgb, stage_valid[LATENCY], describe_beat(stage_data[LATENCY])));
     if (east_valid === 1'b1) east_beats++;
+    if (scoring) score_east();
 
     // Signatures
     if (sig_valid === 1'b1) begin
@@ -531,6 +532,131 @@ module dtc_tile_tb;
   endtask
 
   // ==========================================================================
+  // Workload
+  // ==========================================================================
+
+  // Lane 0 of the top testbench's measured workload frame: a 2,560 x 64
+  // window in which every pixel of all six layers changes, one beat a cycle.
+  localparam int        WORKLOAD_WIDTH = 2560;
+  localparam int        WORKLOAD_ROWS  = 64;
+  localparam bit [31:0] WORKLOAD_SEED  = 32'h1000_0000;
+
+  typedef struct {
+    longint            taken_edge;
+    bit [RGB_BITS-1:0] rgb;
+  } expected_beat_t;
+
+  bit             scoring;
+  expected_beat_t scoreboard[$];
+  longint         scored_beats;
+  longint         first_beat_edge;
+  longint         last_beat_edge;
+  realtime        first_beat_time;
+  realtime        last_beat_time;
+  int             min_latency;
+  int             max_latency;
+
+  initial begin
+    scoring      = 1'b0;
+    scored_beats = 0;
+  end
+
+  function automatic bit [BEAT_BITS-1:0] workload_beat(int x, int y);
+    bit [BEAT_BITS-1:0] beat;
+    bit [31:0]          seed;
+    for (int l = 0; l < LAYER_COUNT; l++) begin
+      seed             = WORKLOAD_SEED | (32'h11 * (l + 1));
+      beat[32*l +: 32] = content_hash(seed, x, y);
+    end
+    return beat;
+  endfunction
+
+  // Every east beat of the window in order, each the blend of its own west
+  // beat and LATENCY edges after it was taken
+  function automatic void score_east();
+    expected_beat_t entry;
+    int             latency;
+    if (east_valid !== 1'b1) return;
+    if (scoreboard.size() == 0) begin
+      fail($sformatf("workload: east beat %0d with no west beat taken for it", scored_beats));
+      return;
+    end
+    entry   = scoreboard.pop_front();
+    latency = int'(edge_count - entry.taken_edge);
+    if (east_data !== entry.rgb)
+      fail($sformatf("workload: east beat %0d is %08h, the blend gives %08h", scored_beats, east_data, entry.rgb));
+    if (scored_beats == 0) begin
+      first_beat_edge = edge_count;
+      first_beat_time = $realtime;
+      min_latency     = latency;
+      max_latency     = latency;
+    end
+    if (latency < min_latency) min_latency = latency;
+    if (latency > max_latency) max_latency = latency;
+    last_beat_edge = edge_count;
+    last_beat_time = $realtime;
+    scored_beats++;
+  endfunction
+
+  task automatic run_workload();
+    expected_beat_t entry;
+    longint         beats;
+    longint         span;
+    real            per_beat;
+    int             x;
+    int             y;
+
+    // Prime the registered run with an empty pipeline
+    for (int i = 0; i < LATENCY + 4; i++) begin
+      next_cycle();
+      ctl_hash   = 1'b0;
+      ctl_run    = 1'b1;
+      west_valid = 1'b0;
+      west_data  = blend_data();
+    end
+    scoreboard.delete();
+    scored_beats = 0;
+    scoring      = 1'b1;
+
+    beats = 0;
+    for (y = 0; y < WORKLOAD_ROWS; y++) begin
+      for (x = 0; x < WORKLOAD_WIDTH; x += LANE_COUNT) begin
+        next_cycle();
+        if (!model_run) fail("workload: the registered run fell at full rate");
+        west_valid       = 1'b1;
+        west_data        = workload_beat(x, y);
+        entry.taken_edge = edge_count + 1;
+        entry.rgb        = blend_beat(west_data);
+        scoreboard.push_back(entry);
+        beats++;
+      end
+    end
+
+    for (int i = 0; i < LATENCY + 4; i++) begin
+      next_cycle();
+      west_valid = 1'b0;
+      west_data  = blend_data();
+    end
+    scoring = 1'b0;
+
+    // One east beat a cycle from the first to the last
+    span = last_beat_edge - first_beat_edge + 1;
+    if (scoreboard.size() != 0) fail($sformatf("workload: %0d west beats never left east", scoreboard.size()));
+    if (scored_beats != beats) fail($sformatf("workload: %0d east beats for %0d west beats", scored_beats, beats));
+    if (scored_beats == 0) return;
+    if (min_latency != LATENCY || max_latency != LATENCY)
+      fail($sformatf("workload: latency %0d to %0d edges, expected %0d", min_latency, max_latency, LATENCY));
+    if (span != scored_beats)
+      fail($sformatf("workload: %0d east beats over %0d edges", scored_beats, span));
+
+    per_beat = real'(span) / real'(scored_beats);
+    $display("FIGURE blend_start_ns %0.3f", first_beat_time);
+    $display("FIGURE blend_end_ns %0.3f", last_beat_time);
+    $display("FIGURE blend_cycles_per_beat %0.4f", per_beat);
+    $display("FIGURE blend_beats %0d", scored_beats);
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -541,7 +667,19 @@ module dtc_tile_tb;
     crc  = 32'hFFFF_FFFF;
     for (int i = 0; i < text.len(); i++) crc = crc_byte(crc, text.getc(i));
     if (~crc != 32'hCBF4_3926) fail($sformatf("reference CRC-32 of 123456789 is %08h", ~crc));
+
+    // Blend reference: widening, a clear top, half black, saturation and a
+    // stack of five equal layers
+    check_reference_blend({160'h0, 32'hFF20_4080}, {10'd514, 10'd257, 10'd128});
+    check_reference_blend({128'h0, 32'h8000_0000, 32'hFFFF_FFFF}, {10'd509, 10'd509, 10'd509});
+    check_reference_blend({128'h0, 32'h00FF_FFFF, 32'hFFFF_FFFF}, {10'd1023, 10'd1023, 10'd1023});
+    check_reference_blend({{5{32'h4010_2030}}, 32'hFF00_0000}, {10'd585, 10'd390, 10'd195});
   endtask
+
+  function automatic void check_reference_blend(bit [BEAT_BITS-1:0] beat, bit [RGB_BITS-1:0] expected);
+    if (blend_beat(beat) != expected)
+      fail($sformatf("reference blend of%s is %08h, expected %08h", describe_beat(beat), blend_beat(beat), expected));
+  endfunction
 
   task automatic test_hash();
     run_hash(4, -1, 20, 10);
@@ -568,6 +706,11 @@ module dtc_tile_tb;
     run_blend(500, 70, 20);
   endtask
 
+  task automatic test_workload();
+    measure_latency();
+    run_workload();
+  endtask
+
   initial begin
     string test;
     int    seed;
@@ -588,14 +731,16 @@ module dtc_tile_tb;
     apply_reset(RESET_CYCLES, 1'b0);
 
     case (test)
-      "hash":   test_hash();
-      "blend":  test_blend();
-      "passes": test_passes();
-      default:  fail($sformatf("unknown test %s", test));
+      "hash":     test_hash();
+      "blend":    test_blend();
+      "passes":   test_passes();
+      "workload": test_workload();
+      default:    fail($sformatf("unknown test %s", test));
     endcase
 
     for (int i = 0; i < 4; i++) next_cycle();
     bench_note($sformatf("%0d edges, %0d signature strobes, %0d east beats", edge_count, strobes, east_beats));
+    $display("FIGURE cycles %0d", edge_count);
     if (error_count == 0) $display("BENCH PASS");
     else $fatal(1, "BENCH FAIL: %0d errors", error_count);
     $finish;
