@@ -1,13 +1,9 @@
 name,figure,value
-dtc_tile,bench_bist_cycles,20511
-dtc_tile,bench_blend_cycles_per_beat,1.0007
-dtc_tile,bench_blend_end_ns,78876.8
-dtc_tile,bench_blend_start_ns,59565.1
-dtc_tile,bench_cycles,83900
-dtc_tile,bench_split_blend_cycles_per_beat,1.0009
-dtc_tile,bench_split_cycles_per_kpixel,247.47
-dtc_tile,bench_update_cycles_per_kpixel,250.57
-dtc_tile,bench_west_to_east_cycles,14
+dtc_tile,bench_blend_beats,20480
+dtc_tile,bench_blend_cycles_per_beat,1
+dtc_tile,bench_blend_end_ns,19397.3
+dtc_tile,bench_blend_start_ns,65.136
+dtc_tile,bench_cycles,20555
 dtc_tile,cell_area_um2,2348.69
 dtc_tile,core_area_um2,3694.11
 dtc_tile,die_area_um2,3694.11
