@@ -2,7 +2,7 @@
 # fill.tcl: filler cells in every gap of the rows
 # ============================================================================
 
-set input_db $::env(BUILD_DIR)/5_2_route.odb
+set input_db $::env(BUILD_DIR)/5_3_eco.odb
 source $::env(FLOW_COMMON)/load.tcl
 
 # Fillers only, after routing: decap cells carry M1 that the wires already
@@ -25,11 +25,11 @@ foreach row [$block getRows] {
     set rows [expr {$rows + double([$box dx]) * [$box dy]}]
 }
 set gap [expr {($rows - $used) / ($dbu * $dbu)}]
-set report [open $::env(BUILD_DIR)/reports/5_3_fill.txt w]
+set report [open $::env(BUILD_DIR)/reports/5_4_fill.txt w]
 puts $report [format "%-22s %.3f" unfilled_um2 $gap]
 close $report
 if {abs($gap) > 1e-6} {
     error "fill: $gap um2 of the rows is left unfilled"
 }
 
-write_db $::env(BUILD_DIR)/5_3_fill.odb
+write_db $::env(BUILD_DIR)/5_4_fill.odb

@@ -4,7 +4,7 @@
 
 set ::clock_tree_built 1
 set corners   $::env(REPAIR_CORNERS)
-set input_db  $::env(BUILD_DIR)/5_3_fill.odb
+set input_db  $::env(BUILD_DIR)/5_4_fill.odb
 set input_sdc $::env(SDC_FILE)
 source $::env(FLOW_COMMON)/load.tcl
 set_propagated_clock [all_clocks]

@@ -53,6 +53,10 @@ TILE_REPAIR = REPAIR_CORNERS="SS FF" SETUP_MARGIN=10 HOLD_MARGIN=15
 # Routing: capacity taken off each layer for global routing
 TILE_ROUTE = ROUTE_ADJUSTMENTS="M2 0.20 M3 0.25 M4 0.20 M5 0.15"
 
+# ECO on the extracted wires, in ps. Flat timing reads hold inside the
+# tiles about 6 ps worse than the tile alone, so hold keeps more.
+TILE_ECO = ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=8
+
 # Fill and views: fillers of each flavour, so that each gap takes the
 # implant of its neighbours
 TILE_FILL   = $(foreach vt,$(TILE_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -63,7 +67,8 @@ TILE_FINISH = FILL_CELLS="$(TILE_FILL)" SUPPLY_PIN_LAYER=M6
 TILE_CTS_SETTINGS    = $(TILE_SETTINGS) $(TILE_CTS)
 TILE_REPAIR_SETTINGS = $(TILE_CTS_SETTINGS) $(TILE_REPAIR)
 TILE_ROUTE_SETTINGS  = $(TILE_REPAIR_SETTINGS) $(TILE_ROUTE)
-TILE_FINAL_SETTINGS  = $(TILE_ROUTE_SETTINGS) $(TILE_FINISH)
+TILE_ECO_SETTINGS    = $(TILE_ROUTE_SETTINGS) $(TILE_ECO)
+TILE_FINAL_SETTINGS  = $(TILE_ECO_SETTINGS) $(TILE_FINISH)
 
 # Slow Liberty of the flavours in use, for the equivalence proof
 TILE_REF_LIBS = $(foreach vt,$(TILE_VT),$(foreach lib,SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz AO_$(vt)VT_SS_nldm_211120.lib.gz \
@@ -114,8 +119,11 @@ $(eval $(call tile_stage,4_1_cts,flow/dtc_tile/cts.tcl,$(TILE)/3_3_place.odb $(T
 $(eval $(call tile_stage,4_2_repair,flow/dtc_tile/repair.tcl,$(TILE)/4_1_cts.odb $(TILE_SDC),TILE_REPAIR_SETTINGS))
 $(eval $(call tile_stage,5_1_route_global,flow/dtc_tile/route_global.tcl,$(TILE)/4_2_repair.odb $(TILE_SDC),TILE_ROUTE_SETTINGS))
 $(eval $(call tile_stage,5_2_route,flow/dtc_tile/route.tcl,$(TILE)/5_1_route_global.odb $(TILE_SDC),TILE_ROUTE_SETTINGS))
-$(eval $(call tile_stage,5_3_fill,flow/dtc_tile/fill.tcl,$(TILE)/5_2_route.odb,TILE_FINAL_SETTINGS))
-$(eval $(call tile_stage,6_final,flow/dtc_tile/final.tcl,$(TILE)/5_3_fill.odb $(TILE_SDC),TILE_FINAL_SETTINGS))
+$(eval $(call tile_stage,5_3_eco,flow/dtc_tile/eco.tcl,$(TILE)/5_2_route.odb $(TILE_SDC) flow/common/eco.tcl,TILE_ECO_SETTINGS))
+$(eval $(call tile_stage,5_4_fill,flow/dtc_tile/fill.tcl,$(TILE)/5_3_eco.odb,TILE_FINAL_SETTINGS))
+$(eval $(call tile_stage,6_final,flow/dtc_tile/final.tcl,$(TILE)/5_4_fill.odb $(TILE_SDC),TILE_FINAL_SETTINGS))
+
+$(TILE)/5_3_eco.def $(TILE)/5_3_eco.v $(TILE)/5_3_eco.spef: $(TILE)/5_3_eco.odb ;
 
 $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb ;
 
@@ -123,7 +131,7 @@ $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb 
 # count: placement at 8, and from the clock tree on at 4, the counts of the
 # recorded runs 002 and 012.
 TILE_PLACE_STAGES  := 2_1_floorplan 2_2_scan 2_3_pdn 3_1_place_rough 3_2_scan_stitch 3_3_place
-TILE_LAYOUT_STAGES := 4_1_cts 4_2_repair 5_1_route_global 5_2_route 5_3_fill 6_final
+TILE_LAYOUT_STAGES := 4_1_cts 4_2_repair 5_1_route_global 5_2_route 5_3_eco 5_4_fill 6_final
 $(foreach stage,$(TILE_PLACE_STAGES),$(TILE)/stamps/$(stage) $(TILE)/$(stage).odb): private override THREADS := 8
 $(foreach stage,$(TILE_LAYOUT_STAGES) views,$(TILE)/stamps/$(stage) $(TILE)/$(stage).odb) $(TILE)/dtc_tile.lef: private override THREADS := 4
 
