@@ -18,7 +18,7 @@ CHANNEL_MAX_UM  := 10
 WEST_GAP_MAX_UM := 4.32
 
 # The newest layout of the top: final, routed or placed
-CHECK_TOP_STAGE   ?= $(firstword $(foreach stage,6_final 5_3_route 3_3_place,$(if $(wildcard $(CHECK_TOP)/$(stage).v),$(stage))))
+CHECK_TOP_STAGE   ?= $(firstword $(foreach stage,6_final 5_4_eco 5_3_route 3_3_place,$(if $(wildcard $(CHECK_TOP)/$(stage).v),$(stage))))
 CHECK_TOP_NETLIST ?= $(CHECK_TOP)/$(CHECK_TOP_STAGE).v
 CHECK_TOP_DEF     ?= $(CHECK_TOP)/$(CHECK_TOP_STAGE).def
 CHECK_TOP_SPEF    ?= $(CHECK_TOP)/$(CHECK_TOP_STAGE).spef

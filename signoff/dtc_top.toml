@@ -7,7 +7,7 @@ design  = "design.json"
 
 [files]
 synth = "build/dtc_top/1_synth.v"
-def   = "build/dtc_top/5_3_route.def"
+def   = "build/dtc_top/5_4_eco.def"
 gds   = "build/dtc_top/6_final.gds"
 
 # ============================================================================

@@ -8,7 +8,7 @@ TOP_SDC     := constraints/dtc_top.func.sdc
 TOP_MODES   := constraints/dtc_top.func.sdc constraints/dtc_top.shift.sdc
 TOP_CONFIG  := signoff/dtc_top.toml
 TOP_BUMPS   := flow/dtc_top/bumps.csv
-TOP_COMMON  := $(wildcard flow/common/*.tcl) flow/dtc_top/query.tcl
+TOP_COMMON  := $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl)) flow/dtc_top/query.tcl
 TOP_THREADS := 4
 
 TOP_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
@@ -101,10 +101,14 @@ TOP_CLOCK = \
 TOP_FILL  = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 TOP_ROUTE = FILL_CELLS="$(foreach vt,$(TOP_VT),$(foreach cell,$(TOP_FILL),$(cell)_ASAP7_75t_$(vt)))"
 
+# ECO on the extracted wires, in ps, with the tile pins padded as above
+TOP_ECO = ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=3
+
 # Each stage behind the tree stamps the settings up to its own, so that a
 # change restarts the flow from the stage that reads it.
 TOP_CLOCK_SETTINGS = $(TOP_SETTINGS) $(TOP_CLOCK)
 TOP_ROUTE_SETTINGS = $(TOP_CLOCK_SETTINGS) $(TOP_ROUTE)
+TOP_ECO_SETTINGS   = $(TOP_ROUTE_SETTINGS) $(TOP_ECO)
 
 # Estimated loads of the grid before placement: 9 mW a tile, the top end of
 # the 8 to 9 mW that 100 um of the column draws, each SRAM at 3 mW, and the
@@ -182,7 +186,10 @@ $(eval $(call top_late_stage,5_1_global_route,flow/dtc_top/global_route.tcl,$(TO
 $(eval $(call top_late_stage,5_2_fill,flow/dtc_top/fill.tcl,$(TOP)/5_1_global_route.odb,TOP_ROUTE_SETTINGS))
 $(eval $(call top_late_stage,5_3_route,flow/dtc_top/route.tcl,$(TOP)/5_2_fill.odb $(TOP_SDC),TOP_ROUTE_SETTINGS))
 
+$(eval $(call top_late_stage,5_4_eco,flow/dtc_top/eco.tcl,$(TOP)/5_3_route.odb $(TOP_SDC) flow/common/eco.tcl,TOP_ECO_SETTINGS))
+
 $(TOP)/5_3_route.v: $(TOP)/5_3_route.odb ;
+$(TOP)/5_4_eco.v $(TOP)/5_4_eco.spef: $(TOP)/5_4_eco.odb ;
 
 # ============================================================================
 # GDS
@@ -197,14 +204,14 @@ TOP_KIT_GDS   = $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
 TOP_TILE_GDS  = $(TOP_TILE)/6_final.gds
 TOP_BOXES     = fakeram7_2048x39
 
-$(TOP)/stamps/6_gds: flow/dtc_top/stream.py $(TOP)/5_3_route.def $(TOP_TILE_GDS) FORCE
+$(TOP)/stamps/6_gds: flow/dtc_top/stream.py $(TOP)/5_4_eco.def $(TOP_TILE_GDS) FORCE
 	$(call stamp,$(TOP_LEFS) $(TOP_KIT_GDS) $(TOP_BOXES))
 
 $(TOP)/6_final.gds: $(TOP)/stamps/6_gds
 	@echo "dtc_top: gds"
 	@klayout -zz -r flow/dtc_top/stream.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lefs="$(TOP_LEFS)" -rd gds_files="$(TOP_KIT_GDS)" -rd block_gds="$(TOP_TILE_GDS)" \
-		-rd boxes="$(TOP_BOXES)" -rd def_file=$(TOP)/5_3_route.def -rd out=$@ > $(TOP)/logs/6_gds.log 2>&1 \
+		-rd boxes="$(TOP_BOXES)" -rd def_file=$(TOP)/5_4_eco.def -rd out=$@ > $(TOP)/logs/6_gds.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
 	@tail -1 $(TOP)/logs/6_gds.log
 
@@ -272,11 +279,11 @@ $(TOP)/reports/check_floorplan.txt: $(TOP)/stamps/check_floorplan
 
 # The same targets on the filled and routed layout, whose repair and hold
 # buffers must also keep out of the macros' halos
-$(TOP)/stamps/check_final: scripts/check_top_floorplan.tcl $(TOP)/5_3_route.def $(TOP_BUMPS) $(TOP_CONFIG) FORCE
+$(TOP)/stamps/check_final: scripts/check_top_floorplan.tcl $(TOP)/5_4_eco.def $(TOP_BUMPS) $(TOP_CONFIG) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 
 $(TOP)/reports/check_final.txt: $(TOP)/stamps/check_final
-	$(TOP_SETTINGS) INPUT_DEF=$(CURDIR)/$(TOP)/5_3_route.def SIGNOFF_CONFIG=$(CURDIR)/$(TOP_CONFIG) REPORT=$(CURDIR)/$@ \
+	$(TOP_SETTINGS) INPUT_DEF=$(CURDIR)/$(TOP)/5_4_eco.def SIGNOFF_CONFIG=$(CURDIR)/$(TOP_CONFIG) REPORT=$(CURDIR)/$@ \
 		$(call openroad,scripts/check_top_floorplan.tcl,$(TOP)/logs/check_final.log) \
 		|| { tail -30 $(TOP)/logs/check_final.log; exit 1; }
 	@cat $@
@@ -299,8 +306,8 @@ $(TOP)/dtc_top_grid.png: flow/dtc_top/picture.tcl $(TOP)/2_3_pdn.def
 		|| { tail -20 $(TOP)/logs/picture_grid.log; exit 1; }
 
 # The routed top, small enough for the run records, without fillers
-$(TOP)/dtc_top_final.png: flow/dtc_top/picture.tcl $(TOP)/5_3_route.def
-	$(TOP_SETTINGS) PICTURE_DEF=$(CURDIR)/$(TOP)/5_3_route.def PICTURE_PNG=$(CURDIR)/$@ \
+$(TOP)/dtc_top_final.png: flow/dtc_top/picture.tcl $(TOP)/5_4_eco.def
+	$(TOP_SETTINGS) PICTURE_DEF=$(CURDIR)/$(TOP)/5_4_eco.def PICTURE_PNG=$(CURDIR)/$@ \
 		PICTURE_RESOLUTION=0.6 PICTURE_SHOW="Instances/Physical/* false;Nets/Power false;Nets/Ground false" \
 		QT_QPA_PLATFORM=offscreen $(call openroad,flow/dtc_top/picture.tcl,$(TOP)/logs/picture_final.log) \
 		|| { tail -20 $(TOP)/logs/picture_final.log; exit 1; }
@@ -317,7 +324,7 @@ top-pdn:       $(TOP)/2_3_pdn.odb
 top-ir-grid:   $(TOP)/reports/ir_grid.txt
 top-place:     $(TOP)/3_3_place.odb
 top-cts:       $(TOP)/4_1_cts.odb
-top-route:     $(TOP)/5_3_route.odb
+top-route:     $(TOP)/5_4_eco.odb
 top-gds:       $(TOP)/6_final.gds
 top-checks:    $(TOP)/reports/checks.txt $(TOP)/reports/check_floorplan.txt
 top-picture:   $(TOP)/dtc_top_place.png $(TOP)/dtc_top_grid.png
@@ -345,9 +352,7 @@ TOP_VIEW_CORNERS := SS TT FF
 TOP_VIEW_LIBS    := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEW_DIR)/dtc_top_$(corner).lib)
 TOP_TILE_LIBS    := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_TILE)/dtc_tile_$(corner).lib)
 
-$(TOP)/5_3_route.spef: $(TOP)/5_3_route.odb ;
-
-$(TOP_VIEW_DIR)/stamps/views: flow/dtc_top/views.tcl $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_SDC) \
+$(TOP_VIEW_DIR)/stamps/views: flow/dtc_top/views.tcl $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP_SDC) \
 		$(TOP_TILE_LIBS) $(TOP_COMMON) FORCE
 	$(call stamp,$(TOP_SETUP) $(TOP_VIEW_CORNERS) $(LAYOUT_VERSION))
 
@@ -374,8 +379,8 @@ HANDOFF_FILES = \
 	dtc_top.gds=$(TOP)/6_final.gds \
 	dtc_top.lef=$(TOP_VIEW_DIR)/dtc_top.lef \
 	$(foreach corner,$(TOP_VIEW_CORNERS),dtc_top_$(corner).lib=$(TOP_VIEW_DIR)/dtc_top_$(corner).lib) \
-	dtc_top.v=$(TOP)/5_3_route.v \
-	dtc_top.spef=$(TOP)/5_3_route.spef \
+	dtc_top.v=$(TOP)/5_4_eco.v \
+	dtc_top.spef=$(TOP)/5_4_eco.spef \
 	dtc_top.func.sdc=constraints/dtc_top.func.sdc \
 	dtc_top.shift.sdc=constraints/dtc_top.shift.sdc \
 	dtc_top.upf=rtl/dtc_top.upf \
