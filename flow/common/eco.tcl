@@ -203,12 +203,12 @@ proc eco_detailed_route {markers_file} {
 }
 
 # ============================================================================
-# Round
+# Rounds
 # ============================================================================
 
 # One round: the repair commands, legalization of what they added or
 # resized, fill again where the level has it, and the touched nets routed
-# again. Returns the counts of the round. Router or antenna violations stop
+# again. Returns the nets routed again. Router or antenna violations stop
 # the stage.
 proc eco_round {repair fill_cells markers_file} {
     file delete $markers_file
@@ -222,8 +222,6 @@ proc eco_round {repair fill_cells markers_file} {
     uplevel #0 $repair
 
     lassign [eco_cell_changes $cells_before [eco_cells]] added removed resized
-    set counts [dict create cells_added [llength $added] cells_removed [llength $removed] \
-        cells_resized [llength $resized] nets_rerouted 0]
     if {[llength $added] || [llength $removed] || [llength $resized]} {
         eco_legalize [concat $added $resized]
     }
@@ -235,27 +233,70 @@ proc eco_round {repair fill_cells markers_file} {
     set touched [eco_touched_nets $nets_before $cells_before]
     eco_destroy_wires $touched
     global_route -end_incremental
-
     if {[llength $touched]} {
         set touched [lsort -unique [concat $touched [eco_detailed_route $markers_file]]]
     }
-    dict set counts nets_rerouted [llength $touched]
 
     set violations [eco_route_markers $markers_file]
     set antennas   [check_antennas]
-    dict set counts router_violations  $violations
-    dict set counts antenna_violations $antennas
     if {$violations || $antennas} {
         error "eco: $violations router violations and $antennas antenna violations"
     }
-    return $counts
+    return $touched
+}
+
+proc eco_write {output} {
+    write_db      $output.odb
+    write_def     $output.def
+    write_verilog $output.v
+}
+
+# Rounds until nothing is below the margins, a round changes nothing or
+# ECO_ROUNDS have run. $figures is the command that gives the level's
+# figures, and the repair commands read ::misses. The database is written
+# ahead of each extraction, so with nothing to repair it goes on as routed.
+proc eco_run {stage output repair fill_cells figures title} {
+    set markers_file $::env(BUILD_DIR)/reports/${stage}_drc.rpt
+    eco_write $output
+    eco_read_wires $output.spef
+    set before [uplevel #0 $figures]
+    set after  $before
+    set ::misses [eco_misses $before $::setup_margin $::hold_margin]
+    set cells_before [eco_cells]
+    set rerouted {}
+    set round 0
+
+    while {[llength $::misses] && $round < $::env(ECO_ROUNDS)} {
+        incr round
+        puts "eco: round $round, repairing [join $::misses {, }]"
+        set touched [eco_round $repair $fill_cells $markers_file]
+        if {![llength $touched]} { break }
+        foreach net $touched { dict set rerouted $net 1 }
+        eco_write $output
+        eco_read_wires $output.spef
+        set after [uplevel #0 $figures]
+        set ::misses [eco_misses $after $::setup_margin $::hold_margin]
+    }
+
+    set rounds [expr {$round == 1 ? "1 round" : "$round rounds"}]
+    if {!$round} {
+        set verdict "nothing to repair"
+    } elseif {[llength $::misses]} {
+        set verdict "left [join $::misses {, }] after $rounds"
+    } else {
+        set verdict "repaired in $rounds"
+    }
+    lassign [eco_cell_changes $cells_before [eco_cells]] added removed resized
+    set counts [dict create rounds $round cells_added [llength $added] cells_removed [llength $removed] \
+        cells_resized [llength $resized] nets_rerouted [dict size $rerouted]]
+    eco_table $::env(BUILD_DIR)/reports/${stage}_table.txt $title $verdict $before $after $counts
 }
 
 # ============================================================================
 # Report
 # ============================================================================
 
-# Figures before and after, then the counts of the round
+# Figures before and after, then the counts of the rounds
 proc eco_table {file title verdict figures_before figures_after counts} {
     set report [open $file w]
     puts $report "$title: $verdict"

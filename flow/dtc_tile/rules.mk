@@ -55,7 +55,7 @@ TILE_ROUTE = ROUTE_ADJUSTMENTS="M2 0.20 M3 0.25 M4 0.20 M5 0.15"
 
 # ECO on the extracted wires, in ps. Flat timing reads hold inside the
 # tiles about 6 ps worse than the tile alone, so hold keeps more.
-TILE_ECO = ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=8
+TILE_ECO = ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=8 ECO_ROUNDS=3
 
 # Fill and views: fillers of each flavour, so that each gap takes the
 # implant of its neighbours

@@ -13,11 +13,6 @@ proc eco_constraints {} {
     read_constraints
 }
 
-set stage        5_4_eco
-set output       [file rootname $::env(OUTPUT_DB)]
-set setup_margin $::env(ECO_SETUP_MARGIN)
-set hold_margin  $::env(ECO_HOLD_MARGIN)
-
 # Hold at the tile pins counts with the padding of the flow's own repair,
 # so that flat timing keeps its margin there.
 set tile_clock_pins [get_pins u_tile_*/clk_core]
@@ -33,51 +28,26 @@ proc padded_figures {figures} {
 }
 
 # ============================================================================
-# Timing as routed
-# ============================================================================
-
-eco_read_wires $output.spef
-set before [padded_figures [eco_figures]]
-set misses [eco_misses $before $setup_margin $hold_margin]
-set counts [dict create cells_added 0 cells_removed 0 cells_resized 0 nets_rerouted 0]
-
-# ============================================================================
 # Repair
 # ============================================================================
 
-# Nothing below the margins leaves the routed top as it is. A repair takes
-# the fill out, and puts it back around the legalized cells before routing.
-if {[llength $misses]} {
-    puts "eco: repairing [join $misses {, }]"
-    set repair {
-        if {[llength [lsearch -all -glob $misses *_violations*]]} {
-            repair_design
-        }
-        repair_timing -setup -setup_margin $setup_margin
-        set_clock_uncertainty -hold $tile_pin_uncertainty $tile_clock_pins
-        repair_timing -hold -hold_margin $hold_margin
-        unset_clock_uncertainty -hold $tile_clock_pins
+set stage        5_4_eco
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+
+# Long-wire buffers cost setup, so the electrical repair runs only where
+# slew, capacitance or fanout fails. A round takes the fill out and puts
+# it back around the legalized cells before routing.
+set repair {
+    if {[llength [lsearch -all -glob $misses *_violations*]]} {
+        repair_design
     }
-    set counts [eco_round $repair $::env(FILL_CELLS) $::env(BUILD_DIR)/reports/${stage}_drc.rpt]
+    repair_timing -setup -setup_margin $setup_margin
+    set_clock_uncertainty -hold $tile_pin_uncertainty $tile_clock_pins
+    repair_timing -hold -hold_margin $hold_margin
+    unset_clock_uncertainty -hold $tile_clock_pins
 }
 
-# ============================================================================
-# Results
-# ============================================================================
-
-# Written ahead of the new extraction
-write_db      $output.odb
-write_def     $output.def
-write_verilog $output.v
-
-set verdict "nothing to repair"
-set after   $before
-if {[llength $misses]} {
-    eco_read_wires $output.spef
-    set after [padded_figures [eco_figures]]
-    set left  [eco_misses $after $setup_margin $hold_margin]
-    set verdict [expr {[llength $left] ? "left [join $left {, }]" : "repaired"}]
-}
-eco_table $::env(BUILD_DIR)/reports/${stage}_table.txt \
-    "dtc_top $stage, margins $setup_margin ps setup and $hold_margin ps hold" $verdict $before $after $counts
+eco_run $stage [file rootname $::env(OUTPUT_DB)] $repair $::env(FILL_CELLS) {padded_figures [eco_figures]} \
+    "dtc_top $stage, margins $setup_margin ps setup and $hold_margin ps hold"
 report_stage $stage "propagated clocks, extracted wires"

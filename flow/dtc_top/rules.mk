@@ -102,7 +102,7 @@ TOP_FILL  = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 TOP_ROUTE = FILL_CELLS="$(foreach vt,$(TOP_VT),$(foreach cell,$(TOP_FILL),$(cell)_ASAP7_75t_$(vt)))"
 
 # ECO on the extracted wires, in ps, with the tile pins padded as above
-TOP_ECO = ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=3
+TOP_ECO = ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=3 ECO_ROUNDS=3
 
 # Each stage behind the tree stamps the settings up to its own, so that a
 # change restarts the flow from the stage that reads it.
