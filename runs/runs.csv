@@ -27,9 +27,9 @@ dtc_tile,028,signoff,36.9,0.0,13.3,0,,2348.7,03c9a7a,028_final_signoff.rst
 dtc_top,028,signoff,9.4,0.0,9.6,0,0,5105.3,03c9a7a,028_final_signoff.rst
 dtc_tile,029,signoff,36.9,0.0,13.3,0,,2348.7,db78ead,029_signoff_pass.rst
 dtc_top,029,signoff,9.4,0.0,9.6,0,0,5105.3,db78ead,029_signoff_pass.rst
-dtc_tile,034,eco,31.4,0.0,13.2,0,0,2348.7,03c82c5,034_eco_stage.rst
-dtc_top,034,eco,6.5,0.0,10.2,0,0,5105.3,03c82c5,034_eco_stage.rst
-dtc_tile,034,eco trial,39.8,0.0,19.9,0,0,2393.8,03c82c5,034_eco_stage.rst
-dtc_top,034,eco trial,10.5,0.0,17.9,0,0,5223.9,03c82c5,034_eco_stage.rst
+dtc_tile,034,eco,31.4,0.0,13.2,0,0,2348.7,cc0ccf5,034_eco_stage.rst
+dtc_top,034,eco,6.5,0.0,10.2,0,0,5105.3,cc0ccf5,034_eco_stage.rst
+dtc_tile,034,eco trial,40.3,0.0,21.3,0,0,2422.7,cc0ccf5,034_eco_stage.rst
+dtc_top,034,eco trial,10.5,0.0,17.9,0,0,5223.9,cc0ccf5,034_eco_stage.rst
 dtc_tile,034,signoff timing,36.9,0.0,13.3,,,2348.7,03c82c5,034_eco_stage.rst
 dtc_top,034,signoff timing,9.4,0.0,9.6,,,5105.3,03c82c5,034_eco_stage.rst
