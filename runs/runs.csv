@@ -30,3 +30,9 @@ dtc_top,029,signoff,9.4,0.0,9.6,0,0,5105.3,db78ead,029_signoff_pass.rst
 dtc_top,035,synth,1.0,0.0,,,,,eb55fb1,035_egress_stage.rst
 dtc_top,035,bench,,,,,,,eb55fb1,035_egress_stage.rst
 dtc_tile,036,bench,,,,,,,b4ef4f5,036_tile_own_bench.rst
+dtc_tile,034,eco,31.4,0.0,13.2,0,0,2348.7,cc0ccf5,034_eco_stage.rst
+dtc_top,034,eco,6.5,0.0,10.2,0,0,5105.3,cc0ccf5,034_eco_stage.rst
+dtc_tile,034,eco trial,40.3,0.0,21.3,0,0,2422.7,cc0ccf5,034_eco_stage.rst
+dtc_top,034,eco trial,10.5,0.0,17.9,0,0,5223.9,cc0ccf5,034_eco_stage.rst
+dtc_tile,034,signoff timing,36.9,0.0,13.3,,,2348.7,03c82c5,034_eco_stage.rst
+dtc_top,034,signoff timing,9.4,0.0,9.6,,,5105.3,03c82c5,034_eco_stage.rst

@@ -1,0 +1,53 @@
+# ============================================================================
+# eco.tcl: repair of the routed top on extracted wires
+# ============================================================================
+
+source [file dirname [info script]]/corners.tcl
+source $::env(FLOW_COMMON)/eco.tcl
+set ::clock_tree_built 1
+set corners $::env(TIMING_CORNERS)
+
+# The tiles are timed by their views, and the extraction holds the top's
+# own wires only.
+proc eco_constraints {} {
+    read_constraints
+}
+
+# Hold at the tile pins counts with the padding of the flow's own repair,
+# so that flat timing keeps its margin there.
+set tile_clock_pins [get_pins u_tile_*/clk_core]
+set tile_pin_uncertainty [expr {$::env(HOLD_UNCERTAINTY) + $::env(TILE_HOLD_EXTRA)}]
+
+proc padded_figures {figures} {
+    set_clock_uncertainty -hold $::tile_pin_uncertainty $::tile_clock_pins
+    foreach scene $::corners {
+        dict set figures "hold_wns_ps $scene, tile pins padded" [format %.1f [worst_slack -min -corner $scene]]
+    }
+    unset_clock_uncertainty -hold $::tile_clock_pins
+    return $figures
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+set stage        5_4_eco
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+
+# Long-wire buffers cost setup, so the electrical repair runs only where
+# slew, capacitance or fanout fails. A round takes the fill out and puts
+# it back around the legalized cells before routing.
+set repair {
+    if {[llength [lsearch -all -glob $misses *_violations*]]} {
+        repair_design
+    }
+    repair_timing -setup -setup_margin $setup_margin
+    set_clock_uncertainty -hold $tile_pin_uncertainty $tile_clock_pins
+    repair_timing -hold -hold_margin $hold_margin
+    unset_clock_uncertainty -hold $tile_clock_pins
+}
+
+eco_run $stage [file rootname $::env(OUTPUT_DB)] $repair $::env(FILL_CELLS) {padded_figures [eco_figures]} \
+    "dtc_top $stage, margins $setup_margin ps setup and $hold_margin ps hold"
+report_stage $stage "propagated clocks, extracted wires"
