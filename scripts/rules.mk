@@ -17,17 +17,17 @@ SLVT_LIMIT_PCT  := 35
 CHANNEL_MAX_UM  := 10
 WEST_GAP_MAX_UM := 4.32
 
-# The newest layout of the top: final, routed or placed
-CHECK_TOP_STAGE   ?= $(firstword $(foreach stage,6_final 5_3_route 3_3_place,$(if $(wildcard $(CHECK_TOP)/$(stage).v),$(stage))))
+# The top's last stage, else its routed or placed layout
+CHECK_TOP_STAGE   ?= $(firstword $(foreach stage,$(TOP_LAST_STAGE) 5_3_route 3_3_place,$(if $(wildcard $(CHECK_TOP)/$(stage).v),$(stage))))
 CHECK_TOP_NETLIST ?= $(CHECK_TOP)/$(CHECK_TOP_STAGE).v
 CHECK_TOP_DEF     ?= $(CHECK_TOP)/$(CHECK_TOP_STAGE).def
 CHECK_TOP_SPEF    ?= $(CHECK_TOP)/$(CHECK_TOP_STAGE).spef
 CHECK_TOP_REPORT  ?= $(CHECK_TOP)/reports/$(CHECK_TOP_STAGE).txt
 
 # The tile's final layout and its sign-off run
-CHECK_TILE_NETLIST ?= $(CHECK_TILE)/6_final.v
-CHECK_TILE_DEF     ?= $(CHECK_TILE)/6_final.def
-CHECK_TILE_SPEF    ?= $(CHECK_TILE)/6_final.spef
+CHECK_TILE_NETLIST ?= $(CHECK_TILE)/$(TILE_LAST_STAGE).v
+CHECK_TILE_DEF     ?= $(CHECK_TILE)/$(TILE_LAST_STAGE).def
+CHECK_TILE_SPEF    ?= $(CHECK_TILE)/$(TILE_LAST_STAGE).spef
 CHECK_TILE_RUN     ?= $(BUILD)/signoff/dtc_tile
 
 CHECK_SRAM_LEF  := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef

@@ -10,6 +10,10 @@ TILE_MODES  := constraints/dtc_tile.func.sdc constraints/dtc_tile.shift.sdc
 TILE_CONFIG := signoff/dtc_tile.toml
 TILE_COMMON := flow/common/load.tcl flow/common/scan_map.tcl flow/common/report.tcl
 
+# The last stage of the layout, whose database the GDS, views, checks and
+# hand-off read. An ECO stage takes its place here.
+TILE_LAST_STAGE := 6_final
+
 # ============================================================================
 # Settings
 # ============================================================================
@@ -118,6 +122,7 @@ $(eval $(call tile_stage,5_3_fill,flow/dtc_tile/fill.tcl,$(TILE)/5_2_route.odb,T
 $(eval $(call tile_stage,6_final,flow/dtc_tile/final.tcl,$(TILE)/5_3_fill.odb $(TILE_SDC),TILE_FINAL_SETTINGS))
 
 $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb ;
+$(TILE)/$(TILE_LAST_STAGE).def $(TILE)/$(TILE_LAST_STAGE).v $(TILE)/$(TILE_LAST_STAGE).spef: $(TILE)/$(TILE_LAST_STAGE).odb ;
 
 # Thread counts are pinned, since a stage repeats exactly only at a fixed
 # count: placement at 8, and from the clock tree on at 4, the counts of the
@@ -137,11 +142,11 @@ TILE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,$(TILE_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_GDS  = $(foreach vt,$(TILE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(TILE)/6_final.gds: flow/common/stream.py $(TILE)/6_final.def
+$(TILE)/6_final.gds: flow/common/stream.py $(TILE)/$(TILE_LAST_STAGE).def
 	@echo "dtc_tile: gds"
 	@klayout -zz -r flow/common/stream.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lefs="$(TILE_LEFS)" -rd gds_files="$(TILE_GDS)" \
-		-rd def_file=$(TILE)/6_final.def -rd out=$@ > $(TILE)/logs/6_gds.log 2>&1 \
+		-rd def_file=$(TILE)/$(TILE_LAST_STAGE).def -rd out=$@ > $(TILE)/logs/6_gds.log 2>&1 \
 		|| { tail -20 $(TILE)/logs/6_gds.log; exit 1; }
 	@tail -1 $(TILE)/logs/6_gds.log
 
@@ -215,13 +220,15 @@ $(TILE)/equiv/pass: $(TILE)/stamps/equiv
 
 # Abstract and timing models of the routed tile, one corner a session, from
 # the constraints without their driving cells
-$(TILE)/stamps/views: flow/dtc_tile/views.tcl $(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_SDC) $(TILE_COMMON) FORCE
-	$(call stamp,$(TILE_FINAL_SETTINGS) $(LAYOUT_VERSION))
+$(TILE)/stamps/views: flow/dtc_tile/views.tcl $(TILE)/$(TILE_LAST_STAGE).odb $(TILE)/$(TILE_LAST_STAGE).spef \
+		$(TILE_SDC) $(TILE_COMMON) FORCE
+	$(call stamp,$(TILE_FINAL_SETTINGS) $(TILE_LAST_STAGE) $(LAYOUT_VERSION))
 
 $(TILE)/dtc_tile.lef: $(TILE)/stamps/views
 	@echo "dtc_tile: views"
 	@for corner in SS TT FF; do \
-		$(TILE_FINAL_SETTINGS) CORNER=$$corner $(call layout,flow/dtc_tile/views.tcl,$(TILE)/logs/views_$$corner.log) \
+		$(TILE_FINAL_SETTINGS) CORNER=$$corner STAGE=$(TILE_LAST_STAGE) \
+			$(call layout,flow/dtc_tile/views.tcl,$(TILE)/logs/views_$$corner.log) \
 			|| { tail -20 $(TILE)/logs/views_$$corner.log; exit 1; }; \
 	done
 

@@ -16,11 +16,11 @@ close $model_file
 
 # The arcs carry the routed tree's latency
 set ::clock_tree_built 1
-set input_db  $::env(BUILD_DIR)/6_final.odb
+set input_db  $::env(BUILD_DIR)/$::env(STAGE).odb
 set input_sdc $model_sdc
 source $::env(FLOW_COMMON)/load.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(BUILD_DIR)/6_final.spef
+read_spef $::env(BUILD_DIR)/$::env(STAGE).spef
 
 # The test ports stay free, so that the model holds the arcs of both modes
 write_timing_model -library_name dtc_tile_$corner -cell_name dtc_tile \

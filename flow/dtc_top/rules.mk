@@ -11,6 +11,10 @@ TOP_BUMPS   := flow/dtc_top/bumps.csv
 TOP_COMMON  := $(wildcard flow/common/*.tcl) flow/dtc_top/query.tcl
 TOP_THREADS := 4
 
+# The last stage of the layout, whose database the GDS, views, checks and
+# hand-off read. An ECO stage after routing takes its place here.
+TOP_LAST_STAGE := 5_3_route
+
 TOP_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 TOP_SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 TOP_VIEWS    := $(TOP_TILE)/dtc_tile.lef $(TOP_TILE)/dtc_tile_SS.lib $(TOP_TILE)/dtc_tile_FF.lib
@@ -183,6 +187,7 @@ $(eval $(call top_late_stage,5_2_fill,flow/dtc_top/fill.tcl,$(TOP)/5_1_global_ro
 $(eval $(call top_late_stage,5_3_route,flow/dtc_top/route.tcl,$(TOP)/5_2_fill.odb $(TOP_SDC),TOP_ROUTE_SETTINGS))
 
 $(TOP)/5_3_route.v: $(TOP)/5_3_route.odb ;
+$(TOP)/$(TOP_LAST_STAGE).v $(TOP)/$(TOP_LAST_STAGE).def $(TOP)/$(TOP_LAST_STAGE).spef: $(TOP)/$(TOP_LAST_STAGE).odb ;
 
 # ============================================================================
 # GDS
@@ -197,14 +202,14 @@ TOP_KIT_GDS   = $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
 TOP_TILE_GDS  = $(TOP_TILE)/6_final.gds
 TOP_BOXES     = fakeram7_2048x39
 
-$(TOP)/stamps/6_gds: flow/dtc_top/stream.py $(TOP)/5_3_route.def $(TOP_TILE_GDS) FORCE
+$(TOP)/stamps/6_gds: flow/dtc_top/stream.py $(TOP)/$(TOP_LAST_STAGE).def $(TOP_TILE_GDS) FORCE
 	$(call stamp,$(TOP_LEFS) $(TOP_KIT_GDS) $(TOP_BOXES))
 
 $(TOP)/6_final.gds: $(TOP)/stamps/6_gds
 	@echo "dtc_top: gds"
 	@klayout -zz -r flow/dtc_top/stream.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lefs="$(TOP_LEFS)" -rd gds_files="$(TOP_KIT_GDS)" -rd block_gds="$(TOP_TILE_GDS)" \
-		-rd boxes="$(TOP_BOXES)" -rd def_file=$(TOP)/5_3_route.def -rd out=$@ > $(TOP)/logs/6_gds.log 2>&1 \
+		-rd boxes="$(TOP_BOXES)" -rd def_file=$(TOP)/$(TOP_LAST_STAGE).def -rd out=$@ > $(TOP)/logs/6_gds.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
 	@tail -1 $(TOP)/logs/6_gds.log
 
@@ -347,15 +352,16 @@ TOP_TILE_LIBS    := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_TILE)/dtc_tile_$(
 
 $(TOP)/5_3_route.spef: $(TOP)/5_3_route.odb ;
 
-$(TOP_VIEW_DIR)/stamps/views: flow/dtc_top/views.tcl $(TOP)/5_3_route.odb $(TOP)/5_3_route.spef $(TOP_SDC) \
-		$(TOP_TILE_LIBS) $(TOP_COMMON) FORCE
-	$(call stamp,$(TOP_SETUP) $(TOP_VIEW_CORNERS) $(LAYOUT_VERSION))
+$(TOP_VIEW_DIR)/stamps/views: flow/dtc_top/views.tcl $(TOP)/$(TOP_LAST_STAGE).odb $(TOP)/$(TOP_LAST_STAGE).spef \
+		$(TOP_SDC) $(TOP_TILE_LIBS) $(TOP_COMMON) FORCE
+	$(call stamp,$(TOP_SETUP) $(TOP_VIEW_CORNERS) $(TOP_LAST_STAGE) $(LAYOUT_VERSION))
 
 $(TOP_VIEW_DIR)/dtc_top.lef: $(TOP_VIEW_DIR)/stamps/views
 	@mkdir -p $(TOP_VIEW_DIR)/logs
 	@echo "dtc_top: views"
 	@for corner in $(TOP_VIEW_CORNERS); do \
-		$(TOP_SETUP) CORNER=$$corner $(call layout,flow/dtc_top/views.tcl,$(TOP_VIEW_DIR)/logs/views_$$corner.log) \
+		$(TOP_SETUP) CORNER=$$corner STAGE=$(TOP_LAST_STAGE) \
+			$(call layout,flow/dtc_top/views.tcl,$(TOP_VIEW_DIR)/logs/views_$$corner.log) \
 			|| { tail -20 $(TOP_VIEW_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
 	@tail -1 $(TOP_VIEW_DIR)/logs/views_SS.log
@@ -374,8 +380,8 @@ HANDOFF_FILES = \
 	dtc_top.gds=$(TOP)/6_final.gds \
 	dtc_top.lef=$(TOP_VIEW_DIR)/dtc_top.lef \
 	$(foreach corner,$(TOP_VIEW_CORNERS),dtc_top_$(corner).lib=$(TOP_VIEW_DIR)/dtc_top_$(corner).lib) \
-	dtc_top.v=$(TOP)/5_3_route.v \
-	dtc_top.spef=$(TOP)/5_3_route.spef \
+	dtc_top.v=$(TOP)/$(TOP_LAST_STAGE).v \
+	dtc_top.spef=$(TOP)/$(TOP_LAST_STAGE).spef \
 	dtc_top.func.sdc=constraints/dtc_top.func.sdc \
 	dtc_top.shift.sdc=constraints/dtc_top.shift.sdc \
 	dtc_top.upf=rtl/dtc_top.upf \
@@ -383,8 +389,8 @@ HANDOFF_FILES = \
 	dtc_tile.gds=$(TOP_TILE)/6_final.gds \
 	dtc_tile.lef=$(TOP_TILE)/dtc_tile.lef \
 	$(foreach corner,$(TOP_VIEW_CORNERS),dtc_tile_$(corner).lib=$(TOP_TILE)/dtc_tile_$(corner).lib) \
-	dtc_tile.v=$(TOP_TILE)/6_final.v \
-	dtc_tile.spef=$(TOP_TILE)/6_final.spef \
+	dtc_tile.v=$(TOP_TILE)/$(TILE_LAST_STAGE).v \
+	dtc_tile.spef=$(TOP_TILE)/$(TILE_LAST_STAGE).spef \
 	integration.rst=doc/integration.rst
 HANDOFF_SOURCES = $(foreach file,$(HANDOFF_FILES),$(lastword $(subst =, ,$(file))))
 

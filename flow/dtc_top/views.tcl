@@ -23,12 +23,12 @@ close $model_file
 # ============================================================================
 
 # The tiles take their view of this corner, and the SRAM its typical one
-set input_db $::env(BUILD_DIR)/5_3_route.odb
+set input_db $::env(BUILD_DIR)/$::env(STAGE).odb
 source $::env(FLOW_COMMON)/load.tcl
 
 # The wires are read before the constraints, so that the port budgets count
 # from the register nearest the clock's mean arrival on the routed wires.
-read_spef $::env(BUILD_DIR)/5_3_route.spef
+read_spef $::env(BUILD_DIR)/$::env(STAGE).spef
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
