@@ -93,9 +93,14 @@ check-clamps:
 
 SCAN := $(CHECKS)/scan_shift
 
-# $(call scan_trace,LEVEL,NETLIST,LEFS,CHAIN_REPORT,FOLDER)
+# The netlists as stitched, before the clock tree, routing and any ECO
+CHECK_TILE_STITCHED ?= $(CHECK_TILE)/3_3_place.v
+CHECK_TOP_STITCHED  ?= $(CHECK_TOP)/3_3_place.v
+
+# $(call scan_trace,LEVEL,NETLIST,LEFS,CHAIN_REPORT,FOLDER,ORDER_REFERENCE)
 scan_trace = $(CHECK_LAYOUT) LEVEL=$(1) NETLIST=$(2) MACRO_LEFS="$(3)" CHAIN_REPORT=$(4) \
 	TILE_TABLE=$(SCAN)/tile/chains.txt CHAIN_TABLE=$(5)/chains.txt CHAIN_INCLUDE=$(5)/scan_chains.svh \
+	CHAIN_ORDER=$(5)/order.txt $(if $(6),ORDER_REFERENCE=$(6)) \
 	$(call openroad,scripts/scan_shift.tcl,$(5)/trace.log) || { tail -20 $(5)/trace.log; exit 1; }
 
 # $(call scan_check,FOLDER): the simulation ran to its verdict and passed
@@ -103,10 +108,11 @@ scan_check = grep -q '^SCAN PASS' $(1)/simulation.log || { tail -30 $(1)/simulat
 
 .PHONY: scan-shift scan-shift-tile scan-shift-top
 scan-shift-tile: $(CHECKS)/cells/asap7_cells.v
-	@mkdir -p $(SCAN)/tile
-	@rm -f $(SCAN)/tile/*
-	@$(call need,$(CHECK_TILE_NETLIST) $(CHECK_TILE)/reports/scan_chains.txt)
-	@$(call scan_trace,dtc_tile,$(CHECK_TILE_NETLIST),,$(CHECK_TILE)/reports/scan_chains.txt,$(SCAN)/tile)
+	@rm -rf $(SCAN)/tile
+	@mkdir -p $(SCAN)/tile/stitched
+	@$(call need,$(CHECK_TILE_NETLIST) $(CHECK_TILE_STITCHED) $(CHECK_TILE)/reports/scan_chains.txt)
+	@$(call scan_trace,dtc_tile,$(CHECK_TILE_STITCHED),,$(CHECK_TILE)/reports/scan_chains.txt,$(SCAN)/tile/stitched)
+	@$(call scan_trace,dtc_tile,$(CHECK_TILE_NETLIST),,$(CHECK_TILE)/reports/scan_chains.txt,$(SCAN)/tile,$(SCAN)/tile/stitched/order.txt)
 	@$(call simulate,scan_shift_tb,tests/netlist/scan_shift_tb.sv $(CHECKS)/cells/asap7_cells.v $(CHECK_TILE_NETLIST),\
 		$(SCAN)/tile/simulation.log,$(CHECK_SEED),$(SCAN)/tile) \
 		|| { tail -30 $(SCAN)/tile/simulation.log; exit 1; }
@@ -114,10 +120,11 @@ scan-shift-tile: $(CHECKS)/cells/asap7_cells.v
 	@grep -E '^(chain|SCAN)' $(SCAN)/tile/simulation.log
 
 scan-shift-top: scan-shift-tile
-	@mkdir -p $(SCAN)/top
-	@rm -f $(SCAN)/top/*
-	@$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TOP)/reports/scan_chains.txt)
-	@$(call scan_trace,dtc_top,$(CHECK_TOP_NETLIST),$(CHECK_TOP_LEFS),$(CHECK_TOP)/reports/scan_chains.txt,$(SCAN)/top)
+	@rm -rf $(SCAN)/top
+	@mkdir -p $(SCAN)/top/stitched
+	@$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TOP_STITCHED) $(CHECK_TOP)/reports/scan_chains.txt)
+	@$(call scan_trace,dtc_top,$(CHECK_TOP_STITCHED),$(CHECK_TOP_LEFS),$(CHECK_TOP)/reports/scan_chains.txt,$(SCAN)/top/stitched)
+	@$(call scan_trace,dtc_top,$(CHECK_TOP_NETLIST),$(CHECK_TOP_LEFS),$(CHECK_TOP)/reports/scan_chains.txt,$(SCAN)/top,$(SCAN)/top/stitched/order.txt)
 	@$(call simulate,scan_shift_tb,tests/netlist/scan_shift_tb.sv $(CHECKS)/cells/asap7_cells.v tb/fakeram7_2048x39.sv \
 		$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(SCAN)/top/simulation.log,$(CHECK_SEED),$(SCAN)/top,SCAN_TOP) \
 		|| { tail -30 $(SCAN)/top/simulation.log; exit 1; }

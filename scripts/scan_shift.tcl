@@ -2,7 +2,7 @@
 # scan_shift.tcl: scan chains traced through a level's netlist
 # ============================================================================
 
-foreach name {PLATFORM_DIR VT_LIST LEVEL NETLIST MACRO_LEFS CHAIN_REPORT CHAIN_TABLE CHAIN_INCLUDE} {
+foreach name {PLATFORM_DIR VT_LIST LEVEL NETLIST MACRO_LEFS CHAIN_REPORT CHAIN_TABLE CHAIN_INCLUDE CHAIN_ORDER} {
     if {![info exists ::env($name)]} {
         puts "scan_shift: setting $name is missing"
         exit 2
@@ -101,6 +101,7 @@ proc trace_chain {chain} {
     set length     0
     set inversions 0
     set tiles      {}
+    set order      {}
     array set visited {}
     while 1 {
         set loads [chain_loads $net]
@@ -114,7 +115,7 @@ proc trace_chain {chain} {
                 if {$object ne "scan_out\[$chain\]"} {
                     error "chain $chain ends at $object"
                 }
-                return [list $length $inversions $flops $tiles]
+                return [list $length $inversions $flops $tiles $order]
             }
             flop {
                 if {[info exists visited($object)]} {
@@ -127,11 +128,13 @@ proc trace_chain {chain} {
                 incr flops
                 incr length
                 incr inversions
+                lappend order [plain [$object getName]]
                 set net [[$object findITerm QN] getNet]
             }
             tile {
                 lassign $object inst tile_chain
                 lappend tiles "[plain [$inst getName]].$tile_chain"
+                lappend order "[plain [$inst getName]]/scan_in\[$tile_chain\]"
                 incr length $tile_length($tile_chain)
                 incr inversions $tile_inversions($tile_chain)
                 set net [[$inst findITerm "scan_out\[$tile_chain\]"] getNet]
@@ -159,7 +162,26 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# Order of the chains in the stitched netlist, when it is given. A chain
+# that keeps its length but takes its flops in another order still flushes,
+# so only this comparison finds it.
+array set reference {}
+if {[info exists ::env(ORDER_REFERENCE)]} {
+    set channel [open $::env(ORDER_REFERENCE)]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^chain (\d+) +(.*)$} $line -> chain elements]} {
+            set reference($chain) $elements
+        }
+    }
+    close $channel
+    if {![array size reference]} {
+        puts "scan_shift: $::env(ORDER_REFERENCE) holds no chain"
+        exit 1
+    }
+}
+
 set failures {}
+set order_file [open $::env(CHAIN_ORDER) w]
 set table    [open $::env(CHAIN_TABLE) w]
 set lengths  {}
 set counts   {}
@@ -172,7 +194,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lappend inverts 0
         continue
     }
-    lassign $result length inversions flops tiles
+    lassign $result length inversions flops tiles order
+    puts $order_file "chain $chain $order"
     puts $table [format "chain %d length %d inversions %d flops_here %d tiles %s" \
         $chain $length $inversions $flops [expr {[llength $tiles] ? [join $tiles ,] : "-"}]]
     lappend lengths $length
@@ -185,8 +208,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {[llength $tiles] && $flops} {
         lappend failures "chain $chain holds $flops flops of the top besides its tile chain"
     }
+    if {[array size reference]} {
+        if {![info exists reference($chain)]} {
+            lappend failures "chain $chain is not in the stitched netlist"
+        } elseif {$reference($chain) ne $order} {
+            set stitched_order $reference($chain)
+            set position 0
+            while {[lindex $order $position] eq [lindex $stitched_order $position]} { incr position }
+            lappend failures "chain $chain leaves the stitched order at position $position:\
+                [lindex $order $position] where the stitched netlist has [lindex $stitched_order $position]"
+        }
+    }
 }
 close $table
+close $order_file
 
 # Testbench include: lengths, polarities and the isolation register
 set include [open $::env(CHAIN_INCLUDE) w]
