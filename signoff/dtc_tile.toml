@@ -69,6 +69,25 @@ stage  = "layout"
 reason = "flops are swapped for scan flops and stitched on the layout database, and the RTL ties scan_out low"
 
 # ============================================================================
+# Own checks
+# ============================================================================
+
+# Scan shift of the tile: two neighbouring flops of chain 0 swapped in the
+# routed netlist, which keeps the chain's length and polarity
+[[fault]]
+name    = "tile_chain_reordered"
+build   = "python3 tests/faults/plant.py chain-reorder build/dtc_tile/6_final.v --instance u_blend."
+command = "make CHECK_THREADS=3 SIMULATE_THREADS=3 scan-shift-tile"
+says    = "leaves the stitched order"
+
+# Scan shift of the tile: chain cut at a flop whose scan input is tied low
+[[fault]]
+name    = "tile_chain_broken"
+build   = "python3 tests/faults/plant.py chain-break build/dtc_tile/6_final.v --instance u_egress."
+command = "make CHECK_THREADS=3 SIMULATE_THREADS=3 scan-shift-tile"
+says    = "chain loads after"
+
+# ============================================================================
 # Tile testbench
 # ============================================================================
 
