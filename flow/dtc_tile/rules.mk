@@ -122,7 +122,12 @@ $(eval $(call tile_stage,5_3_fill,flow/dtc_tile/fill.tcl,$(TILE)/5_2_route.odb,T
 $(eval $(call tile_stage,6_final,flow/dtc_tile/final.tcl,$(TILE)/5_3_fill.odb $(TILE_SDC),TILE_FINAL_SETTINGS))
 
 $(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb ;
+
+# A later last stage writes its layout, netlist and parasitics beside its
+# database.
+ifneq ($(TILE_LAST_STAGE),6_final)
 $(TILE)/$(TILE_LAST_STAGE).def $(TILE)/$(TILE_LAST_STAGE).v $(TILE)/$(TILE_LAST_STAGE).spef: $(TILE)/$(TILE_LAST_STAGE).odb ;
+endif
 
 # Thread counts are pinned, since a stage repeats exactly only at a fixed
 # count: placement at 8, and from the clock tree on at 4, the counts of the

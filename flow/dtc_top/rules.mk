@@ -187,7 +187,11 @@ $(eval $(call top_late_stage,5_2_fill,flow/dtc_top/fill.tcl,$(TOP)/5_1_global_ro
 $(eval $(call top_late_stage,5_3_route,flow/dtc_top/route.tcl,$(TOP)/5_2_fill.odb $(TOP_SDC),TOP_ROUTE_SETTINGS))
 
 $(TOP)/5_3_route.v: $(TOP)/5_3_route.odb ;
-$(TOP)/$(TOP_LAST_STAGE).v $(TOP)/$(TOP_LAST_STAGE).def $(TOP)/$(TOP_LAST_STAGE).spef: $(TOP)/$(TOP_LAST_STAGE).odb ;
+
+# A later last stage writes its netlist and parasitics beside its database.
+ifneq ($(TOP_LAST_STAGE),5_3_route)
+$(TOP)/$(TOP_LAST_STAGE).v $(TOP)/$(TOP_LAST_STAGE).spef: $(TOP)/$(TOP_LAST_STAGE).odb ;
+endif
 
 # ============================================================================
 # GDS
