@@ -373,6 +373,42 @@ $(TOP_VIEW_DIR)/dtc_top.lef: $(TOP_VIEW_DIR)/stamps/views
 $(TOP_VIEW_LIBS): $(TOP_VIEW_DIR)/dtc_top.lef ;
 
 # ============================================================================
+# Hand-off constraints
+# ============================================================================
+
+# Each mode's constraints for each corner of the views, with the port budgets
+# resolved to numbers on the routed layout, so that they need nothing from
+# the sign-off command. The sequential views are the checks' copies, in which
+# a clock gate held open in the shift mode passes its edge, as at sign-off.
+TOP_SDC_DIR   := $(TOP_VIEW_DIR)/sdc
+TOP_SDC_MODES := func shift
+TOP_SDC_FILES := $(foreach mode,$(TOP_SDC_MODES),$(foreach corner,$(TOP_VIEW_CORNERS),dtc_top_$(mode)_$(corner).sdc))
+
+# $(call top_liberty,CORNER,TILE_LIB): the cells' views of every flavour,
+# the tile's and the SRAM's
+top_liberty = $(foreach vt,$(TOP_VT),\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(BUILD)/checks/liberty/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) $(2) $(TOP_SRAM_LIB)
+
+# $(call top_handoff_sdc,MODE,CORNER)
+define top_handoff_sdc
+$(TOP_SDC_DIR)/dtc_top_$(1)_$(2).sdc: flow/dtc_top/handoff_sdc.tcl constraints/dtc_top.$(1).sdc \
+		$(TOP)/$(TOP_LAST_STAGE).def $(TOP)/$(TOP_LAST_STAGE).spef $(call top_liberty,$(2),$(TOP_TILE)/dtc_tile_$(2).lib)
+	@mkdir -p $(TOP_SDC_DIR)
+	@echo "dtc_top: constraints, $(1) at $(2)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(TOP_VT)" MACRO_LEFS="$(TOP_TILE)/dtc_tile.lef $(TOP_SRAM_LEF)" \
+		LIBERTY="$(call top_liberty,$(2),$(TOP_TILE)/dtc_tile_$(2).lib)" DEF=$(TOP)/$(TOP_LAST_STAGE).def \
+		SPEF=$(TOP)/$(TOP_LAST_STAGE).spef SDC=constraints/dtc_top.$(1).sdc MODE=$(1) CORNER=$(2) OUTPUT=$$@ \
+		SLACKS=$(TOP_SDC_DIR)/dtc_top_$(1)_$(2).slacks \
+		$$(call openroad,flow/dtc_top/handoff_sdc.tcl,$(TOP_SDC_DIR)/dtc_top_$(1)_$(2).log) \
+		|| { tail -20 $(TOP_SDC_DIR)/dtc_top_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(TOP_SDC_MODES),$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call top_handoff_sdc,$(mode),$(corner)))))
+
+# ============================================================================
 # Hand-off
 # ============================================================================
 
@@ -386,8 +422,7 @@ HANDOFF_FILES = \
 	$(foreach corner,$(TOP_VIEW_CORNERS),dtc_top_$(corner).lib=$(TOP_VIEW_DIR)/dtc_top_$(corner).lib) \
 	dtc_top.v=$(TOP)/$(TOP_LAST_STAGE).v \
 	dtc_top.spef=$(TOP)/$(TOP_LAST_STAGE).spef \
-	dtc_top.func.sdc=constraints/dtc_top.func.sdc \
-	dtc_top.shift.sdc=constraints/dtc_top.shift.sdc \
+	$(foreach file,$(TOP_SDC_FILES),$(file)=$(TOP_SDC_DIR)/$(file)) \
 	dtc_top.upf=rtl/dtc_top.upf \
 	dtc_top_bumps.csv=$(TOP_BUMPS) \
 	dtc_tile.gds=$(TOP_TILE)/6_final.gds \
@@ -415,14 +450,36 @@ define gather
 	@echo "handoff: $(words $(2)) files in $(1)"
 endef
 
-$(TOP_VIEW_DIR)/stamps/handoff: $(HANDOFF_SOURCES) FORCE
+# Each gathered constraint file is read once in a plain timing session with
+# the gathered netlist, parasitics and tile view, and any message while it is
+# read fails the hand-off, as does a port slack that differs from the source
+# constraints'. The hand-off is taken away on a failure.
+HANDOFF_READ := $(TOP_VIEW_DIR)/read
+
+# $(call handoff_read,MODE,CORNER)
+handoff_read = LIBERTY="$(call top_liberty,$(2),$(HANDOFF)/dtc_tile_$(2).lib)" NETLIST=$(HANDOFF)/dtc_top.v \
+	SPEF=$(HANDOFF)/dtc_top.spef SDC=$(HANDOFF)/dtc_top_$(1)_$(2).sdc SLACKS=$(TOP_SDC_DIR)/dtc_top_$(1)_$(2).slacks \
+	REPORT=$(HANDOFF_READ)/dtc_top_$(1)_$(2).txt $(call timer,scripts/handoff_read.tcl,$(HANDOFF_READ)/dtc_top_$(1)_$(2).log) \
+	|| { tail -20 $(HANDOFF_READ)/dtc_top_$(1)_$(2).log; failed=$$((failed + 1)); }; \
+	messages=$$(sed -n '/^handoff_read: constraints start/,/^handoff_read: constraints end/p' \
+		$(HANDOFF_READ)/dtc_top_$(1)_$(2).log | grep -ci -E 'warning|error' || true); \
+	if [ "$$messages" -ne 0 ]; then \
+		echo "handoff: $$messages messages while dtc_top_$(1)_$(2).sdc is read"; failed=$$((failed + 1)); fi
+
+$(TOP_VIEW_DIR)/stamps/handoff: $(HANDOFF_SOURCES) scripts/handoff_read.tcl FORCE
 	$(call stamp,$(HANDOFF_FILES))
 
 $(HANDOFF)/manifest.sha256: $(TOP_VIEW_DIR)/stamps/handoff
 	@echo "dtc_top: handoff"
 	$(call gather,$(HANDOFF),$(HANDOFF_FILES))
+	@rm -rf $(HANDOFF_READ) && mkdir -p $(HANDOFF_READ)
+	@failed=0; \
+	$(foreach mode,$(TOP_SDC_MODES),$(foreach corner,$(TOP_VIEW_CORNERS),$(call handoff_read,$(mode),$(corner));)) \
+	cat $(HANDOFF_READ)/*.txt; \
+	if [ $$failed -ne 0 ]; then rm -f $@; echo "handoff: $$failed failures in reading the constraints"; exit 1; fi
 	@cat $@
 
-.PHONY: top-views handoff
-top-views: $(TOP_VIEW_DIR)/dtc_top.lef
-handoff:   $(HANDOFF)/manifest.sha256
+.PHONY: top-views top-constraints handoff
+top-views:       $(TOP_VIEW_DIR)/dtc_top.lef
+top-constraints: $(addprefix $(TOP_SDC_DIR)/,$(TOP_SDC_FILES))
+handoff:         $(HANDOFF)/manifest.sha256
