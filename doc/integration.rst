@@ -30,8 +30,9 @@ File                               Contents
 ``dtc_top.v``                      Routed netlist of the top, with the tiles and SRAMs as
                                    instances of ``dtc_tile`` and ``fakeram7_2048x39``
 ``dtc_top.spef``                   Parasitics of the top's routed nets
-``dtc_top.func.sdc``               Constraints of the functional mode
-``dtc_top.shift.sdc``              Constraints of the scan shift mode
+``dtc_top_func_SS.sdc`` (TT, FF)   Constraints of the functional mode, one for each corner
+                                   (section 5)
+``dtc_top_shift_SS.sdc`` (TT, FF)  Constraints of the scan shift mode, one for each corner
 ``dtc_top.upf``                    Power intent: domains, supply states and the tile clamps
 ``dtc_top_bumps.csv``              Bump map: name, net, pad centre and pad side in um
 ``dtc_tile.gds``                   Layout of the tile, as merged into the top's
@@ -46,6 +47,21 @@ The top's own files are enough to place the block and to time it at the next
 level. The tile's files serve a flat analysis, which reads the tile's netlist
 and parasitics once for each of the eight instances. The netlists carry no
 supply pins, and the UPF assigns the supplies.
+
+The files belong to the layout that both levels signed off in run 029 of the
+run records. The GDS of both levels and the tile's abstract and timing models
+have the SHA-256 that run 029 recorded for its inputs, and the other files
+were written from the same databases. The parasitics are the router's
+extraction, whereas sign-off extracts its own.
+
+After gathering, ``make handoff`` reads each constraint file once in a plain
+OpenSTA session, with the gathered netlist, parasitics and tile model and
+the kit's Liberty (with the sequential views of section 9), as a new user
+would. The target fails, and the hand-off is
+taken away, when any message is printed while a file is read or when a
+port's setup or hold slack differs by more than 0.1 ps from that of the
+source constraints on the same layout. The records of these sessions stand
+in ``build/dtc_top/views/read/``.
 
 2. Supplies and bumps
 =====================
@@ -142,8 +158,25 @@ After a core reset the block starts with ``iso_en`` and the tile reset
 asserted and ``pmic_sw_req`` low. It waits until ``pmic_sw_ack`` has been low
 for 1,024 core cycles in a row (``PMIC_OFF_CYCLES``) and then wakes as above,
 so an acknowledge left high from before the reset is never taken as power
-being good (specification, section 10.3). The PMIC must answer a request
-within 1,024 core cycles (about 0.97 us).
+being good (specification, section 10.3).
+
+The PMIC's side of the handshake must keep to the bounds of the following
+table, in which a core cycle is 943 ps.
+
+=======================================  ===================================================
+Event                                    Bound
+=======================================  ===================================================
+``pmic_sw_req`` after its register's     At most 943 ps at SS, with no hold check. The PMIC
+clock edge                               takes it as a level, without a clock.
+``pmic_sw_ack`` after a change of        Within 1,024 core cycles (about 0.97 us)
+``pmic_sw_req``
+``pmic_sw_ack`` rising                   Only once VDD_SW is within its limits, since the
+                                         tile clocks start as soon as it is synchronized
+``pmic_sw_ack`` low after a core reset   1,024 core cycles in a row before the first wake
+=======================================  ===================================================
+
+``pmic_sw_ack`` must change as a clean level, because it is synchronized by
+two flops and a change is taken two to three core cycles after it arrives.
 
 While the tiles are off, the registers, the AHB-Lite slave and the SRAM
 contents stay on VDD, and ``west_ready`` stays 0. ``pmic_sw_req`` is held at
@@ -176,9 +209,8 @@ TT      337 to 434 ps       143 to 162 ps
 FF      267 to 365 ps       120 to 136 ps
 ======  ==================  ==================
 
-These figures belong to the routed layout of the hand-off (run 027 in the
-run records) and move with it.
-The models carry them as the clock pins' tree delays. OpenSTA adds
+These figures belong to the routed layout of the hand-off, signed off in run
+029, and move with it. The models carry them as the clock pins' tree delays. OpenSTA adds
 them to the models' arcs where the next level's clocks are propagated, and
 with ideal clocks it takes the edge to arrive at the block's registers.
 
@@ -209,10 +241,35 @@ Chain ports 38 and 39, functional mode    ``clk_fab``   100 ps      4 fF
 Every port, shift mode                    own clock     2,500 ps    4 fF       2,472 ps
 ========================================  ============  ==========  =========  =================
 
-The constraints choose the register nearest the mean arrival with the SDC
-helper of the sign-off command, which they source from its installation
-(``/opt/signoff/sdc.tcl``). A tool that reads them needs that file, and before
-a clock tree is built the helper counts the budgets from the clock edge.
+The hand-off constraints state these budgets as plain delays from the clock
+edge at the port, with every clock propagated, so that they need no helper
+and hold at one corner each. The mean clock arrival is taken at the port
+register nearest it on the routed layout. An input delay adds that
+register's late arrival to its maximum and its early arrival to its minimum,
+and an output delay takes them away, as a timer does with a reference pin.
+``pmic_sw_req``, whose bound ignores clock latency, keeps its plain output
+delay of 0. The reference registers and their arrivals are given in the
+following table.
+
+======  ============================================  ===================
+Corner  Reference register (clock pin)                Arrival, early to late
+======  ============================================  ===================
+SS      ``u_egress.skid_data[4][144]`` (``clk_core``)  475.2 to 547.8 ps
+SS      ``u_ahb_regs.cmd_code[0]`` (``clk_fab``)       198.8 to 232.2 ps
+TT      ``u_compare.op_data[189]`` (``clk_core``)      361.7 to 415.9 ps
+TT      ``u_ahb_regs.g_layer[4].descriptor[22]``       150.6 to 174.9 ps
+        (``clk_fab``)
+FF      ``u_frame_ctrl.desc_new[2]`` (``clk_core``)    298.5 to 341.8 ps
+FF      ``u_cdc.slot_desc[15]`` (``clk_fab``)          123.7 to 143.2 ps
+======  ============================================  ===================
+
+The west inputs at SS thus carry a maximum input delay of 927.8 ps, and the
+west outputs a maximum output delay of -167.8 ps. These numbers belong to the
+layout of run 029 and are written again with every layout. Each constraint
+file names its reference registers and arrivals in its port budget section.
+The project's own constraints, from which these are written, take the
+reference register from a helper of the sign-off tool and are not part of
+the hand-off.
 
 6. Scan
 =======
@@ -290,11 +347,31 @@ The following points are open, or rest on estimates.
 
 * The SRAM has a typical view only, which serves every corner with a 10%
   derate, so the top's timing around the SRAMs is an estimate at SS and FF.
+* Each SRAM is counted at 3 mW in the power and static IR drop of run 029,
+  a figure that the requirements give, because the kit's SRAM has no power
+  view. Run 029 gives 119.3 mW for the block at TT on the full-panel blend
+  workload, and a static drop in the top's grid of 1.56% on VDD, 0.43% on
+  VDD_SW and 1.12% on VSS, against the top's share of 2.0%.
 * The SRAM's layout must be supplied at the next level (section 8).
+* The kit's DRC deck ran on 232 of the top's 1,156 windows in run 029 and on
+  232 more in each of two other draws in run 028, and on 36 of the tile's 40
+  windows. The rest of the layout is unchecked by that deck.
 * The tool that writes the models leaves out path exceptions with
   ``-through`` or ``-to``. ``pmic_sw_req`` is therefore modelled as an
   ordinary ``clk_core`` output, without the 943 ps bound and the absent hold
-  check of section 4.
+  check of section 4. The next level must bound the wire from the pin to the
+  PMIC itself.
+* The models give ``rst_core_n``, ``rst_fab_n`` and ``pmic_sw_ack`` a setup
+  arc to their own clock and no hold arc. These inputs are asynchronous
+  (section 4), so the next level should bound their wires with a maximum
+  delay of its own rather than time them against the block's clocks.
+* The hand-off constraints hold at one corner each, on the layout of run 029
+  (section 5). A new layout needs them written again with ``make handoff``.
+* In the shift mode, OpenSTA passes no clock edge through a clock gate whose
+  enable or test enable is held at 1 by case analysis, so registers behind
+  the gates go untimed with the kit's sequential Liberty. The hand-off
+  constraints were written, and are read by ``make handoff``, with copies of
+  those views that drop the gates' ``when`` condition.
 * The sign-off status of both levels and the measured figures stand in the
   README (sections 1 and 2). The block is not signed off until the README
   says so.
