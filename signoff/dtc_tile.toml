@@ -77,14 +77,14 @@ reason = "flops are swapped for scan flops and stitched on the layout database, 
 [[fault]]
 name    = "tile_chain_reordered"
 build   = "python3 tests/faults/plant.py chain-reorder build/dtc_tile/6_final.v --instance u_blend."
-command = "make CHECK_THREADS=3 SIMULATE_THREADS=3 scan-shift-tile"
+command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift-tile"
 says    = "leaves the stitched order"
 
 # Scan shift of the tile: chain cut at a flop whose scan input is tied low
 [[fault]]
 name    = "tile_chain_broken"
 build   = "python3 tests/faults/plant.py chain-break build/dtc_tile/6_final.v --instance u_egress."
-command = "make CHECK_THREADS=3 SIMULATE_THREADS=3 scan-shift-tile"
+command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift-tile"
 says    = "chain loads after"
 
 # ============================================================================

@@ -131,21 +131,22 @@ reason = "every register is a word, whose size the slave checks, so the two low 
 # Own checks
 # ============================================================================
 
-# Each own check fails on one planted bad input. The checks run on three
-# threads, and the netlist and layout faults are planted in the built files.
+# Each own check fails on one planted bad input. The checks run on one
+# thread each, since the faults run side by side, and the netlist and layout
+# faults are planted in the built files.
 
 # Clamp check: a buffer behind a clamp moved onto the tile output ahead of it
 [[fault]]
 name    = "clamp_bypassed"
 build   = "python3 tests/faults/plant.py clamp-bypass build/dtc_top/5_3_route.v --instance 'g_lane[3].g_clamp[40].u_clamp.u_cell'"
-command = "make CHECK_THREADS=3 SIMULATE_THREADS=3 check-clamps"
+command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 check-clamps"
 says    = "tile outputs reach other cells than their clamp alone"
 
 # Scan shift: a top chain cut at a flop whose scan input is tied low
 [[fault]]
 name    = "chain_broken"
 build   = "python3 tests/faults/plant.py chain-break build/dtc_top/5_3_route.v --instance u_frame_ctrl."
-command = "make CHECK_THREADS=3 SIMULATE_THREADS=3 scan-shift"
+command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
 says    = "chain loads after"
 
 # Scan shift: two neighbouring flops of a top chain swapped, which keeps the
@@ -153,7 +154,7 @@ says    = "chain loads after"
 [[fault]]
 name    = "chain_reordered"
 build   = "python3 tests/faults/plant.py chain-reorder build/dtc_top/5_3_route.v --instance u_coalesce."
-command = "make CHECK_THREADS=3 SIMULATE_THREADS=3 scan-shift"
+command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
 says    = "leaves the stitched order"
 
 # Four-state simulation: one clamp's enable tied high, so it passes the
@@ -161,7 +162,7 @@ says    = "leaves the stitched order"
 [[fault]]
 name    = "clamp_open_netlist"
 build   = "python3 tests/faults/plant.py clamp-open build/dtc_top/5_3_route.v --instance 'g_lane[2].g_clamp[60].u_clamp.u_cell'"
-command = "make CHECK_THREADS=3 SIMULATE_THREADS=3 four-state"
+command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
 says    = "passes x while the tile is off"
 
 # Four-state simulation: an always-on register of the fabric side fed from
@@ -169,13 +170,13 @@ says    = "passes x while the tile is off"
 [[fault]]
 name    = "register_unclamped"
 build   = "python3 tests/faults/plant.py register-unclamped build/dtc_top/5_3_route.v --instance 'u_ahb_regs.irq_enable[1]$_DFFE_PP_' --clamp 'g_lane[6].g_clamp[100].u_clamp.u_cell'"
-command = "make CHECK_THREADS=3 SIMULATE_THREADS=3 four-state"
+command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
 says    = "went unknown"
 
 # Tiles off: the clamp of one tile chain output held open in the RTL
 [[fault]]
 patch   = "tests/faults/tiles_off_clamp_open.patch"
-command = "make CHECK_THREADS=3 SIMULATE_THREADS=3 tiles-off"
+command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 tiles-off"
 says    = "on scan_out while the tiles are isolated"
 
 # Level figures: a tile moved 0.6 um south, which widens its north channel
@@ -183,14 +184,14 @@ says    = "on scan_out while the tiles are isolated"
 [[fault]]
 name    = "channel_widened"
 build   = "python3 tests/faults/plant.py tile-move build/dtc_top/5_3_route.def --instance u_tile_4 --dy -0.6"
-command = "make CHECK_THREADS=3 SIMULATE_THREADS=3 level-figures"
+command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
 says    = "a channel of 10.320 um between tiles"
 
 # Level figures: a tile moved 0.216 um east, out of the column
 [[fault]]
 name    = "tile_out_of_column"
 build   = "python3 tests/faults/plant.py tile-move build/dtc_top/5_3_route.def --instance u_tile_3 --dx 0.216"
-command = "make CHECK_THREADS=3 SIMULATE_THREADS=3 level-figures"
+command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
 says    = "stands out of the column"
 
 # Flat timing: every LVT cell of the tile's signed-off netlist swapped for
@@ -199,7 +200,7 @@ says    = "stands out of the column"
 [[fault]]
 name    = "tile_slower_than_view"
 build   = "python3 tests/faults/plant.py cells-slower build/signoff/dtc_tile/layout/final.v"
-command = "make CHECK_THREADS=3 SIMULATE_THREADS=3 flat-timing-func_SS"
+command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 flat-timing-func_SS"
 says    = "FAIL: setup slack"
 needs   = ["build/signoff/dtc_tile/report.json", "build/signoff/dtc_tile/layout/final.v",
            "build/signoff/dtc_tile/parasitics/SS.spef", "build/signoff/dtc_top/report.json",
