@@ -108,23 +108,17 @@ foreach line $lines {
 }
 
 set name   [file rootname [file tail $::env(OUTPUT)]]
-set source [file tail $::env(SDC)]
+set source_name [file tail $::env(SDC)]
 set mode_title [expr {$mode eq "func" ? "functional mode" : "scan shift mode"}]
 set rule "# [string repeat = 76]"
 set written {}
 lappend written $rule "# $name.sdc: hand-off constraints, $mode_title at $corner" $rule ""
-lappend written "# Written by flow/dtc_top/handoff_sdc.tcl from constraints/$source on the"
+lappend written "# Written by flow/dtc_top/handoff_sdc.tcl from constraints/$source_name on the"
 lappend written "# routed layout. Edit the source, not this file."
 
-set banner 1
-set skipped 0
+# The source's own banner gives way to this file's
+set lines [lrange $lines 3 end]
 foreach line $lines {
-    # Source banner
-    if {$banner} {
-        if {[string match "#*" $line] || $line eq ""} { continue }
-        set banner 0
-        lappend written ""
-    }
 
     if {[regexp {^\s*source\s+\S*sdc\.tcl} $line]} {
         lappend written "# The clock tree is built, so every clock is propagated."
