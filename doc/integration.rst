@@ -57,11 +57,12 @@ extraction, whereas sign-off extracts its own.
 After gathering, ``make handoff`` reads each constraint file once in a plain
 OpenSTA session, with the gathered netlist, parasitics and tile model and
 the kit's Liberty (with the sequential views of section 9), as a new user
-would. The target fails, and the hand-off is
-taken away, when any message is printed while a file is read or when a
-port's setup or hold slack differs by more than 0.1 ps from that of the
-source constraints on the same layout. The records of these sessions stand
-in ``build/dtc_top/views/read/``.
+would. The target fails and removes the manifest when any message is
+printed while a file is read, or when a port's setup or hold slack differs
+by more than 0.1 ps from that of the source constraints on the same layout.
+The records of these sessions stand in ``build/dtc_top/views/read/``.
+Linking the netlist prints a warning for each kind of fill, decap and tap
+cell, since these have no timing view and are taken as black boxes.
 
 2. Supplies and bumps
 =====================
@@ -251,17 +252,16 @@ and an output delay takes them away, as a timer does with a reference pin.
 delay of 0. The reference registers and their arrivals are given in the
 following table.
 
-======  ============================================  ===================
-Corner  Reference register (clock pin)                Arrival, early to late
-======  ============================================  ===================
-SS      ``u_egress.skid_data[4][144]`` (``clk_core``)  475.2 to 547.8 ps
-SS      ``u_ahb_regs.cmd_code[0]`` (``clk_fab``)       198.8 to 232.2 ps
-TT      ``u_compare.op_data[189]`` (``clk_core``)      361.7 to 415.9 ps
-TT      ``u_ahb_regs.g_layer[4].descriptor[22]``       150.6 to 174.9 ps
-        (``clk_fab``)
-FF      ``u_frame_ctrl.desc_new[2]`` (``clk_core``)    298.5 to 341.8 ps
-FF      ``u_cdc.slot_desc[15]`` (``clk_fab``)          123.7 to 143.2 ps
-======  ============================================  ===================
+======  =========================================  ============  =======================
+Corner  Reference register                         Clock         Arrival, early to late
+======  =========================================  ============  =======================
+SS      ``u_egress.skid_data[4][144]``             ``clk_core``  475.2 to 547.8 ps
+SS      ``u_ahb_regs.cmd_code[0]``                 ``clk_fab``   198.8 to 232.2 ps
+TT      ``u_compare.op_data[189]``                 ``clk_core``  361.7 to 415.9 ps
+TT      ``u_ahb_regs.g_layer[4].descriptor[22]``   ``clk_fab``   150.6 to 174.9 ps
+FF      ``u_frame_ctrl.desc_new[2]``               ``clk_core``  298.5 to 341.8 ps
+FF      ``u_cdc.slot_desc[15]``                    ``clk_fab``   123.7 to 143.2 ps
+======  =========================================  ============  =======================
 
 The west inputs at SS thus carry a maximum input delay of 927.8 ps, and the
 west outputs a maximum output delay of -167.8 ps. These numbers belong to the
