@@ -27,3 +27,4 @@ dtc_tile,028,signoff,36.9,0.0,13.3,0,,2348.7,03c9a7a,028_final_signoff.rst
 dtc_top,028,signoff,9.4,0.0,9.6,0,0,5105.3,03c9a7a,028_final_signoff.rst
 dtc_tile,029,signoff,36.9,0.0,13.3,0,,2348.7,db78ead,029_signoff_pass.rst
 dtc_top,029,signoff,9.4,0.0,9.6,0,0,5105.3,db78ead,029_signoff_pass.rst
+dtc_top,037,handoff,8.9,0.0,10.2,,,,4c04171,037_faults_handoff.rst
