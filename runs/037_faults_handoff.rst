@@ -79,7 +79,7 @@ were::
 Every item reads like ``the command exited with 2 and printed 'leaves the
 stitched order'``. The release fault of flat timing was not run by the
 sign-off: ``--release`` refuses ``--only`` (``SIGNOFF ERROR: a release runs
-every check: drop --only``), so it first runs in the lead's next whole
+every check: drop --only``), so it first runs in the next whole
 release run. It was seen failing by hand only.
 
 3. Hand-off
