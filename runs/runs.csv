@@ -36,3 +36,4 @@ dtc_tile,034,eco trial,40.3,0.0,21.3,0,0,2422.7,cc0ccf5,034_eco_stage.rst
 dtc_top,034,eco trial,10.5,0.0,17.9,0,0,5223.9,cc0ccf5,034_eco_stage.rst
 dtc_tile,034,signoff timing,36.9,0.0,13.3,,,2348.7,03c82c5,034_eco_stage.rst
 dtc_top,034,signoff timing,9.4,0.0,9.6,,,5105.3,03c82c5,034_eco_stage.rst
+dtc_top,037,handoff,8.9,0.0,10.2,,,,4c04171,037_faults_handoff.rst

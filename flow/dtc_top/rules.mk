@@ -11,6 +11,10 @@ TOP_BUMPS   := flow/dtc_top/bumps.csv
 TOP_COMMON  := $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl)) flow/dtc_top/query.tcl
 TOP_THREADS := 4
 
+# The last stage of the layout, whose database the GDS, views, checks and
+# hand-off read. An ECO stage after routing takes its place here.
+TOP_LAST_STAGE := 5_4_eco
+
 TOP_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 TOP_SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 TOP_VIEWS    := $(TOP_TILE)/dtc_tile.lef $(TOP_TILE)/dtc_tile_SS.lib $(TOP_TILE)/dtc_tile_FF.lib
@@ -204,14 +208,14 @@ TOP_KIT_GDS   = $(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_
 TOP_TILE_GDS  = $(TOP_TILE)/6_final.gds
 TOP_BOXES     = fakeram7_2048x39
 
-$(TOP)/stamps/6_gds: flow/dtc_top/stream.py $(TOP)/5_4_eco.def $(TOP_TILE_GDS) FORCE
+$(TOP)/stamps/6_gds: flow/dtc_top/stream.py $(TOP)/$(TOP_LAST_STAGE).def $(TOP_TILE_GDS) FORCE
 	$(call stamp,$(TOP_LEFS) $(TOP_KIT_GDS) $(TOP_BOXES))
 
 $(TOP)/6_final.gds: $(TOP)/stamps/6_gds
 	@echo "dtc_top: gds"
 	@klayout -zz -r flow/dtc_top/stream.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 		-rd lefs="$(TOP_LEFS)" -rd gds_files="$(TOP_KIT_GDS)" -rd block_gds="$(TOP_TILE_GDS)" \
-		-rd boxes="$(TOP_BOXES)" -rd def_file=$(TOP)/5_4_eco.def -rd out=$@ > $(TOP)/logs/6_gds.log 2>&1 \
+		-rd boxes="$(TOP_BOXES)" -rd def_file=$(TOP)/$(TOP_LAST_STAGE).def -rd out=$@ > $(TOP)/logs/6_gds.log 2>&1 \
 		|| { tail -20 $(TOP)/logs/6_gds.log; exit 1; }
 	@tail -1 $(TOP)/logs/6_gds.log
 
@@ -279,11 +283,11 @@ $(TOP)/reports/check_floorplan.txt: $(TOP)/stamps/check_floorplan
 
 # The same targets on the filled and routed layout, whose repair and hold
 # buffers must also keep out of the macros' halos
-$(TOP)/stamps/check_final: scripts/check_top_floorplan.tcl $(TOP)/5_4_eco.def $(TOP_BUMPS) $(TOP_CONFIG) FORCE
+$(TOP)/stamps/check_final: scripts/check_top_floorplan.tcl $(TOP)/$(TOP_LAST_STAGE).def $(TOP_BUMPS) $(TOP_CONFIG) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 
 $(TOP)/reports/check_final.txt: $(TOP)/stamps/check_final
-	$(TOP_SETTINGS) INPUT_DEF=$(CURDIR)/$(TOP)/5_4_eco.def SIGNOFF_CONFIG=$(CURDIR)/$(TOP_CONFIG) REPORT=$(CURDIR)/$@ \
+	$(TOP_SETTINGS) INPUT_DEF=$(CURDIR)/$(TOP)/$(TOP_LAST_STAGE).def SIGNOFF_CONFIG=$(CURDIR)/$(TOP_CONFIG) REPORT=$(CURDIR)/$@ \
 		$(call openroad,scripts/check_top_floorplan.tcl,$(TOP)/logs/check_final.log) \
 		|| { tail -30 $(TOP)/logs/check_final.log; exit 1; }
 	@cat $@
@@ -306,8 +310,8 @@ $(TOP)/dtc_top_grid.png: flow/dtc_top/picture.tcl $(TOP)/2_3_pdn.def
 		|| { tail -20 $(TOP)/logs/picture_grid.log; exit 1; }
 
 # The routed top, small enough for the run records, without fillers
-$(TOP)/dtc_top_final.png: flow/dtc_top/picture.tcl $(TOP)/5_4_eco.def
-	$(TOP_SETTINGS) PICTURE_DEF=$(CURDIR)/$(TOP)/5_4_eco.def PICTURE_PNG=$(CURDIR)/$@ \
+$(TOP)/dtc_top_final.png: flow/dtc_top/picture.tcl $(TOP)/$(TOP_LAST_STAGE).def
+	$(TOP_SETTINGS) PICTURE_DEF=$(CURDIR)/$(TOP)/$(TOP_LAST_STAGE).def PICTURE_PNG=$(CURDIR)/$@ \
 		PICTURE_RESOLUTION=0.6 PICTURE_SHOW="Instances/Physical/* false;Nets/Power false;Nets/Ground false" \
 		QT_QPA_PLATFORM=offscreen $(call openroad,flow/dtc_top/picture.tcl,$(TOP)/logs/picture_final.log) \
 		|| { tail -20 $(TOP)/logs/picture_final.log; exit 1; }
@@ -324,7 +328,7 @@ top-pdn:       $(TOP)/2_3_pdn.odb
 top-ir-grid:   $(TOP)/reports/ir_grid.txt
 top-place:     $(TOP)/3_3_place.odb
 top-cts:       $(TOP)/4_1_cts.odb
-top-route:     $(TOP)/5_4_eco.odb
+top-route:     $(TOP)/$(TOP_LAST_STAGE).odb
 top-gds:       $(TOP)/6_final.gds
 top-checks:    $(TOP)/reports/checks.txt $(TOP)/reports/check_floorplan.txt
 top-picture:   $(TOP)/dtc_top_place.png $(TOP)/dtc_top_grid.png
@@ -352,20 +356,59 @@ TOP_VIEW_CORNERS := SS TT FF
 TOP_VIEW_LIBS    := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEW_DIR)/dtc_top_$(corner).lib)
 TOP_TILE_LIBS    := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_TILE)/dtc_tile_$(corner).lib)
 
-$(TOP_VIEW_DIR)/stamps/views: flow/dtc_top/views.tcl $(TOP)/5_4_eco.odb $(TOP)/5_4_eco.spef $(TOP_SDC) \
-		$(TOP_TILE_LIBS) $(TOP_COMMON) FORCE
-	$(call stamp,$(TOP_SETUP) $(TOP_VIEW_CORNERS) $(LAYOUT_VERSION))
+$(TOP)/5_3_route.spef: $(TOP)/5_3_route.odb ;
+
+$(TOP_VIEW_DIR)/stamps/views: flow/dtc_top/views.tcl $(TOP)/$(TOP_LAST_STAGE).odb $(TOP)/$(TOP_LAST_STAGE).spef \
+		$(TOP_SDC) $(TOP_TILE_LIBS) $(TOP_COMMON) FORCE
+	$(call stamp,$(TOP_SETUP) $(TOP_VIEW_CORNERS) $(TOP_LAST_STAGE) $(LAYOUT_VERSION))
 
 $(TOP_VIEW_DIR)/dtc_top.lef: $(TOP_VIEW_DIR)/stamps/views
 	@mkdir -p $(TOP_VIEW_DIR)/logs
 	@echo "dtc_top: views"
 	@for corner in $(TOP_VIEW_CORNERS); do \
-		$(TOP_SETUP) CORNER=$$corner $(call layout,flow/dtc_top/views.tcl,$(TOP_VIEW_DIR)/logs/views_$$corner.log) \
+		$(TOP_SETUP) CORNER=$$corner STAGE=$(TOP_LAST_STAGE) \
+			$(call layout,flow/dtc_top/views.tcl,$(TOP_VIEW_DIR)/logs/views_$$corner.log) \
 			|| { tail -20 $(TOP_VIEW_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
 	@tail -1 $(TOP_VIEW_DIR)/logs/views_SS.log
 
 $(TOP_VIEW_LIBS): $(TOP_VIEW_DIR)/dtc_top.lef ;
+
+# ============================================================================
+# Hand-off constraints
+# ============================================================================
+
+# Each mode's constraints for each corner of the views, with the port budgets
+# resolved to numbers on the routed layout, so that they need nothing from
+# the sign-off command. The sequential views are the checks' copies, in which
+# a clock gate held open in the shift mode passes its edge, as at sign-off.
+TOP_SDC_DIR   := $(TOP_VIEW_DIR)/sdc
+TOP_SDC_MODES := func shift
+TOP_SDC_FILES := $(foreach mode,$(TOP_SDC_MODES),$(foreach corner,$(TOP_VIEW_CORNERS),dtc_top_$(mode)_$(corner).sdc))
+
+# $(call top_liberty,CORNER,TILE_LIB): the cells' views of every flavour,
+# the tile's and the SRAM's
+top_liberty = $(foreach vt,$(TOP_VT),\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+	$(BUILD)/checks/liberty/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) $(2) $(TOP_SRAM_LIB)
+
+# $(call top_handoff_sdc,MODE,CORNER)
+define top_handoff_sdc
+$(TOP_SDC_DIR)/dtc_top_$(1)_$(2).sdc: flow/dtc_top/handoff_sdc.tcl constraints/dtc_top.$(1).sdc \
+		$(TOP)/$(TOP_LAST_STAGE).def $(TOP)/$(TOP_LAST_STAGE).spef $(call top_liberty,$(2),$(TOP_TILE)/dtc_tile_$(2).lib)
+	@mkdir -p $(TOP_SDC_DIR)
+	@echo "dtc_top: constraints, $(1) at $(2)"
+	@PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(TOP_VT)" MACRO_LEFS="$(TOP_TILE)/dtc_tile.lef $(TOP_SRAM_LEF)" \
+		LIBERTY="$(call top_liberty,$(2),$(TOP_TILE)/dtc_tile_$(2).lib)" DEF=$(TOP)/$(TOP_LAST_STAGE).def \
+		SPEF=$(TOP)/$(TOP_LAST_STAGE).spef SDC=constraints/dtc_top.$(1).sdc MODE=$(1) CORNER=$(2) OUTPUT=$$@ \
+		SLACKS=$(TOP_SDC_DIR)/dtc_top_$(1)_$(2).slacks \
+		$$(call openroad,flow/dtc_top/handoff_sdc.tcl,$(TOP_SDC_DIR)/dtc_top_$(1)_$(2).log) \
+		|| { tail -20 $(TOP_SDC_DIR)/dtc_top_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(TOP_SDC_MODES),$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(call top_handoff_sdc,$(mode),$(corner)))))
 
 # ============================================================================
 # Hand-off
@@ -379,17 +422,16 @@ HANDOFF_FILES = \
 	dtc_top.gds=$(TOP)/6_final.gds \
 	dtc_top.lef=$(TOP_VIEW_DIR)/dtc_top.lef \
 	$(foreach corner,$(TOP_VIEW_CORNERS),dtc_top_$(corner).lib=$(TOP_VIEW_DIR)/dtc_top_$(corner).lib) \
-	dtc_top.v=$(TOP)/5_4_eco.v \
-	dtc_top.spef=$(TOP)/5_4_eco.spef \
-	dtc_top.func.sdc=constraints/dtc_top.func.sdc \
-	dtc_top.shift.sdc=constraints/dtc_top.shift.sdc \
+	dtc_top.v=$(TOP)/$(TOP_LAST_STAGE).v \
+	dtc_top.spef=$(TOP)/$(TOP_LAST_STAGE).spef \
+	$(foreach file,$(TOP_SDC_FILES),$(file)=$(TOP_SDC_DIR)/$(file)) \
 	dtc_top.upf=rtl/dtc_top.upf \
 	dtc_top_bumps.csv=$(TOP_BUMPS) \
 	dtc_tile.gds=$(TOP_TILE)/6_final.gds \
 	dtc_tile.lef=$(TOP_TILE)/dtc_tile.lef \
 	$(foreach corner,$(TOP_VIEW_CORNERS),dtc_tile_$(corner).lib=$(TOP_TILE)/dtc_tile_$(corner).lib) \
-	dtc_tile.v=$(TOP_TILE)/6_final.v \
-	dtc_tile.spef=$(TOP_TILE)/6_final.spef \
+	dtc_tile.v=$(TOP_TILE)/$(TILE_LAST_STAGE).v \
+	dtc_tile.spef=$(TOP_TILE)/$(TILE_LAST_STAGE).spef \
 	integration.rst=doc/integration.rst
 HANDOFF_SOURCES = $(foreach file,$(HANDOFF_FILES),$(lastword $(subst =, ,$(file))))
 
@@ -410,14 +452,36 @@ define gather
 	@echo "handoff: $(words $(2)) files in $(1)"
 endef
 
-$(TOP_VIEW_DIR)/stamps/handoff: $(HANDOFF_SOURCES) FORCE
+# Each gathered constraint file is read once in a plain timing session with
+# the gathered netlist, parasitics and tile view, and any message while it is
+# read fails the hand-off, as does a port slack that differs from the source
+# constraints'. The hand-off is taken away on a failure.
+HANDOFF_READ := $(TOP_VIEW_DIR)/read
+
+# $(call handoff_read,MODE,CORNER)
+handoff_read = LIBERTY="$(call top_liberty,$(2),$(HANDOFF)/dtc_tile_$(2).lib)" NETLIST=$(HANDOFF)/dtc_top.v \
+	SPEF=$(HANDOFF)/dtc_top.spef SDC=$(HANDOFF)/dtc_top_$(1)_$(2).sdc SLACKS=$(TOP_SDC_DIR)/dtc_top_$(1)_$(2).slacks \
+	REPORT=$(HANDOFF_READ)/dtc_top_$(1)_$(2).txt $(call timer,scripts/handoff_read.tcl,$(HANDOFF_READ)/dtc_top_$(1)_$(2).log) \
+	|| { tail -20 $(HANDOFF_READ)/dtc_top_$(1)_$(2).log; failed=$$((failed + 1)); }; \
+	messages=$$(sed -n '/^handoff_read: constraints start/,/^handoff_read: constraints end/p' \
+		$(HANDOFF_READ)/dtc_top_$(1)_$(2).log | grep -ci -E 'warning|error' || true); \
+	if [ "$$messages" -ne 0 ]; then \
+		echo "handoff: $$messages messages while dtc_top_$(1)_$(2).sdc is read"; failed=$$((failed + 1)); fi
+
+$(TOP_VIEW_DIR)/stamps/handoff: $(HANDOFF_SOURCES) scripts/handoff_read.tcl FORCE
 	$(call stamp,$(HANDOFF_FILES))
 
 $(HANDOFF)/manifest.sha256: $(TOP_VIEW_DIR)/stamps/handoff
 	@echo "dtc_top: handoff"
 	$(call gather,$(HANDOFF),$(HANDOFF_FILES))
+	@rm -rf $(HANDOFF_READ) && mkdir -p $(HANDOFF_READ)
+	@failed=0; \
+	$(foreach mode,$(TOP_SDC_MODES),$(foreach corner,$(TOP_VIEW_CORNERS),$(call handoff_read,$(mode),$(corner));)) \
+	cat $(HANDOFF_READ)/*.txt; \
+	if [ $$failed -ne 0 ]; then rm -f $@; echo "handoff: $$failed failures in reading the constraints"; exit 1; fi
 	@cat $@
 
-.PHONY: top-views handoff
-top-views: $(TOP_VIEW_DIR)/dtc_top.lef
-handoff:   $(HANDOFF)/manifest.sha256
+.PHONY: top-views top-constraints handoff
+top-views:       $(TOP_VIEW_DIR)/dtc_top.lef
+top-constraints: $(addprefix $(TOP_SDC_DIR)/,$(TOP_SDC_FILES))
+handoff:         $(HANDOFF)/manifest.sha256
