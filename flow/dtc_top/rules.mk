@@ -81,15 +81,24 @@ TOP_PLACE = \
 
 TOP_SETTINGS = $(TOP_SETUP) $(TOP_FLOORPLAN) $(TOP_GRID) $(TOP_PLACE)
 
-# Clock tree and repair, in ps, on SS and FF in one session
+# Clock spine, trees and repair, in ps and um, on SS and FF in one session.
+# The tiles' registers are clocked TILE_CLOCK_LEAD ahead of the top's, so a
+# negative lead clocks them behind.
 TOP_CLOCK = \
 	TIMING_CORNERS="SS FF" \
 	CLOCK_WIRE_LAYER=M5 \
+	SPINE_BUFFER=BUFx16f_ASAP7_75t_L \
+	SPINE_LAYERS=M5-M7 \
+	TRUNK_STEP=160 \
+	SPINE_FANOUT=4 \
+	PAD_BUFFER=BUFx4_ASAP7_75t_L \
+	PAD_MAX=12 \
+	TILE_CLOCK_LEAD=20 \
 	CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
 	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L \
-	CTS_MAX_SKEW=80 \
-	CTS_USEFUL_SKEW=50 \
+	CTS_MAX_SKEW=25 \
 	CTS_MAX_SLEW=50 \
+	FAB_MAX_SKEW=20 \
 	CTS_CLUSTER_SIZE=24 \
 	CTS_CLUSTER_DIAMETER=30 \
 	SETUP_MARGIN=30 \
