@@ -27,3 +27,5 @@ dtc_tile,028,signoff,36.9,0.0,13.3,0,,2348.7,03c9a7a,028_final_signoff.rst
 dtc_top,028,signoff,9.4,0.0,9.6,0,0,5105.3,03c9a7a,028_final_signoff.rst
 dtc_tile,029,signoff,36.9,0.0,13.3,0,,2348.7,db78ead,029_signoff_pass.rst
 dtc_top,029,signoff,9.4,0.0,9.6,0,0,5105.3,db78ead,029_signoff_pass.rst
+dtc_top,031,route,-1.0,,10.5,0,0,,5bba497,031_top_clock_spine.rst
+dtc_top,031,signoff,-15.9,-15.9,10.3,0,0,,5bba497,031_top_clock_spine.rst
