@@ -42,12 +42,10 @@ TILE_PLACE = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 PORT_BUFFER=BUFx2_ASAP7_7
 TILE_SETTINGS = $(TILE_BASE) $(TILE_FLOORPLAN) $(TILE_GRID) $(TILE_SCAN) $(TILE_PLACE)
 
 # Clock tree: skew within the port registers' window, slew at the slow
-# corner that keeps the typical one under 60 ps, and delay buffers that
-# even out the gated groups
+# corner that keeps the typical one under 60 ps
 TILE_CTS = CTS_WIRE_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_R \
            CTS_BUFFERS="BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R" \
-           CTS_MAX_SKEW=20 CTS_MAX_SLEW=50 \
-           CTS_GATE_CELL=ICGx8DC_ASAP7_75t_R CTS_FREE_BUFFER=BUFx12f_ASAP7_75t_R CTS_PAD_BUFFER=BUFx2_ASAP7_75t_R CTS_PAD_MAX=8
+           CTS_MAX_SKEW=20 CTS_MAX_SLEW=50
 
 # Repair: setup at the slow corner, hold at the slow and the fast one
 TILE_REPAIR = REPAIR_CORNERS="SS FF" SETUP_MARGIN=10 HOLD_MARGIN=15
