@@ -574,6 +574,17 @@ column, so that its farthest clamp is about 330 um away. The die is
 set its height, and the west channel, the tile column, the clamp channel,
 two SRAM columns of 20.33 um and the compare channel set its width.
 
+``clk_core`` enters at the north end and runs on a trunk of buffers down
+the clamp channel, midway between the tile column and the west SRAM column,
+to a root level with the middle of the column. The root feeds a node in the
+middle of each half of the column, and each node a tap level with the clock
+gate of each of its four tiles. A tap drives its tile's clock gate and the
+root of a band of the top registers nearest to it, below which the tree is
+built. Each band root is delayed until the band's mean arrival is 15 ps
+before that of the tiles' registers, which sit behind the tile's own
+insertion delay. ``clk_fab`` has a trunk and a tree of its own, whose root
+stands among its registers beside the SRAM stack.
+
 The top routes to M7. Its grid has M1 and M2 rails, M5 and M6 straps over the
 SRAMs and top logic, M7 straps, and an M8 and M9 mesh fed from bumps on a
 50 um pitch. Two bump columns stand over the tile column (about x = 12 and

@@ -216,11 +216,9 @@ puts [format "clk_fab: %d registers, root at %.1f %.1f um" [llength $fab_sinks] 
 # Wires of the spine
 # ============================================================================
 
-# Trunks and spine run on the upper layers at twice the width and spacing.
-set ndr_layers [string map {- :} $::env(SPINE_LAYERS)]
-create_ndr -name clock_spine -width "$ndr_layers *2" -spacing "$ndr_layers *2"
+# Trunks and spine run on M6 and M7, whose wire has about 12 ohm/um against
+# 19 on M5.
 foreach net $spine_nets {
-    assign_ndr -ndr clock_spine -net [$net getName]
     set_net_routing -layers $::env(SPINE_LAYERS) [$net getName]
     $net setDoNotTouch 1
 }
