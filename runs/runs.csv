@@ -29,3 +29,7 @@ dtc_tile,029,signoff,36.9,0.0,13.3,0,,2348.7,db78ead,029_signoff_pass.rst
 dtc_top,029,signoff,9.4,0.0,9.6,0,0,5105.3,db78ead,029_signoff_pass.rst
 dtc_top,031,route,-1.0,,10.5,0,0,,5bba497,031_top_clock_spine.rst
 dtc_top,031,signoff,-15.9,-15.9,10.3,0,0,,5bba497,031_top_clock_spine.rst
+dtc_tile,032,route,20.2,0.0,11.7,0,,2439.0,58842bc,032_tile_clock_root.rst
+dtc_top,033,route,29.0,0.0,18.7,0,0,5265.4,c850c40,033_top_clock_margins.rst
+dtc_top,033,signoff,31.5,0.0,17.8,0,0,5265.4,c850c40,033_top_clock_margins.rst
+dtc_top,033,checks,29.8,0.0,13.6,,,,c850c40,033_top_clock_margins.rst
