@@ -59,7 +59,10 @@ Flat hold WNS, FF               +3.9                      +13.6
 ==============================  ===========  ===========  ===========  ===========
 
 Flat hold at FF is now set inside the tiles (+13.6 ps, against +13.3 for
-the tile alone), and the top's own worst is +17.6 ps. The worst sign-off
+the tile alone), and the top's own worst is +17.6 ps. In the shift mode
+flat timing gave +13.6 ps of hold at FF and +300.2 ps of setup at SS. The
+floorplan check of the routed layout (``check_final.txt``) passes, hand
+clock cells included. The worst sign-off
 hold at FF is a scan hop of the compare unit (``u_compare.read_data[140]``
 to ``[153]``), at the repair margin less 2 ps.
 
@@ -91,8 +94,11 @@ at the repair margin, which cannot rise without costing setup on
 4. What was not checked
 =======================
 
+The layout was built a second time from the committed scripts, whose
+comments had changed, and its DEF came out byte for byte the same.
+
 The other sign-off groups (layout, decks, function) were not run on this
-layout, nor the shift mode's flat timing. The top's views and GDS were not
+layout. The top's views and GDS were not
 written again, so the insertion delays in the integration notes still
 belong to run 027. The paths from the tiles into the skid buffer stay the
 worst setup paths, and a register stage in the egress RTL is planned for
