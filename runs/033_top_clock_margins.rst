@@ -84,9 +84,9 @@ repair margin.
 =================
 
 The top's registers are padded to the tiles' registers, so the tile's
-insertion delay (206 ps) and the way from the pin to the farthest tile
-clock gate (376 ps at SS, derated, to the pin of ``u_tile_0``) bound the
-mean arrival. The spine's single-width wires on M6 and M7 take 60 to
+insertion delay (206 ps) and the way from the pin through trunk, spine
+and clock gate to the tile pins (376 ps at SS, derated, to the pin of
+``u_tile_0``) bound the mean arrival. The spine's single-width wires on M6 and M7 take 60 to
 85 ps a stage, and the router did not keep a wider rule. Hold at FF stays
 at the repair margin, which cannot rise without costing setup on
 ``east_ready``.
@@ -98,8 +98,6 @@ The layout was built a second time from the committed scripts, whose
 comments had changed, and its DEF came out byte for byte the same.
 
 The other sign-off groups (layout, decks, function) were not run on this
-layout. The top's views and GDS were not
-written again, so the insertion delays in the integration notes still
-belong to run 027. The paths from the tiles into the skid buffer stay the
-worst setup paths, and a register stage in the egress RTL is planned for
-them.
+layout. The top's views and GDS were not written again, so the insertion
+delays in the integration notes still belong to run 027. The paths from
+the tiles into the skid buffer stay the worst setup paths.
