@@ -7,7 +7,7 @@ top registers in twelve levels, with the tile clock pins on branches of
 the same tree, and it spent up to 50 ps of useful skew on both clocks.
 Its sink arrivals at SS spread over 52 ps (519 to 571 ps), the port
 registers over 41 ps of the 47 ps allowed at FF, and the worst hold at
-FF was a scan hop inside ``clk_fab`` (run 029, section 1).
+FF was a scan hop inside ``clk_fab`` (run 029).
 
 ``flow/dtc_top/cts.tcl`` now builds the upper tree by hand. A trunk of
 ``BUFx16f`` cells runs from the pin down the clamp channel, midway
@@ -50,7 +50,7 @@ The spine came out balanced: the eight band means at SS lay within
 sign-off spread of all ``clk_core`` sinks fell from 52 to 38 ps. The
 scan hop ``u_cdc.status_copy[51]`` to ``[57]`` rose from +9.6 to +23.3 ps
 at FF, since both registers now sit on one leaf of a tree that spends no
-skew (section 4 of run 033).
+skew (section 2 of run 033).
 
 The top missed setup, however, on the input ``pmic_sw_ack``, whose bound
 counts from the mean arrival of the ``clk_core`` registers::
