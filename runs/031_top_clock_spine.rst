@@ -48,8 +48,8 @@ Useful skew was then left out, and this run used a lead of +20 ps.
 The spine came out balanced: the eight band means at SS lay within
 12 ps of their target, set by the step of one delay cell (25 ps), and the
 sign-off spread of all ``clk_core`` sinks fell from 52 to 38 ps. The
-scan hop ``u_cdc.status_copy[51]`` to ``[57]`` rose from +9.6 to +23.3 ps
-at FF, since both registers now sit on one leaf of a tree that spends no
+scan hop ``u_cdc.status_copy[51]`` to ``[57]`` rose from +9.6 to +23.4 ps
+at FF, since both registers now arrive together on a tree that spends no
 skew (section 2 of run 033).
 
 The top missed setup, however, on the input ``pmic_sw_ack``, whose bound
