@@ -71,10 +71,9 @@ proc clock_trunk {name port x y} {
 }
 
 # A binary spine along one x. Each node stands midway between the first
-# and last tap below it, and a node with SPINE_FANOUT taps or fewer below
-# it drives them straight, so that the taps of a node are at most a few
-# tens of microns of wire apart and the levels stay few. Returns the tap
-# buffers in the order of the heights given.
+# and last tap below it. A node with SPINE_FANOUT taps or fewer below it
+# drives them straight, which saves a level of about 60 ps against a node
+# for each pair. Returns the tap buffers in the order of the heights given.
 proc clock_spine {name x heights input} {
     set middle [expr {([lindex $heights 0] + [lindex $heights end]) / 2}]
     set node   [clock_buffer $::spine_master $name $x $middle $input]
