@@ -37,3 +37,9 @@ dtc_top,034,eco trial,10.5,0.0,17.9,0,0,5223.9,cc0ccf5,034_eco_stage.rst
 dtc_tile,034,signoff timing,36.9,0.0,13.3,,,2348.7,03c82c5,034_eco_stage.rst
 dtc_top,034,signoff timing,9.4,0.0,9.6,,,5105.3,03c82c5,034_eco_stage.rst
 dtc_top,037,handoff,8.9,0.0,10.2,,,,4c04171,037_faults_handoff.rst
+dtc_top,031,route,-1.0,,10.5,0,0,,5bba497,031_top_clock_spine.rst
+dtc_top,031,signoff,-15.9,-15.9,10.3,0,0,,5bba497,031_top_clock_spine.rst
+dtc_tile,032,route,20.2,0.0,11.7,0,,2439.0,58842bc,032_tile_clock_root.rst
+dtc_top,033,route,29.0,0.0,18.7,0,0,5265.4,c850c40,033_top_clock_margins.rst
+dtc_top,033,signoff,31.5,0.0,17.8,0,0,5265.4,c850c40,033_top_clock_margins.rst
+dtc_top,033,checks,29.8,0.0,13.6,,,,c850c40,033_top_clock_margins.rst
