@@ -114,8 +114,11 @@ TOP_CLOCK = \
 TOP_FILL  = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 TOP_ROUTE = FILL_CELLS="$(foreach vt,$(TOP_VT),$(foreach cell,$(TOP_FILL),$(cell)_ASAP7_75t_$(vt)))"
 
-# ECO on the extracted wires, in ps, with the tile pins padded as above
-TOP_ECO = ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=3 ECO_ROUNDS=3
+# ECO on the extracted wires, in ps, with the tile pins padded as above.
+# The router's extraction reads the long select nets of the compare unit
+# about 18 ps faster at SS than the sign-off's maximum RC does, so setup is
+# repaired to 45 ps for 20 ps at sign-off. Hold is repaired to 25 ps.
+TOP_ECO = ECO_SETUP_MARGIN=45 ECO_HOLD_MARGIN=25 ECO_ROUNDS=3
 
 # Each stage behind the tree stamps the settings up to its own, so that a
 # change restarts the flow from the stage that reads it.
