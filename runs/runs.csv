@@ -43,3 +43,6 @@ dtc_tile,032,route,20.2,0.0,11.7,0,,2439.0,58842bc,032_tile_clock_root.rst
 dtc_top,033,route,29.0,0.0,18.7,0,0,5265.4,c850c40,033_top_clock_margins.rst
 dtc_top,033,signoff,31.5,0.0,17.8,0,0,5265.4,c850c40,033_top_clock_margins.rst
 dtc_top,033,checks,29.8,0.0,13.6,,,,c850c40,033_top_clock_margins.rst
+dtc_top,038,signoff timing eco 3/3,4.4,0.0,16.5,,,,0047b43,038_top_eco_margins.rst
+dtc_top,038,signoff timing eco 25/25,8.0,0.0,26.0,,,,0047b43,038_top_eco_margins.rst
+dtc_top,038,signoff timing eco 45/25,23.1,0.0,27.3,,,,e7b073e,038_top_eco_margins.rst
