@@ -136,7 +136,8 @@ ci:
 # Both levels to GDS, the whole sign-off of the tile and then the top, the
 # own checks on those runs, and the release bars at both levels. Every step
 # runs, one sign-off at a time, and the last line counts them.
-# make signoff RECORD=--record renews runs/signoff.csv.
+# make signoff RECORD=--record renews runs/signoff.csv in the whole runs. A
+# release compares its figures with that record and can't write it.
 SIGNOFF_JOBS := 8
 RECORD       ?=
 
@@ -154,6 +155,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 		echo "=== $$step ($$(date -u +%H:%M:%S))"; \
 		case "$$step" in \
+			SIGNOFF:*--release*) command="$(SIGNOFF) run $${step#SIGNOFF:} -j $(SIGNOFF_JOBS)";; \
 			SIGNOFF:*) command="$(SIGNOFF) run $${step#SIGNOFF:} -j $(SIGNOFF_JOBS) $(RECORD)";; \
 			*)         command="$(MAKE) --no-print-directory $$step";; \
 		esac; \
