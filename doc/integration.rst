@@ -48,10 +48,10 @@ level. The tile's files serve a flat analysis, which reads the tile's netlist
 and parasitics once for each of the eight instances. The netlists carry no
 supply pins, and the UPF assigns the supplies.
 
-The files belong to the layout that both levels signed off in run 029 of the
-run records. The GDS of both levels and the tile's abstract and timing models
-have the SHA-256 that run 029 recorded for its inputs, and the other files
-were written from the same databases. The parasitics are the router's
+The files belong to the layout that both levels signed off in run 039 of the
+run records, release 1.0. They were gathered from a build of the same commit
+whose GDS of both levels is identical, byte for byte, to that run's, and the
+other files were written from the same databases. The parasitics are the router's
 extraction, whereas sign-off extracts its own.
 
 After gathering, ``make handoff`` reads each constraint file once in a plain
@@ -205,13 +205,13 @@ timing models give it at 20 ps of input slew, is given in the following table
 ======  ==================  ==================
 Corner  ``clk_core``        ``clk_fab``
 ======  ==================  ==================
-SS      459 to 559 ps       184 to 207 ps
-TT      337 to 434 ps       143 to 162 ps
-FF      267 to 365 ps       120 to 136 ps
+SS      486 to 549 ps       236 to 253 ps
+TT      370 to 430 ps       185 to 198 ps
+FF      303 to 361 ps       155 to 166 ps
 ======  ==================  ==================
 
-These figures belong to the routed layout of the hand-off, signed off in run
-029, and move with it. The models carry them as the clock pins' tree delays. OpenSTA adds
+These figures are the rising edge's, on the routed layout of the hand-off,
+signed off in run 039, and move with it. The models carry them as the clock pins' tree delays. OpenSTA adds
 them to the models' arcs where the next level's clocks are propagated, and
 with ideal clocks it takes the edge to arrive at the block's registers.
 
@@ -258,17 +258,17 @@ following table.
 ======  =========================================  ============  =======================
 Corner  Reference register                         Clock         Arrival, early to late
 ======  =========================================  ============  =======================
-SS      ``u_egress.skid_data[4][144]``             ``clk_core``  475.2 to 547.8 ps
-SS      ``u_ahb_regs.cmd_code[0]``                 ``clk_fab``   198.8 to 232.2 ps
-TT      ``u_compare.op_data[189]``                 ``clk_core``  361.7 to 415.9 ps
-TT      ``u_ahb_regs.g_layer[4].descriptor[22]``   ``clk_fab``   150.6 to 174.9 ps
-FF      ``u_frame_ctrl.desc_new[2]``               ``clk_core``  298.5 to 341.8 ps
-FF      ``u_cdc.slot_desc[15]``                    ``clk_fab``   123.7 to 143.2 ps
+SS      ``u_egress.lane_data[26]``                 ``clk_core``  480.1 to 549.7 ps
+SS      ``u_ahb_regs.g_layer[5].descriptor[27]``   ``clk_fab``   233.5 to 271.9 ps
+TT      ``u_egress.lane_data[30]``                 ``clk_core``  375.3 to 428.5 ps
+TT      ``u_ahb_regs.g_layer[0].descriptor[34]``   ``clk_fab``   180.9 to 209.7 ps
+FF      ``u_egress.skid_data[5][45]``              ``clk_core``  314.4 to 359.4 ps
+FF      ``u_cdc.slot_desc[57]``                    ``clk_fab``   150.8 to 173.8 ps
 ======  =========================================  ============  =======================
 
-The west inputs at SS thus carry a maximum input delay of 927.8 ps, and the
-west outputs a maximum output delay of -167.8 ps. These numbers belong to the
-layout of run 029 and are written again with every layout. Each constraint
+The west inputs at SS thus carry a maximum input delay of 929.7 ps, and the
+west outputs a maximum output delay of -169.7 ps. These numbers belong to the
+layout of run 039 and are written again with every layout. Each constraint
 file names its reference registers and arrivals in its port budget section.
 The project's own constraints, from which these are written, take the
 reference register from a helper of the sign-off tool and are not part of
@@ -285,7 +285,7 @@ listed in the following table, with their lengths as the flow stitched them.
 ``scan_in`` and ``scan_out`` bits  Clock         Chain                      Flops
 =================================  ============  =========================  ============
 4k + j, k = 0 to 7, j = 0 to 3     ``clk_core``  Chain j of tile k          693 or 694
-32 to 37                           ``clk_core``  Top chains 0 to 5          675 or 676
+32 to 37                           ``clk_core``  Top chains 0 to 5          758 or 759
 38 and 39                          ``clk_fab``   Top chains 6 and 7         418
 =================================  ============  =========================  ============
 
@@ -350,11 +350,11 @@ The following points are open, or rest on estimates.
 
 * The SRAM has a typical view only, which serves every corner with a 10%
   derate, so the top's timing around the SRAMs is an estimate at SS and FF.
-* Each SRAM is counted at 3 mW in the power and static IR drop of run 029,
+* Each SRAM is counted at 3 mW in the power and static IR drop of run 039,
   a figure that the requirements give, because the kit's SRAM has no power
-  view. Run 029 gives 119.3 mW for the block at TT on the full-panel blend
-  workload, and a static drop in the top's grid of 1.56% on VDD, 0.43% on
-  VDD_SW and 1.12% on VSS, against the top's share of 2.0%.
+  view. Run 039 gives 121.4 mW for the block at TT on the full-panel blend
+  workload, and a static drop in the top's grid of 1.07% on VDD, 0.43% on
+  VDD_SW and 0.86% on VSS, against the top's share of 2.0%.
 * The SRAM's layout must be supplied at the next level (section 8).
 * The kit's DRC deck ran on 232 of the top's 1,156 windows in run 029 and on
   232 more in each of two other draws in run 028, and on 36 of the tile's 40
@@ -368,7 +368,7 @@ The following points are open, or rest on estimates.
   arc to their own clock and no hold arc. These inputs are asynchronous
   (section 4), so the next level should bound their wires with a maximum
   delay of its own rather than time them against the block's clocks.
-* The hand-off constraints hold at one corner each, on the layout of run 029
+* The hand-off constraints hold at one corner each, on the layout of run 039
   (section 5). A new layout needs them written again with ``make handoff``.
 * In the shift mode, OpenSTA passes no clock edge through a clock gate whose
   enable or test enable is held at 1 by case analysis, so registers behind
