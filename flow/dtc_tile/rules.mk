@@ -251,17 +251,22 @@ $(TILE)/dtc_tile_SS.lib $(TILE)/dtc_tile_TT.lib $(TILE)/dtc_tile_FF.lib: $(TILE)
 # Design file
 # ============================================================================
 
-# The tile is tested where it stands: its bench must stay the top's, with
-# the rest of the top's RTL ahead of the top's bench files.
+# The tile's design file lists the tile's RTL as the top's design file
+# does, in the same order, and names the tile testbench as its own bench.
 define tile_bench_check
-import json, sys
+import json, os, sys
 top = json.load(open("design.json"))
 tile = json.load(open("$(TILE_DESIGN)"))
-wanted = dict(top["bench"], instance="dut.u_tile_0")
-wanted["files"] = [name for name in top["files"] if name not in tile["files"]] + top["bench"]["files"]
-for key in sorted(set(wanted) | set(tile["bench"])):
-    if tile["bench"].get(key) != wanted.get(key):
-        sys.exit("$(TILE_DESIGN): bench %s differs from design.json, expected %s" % (key, wanted.get(key)))
+missing = [name for name in tile["files"] if name not in top["files"]]
+if missing:
+    sys.exit("$(TILE_DESIGN): files that design.json lacks: %s" % missing)
+if [name for name in top["files"] if name in tile["files"]] != tile["files"]:
+    sys.exit("$(TILE_DESIGN): files in another order than in design.json")
+if tile["bench"]["top"] != "dtc_tile_tb" or "instance" in tile["bench"]:
+    sys.exit("$(TILE_DESIGN): the bench must be the tile testbench dtc_tile_tb, on the tile alone")
+absent = [name for name in tile["bench"]["files"] if not os.path.exists(name)]
+if absent:
+    sys.exit("$(TILE_DESIGN): bench files missing: %s" % absent)
 endef
 export tile_bench_check
 
