@@ -39,6 +39,13 @@ if {[dict get $tile_report inputs $::env(TILE_DEF)] ne [digest $::env(TILE_DEF)]
 }
 set tile_netlist $::env(TILE_RUN)/layout/final.v
 set tile_spef    $::env(TILE_RUN)/parasitics/$corner.spef
+
+# A copy of the build without the sign-off run's netlists, as the
+# sign-off's planted faults use, times the tile on the router's own.
+if {[info exists ::env(TILE_NETLIST)] && [info exists ::env(TILE_SPEF)]} {
+    set tile_netlist $::env(TILE_NETLIST)
+    set tile_spef    $::env(TILE_SPEF)
+}
 set tile_figures [dict get $tile_report figures]
 
 # The top's newest sign-off run of this layout and these constraints, if

@@ -194,17 +194,18 @@ build   = "python3 tests/faults/plant.py tile-move build/dtc_top/5_4_eco.def --i
 command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
 says    = "stands out of the column"
 
-# Flat timing: every LVT cell of the tile's signed-off netlist swapped for
-# its RVT twin, a tile slower than its timing view. It reads the tile's
-# whole sign-off run under build/signoff, so it runs at a release only.
+# Flat timing: every LVT cell of the tile's routed netlist swapped for its
+# RVT twin, a tile slower than its timing view. The sign-off's copy of the
+# build holds no netlist of its own runs, so the check times the tiles on
+# the router's netlist and extraction here. It runs at a release only.
 [[fault]]
 name    = "tile_slower_than_view"
-build   = "python3 tests/faults/plant.py cells-slower build/signoff/dtc_tile/layout/final.v"
-command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 flat-timing-func_SS"
+build   = "python3 tests/faults/plant.py cells-slower build/dtc_tile/6_final.v"
+command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 FLAT_TILE_SOURCE=flow flat-timing-func_SS"
 says    = "FAIL: setup slack"
-needs   = ["build/signoff/dtc_tile/report.json", "build/signoff/dtc_tile/layout/final.v",
-           "build/signoff/dtc_tile/parasitics/SS.spef", "build/signoff/dtc_top/report.json",
-           "build/signoff/dtc_top/layout/final.v", "build/signoff/dtc_top/parasitics/SS.spef"]
+needs   = ["build/signoff/dtc_tile/report.json", "build/signoff/dtc_top/report.json",
+           "build/dtc_tile/6_final.def", "build/dtc_tile/6_final.v", "build/dtc_tile/6_final.spef",
+           "build/dtc_top/5_4_eco.def", "build/dtc_top/5_4_eco.v", "build/dtc_top/5_4_eco.spef"]
 release = true
 
 # ============================================================================
