@@ -356,9 +356,10 @@ The following points are open, or rest on estimates.
   workload, and a static drop in the top's grid of 1.07% on VDD, 0.43% on
   VDD_SW and 0.86% on VSS, against the top's share of 2.0%.
 * The SRAM's layout must be supplied at the next level (section 8).
-* The kit's DRC deck ran on 232 of the top's 1,156 windows in run 029 and on
-  232 more in each of two other draws in run 028, and on 36 of the tile's 40
-  windows. The rest of the layout is unchecked by that deck.
+* The kit's DRC deck ran on 232 of the top's 1,156 windows in run 039 and on
+  232 in each of two other draws of the same GDS, 431 windows together
+  (37.3% of the die), and on 36 of the tile's 40 windows. The rest of the
+  layout is unchecked by that deck.
 * The tool that writes the models leaves out path exceptions with
   ``-through`` or ``-to``. ``pmic_sw_req`` is therefore modelled as an
   ordinary ``clk_core`` output, without the 943 ps bound and the absent hold

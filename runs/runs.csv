@@ -46,3 +46,10 @@ dtc_top,033,checks,29.8,0.0,13.6,,,,c850c40,033_top_clock_margins.rst
 dtc_top,038,signoff timing eco 3/3,4.4,0.0,16.5,,,,0047b43,038_top_eco_margins.rst
 dtc_top,038,signoff timing eco 25/25,8.0,0.0,26.0,,,,0047b43,038_top_eco_margins.rst
 dtc_top,038,signoff timing eco 45/25,23.1,0.0,27.3,,,,e7b073e,038_top_eco_margins.rst
+dtc_tile,039,signoff,36.9,0.0,13.3,0,,2348.7,e7b073e,039_release.rst
+dtc_top,039,signoff,23.1,0.0,27.3,0,0,5796.2,e7b073e,039_release.rst
+dtc_top,039,checks,23.1,0.0,13.6,,,,e7b073e,039_release.rst
+dtc_top,039,drc seeds 2 and 3,,,,,0,,e7b073e,039_release.rst
+dtc_tile,039,release,36.9,0.0,13.3,0,,2348.7,ed597ef,039_release.rst
+dtc_top,039,release faults fail,23.1,0.0,27.3,0,0,5796.2,ed597ef,039_release.rst
+dtc_top,039,release,23.1,0.0,27.3,0,0,5796.2,ddceaf8,039_release.rst
