@@ -49,9 +49,8 @@ and parasitics once for each of the eight instances. The netlists carry no
 supply pins, and the UPF assigns the supplies.
 
 The files belong to the layout that both levels signed off in run 039 of the
-run records, release 1.0. They were gathered from a build of the same commit
-whose GDS of both levels is identical, byte for byte, to that run's, and the
-other files were written from the same databases. The parasitics are the router's
+run records, release 1.0, and were gathered by ``make handoff`` in that
+run's build. The parasitics are the router's
 extraction, whereas sign-off extracts its own.
 
 After gathering, ``make handoff`` reads each constraint file once in a plain

@@ -109,6 +109,7 @@ minutes at 4 jobs) passed on 232 each. Together they covered 431 windows,
 its layers' extents. It put two clips of the first draw in one place, so
 the count may be a few windows short. It fails on a folder without clips.
 The tile's deck ran on 36 of its 40 windows. The SRAM is a black box with a typical timing view, so the timing
-around it and its 3 mW share of power are estimates. The hand-off was
-gathered from the other build of the same commit, whose GDS of both
-levels is the same byte for byte, and not from this clone.
+around it and its 3 mW share of power are estimates. ``make handoff`` ran in this
+clone and build after the release runs (6 minutes, at ``7089fc5``, whose
+flow is that of ``ddceaf8``). Its manifest equals, file for file, that of
+the same target in the other build, apart from these notes' own copy.
