@@ -42,6 +42,12 @@ layout = $(LAYOUT) -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&
 # $(call openroad,SCRIPT,LOG): a script on DEF, for checks and pictures
 openroad = $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
+# Settings of the layout tool's own, which each top stage sources
+LAYOUT_HOOK := $(CURDIR)/tools/layout_hook.tcl
+
+# The open timer's session that extracts a routed DEF, as the stages call it
+EXTRACTOR = $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit
+
 # ============================================================================
 # Equivalence
 # ============================================================================
