@@ -9,12 +9,13 @@
 # Wires and figures
 # ============================================================================
 
-# Extracted wires into every corner, with the port budgets counted again
-proc eco_read_wires {spef} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
+# Extracted wires of the DEF just written into every corner, with the port
+# budgets counted again
+source $::env(FLOW_COMMON)/wires.tcl
+proc eco_read_wires {output} {
+    extract_wires $output.def $output.spef
     foreach scene $::corners {
-        read_spef -corner $scene $spef
+        read_spef -corner $scene $output.spef
     }
     eco_constraints
 }
@@ -258,7 +259,7 @@ proc eco_write {output} {
 proc eco_run {stage output repair fill_cells figures title} {
     set markers_file $::env(BUILD_DIR)/reports/${stage}_drc.rpt
     eco_write $output
-    eco_read_wires $output.spef
+    eco_read_wires $output
     set before [uplevel #0 $figures]
     set after  $before
     set ::misses [eco_misses $before $::setup_margin $::hold_margin]
@@ -273,7 +274,7 @@ proc eco_run {stage output repair fill_cells figures title} {
         if {![llength $touched]} { break }
         foreach net $touched { dict set rerouted $net 1 }
         eco_write $output
-        eco_read_wires $output.spef
+        eco_read_wires $output
         set after [uplevel #0 $figures]
         set ::misses [eco_misses $after $::setup_margin $::hold_margin]
     }

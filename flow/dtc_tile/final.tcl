@@ -23,8 +23,8 @@ write_verilog $::env(BUILD_DIR)/6_final.v
 # ============================================================================
 
 # The kit has one set of RC rules, read into each corner
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/6_final.spef
+source $::env(FLOW_COMMON)/wires.tcl
+extract_wires $::env(BUILD_DIR)/6_final.def $::env(BUILD_DIR)/6_final.spef
 foreach scene $corners {
     read_spef -corner $scene $::env(BUILD_DIR)/6_final.spef
 }

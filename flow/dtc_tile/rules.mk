@@ -8,7 +8,8 @@ TILE_RTL    := $(call json_files,$(TILE_DESIGN))
 TILE_SDC    := constraints/dtc_tile.func.sdc
 TILE_MODES  := constraints/dtc_tile.func.sdc constraints/dtc_tile.shift.sdc
 TILE_CONFIG := signoff/dtc_tile.toml
-TILE_COMMON := flow/common/load.tcl flow/common/scan_map.tcl flow/common/report.tcl
+TILE_COMMON := flow/common/load.tcl flow/common/scan_map.tcl flow/common/report.tcl \
+               flow/common/wires.tcl flow/common/extract.tcl
 
 # The last stage of the layout, whose database the GDS, views, checks and
 # hand-off read. An ECO stage takes its place here.
@@ -25,7 +26,8 @@ TILE_LAST_STAGE := 6_final
 TILE_VT   := R L
 TILE_BASE  = LEVEL=dtc_tile BUILD_DIR=$(CURDIR)/$(TILE) SDC_FILE=$(CURDIR)/$(TILE_SDC) \
              THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=$(FLOW_COMMON) \
-             CORNER=SS VT_LIST="$(TILE_VT)" MACRO_LIBS= MACRO_LEFS= FREE_PORTS="scan_en test_mode"
+             CORNER=SS VT_LIST="$(TILE_VT)" MACRO_LIBS= MACRO_LEFS= FREE_PORTS="scan_en test_mode" \
+             EXTRACTOR="$(EXTRACTOR)"
 
 # Floorplan
 TILE_FLOORPLAN = CORE_UTILIZATION=58        CORE_ASPECT_RATIO=1.5 \
@@ -302,3 +304,28 @@ tile-early: $(TILE)/3_3_place.def
 tile-ci: tile-design tile-checks tile-equiv tile-early
 
 LEVEL_TARGETS += tile
+
+# ============================================================================
+# Agreement with sign-off
+# ============================================================================
+
+# The flow's slack on the 20 worst setup paths at SS and hold paths at FF
+# of each mode in a sign-off run of this layout, beside sign-off's own.
+# TILE_AGREE_RUN names the run folder.
+TILE_AGREE_RUN ?= $(BUILD)/signoff/dtc_tile
+TILE_AGREE     := $(TILE)/agreement
+
+.PHONY: tile-agreement
+tile-agreement: $(TILE)/$(TILE_LAST_STAGE).odb $(TILE)/$(TILE_LAST_STAGE).spef
+	@mkdir -p $(TILE_AGREE) $(TILE)/logs
+	python3 scripts/timing_agreement.py paths --run $(TILE_AGREE_RUN) --modes func shift --out $(TILE_AGREE)/paths.tsv
+	@for mode in func shift; do \
+		$(TILE_FINAL_SETTINGS) STAGE=$(TILE_LAST_STAGE) AGREE_MODE=$$mode \
+			AGREE_SDC=$(CURDIR)/constraints/dtc_tile.$$mode.sdc AGREE_SPEF=$(CURDIR)/$(TILE)/$(TILE_LAST_STAGE).spef \
+			AGREE_PATHS=$(CURDIR)/$(TILE_AGREE)/paths.tsv AGREE_OUT=$(CURDIR)/$(TILE_AGREE)/flow_$$mode.tsv \
+			$(call layout,flow/dtc_tile/agreement.tcl,$(TILE)/logs/agreement_$$mode.log) \
+			|| { tail -20 $(TILE)/logs/agreement_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/timing_agreement.py table --paths $(TILE_AGREE)/paths.tsv \
+		--flow $(TILE_AGREE)/flow_func.tsv $(TILE_AGREE)/flow_shift.tsv \
+		--title "dtc_tile: flow against sign-off slack" --out $(TILE_AGREE)/agreement.rst

@@ -35,6 +35,7 @@ unset_dont_use {HB*xp67_ASAP7_75t_*}
 # ============================================================================
 
 read_db $::env(INPUT_DB)
+source $::env(LAYOUT_HOOK)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

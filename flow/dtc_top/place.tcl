@@ -6,6 +6,7 @@ set input_db  $::env(INPUT_DB)
 set input_sdc $::env(SDC_FILE)
 source $::env(FLOW_COMMON)/load.tcl
 source [file dirname [info script]]/query.tcl
+source $::env(LAYOUT_HOOK)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The tiles' timing models count their own clock tree into every arc, and

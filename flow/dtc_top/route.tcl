@@ -40,8 +40,8 @@ write_db      $output.odb
 write_def     $output.def
 write_verilog $output.v
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $output.spef
+source $::env(FLOW_COMMON)/wires.tcl
+extract_wires $output.def $output.spef
 read_spef $output.spef
 read_constraints
 report_stage 5_3_route "propagated clocks, extracted wires"

@@ -8,7 +8,8 @@ TOP_SDC     := constraints/dtc_top.func.sdc
 TOP_MODES   := constraints/dtc_top.func.sdc constraints/dtc_top.shift.sdc
 TOP_CONFIG  := signoff/dtc_top.toml
 TOP_BUMPS   := flow/dtc_top/bumps.csv
-TOP_COMMON  := $(filter-out flow/common/eco.tcl,$(wildcard flow/common/*.tcl)) flow/dtc_top/query.tcl
+TOP_COMMON  := $(filter-out flow/common/eco.tcl flow/common/agreement.tcl,$(wildcard flow/common/*.tcl)) flow/dtc_top/query.tcl \
+               $(LAYOUT_HOOK)
 TOP_THREADS := 4
 
 # The last stage of the layout, whose database the GDS, views, checks and
@@ -38,7 +39,9 @@ TOP_SETUP = \
 	VT_LIST="$(TOP_VT)" \
 	MACRO_LIBS="$(CURDIR)/$(TOP_TILE)/dtc_tile_@CORNER@.lib $(TOP_SRAM_LIB)" \
 	MACRO_LEFS="$(CURDIR)/$(TOP_TILE)/dtc_tile.lef $(TOP_SRAM_LEF)" \
-	FREE_PORTS="scan_en test_mode"
+	FREE_PORTS="scan_en test_mode" \
+	EXTRACTOR="$(EXTRACTOR)" \
+	LAYOUT_HOOK=$(LAYOUT_HOOK)
 
 # Floorplan: channel widths in um of rows between keep-outs
 TOP_FLOORPLAN = \
@@ -497,3 +500,28 @@ $(HANDOFF)/manifest.sha256: $(TOP_VIEW_DIR)/stamps/handoff
 top-views:       $(TOP_VIEW_DIR)/dtc_top.lef
 top-constraints: $(addprefix $(TOP_SDC_DIR)/,$(TOP_SDC_FILES))
 handoff:         $(HANDOFF)/manifest.sha256
+
+# ============================================================================
+# Agreement with sign-off
+# ============================================================================
+
+# The flow's slack, with the tiles on their views, on the 20 worst setup
+# paths at SS and hold paths at FF of each mode in a sign-off run of this
+# layout, beside sign-off's own. TOP_AGREE_RUN names the run folder.
+TOP_AGREE_RUN ?= $(BUILD)/signoff/dtc_top
+TOP_AGREE     := $(TOP)/agreement
+
+.PHONY: top-agreement
+top-agreement: $(TOP)/$(TOP_LAST_STAGE).odb $(TOP)/$(TOP_LAST_STAGE).spef
+	@mkdir -p $(TOP_AGREE) $(TOP)/logs
+	python3 scripts/timing_agreement.py paths --run $(TOP_AGREE_RUN) --modes func shift --out $(TOP_AGREE)/paths.tsv
+	@for mode in func shift; do \
+		$(TOP_ECO_SETTINGS) INPUT_DB=$(CURDIR)/$(TOP)/$(TOP_LAST_STAGE).odb AGREE_MODE=$$mode \
+			AGREE_SDC=$(CURDIR)/constraints/dtc_top.$$mode.sdc AGREE_SPEF=$(CURDIR)/$(TOP)/$(TOP_LAST_STAGE).spef \
+			AGREE_PATHS=$(CURDIR)/$(TOP_AGREE)/paths.tsv AGREE_OUT=$(CURDIR)/$(TOP_AGREE)/flow_$$mode.tsv \
+			$(call layout,flow/dtc_top/agreement.tcl,$(TOP)/logs/agreement_$$mode.log) \
+			|| { tail -20 $(TOP)/logs/agreement_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/timing_agreement.py table --paths $(TOP_AGREE)/paths.tsv \
+		--flow $(TOP_AGREE)/flow_func.tsv $(TOP_AGREE)/flow_shift.tsv \
+		--title "dtc_top: flow against sign-off slack" --out $(TOP_AGREE)/agreement.rst
