@@ -331,24 +331,48 @@ $(TOP)/dtc_top_final.png: flow/dtc_top/picture.tcl $(TOP)/$(TOP_LAST_STAGE).def
 		QT_QPA_PLATFORM=offscreen $(call openroad,flow/dtc_top/picture.tcl,$(TOP)/logs/picture_final.log) \
 		|| { tail -20 $(TOP)/logs/picture_final.log; exit 1; }
 
+# Cells by unit with the hold buffers marked, after the tree's repair and
+# after the ECO, each with a caption of the counts. A hold buffer takes the
+# colour of the first of these stages that holds it.
+TOP_PICTURE_RUN ?= commit $(shell git rev-parse --short HEAD)
+
+# $(call top_cell_picture,STAGE,EARLIER_STAGES)
+define top_cell_picture
+$(TOP)/dtc_top_cells_$(1).png: flow/dtc_top/cell_picture.py $(TOP)/$(1).def $(foreach stage,$(2),$(TOP)/$(stage).def)
+	@mkdir -p $(TOP)/logs
+	@echo "dtc_top: cell picture of $(1)"
+	@QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/dtc_top/cell_picture.py -rd lefs="$$(TOP_LEFS)" \
+		-rd def_file=$(TOP)/$(1).def -rd stage=$(1) -rd stages="$(foreach stage,$(2),$(stage)=$(TOP)/$(stage).def)" \
+		-rd title="dtc_top $(1)|$$(TOP_PICTURE_RUN)" -rd height=1600 -rd out=$$@ \
+		-rd caption=$(TOP)/dtc_top_cells_$(1).txt > $(TOP)/logs/picture_cells_$(1).log 2>&1 \
+		|| { tail -20 $(TOP)/logs/picture_cells_$(1).log; exit 1; }
+	@tail -1 $(TOP)/logs/picture_cells_$(1).log
+
+$(TOP)/dtc_top_cells_$(1).txt: $(TOP)/dtc_top_cells_$(1).png ;
+endef
+
+$(eval $(call top_cell_picture,4_1_cts,))
+$(eval $(call top_cell_picture,$(TOP_LAST_STAGE),4_1_cts 5_1_global_route 5_3_route))
+
 # ============================================================================
 # Targets
 # ============================================================================
 
 .PHONY: top top-synth top-floorplan top-pdn top-ir-grid top-place top-cts top-route top-gds \
-	top-checks top-picture top-final top-early top-signoff
-top-synth:     $(TOP)/1_synth.v
-top-floorplan: $(TOP)/2_1_floorplan.odb
-top-pdn:       $(TOP)/2_3_pdn.odb
-top-ir-grid:   $(TOP)/reports/ir_grid.txt
-top-place:     $(TOP)/3_3_place.odb
-top-cts:       $(TOP)/4_1_cts.odb
-top-route:     $(TOP)/$(TOP_LAST_STAGE).odb
-top-gds:       $(TOP)/6_final.gds
-top-checks:    $(TOP)/reports/checks.txt $(TOP)/reports/check_floorplan.txt
-top-picture:   $(TOP)/dtc_top_place.png $(TOP)/dtc_top_grid.png
-top-final:     top-gds $(TOP)/reports/check_final.txt $(TOP)/dtc_top_final.png
-top:           top-place top-checks top-picture
+	top-checks top-picture top-cell-pictures top-final top-early top-signoff
+top-synth:         $(TOP)/1_synth.v
+top-floorplan:     $(TOP)/2_1_floorplan.odb
+top-pdn:           $(TOP)/2_3_pdn.odb
+top-ir-grid:       $(TOP)/reports/ir_grid.txt
+top-place:         $(TOP)/3_3_place.odb
+top-cts:           $(TOP)/4_1_cts.odb
+top-route:         $(TOP)/$(TOP_LAST_STAGE).odb
+top-gds:           $(TOP)/6_final.gds
+top-checks:        $(TOP)/reports/checks.txt $(TOP)/reports/check_floorplan.txt
+top-picture:       $(TOP)/dtc_top_place.png $(TOP)/dtc_top_grid.png
+top-cell-pictures: $(TOP)/dtc_top_cells_4_1_cts.png $(TOP)/dtc_top_cells_$(TOP_LAST_STAGE).png
+top-final:         top-gds $(TOP)/reports/check_final.txt $(TOP)/dtc_top_final.png
+top:               top-place top-checks top-picture
 
 top-early: $(TOP)/3_3_place.def
 	$(call early,$(TOP_CONFIG),$(TOP)/3_3_place.def)
