@@ -342,6 +342,10 @@ valid beat in the hash pass. The blend pipeline is behind a clock gate that is
 enabled by ``ctl_run`` in the blend pass. Each gate is also enabled while the
 tile reset is asserted, and takes ``test_mode`` on its test pin.
 
+The pixel operand of each CRC update is forced to 0 outside valid beats of the
+hash pass. The update logic therefore does not switch in the blend pass, in
+which its result is never loaded.
+
 5. Compare
 ==========
 

@@ -7,6 +7,7 @@ module dtc_crc32
 (
   input  logic                  clk_crc,
   input  logic                  reset,
+  input  logic                  enable,
   input  logic [PIXEL_BITS-1:0] pixel,
   input  logic [2:0]            column,
   input  logic                  first,
@@ -36,9 +37,15 @@ module dtc_crc32
   // The clock runs only on a valid hash beat, so the column select is the
   // only write enable.
   logic [STRIP_COLUMNS-1:0][SIG_BITS-1:0] state;
+  logic [PIXEL_BITS-1:0]                  operand;
   logic [SIG_BITS-1:0]                    selected;
   logic [SIG_BITS-1:0]                    current;
   logic [SIG_BITS-1:0]                    next;
+
+  // The pixel is held at zero outside valid hash beats, the only cycles in
+  // which the states and the signature output load. The update's XOR trees
+  // then stay still through the blend pass and the bubbles of the hash pass.
+  assign operand = enable ? pixel : '0;
 
   always_comb begin
     selected = '0;
@@ -50,7 +57,7 @@ module dtc_crc32
   end
 
   assign current   = first ? CRC_INIT : selected;
-  assign next      = crc_step(current, pixel);
+  assign next      = crc_step(current, operand);
   assign signature = ~next;
 
   always_ff @(posedge clk_crc) begin

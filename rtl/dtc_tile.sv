@@ -102,6 +102,7 @@ module dtc_tile
     dtc_crc32 u_crc (
       .clk_crc   (clk_crc[layer]),
       .reset     (reset),
+      .enable    (hash_beat),
       .pixel     (beat_data[layer*PIXEL_BITS +: PIXEL_BITS]),
       .column    (column),
       .first     (first),
