@@ -272,7 +272,7 @@ update, because the coalescer never produces overlapping rectangles (section
 4.1 Pipeline
 ------------
 
-All tile ports are registered on the tile side. Every pipeline register of the
+All tile ports are registered on the tile side. Every pipeline stage of the
 tile advances in a cycle exactly when its registered copy of ``ctl_run`` is 1,
 and holds otherwise. The west input register loads ``west_valid`` and
 ``west_data`` in every such cycle.
@@ -341,6 +341,14 @@ The CRC states of each layer are behind a clock gate that is enabled by a
 valid beat in the hash pass. The blend pipeline is behind a clock gate that is
 enabled by ``ctl_run`` in the blend pass. Each gate is also enabled while the
 tile reset is asserted, and takes ``test_mode`` on its test pin.
+
+The delay line that brings layer l (1 to 5) to its over stage is 2l - 1
+pixels long. Above layer 1 it is held in two banks of l - 1 pixels and one
+output register. The banks are behind two more clock gates, which the blend
+edges enable in turn (``blend_bank`` in ``dtc_tile_ctrl``), and the output
+register takes the oldest pixel of the bank that the same edge loads. Each
+bank register is therefore clocked on every other blend edge, and the delay is
+the same as that of a plain shift register.
 
 The pixel operand of each CRC update is forced to 0 outside valid beats of the
 hash pass. The update logic therefore does not switch in the blend pass, in

@@ -6,7 +6,9 @@ module dtc_blend
   import dtc_pkg::*;
 (
   input  logic                 clk_blend,
+  input  logic [1:0]           clk_bank,
   input  logic                 reset,
+  input  logic                 blend_bank,
   input  logic                 beat_valid,
   input  logic [LANE_BITS-1:0] beat_data,
   output logic                 blend_valid,
@@ -62,19 +64,57 @@ module dtc_blend
   // ==========================================================================
 
   // Layer l reaches its over stage after 2l - 1 registers, the first of
-  // which is the expansion stage.
+  // which is the expansion stage. Above layer 1 the first 2l - 2 are two
+  // banks of l - 1 that load on alternate blend edges, and the last register
+  // takes the oldest pixel of the bank that the same edge shifts. Each bank
+  // register is then clocked on every other edge only.
   for (genvar layer = 1; layer < LAYERS; layer++) begin : g_layer
-    localparam int DEPTH = 2 * layer - 1;
+    localparam int BANK_DEPTH = layer - 1;
 
-    logic [DEPTH-1:0][PIXEL_BITS-1:0] delay;
+    logic [PIXEL_BITS-1:0] pixel;
+    logic [PIXEL_BITS-1:0] delayed;
 
-    always_ff @(posedge clk_blend) begin
-      if (reset) begin
-        delay <= '0;
-      end else begin
-        delay[0] <= beat_data[layer*PIXEL_BITS +: PIXEL_BITS];
-        for (int index = 1; index < DEPTH; index++) begin
-          delay[index] <= delay[index-1];
+    assign pixel = beat_data[layer*PIXEL_BITS +: PIXEL_BITS];
+
+    if (layer == 1) begin : g_direct
+      always_ff @(posedge clk_blend) begin
+        if (reset) begin
+          delayed <= '0;
+        end else begin
+          delayed <= pixel;
+        end
+      end
+    end else begin : g_banked
+      logic [BANK_DEPTH-1:0][PIXEL_BITS-1:0] even_bank;
+      logic [BANK_DEPTH-1:0][PIXEL_BITS-1:0] odd_bank;
+
+      always_ff @(posedge clk_bank[0]) begin
+        if (reset) begin
+          even_bank <= '0;
+        end else begin
+          even_bank[0] <= pixel;
+          for (int index = 1; index < BANK_DEPTH; index++) begin
+            even_bank[index] <= even_bank[index-1];
+          end
+        end
+      end
+
+      always_ff @(posedge clk_bank[1]) begin
+        if (reset) begin
+          odd_bank <= '0;
+        end else begin
+          odd_bank[0] <= pixel;
+          for (int index = 1; index < BANK_DEPTH; index++) begin
+            odd_bank[index] <= odd_bank[index-1];
+          end
+        end
+      end
+
+      always_ff @(posedge clk_blend) begin
+        if (reset) begin
+          delayed <= '0;
+        end else begin
+          delayed <= blend_bank ? odd_bank[BANK_DEPTH-1] : even_bank[BANK_DEPTH-1];
         end
       end
     end
@@ -83,7 +123,7 @@ module dtc_blend
       .clk_blend (clk_blend),
       .reset     (reset),
       .dest_in   (dest[layer-1]),
-      .pixel     (delay[DEPTH-1]),
+      .pixel     (delayed),
       .dest_out  (dest[layer])
     );
   end

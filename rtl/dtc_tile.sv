@@ -34,10 +34,12 @@ module dtc_tile
   logic                 reset;
   logic                 run;
   logic                 hash;
+  logic                 blend_bank;
   logic                 clk_west;
   logic [LAYERS-1:0]    clk_crc;
   logic                 clk_sig;
   logic                 clk_blend;
+  logic [1:0]           clk_bank;
 
   logic                 beat_valid;
   logic [LANE_BITS-1:0] beat_data;
@@ -58,20 +60,22 @@ module dtc_tile
   // ==========================================================================
 
   dtc_tile_ctrl u_ctrl (
-    .clk_core  (clk_core),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .ctl_run   (ctl_run),
-    .ctl_hash  (ctl_hash),
-    .hash_beat (hash_beat),
-    .last_beat (last_beat),
-    .reset     (reset),
-    .run       (run),
-    .hash      (hash),
-    .clk_west  (clk_west),
-    .clk_crc   (clk_crc),
-    .clk_sig   (clk_sig),
-    .clk_blend (clk_blend)
+    .clk_core   (clk_core),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .ctl_run    (ctl_run),
+    .ctl_hash   (ctl_hash),
+    .hash_beat  (hash_beat),
+    .last_beat  (last_beat),
+    .reset      (reset),
+    .run        (run),
+    .hash       (hash),
+    .blend_bank (blend_bank),
+    .clk_west   (clk_west),
+    .clk_crc    (clk_crc),
+    .clk_sig    (clk_sig),
+    .clk_blend  (clk_blend),
+    .clk_bank   (clk_bank)
   );
 
   // ==========================================================================
@@ -116,7 +120,9 @@ module dtc_tile
 
   dtc_blend u_blend (
     .clk_blend   (clk_blend),
+    .clk_bank    (clk_bank),
     .reset       (reset),
+    .blend_bank  (blend_bank),
     .beat_valid  (beat_valid),
     .beat_data   (beat_data),
     .blend_valid (blend_valid),
