@@ -288,7 +288,8 @@ proc eco_run {stage output repair fill_cells figures title} {
         set verdict "repaired in $rounds"
     }
     lassign [eco_cell_changes $cells_before [eco_cells]] added removed resized
-    set counts [dict create rounds $round cells_added [llength $added] cells_removed [llength $removed] \
+    set counts [dict create rounds $round cells_added [llength $added] \
+        hold_buffers_added [llength [lsearch -all -glob $added hold*]] cells_removed [llength $removed] \
         cells_resized [llength $resized] nets_rerouted [dict size $rerouted]]
     eco_table $::env(BUILD_DIR)/reports/${stage}_table.txt $title $verdict $before $after $counts
 }

@@ -14,6 +14,7 @@ set instances 0
 set flops     0
 set taps      0
 set fillers   0
+set holds     0
 set area      0.0
 array set flavour {R 0 L 0 SL 0}
 foreach inst [$block getInsts] {
@@ -28,6 +29,10 @@ foreach inst [$block getInsts] {
         continue
     }
     incr instances
+    # Hold repair names its buffers so
+    if {[string match hold* [$inst getName]]} {
+        incr holds
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     if {[regexp {^(DFF|SDF)} $name]} {
         incr flops
@@ -44,6 +49,7 @@ puts $report "Size"
 puts $report [format "  %-22s %d" instances $instances]
 puts $report [format "  %-22s %d" flops $flops]
 puts $report [format "  %-22s %d" taps $taps]
+puts $report [format "  %-22s %d" hold_buffers $holds]
 if {$fillers} {
     puts $report [format "  %-22s %d" fillers $fillers]
 }

@@ -25,13 +25,19 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 
 # Long-wire buffers cost setup, so the electrical repair runs only where
-# slew, capacitance or fanout fails.
+# slew, capacitance or fanout fails. Each repair runs only where its own
+# check misses, since hold repair also pads ends that meet the margin
+# narrowly.
 set repair {
     if {[llength [lsearch -all -glob $misses *_violations*]]} {
         repair_design
     }
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold  -hold_margin  $hold_margin
+    if {[llength [lsearch -all -glob $misses setup_*]]} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    if {[llength [lsearch -all -glob $misses hold_*]]} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
 }
 
 eco_run $stage $::env(BUILD_DIR)/$stage $repair {} eco_figures \

@@ -75,6 +75,7 @@ proc report_stage {stage title} {
 
     set instances 0
     set buffers   0
+    set holds     0
     set area      0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -82,11 +83,14 @@ proc report_stage {stage title} {
         if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} { continue }
         incr instances
         if {[regexp {^(BUF|HB)} [$master getName]]} { incr buffers }
+        # Hold repair names its buffers so
+        if {[string match hold* [$inst getName]]} { incr holds }
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
     }
     puts $report "Size"
     puts $report [format "  %-22s %d" instances $instances]
     puts $report [format "  %-22s %d" buffers $buffers]
+    puts $report [format "  %-22s %d" hold_buffers $holds]
     puts $report [format "  %-22s %.1f" cell_area_um2 $area]
 
     foreach corner $::env(TIMING_CORNERS) {

@@ -36,16 +36,23 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 
 # Long-wire buffers cost setup, so the electrical repair runs only where
-# slew, capacitance or fanout fails. A round takes the fill out and puts
-# it back around the legalized cells before routing.
+# slew, capacitance or fanout fails. Each repair runs only where its own
+# check misses: hold repair also pads ends that meet the margin narrowly,
+# and in run 041 a round started by a setup miss added 1,153 hold buffers
+# to a layout whose hold met its margin. A round takes the fill out and
+# puts it back around the legalized cells before routing.
 set repair {
     if {[llength [lsearch -all -glob $misses *_violations*]]} {
         repair_design
     }
-    repair_timing -setup -setup_margin $setup_margin
-    set_clock_uncertainty -hold $tile_pin_uncertainty $tile_clock_pins
-    repair_timing -hold -hold_margin $hold_margin
-    unset_clock_uncertainty -hold $tile_clock_pins
+    if {[llength [lsearch -all -glob $misses setup_*]]} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+    if {[llength [lsearch -all -glob $misses hold_*]]} {
+        set_clock_uncertainty -hold $tile_pin_uncertainty $tile_clock_pins
+        repair_timing -hold -hold_margin $hold_margin
+        unset_clock_uncertainty -hold $tile_clock_pins
+    }
 }
 
 eco_run $stage [file rootname $::env(OUTPUT_DB)] $repair $::env(FILL_CELLS) {padded_figures [eco_figures]} \
