@@ -646,9 +646,9 @@ to a root level with the middle of the column. The root feeds a node in the
 middle of each half of the column, and each node a tap level with the clock
 gate of each of its four tiles. A tap drives its tile's clock gate and the
 root of a band of the top registers nearest to it, below which the tree is
-built. Each band root is delayed until the band's mean arrival is 15 ps
-before that of the tiles' registers, which sit behind the tile's own
-insertion delay. ``clk_fab`` has a trunk and a tree of its own, whose root
+built. Each band root is delayed until the band's mean arrival at SS meets
+that of the tiles' registers, which sit behind the tile's own insertion
+delay. ``clk_fab`` has a trunk and a tree of its own, whose root
 stands among its registers beside the SRAM stack.
 
 The top routes to M7. Its grid has M1 and M2 rails, M5 and M6 straps over the
@@ -731,3 +731,55 @@ Sequencer to ``pmic_sw_req``  943 ps, no hold check      The PMIC takes the requ
 ``clk_fab`` to ``clk_core``   943 ps each way, no hold   Handshakes hold their data from request to
 and back                      check                      acknowledge (section 2.4)
 ============================  =========================  ====================================================
+
+13.5 Repair margins
+-------------------
+
+The ECO stage of each level repairs on extracted wires until its own slack
+meets a margin. The flow extracts each routed layout as sign-off does (the
+kit's rules, model 0, with the platform's via resistance), and times both
+corners in one session. Run 040 compared the flow's slack with the
+sign-off's on the 20 worst setup paths at SS and the 20 worst hold paths at
+FF of each mode, on release 1.0's layouts. The difference (flow less
+sign-off) is given in the following table, in ps.
+
+=====  =====  ============  ============  ============  ============
+Level  Mode   Setup, min    Setup, max    Hold, min     Hold, max
+=====  =====  ============  ============  ============  ============
+Top    func   -0.3          +0.2          -0.0          +0.0
+Top    shift  -0.3          +0.2          -0.0          +0.0
+Tile   func   -1.1          +0.0          -0.0          +2.1
+Tile   shift  -25.2         -0.4          -0.0          +2.1
+=====  =====  ============  ============  ============  ============
+
+A positive difference is optimistic and counts against the margin. Each
+margin is the release floor of sign-off slack (+20 ps setup, +10 ps hold),
+plus the largest optimistic difference rounded up to the next whole ps
+and at least 1 ps, since the differences are read to 0.1 ps, plus 1 ps for what moves after the ECO's last extraction (the tile's fill
+and final stage; nothing at the top). The margins are given in the
+following table, in ps.
+
+=====  ======  ===========  ==========  =========  ======
+Level  Check   Floor        Difference  Allowance  Margin
+=====  ======  ===========  ==========  =========  ======
+Top    setup   20           1           1          22
+Top    hold    10           1           1          12
+Tile   setup   20           1           1          22
+Tile   hold    10           2           1          13
+=====  ======  ===========  ==========  =========  ======
+
+The top's repair after the clock tree and on global routes works on
+estimates. Setup keeps a margin of 30 ps there, since the global-route
+estimate read setup up to 44 ps better than the extraction (run 041), and
+the ECO closes the rest on extracted wires. Hold is repaired to 14 ps,
+the ECO's margin and 2 ps for the estimate, which read hold up to 1.3 ps
+better than the extraction.
+
+Flat timing (the project's own check) counts the port budgets from the
+mean arrival of all port registers, the tiles' too, and at FF the tiles'
+registers arrive before the top's own. It read hold from the ``clk_core``
+data and chain inputs, into the tiles and the egress, up to 20.3 ps worse
+than the top does on the tiles' views (run 041). Hold repair at the top
+therefore counts those inputs' minimum delay 20 ps early: the flat floor of
+10 ps, plus the 20.3 ps, plus 1 ps, less the ECO's margin of 12 ps, rounded
+up.

@@ -59,9 +59,11 @@ TILE_REPAIR = REPAIR_CORNERS="SS FF" SETUP_MARGIN=10 HOLD_MARGIN=15
 # Routing: capacity taken off each layer for global routing
 TILE_ROUTE = ROUTE_ADJUSTMENTS="M2 0.20 M3 0.25 M4 0.20 M5 0.15"
 
-# ECO on the extracted wires, in ps. Flat timing reads hold inside the
-# tiles about 6 ps worse than the tile alone, so hold keeps more.
-TILE_ECO = ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=8 ECO_ROUNDS=3
+# ECO on wires extracted as sign-off extracts them, in ps: the release
+# floor of sign-off slack, the flow's largest optimistic difference from
+# sign-off (run 040) and 1 ps for the fill and final stage (specification,
+# section 13.5)
+TILE_ECO = ECO_SETUP_MARGIN=22 ECO_HOLD_MARGIN=13 ECO_ROUNDS=3
 
 # Fill and views: fillers of each flavour, so that each gap takes the
 # implant of its neighbours

@@ -53,15 +53,26 @@ proc read_constraints {} {
     }
 }
 
-# Flat timing of the top and tiles read hold at the far tiles' west inputs
-# 9 ps worse than the top's sign-off on the tiles' views (run 026), so hold
-# repair pads the tiles' pins by TILE_HOLD_EXTRA beyond the rest. The clock
-# uncertainty of a pin replaces the clock's own, which is HOLD_UNCERTAINTY.
+# Port budgets count from the mean arrival of the port registers. Flat
+# timing takes the tiles' registers into that mean, and at FF they arrive
+# well before the top's own, so it read hold from the clk_core data and
+# chain inputs (into the tiles and the egress) up to 20.3 ps worse than the
+# top does on the tiles' views (run 041). Hold repair and the ECO's figures
+# therefore count those inputs' minimum delay PORT_HOLD_EXTRA earlier. The
+# constraints are read again afterwards.
+proc pad_port_hold {} {
+    set ports [get_ports $::env(PORT_HOLD_PORTS)]
+    # Chains 0 to PORT_HOLD_CHAINS - 1 hold the clk_core registers
+    for {set chain 0} {$chain < $::env(PORT_HOLD_CHAINS)} {incr chain} {
+        lappend ports [get_ports "scan_in\[$chain\]"]
+    }
+    set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$::env(PORT_HOLD_EXTRA)}] $ports
+}
+
 proc repair_hold {} {
-    set pins [get_pins u_tile_*/clk_core]
-    set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $::env(TILE_HOLD_EXTRA)}] $pins
+    pad_port_hold
     repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-    unset_clock_uncertainty -hold $pins
+    read_constraints
 }
 
 # ============================================================================

@@ -13,17 +13,14 @@ proc eco_constraints {} {
     read_constraints
 }
 
-# Hold at the tile pins counts with the padding of the flow's own repair,
-# so that flat timing keeps its margin there.
-set tile_clock_pins [get_pins u_tile_*/clk_core]
-set tile_pin_uncertainty [expr {$::env(HOLD_UNCERTAINTY) + $::env(TILE_HOLD_EXTRA)}]
-
+# Hold from the padded inputs counts with the padding of the flow's own
+# repair (corners.tcl), so that flat timing keeps its margin there.
 proc padded_figures {figures} {
-    set_clock_uncertainty -hold $::tile_pin_uncertainty $::tile_clock_pins
+    pad_port_hold
     foreach scene $::corners {
-        dict set figures "hold_wns_ps $scene, tile pins padded" [format %.1f [worst_slack -min -corner $scene]]
+        dict set figures "hold_wns_ps $scene, inputs padded" [format %.1f [worst_slack -min -corner $scene]]
     }
-    unset_clock_uncertainty -hold $::tile_clock_pins
+    read_constraints
     return $figures
 }
 
@@ -49,10 +46,19 @@ set repair {
         repair_timing -setup -setup_margin $setup_margin
     }
     if {[llength [lsearch -all -glob $misses hold_*]]} {
-        set_clock_uncertainty -hold $tile_pin_uncertainty $tile_clock_pins
-        repair_timing -hold -hold_margin $hold_margin
-        unset_clock_uncertainty -hold $tile_clock_pins
+        hold_repair_to_margin
     }
+}
+
+# The margin goes into the hold uncertainty, and the repair runs with a
+# margin just under 0, at which the layout tool's hold repair stops padding
+# the ends that already meet: with a margin of 12 ps it had added 1,695
+# buffers to lift a worst padded end from 11.1 ps (run 041).
+proc hold_repair_to_margin {} {
+    pad_port_hold
+    set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $::hold_margin}] [all_clocks]
+    repair_timing -hold -hold_margin -0.01
+    read_constraints
 }
 
 eco_run $stage [file rootname $::env(OUTPUT_DB)] $repair $::env(FILL_CELLS) {padded_figures [eco_figures]} \

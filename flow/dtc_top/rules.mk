@@ -77,20 +77,25 @@ TOP_GRID = \
 	CUT_PITCH_M8_M9=0.114 \
 	TILE_PIN_BAND=0.4
 
-# Scan and placement
+# Scan and placement. Repair prices 1% of period at 3% of area, near the
+# layout tool's default: at 20% the top carried about 10,000 setup buffers
+# (run 041), and cell area has a release target.
 TOP_PLACE = \
 	SCAN_GROUPS="clk_core:6:32 clk_fab:2:38" \
 	SCAN_MAX_LENGTH=800 \
 	PORT_BUFFER=BUFx2_ASAP7_75t_R \
 	PLACE_DENSITY=0.60 \
-	AREA_PER_PERIOD=20 \
+	AREA_PER_PERIOD=3 \
 	PLACE_SEED=1
 
 TOP_SETTINGS = $(TOP_SETUP) $(TOP_FLOORPLAN) $(TOP_GRID) $(TOP_PLACE)
 
 # Clock spine, trees and repair, in ps and um, on SS and FF in one session.
 # The tiles' registers are clocked TILE_CLOCK_LEAD ahead of the top's, so a
-# negative lead clocks them behind.
+# negative lead clocks them behind; with none, the port registers of both
+# levels arrive together at SS. Hold is repaired 2 ps above the ECO's
+# margin, since global-route estimates read hold up to 1.3 ps better than
+# the extraction (run 041), and an ECO hold round pads many ends.
 TOP_CLOCK = \
 	TIMING_CORNERS="SS FF" \
 	CLOCK_WIRE_LAYER=M5 \
@@ -100,7 +105,7 @@ TOP_CLOCK = \
 	SPINE_FANOUT=4 \
 	PAD_BUFFER=BUFx4_ASAP7_75t_L \
 	PAD_MAX=12 \
-	TILE_CLOCK_LEAD=-15 \
+	TILE_CLOCK_LEAD=0 \
 	CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
 	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L \
 	CTS_MAX_SKEW=25 \
@@ -109,19 +114,22 @@ TOP_CLOCK = \
 	CTS_CLUSTER_SIZE=24 \
 	CTS_CLUSTER_DIAMETER=30 \
 	SETUP_MARGIN=30 \
-	HOLD_MARGIN=20 \
+	HOLD_MARGIN=14 \
 	HOLD_UNCERTAINTY=8 \
-	TILE_HOLD_EXTRA=15
+	PORT_HOLD_EXTRA=20 \
+	PORT_HOLD_PORTS="west_valid* west_data* west_req_ready west_cancel_ack east_ready" \
+	PORT_HOLD_CHAINS=38
 
 # Fill, largest first, in each flavour
 TOP_FILL  = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 TOP_ROUTE = FILL_CELLS="$(foreach vt,$(TOP_VT),$(foreach cell,$(TOP_FILL),$(cell)_ASAP7_75t_$(vt)))"
 
-# ECO on the extracted wires, in ps, with the tile pins padded as above.
-# The router's extraction reads the long select nets of the compare unit
-# about 18 ps faster at SS than the sign-off's maximum RC does, so setup is
-# repaired to 45 ps for 20 ps at sign-off. Hold is repaired to 25 ps.
-TOP_ECO = ECO_SETUP_MARGIN=45 ECO_HOLD_MARGIN=25 ECO_ROUNDS=3
+# ECO on wires extracted as sign-off extracts them, in ps, with the inputs
+# padded as above. Each margin is the release floor of sign-off slack (20
+# setup, 10 hold), the flow's largest optimistic difference from sign-off
+# on its worst paths (run 040), and 1 ps for what moves after the last
+# extraction (specification, section 13.5).
+TOP_ECO = ECO_SETUP_MARGIN=22 ECO_HOLD_MARGIN=12 ECO_ROUNDS=3
 
 # Each stage behind the tree stamps the settings up to its own, so that a
 # change restarts the flow from the stage that reads it.
