@@ -51,7 +51,7 @@ O      N, and the clk_core chain inputs                             0         2,
 What each step showed:
 
 * The layout tool's repair buffered 5,460 nets into and over the tiles and
-  SRAMs for the noise of switching neighbours (RSZ-9972), 6,265 buffers at
+  SRAMs for the noise of switching neighbours, 6,265 buffers at
   global route, and placement's repair, priced at 20% of area for 1% of
   period, left about 10,000 setup buffers. No limit asks for the first, and
   cell area has a release target: C and D took 950 um2 off.
