@@ -48,10 +48,10 @@ level. The tile's files serve a flat analysis, which reads the tile's netlist
 and parasitics once for each of the eight instances. The netlists carry no
 supply pins, and the UPF assigns the supplies.
 
-The files belong to the layout that both levels signed off in run 039 of the
-run records, release 1.0, and were gathered by ``make handoff`` in that
-run's build. The parasitics are the router's
-extraction, whereas sign-off extracts its own.
+The files belong to the layout that both levels signed off in run 043 of the
+run records, release 1.1, and were gathered by ``make handoff`` in that
+run's build. The parasitics are the flow's extraction, made with the same
+rules, model and via resistance as sign-off's own.
 
 After gathering, ``make handoff`` reads each constraint file once in a plain
 OpenSTA session, with the gathered netlist, parasitics and tile model and
@@ -204,13 +204,13 @@ timing models give it at 20 ps of input slew, is given in the following table
 ======  ==================  ==================
 Corner  ``clk_core``        ``clk_fab``
 ======  ==================  ==================
-SS      486 to 549 ps       236 to 253 ps
-TT      370 to 430 ps       185 to 198 ps
-FF      303 to 361 ps       155 to 166 ps
+SS      487 to 559 ps       203 to 216 ps
+TT      370 to 433 ps       159 to 170 ps
+FF      303 to 361 ps       133 to 143 ps
 ======  ==================  ==================
 
 These figures are the rising edge's, on the routed layout of the hand-off,
-signed off in run 039, and move with it. The models carry them as the clock pins' tree delays. OpenSTA adds
+signed off in run 043, and move with it. The models carry them as the clock pins' tree delays. OpenSTA adds
 them to the models' arcs where the next level's clocks are propagated, and
 with ideal clocks it takes the edge to arrive at the block's registers.
 
@@ -257,17 +257,17 @@ following table.
 ======  =========================================  ============  =======================
 Corner  Reference register                         Clock         Arrival, early to late
 ======  =========================================  ============  =======================
-SS      ``u_egress.lane_data[26]``                 ``clk_core``  480.1 to 549.7 ps
-SS      ``u_ahb_regs.g_layer[5].descriptor[27]``   ``clk_fab``   233.5 to 271.9 ps
-TT      ``u_egress.lane_data[30]``                 ``clk_core``  375.3 to 428.5 ps
-TT      ``u_ahb_regs.g_layer[0].descriptor[34]``   ``clk_fab``   180.9 to 209.7 ps
-FF      ``u_egress.skid_data[5][45]``              ``clk_core``  314.4 to 359.4 ps
-FF      ``u_cdc.slot_desc[57]``                    ``clk_fab``   150.8 to 173.8 ps
+SS      ``u_egress.header_entry[0][42]``           ``clk_core``  492.3 to 566.4 ps
+SS      ``u_cdc.status_copy[70]``                  ``clk_fab``   199.9 to 233.3 ps
+TT      ``u_compare.read_data[134]``               ``clk_core``  384.1 to 440.9 ps
+TT      ``u_cdc.status_copy[96]``                  ``clk_fab``   155.0 to 180.2 ps
+FF      ``u_egress.skid_data[0][18]``              ``clk_core``  322.1 to 367.6 ps
+FF      ``u_cdc.slot_desc[284]``                   ``clk_fab``   129.4 to 149.9 ps
 ======  =========================================  ============  =======================
 
-The west inputs at SS thus carry a maximum input delay of 929.7 ps, and the
-west outputs a maximum output delay of -169.7 ps. These numbers belong to the
-layout of run 039 and are written again with every layout. Each constraint
+The west inputs at SS thus carry a maximum input delay of 946.4 ps, and the
+west outputs a maximum output delay of -186.4 ps. These numbers belong to the
+layout of run 043 and are written again with every layout. Each constraint
 file names its reference registers and arrivals in its port budget section.
 The project's own constraints, from which these are written, take the
 reference register from a helper of the sign-off tool and are not part of
@@ -349,16 +349,17 @@ The following points are open, or rest on estimates.
 
 * The SRAM has a typical view only, which serves every corner with a 10%
   derate, so the top's timing around the SRAMs is an estimate at SS and FF.
-* Each SRAM is counted at 3 mW in the power and static IR drop of run 039,
-  a figure that the requirements give, because the kit's SRAM has no power
-  view. Run 039 gives 121.4 mW for the block at TT on the full-panel blend
-  workload, and a static drop in the top's grid of 1.07% on VDD, 0.43% on
-  VDD_SW and 0.86% on VSS, against the top's share of 2.0%.
+* Each SRAM is counted at 3 mW in the power and static IR drop of run 043,
+  a figure that the requirements give, on top of what the macro's Liberty
+  charges for its clock. Run 043 gives 104.1 mW for the block at TT on the
+  full-panel blend workload, and a static drop in the top's grid of 1.25%
+  on VDD, 0.34% on VDD_SW and 1.13% on VSS, against the top's share of
+  2.0%.
 * The SRAM's layout must be supplied at the next level (section 8).
-* The kit's DRC deck ran on 232 of the top's 1,156 windows in run 039 and on
-  232 in each of two other draws of the same GDS, 431 windows together
-  (37.3% of the die), and on 36 of the tile's 40 windows. The rest of the
-  layout is unchecked by that deck.
+* The kit's DRC deck ran on 232 of the top's 1,156 windows in each of four
+  draws of the release 1.1 GDS, 504 windows together (43.6% of the die),
+  and on all 40 of the tile's windows in two draws (run 043). The rest of
+  the top is unchecked by that deck.
 * The tool that writes the models leaves out path exceptions with
   ``-through`` or ``-to``. ``pmic_sw_req`` is therefore modelled as an
   ordinary ``clk_core`` output, without the 943 ps bound and the absent hold
@@ -368,7 +369,7 @@ The following points are open, or rest on estimates.
   arc to their own clock and no hold arc. These inputs are asynchronous
   (section 4), so the next level should bound their wires with a maximum
   delay of its own rather than time them against the block's clocks.
-* The hand-off constraints hold at one corner each, on the layout of run 039
+* The hand-off constraints hold at one corner each, on the layout of run 043
   (section 5). A new layout needs them written again with ``make handoff``.
 * In the shift mode, OpenSTA passes no clock edge through a clock gate whose
   enable or test enable is held at 1 by case analysis, so registers behind

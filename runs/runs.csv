@@ -1,55 +1,66 @@
-level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,record
-dtc_tile,001,synth,1.0,0.0,,,,1720.9,d287b09,001_first_synthesis.rst
-dtc_top,001,synth,5.0,0.0,,,,,d287b09,001_first_synthesis.rst
-dtc_tile,002,place,48.2,0.0,16.0,,,2242.0,acbc153,002_tile_place.rst
-dtc_top,003,place,-264.9,-253415.1,36.7,0,,54712.2,9de5098,003_top_place.rst
-dtc_top,004,grid,,,,,,,9de5098,004_top_grid_drop.rst
-dtc_top,005,bench,,,,,,,a872f8b,005_bench_mutants.rst
-dtc_tile,010,route,27.9,0.0,8.5,0,0,2332.0,58982d3,010_tile_route.rst
-dtc_tile,011,signoff,31.7,0.0,6.5,0,0,2332.0,58982d3,011_tile_signoff_first.rst
-dtc_tile,012,signoff,36.9,0.0,13.3,0,,2348.7,4c58377,012_tile_hold_margin.rst
-dtc_tile,013,signoff,36.9,0.0,13.3,0,0,2348.7,4c58377,013_tile_signoff_record.rst
-dtc_tile,014,signoff,,,,,,2348.7,a872f8b,014_tile_function_rerun.rst
-dtc_tile,015,signoff,36.9,0.0,13.3,0,0,2348.7,ff0ec61,015_tile_signoff_open.rst
-dtc_top,020,cts,19.7,0.0,10.6,0,0,,ff0ec61,020_top_clock_tree.rst
-dtc_top,021,route,30.8,0.0,10.8,0,0,,ff0ec61,021_top_west_channel.rst
-dtc_top,022,route,30.8,0.0,10.8,0,0,4887.8,ff0ec61,022_top_route.rst
-dtc_tile,016,bench,,,,,,,ff0ec61,016_tile_bench.rst
-dtc_top,023,signoff,23.4,,10.3,0,0,,1f13463,023_top_signoff_first.rst
-dtc_top,024,route,15.5,0.0,10.4,0,0,,f96c7a7,024_top_final_views.rst
-dtc_top,024,signoff,8.4,0.0,3.0,0,0,4870.7,5d41041,024_top_final_views.rst
-dtc_tile,017,signoff,36.9,0.0,13.3,0,,2348.7,482b79d,017_tile_signoff_pass.rst
-dtc_top,018,bench,,,,,,,99b2005,018_bench_faults.rst
-dtc_top,025,signoff,8.4,0.0,3.0,0,0,4870.7,b5c4b36,025_top_signoff_levels.rst
-dtc_top,026,checks,13.2,0.0,-6.1,,,,b5c4b36,026_own_checks.rst
-dtc_top,027,route,6.5,0.0,10.2,0,0,5105.3,0b87d18,027_top_tile_hold.rst
-dtc_tile,028,signoff,36.9,0.0,13.3,0,,2348.7,03c9a7a,028_final_signoff.rst
-dtc_top,028,signoff,9.4,0.0,9.6,0,0,5105.3,03c9a7a,028_final_signoff.rst
-dtc_tile,029,signoff,36.9,0.0,13.3,0,,2348.7,db78ead,029_signoff_pass.rst
-dtc_top,029,signoff,9.4,0.0,9.6,0,0,5105.3,db78ead,029_signoff_pass.rst
-dtc_top,035,synth,1.0,0.0,,,,,eb55fb1,035_egress_stage.rst
-dtc_top,035,bench,,,,,,,eb55fb1,035_egress_stage.rst
-dtc_tile,036,bench,,,,,,,b4ef4f5,036_tile_own_bench.rst
-dtc_tile,034,eco,31.4,0.0,13.2,0,0,2348.7,cc0ccf5,034_eco_stage.rst
-dtc_top,034,eco,6.5,0.0,10.2,0,0,5105.3,cc0ccf5,034_eco_stage.rst
-dtc_tile,034,eco trial,40.3,0.0,21.3,0,0,2422.7,cc0ccf5,034_eco_stage.rst
-dtc_top,034,eco trial,10.5,0.0,17.9,0,0,5223.9,cc0ccf5,034_eco_stage.rst
-dtc_tile,034,signoff timing,36.9,0.0,13.3,,,2348.7,03c82c5,034_eco_stage.rst
-dtc_top,034,signoff timing,9.4,0.0,9.6,,,5105.3,03c82c5,034_eco_stage.rst
-dtc_top,037,handoff,8.9,0.0,10.2,,,,4c04171,037_faults_handoff.rst
-dtc_top,031,route,-1.0,,10.5,0,0,,5bba497,031_top_clock_spine.rst
-dtc_top,031,signoff,-15.9,-15.9,10.3,0,0,,5bba497,031_top_clock_spine.rst
-dtc_tile,032,route,20.2,0.0,11.7,0,,2439.0,58842bc,032_tile_clock_root.rst
-dtc_top,033,route,29.0,0.0,18.7,0,0,5265.4,c850c40,033_top_clock_margins.rst
-dtc_top,033,signoff,31.5,0.0,17.8,0,0,5265.4,c850c40,033_top_clock_margins.rst
-dtc_top,033,checks,29.8,0.0,13.6,,,,c850c40,033_top_clock_margins.rst
-dtc_top,038,signoff timing eco 3/3,4.4,0.0,16.5,,,,0047b43,038_top_eco_margins.rst
-dtc_top,038,signoff timing eco 25/25,8.0,0.0,26.0,,,,0047b43,038_top_eco_margins.rst
-dtc_top,038,signoff timing eco 45/25,23.1,0.0,27.3,,,,e7b073e,038_top_eco_margins.rst
-dtc_tile,039,signoff,36.9,0.0,13.3,0,,2348.7,e7b073e,039_release.rst
-dtc_top,039,signoff,23.1,0.0,27.3,0,0,5796.2,e7b073e,039_release.rst
-dtc_top,039,checks,23.1,0.0,13.6,,,,e7b073e,039_release.rst
-dtc_top,039,drc seeds 2 and 3,,,,,0,,e7b073e,039_release.rst
-dtc_tile,039,release,36.9,0.0,13.3,0,,2348.7,ed597ef,039_release.rst
-dtc_top,039,release faults fail,23.1,0.0,27.3,0,0,5796.2,ed597ef,039_release.rst
-dtc_top,039,release,23.1,0.0,27.3,0,0,5796.2,ddceaf8,039_release.rst
+level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,hold_buffers,commit,record
+dtc_tile,001,synth,1.0,0.0,,,,1720.9,,d287b09,001_first_synthesis.rst
+dtc_top,001,synth,5.0,0.0,,,,,,d287b09,001_first_synthesis.rst
+dtc_tile,002,place,48.2,0.0,16.0,,,2242.0,,acbc153,002_tile_place.rst
+dtc_top,003,place,-264.9,-253415.1,36.7,0,,54712.2,,9de5098,003_top_place.rst
+dtc_top,004,grid,,,,,,,,9de5098,004_top_grid_drop.rst
+dtc_top,005,bench,,,,,,,,a872f8b,005_bench_mutants.rst
+dtc_tile,010,route,27.9,0.0,8.5,0,0,2332.0,,58982d3,010_tile_route.rst
+dtc_tile,011,signoff,31.7,0.0,6.5,0,0,2332.0,,58982d3,011_tile_signoff_first.rst
+dtc_tile,012,signoff,36.9,0.0,13.3,0,,2348.7,,4c58377,012_tile_hold_margin.rst
+dtc_tile,013,signoff,36.9,0.0,13.3,0,0,2348.7,,4c58377,013_tile_signoff_record.rst
+dtc_tile,014,signoff,,,,,,2348.7,,a872f8b,014_tile_function_rerun.rst
+dtc_tile,015,signoff,36.9,0.0,13.3,0,0,2348.7,,ff0ec61,015_tile_signoff_open.rst
+dtc_top,020,cts,19.7,0.0,10.6,0,0,,,ff0ec61,020_top_clock_tree.rst
+dtc_top,021,route,30.8,0.0,10.8,0,0,,,ff0ec61,021_top_west_channel.rst
+dtc_top,022,route,30.8,0.0,10.8,0,0,4887.8,,ff0ec61,022_top_route.rst
+dtc_tile,016,bench,,,,,,,,ff0ec61,016_tile_bench.rst
+dtc_top,023,signoff,23.4,,10.3,0,0,,,1f13463,023_top_signoff_first.rst
+dtc_top,024,route,15.5,0.0,10.4,0,0,,,f96c7a7,024_top_final_views.rst
+dtc_top,024,signoff,8.4,0.0,3.0,0,0,4870.7,,5d41041,024_top_final_views.rst
+dtc_tile,017,signoff,36.9,0.0,13.3,0,,2348.7,,482b79d,017_tile_signoff_pass.rst
+dtc_top,018,bench,,,,,,,,99b2005,018_bench_faults.rst
+dtc_top,025,signoff,8.4,0.0,3.0,0,0,4870.7,,b5c4b36,025_top_signoff_levels.rst
+dtc_top,026,checks,13.2,0.0,-6.1,,,,,b5c4b36,026_own_checks.rst
+dtc_top,027,route,6.5,0.0,10.2,0,0,5105.3,,0b87d18,027_top_tile_hold.rst
+dtc_tile,028,signoff,36.9,0.0,13.3,0,,2348.7,,03c9a7a,028_final_signoff.rst
+dtc_top,028,signoff,9.4,0.0,9.6,0,0,5105.3,,03c9a7a,028_final_signoff.rst
+dtc_tile,029,signoff,36.9,0.0,13.3,0,,2348.7,,db78ead,029_signoff_pass.rst
+dtc_top,029,signoff,9.4,0.0,9.6,0,0,5105.3,,db78ead,029_signoff_pass.rst
+dtc_top,035,synth,1.0,0.0,,,,,,eb55fb1,035_egress_stage.rst
+dtc_top,035,bench,,,,,,,,eb55fb1,035_egress_stage.rst
+dtc_tile,036,bench,,,,,,,,b4ef4f5,036_tile_own_bench.rst
+dtc_tile,034,eco,31.4,0.0,13.2,0,0,2348.7,,cc0ccf5,034_eco_stage.rst
+dtc_top,034,eco,6.5,0.0,10.2,0,0,5105.3,,cc0ccf5,034_eco_stage.rst
+dtc_tile,034,eco trial,40.3,0.0,21.3,0,0,2422.7,,cc0ccf5,034_eco_stage.rst
+dtc_top,034,eco trial,10.5,0.0,17.9,0,0,5223.9,,cc0ccf5,034_eco_stage.rst
+dtc_tile,034,signoff timing,36.9,0.0,13.3,,,2348.7,,03c82c5,034_eco_stage.rst
+dtc_top,034,signoff timing,9.4,0.0,9.6,,,5105.3,,03c82c5,034_eco_stage.rst
+dtc_top,037,handoff,8.9,0.0,10.2,,,,,4c04171,037_faults_handoff.rst
+dtc_top,031,route,-1.0,,10.5,0,0,,,5bba497,031_top_clock_spine.rst
+dtc_top,031,signoff,-15.9,-15.9,10.3,0,0,,,5bba497,031_top_clock_spine.rst
+dtc_tile,032,route,20.2,0.0,11.7,0,,2439.0,,58842bc,032_tile_clock_root.rst
+dtc_top,033,route,29.0,0.0,18.7,0,0,5265.4,,c850c40,033_top_clock_margins.rst
+dtc_top,033,signoff,31.5,0.0,17.8,0,0,5265.4,,c850c40,033_top_clock_margins.rst
+dtc_top,033,checks,29.8,0.0,13.6,,,,,c850c40,033_top_clock_margins.rst
+dtc_top,038,signoff timing eco 3/3,4.4,0.0,16.5,,,,,0047b43,038_top_eco_margins.rst
+dtc_top,038,signoff timing eco 25/25,8.0,0.0,26.0,,,,,0047b43,038_top_eco_margins.rst
+dtc_top,038,signoff timing eco 45/25,23.1,0.0,27.3,,,,,e7b073e,038_top_eco_margins.rst
+dtc_tile,039,signoff,36.9,0.0,13.3,0,,2348.7,,e7b073e,039_release.rst
+dtc_top,039,signoff,23.1,0.0,27.3,0,0,5796.2,,e7b073e,039_release.rst
+dtc_top,039,checks,23.1,0.0,13.6,,,,,e7b073e,039_release.rst
+dtc_top,039,drc seeds 2 and 3,,,,,0,,,e7b073e,039_release.rst
+dtc_tile,039,release,36.9,0.0,13.3,0,,2348.7,,ed597ef,039_release.rst
+dtc_top,039,release faults fail,23.1,0.0,27.3,0,0,5796.2,,ed597ef,039_release.rst
+dtc_top,039,release,23.1,0.0,27.3,0,0,5796.2,,ddceaf8,039_release.rst
+dtc_tile,040,signoff slack and power,36.9,0.0,13.3,,,2348.7,959,bec62db,040_agreement_power.rst
+dtc_top,040,signoff slack and power,23.1,0.0,27.3,,,5796.2,10759,bec62db,040_agreement_power.rst
+dtc_top,041,5_4_eco build O,44.2,0.0,12.9,0,,4400.3,2526,c82ff23,041_margins_and_causes.rst
+dtc_tile,043,4_2_repair,27.6,0.0,15.0,,,2386.0,1205,c82ff23,043_release_layouts.rst
+dtc_tile,043,5_1_route_global,22.5,0.0,15.0,0,,2402.3,1385,c82ff23,043_release_layouts.rst
+dtc_tile,043,6_final,30.2,0.0,14.9,0,0,2417.0,1568,c82ff23,043_release_layouts.rst
+dtc_tile,043,signoff,30.6,0.0,14.9,0,0,2417.0,1568,c82ff23,043_release_layouts.rst
+dtc_top,043,4_1_cts,8.3,0.0,14.1,,,4250.7,991,c82ff23,043_release_layouts.rst
+dtc_top,043,5_1_global_route,44.3,0.0,14.0,0,,4400.3,2526,c82ff23,043_release_layouts.rst
+dtc_top,043,5_4_eco,44.2,0.0,12.9,0,0,4400.3,2526,c82ff23,043_release_layouts.rst
+dtc_top,043,signoff,46.1,0.0,12.9,0,0,4400.3,2526,c82ff23,043_release_layouts.rst

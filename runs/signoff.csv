@@ -4,18 +4,18 @@ dtc_tile,bench_blend_cycles_per_beat,1
 dtc_tile,bench_blend_end_ns,19397.3
 dtc_tile,bench_blend_start_ns,65.136
 dtc_tile,bench_cycles,20555
-dtc_tile,cell_area_um2,2348.69
+dtc_tile,cell_area_um2,2417.04
 dtc_tile,core_area_um2,3694.11
 dtc_tile,die_area_um2,3694.11
 dtc_tile,excepted_endpoints,0
 dtc_tile,exceptions,4
-dtc_tile,hold_slack_ns,0.01333
+dtc_tile,hold_slack_ns,0.014865
 dtc_tile,period_ns,0.943
-dtc_tile,power_mw,8.87356
-dtc_tile,setup_slack_ns,0.036947
-dtc_tile,synth_cells,12326
-dtc_tile,timed_endpoints,11572
-dtc_tile,wire_length_um,60669.2
+dtc_tile,power_mw,6.88181
+dtc_tile,setup_slack_ns,0.030581
+dtc_tile,synth_cells,12282
+dtc_tile,timed_endpoints,11580
+dtc_tile,wire_length_um,60929.5
 dtc_top,bench_bist_cycles,20511
 dtc_top,bench_blend_cycles_per_beat,1.0007
 dtc_top,bench_blend_end_ns,78877.7
@@ -25,17 +25,17 @@ dtc_top,bench_split_blend_cycles_per_beat,1.001
 dtc_top,bench_split_cycles_per_kpixel,247.49
 dtc_top,bench_update_cycles_per_kpixel,250.58
 dtc_top,bench_west_to_east_cycles,15
-dtc_top,cell_area_um2,5796.25
+dtc_top,cell_area_um2,4400.33
 dtc_top,core_area_um2,110048
 dtc_top,die_area_um2,110048
 dtc_top,excepted_endpoints,4400
 dtc_top,exceptions,22
-dtc_top,hold_slack_ns,0.027289
+dtc_top,hold_slack_ns,0.012939
 dtc_top,max_delays_ns,5.943
 dtc_top,multicycles,3
 dtc_top,period_ns,0.943
-dtc_top,power_mw,121.443
-dtc_top,setup_slack_ns,0.023111
-dtc_top,synth_cells,23493
+dtc_top,power_mw,104.077
+dtc_top,setup_slack_ns,0.046132
+dtc_top,synth_cells,23460
 dtc_top,timed_endpoints,26233
-dtc_top,wire_length_um,557835
+dtc_top,wire_length_um,509070
