@@ -166,12 +166,14 @@ Top, whole run             232    232    232
 Top, ``--seed 2``          232    116    348
 Top, ``--seed 3``          232    86     434
 Top, ``--seed 4``          232    70     504
+Top, ``--seed 5``          232    64     568
+Top, ``--seed 6``          232    49     617
 =========================  =====  =====  ========
 
-The tile's 40 windows are all covered. The top's four draws covered 504
-windows (43.6%); each new draw added fewer, since the windows with few
-signal wires come up rarely. Of the 652 never drawn, 223 lie mostly over
-the tiles, 133 over the SRAMs and 296 in sparse rows of the top. The list
+The tile's 40 windows are all covered. The top's six draws covered 617
+windows (53.4%); each new draw added fewer, since the windows with few
+signal wires come up rarely. Of the 539 never drawn, 174 lie mostly over
+the tiles, 117 over the SRAMs and 248 in sparse rows of the top. The list
 is ``build/signoff/drc_missing.txt`` of the run (``--missing``), not
 committed. Each top draw took 25 to 50 minutes on 4 jobs beside other
 runs, so 95% is out of reach of further draws in this release; the item

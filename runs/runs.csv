@@ -64,3 +64,5 @@ dtc_top,043,4_1_cts,8.3,0.0,14.1,,,4250.7,991,c82ff23,043_release_layouts.rst
 dtc_top,043,5_1_global_route,44.3,0.0,14.0,0,,4400.3,2526,c82ff23,043_release_layouts.rst
 dtc_top,043,5_4_eco,44.2,0.0,12.9,0,0,4400.3,2526,c82ff23,043_release_layouts.rst
 dtc_top,043,signoff,46.1,0.0,12.9,0,0,4400.3,2526,c82ff23,043_release_layouts.rst
+dtc_tile,044,release,30.6,0.0,14.9,0,0,2417.0,1568,b4d2b22,044_release.rst
+dtc_top,044,release,46.1,0.0,12.9,0,0,4400.3,2526,b4d2b22,044_release.rst
