@@ -356,8 +356,8 @@ The following points are open, or rest on estimates.
   on VDD, 0.34% on VDD_SW and 1.13% on VSS, against the top's share of
   2.0%.
 * The SRAM's layout must be supplied at the next level (section 8).
-* The kit's DRC deck ran on 232 of the top's 1,156 windows in each of six
-  draws of the release 1.1 GDS, 617 windows together (53.4% of the die),
+* The kit's DRC deck ran on 232 of the top's 1,156 windows in each of ten
+  draws of the release 1.1 GDS, 778 windows together (67.3% of the die),
   and on all 40 of the tile's windows in two draws (run 043). The rest of
   the top is unchecked by that deck.
 * The tool that writes the models leaves out path exceptions with

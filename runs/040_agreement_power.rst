@@ -1,6 +1,6 @@
-===================================================================
+================================================================
 Run 040: flow against sign-off timing, and power, on release 1.0
-===================================================================
+================================================================
 
 The flow of commit ``bec62db`` was built on this machine from an empty
 build folder (three minutes): the top's ECO table repeated run 039's

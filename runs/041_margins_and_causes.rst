@@ -1,6 +1,6 @@
-==============================================================
+=================================================================
 Run 041: margins from the agreement, and the hold buffers' causes
-==============================================================
+=================================================================
 
 With the flow extracting as sign-off does (run 040), the top was rebuilt
 from its floorplan with new margins and each cluster of hold buffers was
@@ -26,27 +26,26 @@ clock pins by 15 ps more.
 Each build changes what the one before it showed to be a cause. Cells
 added are the ECO's; cell area and hold buffers are the final stage's.
 
-=====  ===========================================================  ========  ===========  ============  ==============
-Build  Change                                                       ECO       Hold         Cell area     Flat hold, FF
-                                                                    cells     buffers                    (tiles / top)
-=====  ===========================================================  ========  ===========  ============  ==============
-1.0    Router's extraction, margins 45 and 25, lead -15, pads 15    7,254     10,759       5,796.2       13.6 / 19.2
-base   Sign-off's extraction, ECO margins 22 and 12, tree 12, pad 8  2,061     4,991        5,480.6
-A      Tiles' lead 0                                                1,897                  5,381.2
-B      Tiles' lead +10                                              1,586     2,898        5,334.3
-C      B, and the layout tool's noise cures off                     1,844     3,570        4,446.6
-D      C, and area priced at 3% for 1% of period                    1,685     3,129        4,384.5       9.3 / 15.1
-E      D, lead +20, tile pins padded 10                             1,183     2,548        4,348.3       3.1 / -4.5
-G      Tile RTL of run 042, lead 0, no pin padding                  743                    4,279.9       2.6 / 4.8
-H      G, tile pins padded 5                                        1,153                  4,307.4       9.3 / 14.8
-I      ECO repairs only what misses, pins padded 9                  1,173     2,213        4,323.3       11.7 / 14.8
-J      I, pins padded 7                                             1,146     2,054        4,314.1       10.2 / 5.4
-K      I, post-tree hold margin 14                                  1         1,112        4,272.8       1.5 / 12.8
-L      K, pins padded 20                                            1,695     4,053        4,439.8       14.9 / 14.8
-M      L, the ECO's hold margin as uncertainty                      131       2,489        4,348.6       14.9 / 1.7
-N      M, the clk_core data inputs padded 20 in place of the pins   180       2,802        4,413.7       3.0 / 11.0
-O      N, and the clk_core chain inputs                             0         2,526        4,400.3       14.2 / 12.9
-=====  ===========================================================  ========  ===========  ============  ==============
+=====  ============================================================  =========  ============  =========  ===========================
+Build  Change                                                        ECO cells  Hold buffers  Cell area  Flat hold, FF (tiles / top)
+=====  ============================================================  =========  ============  =========  ===========================
+1.0    Router's extraction, margins 45 and 25, lead -15, pads 15     7,254      10,759        5,796.2    13.6 / 19.2
+base   Sign-off's extraction, ECO margins 22 and 12, tree 12, pad 8  2,061      4,991         5,480.6
+A      Tiles' lead 0                                                 1,897                    5,381.2
+B      Tiles' lead +10                                               1,586      2,898         5,334.3
+C      B, and the layout tool's noise cures off                      1,844      3,570         4,446.6
+D      C, and area priced at 3% for 1% of period                     1,685      3,129         4,384.5    9.3 / 15.1
+E      D, lead +20, tile pins padded 10                              1,183      2,548         4,348.3    3.1 / -4.5
+G      Tile RTL of run 042, lead 0, no pin padding                   743                      4,279.9    2.6 / 4.8
+H      G, tile pins padded 5                                         1,153                    4,307.4    9.3 / 14.8
+I      ECO repairs only what misses, pins padded 9                   1,173      2,213         4,323.3    11.7 / 14.8
+J      I, pins padded 7                                              1,146      2,054         4,314.1    10.2 / 5.4
+K      I, post-tree hold margin 14                                   1          1,112         4,272.8    1.5 / 12.8
+L      K, pins padded 20                                             1,695      4,053         4,439.8    14.9 / 14.8
+M      L, the ECO's hold margin as uncertainty                       131        2,489         4,348.6    14.9 / 1.7
+N      M, the clk_core data inputs padded 20 in place of the pins    180        2,802         4,413.7    3.0 / 11.0
+O      N, and the clk_core chain inputs                              0          2,526         4,400.3    14.2 / 12.9
+=====  ============================================================  =========  ============  =========  ===========================
 
 What each step showed:
 

@@ -1,6 +1,6 @@
-==========================================================
+=============================================================
 Run 042: operand isolation and banked delay lines in the tile
-==========================================================
+=============================================================
 
 Release 1.0's tile took 8.874 mW on the blend workload at TT (run 040),
 46% of it in combinational logic and 43% in registers. Each tile counts

@@ -1,6 +1,6 @@
-==========================================
+===================================
 Run 043: the layouts of release 1.1
-==========================================
+===================================
 
 The flow of commit ``c82ff23`` (runs 041 and 042) was built from an empty
 build folder on this machine: ``make tile-gds tile-views tile-picture
@@ -168,13 +168,18 @@ Top, ``--seed 3``          232    86     434
 Top, ``--seed 4``          232    70     504
 Top, ``--seed 5``          232    64     568
 Top, ``--seed 6``          232    49     617
+Top, ``--seed 7``          232    46     663
+Top, ``--seed 8``          232    40     703
+Top, ``--seed 9``          232    38     741
+Top, ``--seed 10``         232    37     778
 =========================  =====  =====  ========
 
-The tile's 40 windows are all covered. The top's six draws covered 617
-windows (53.4%); each new draw added fewer, since the windows with few
-signal wires come up rarely. Of the 539 never drawn, 174 lie mostly over
-the tiles, 117 over the SRAMs and 248 in sparse rows of the top. The list
+The tile's 40 windows are all covered. The top's ten draws covered 778
+windows (67.3%); each new draw added fewer, since the windows with few
+signal wires come up rarely. Of the 378 never drawn, 131 lie mostly over
+the tiles, 85 over the SRAMs and 162 in sparse rows of the top. Draws 5
+to 10 ran during and after run 044, on the same layout. The list
 is ``build/signoff/drc_missing.txt`` of the run (``--missing``), not
-committed. Each top draw took 25 to 50 minutes on 4 jobs beside other
+committed. Each top draw took 25 to 50 minutes on 3 or 4 jobs beside other
 runs, so 95% is out of reach of further draws in this release; the item
 stays in ``signoff/pending``.

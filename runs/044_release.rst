@@ -1,6 +1,6 @@
-=====================================
+==========================================
 Run 044: release 1.1 from a clean checkout
-=====================================
+==========================================
 
 ``make signoff`` ran on a clean clone of commit ``b4d2b22`` with an empty
 build folder, on 8 sign-off jobs, without ``RECORD``, so that both whole

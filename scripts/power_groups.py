@@ -147,7 +147,7 @@ for group in order:
     whole = internal + switching + leakage
     out.append(f"{group:25}  {internal:8.3f}  {switching:9.3f}  {leakage:7.3f}  {whole:9.3f}  {100 * whole / total:5.1f}%")
 internal, switching, leakage = (sum(values[at] for values in sums.values()) for at in range(3))
-out += [rule, f"{'total':25}  {internal:8.3f}  {switching:9.3f}  {leakage:7.3f}  {total:9.3f}", rule, ""]
+out += [f"{'total':25}  {internal:8.3f}  {switching:9.3f}  {leakage:7.3f}  {total:9.3f}", rule, ""]
 
 out.append("Combinational logic by kind, mW")
 out.append("")

@@ -101,13 +101,14 @@ def table(arguments):
             out += [rule, f"{'Endpoint':{width}} Sign-off Flow     Diff", rule]
             out += [f"{row[4]:{width}} {row[5]:8.1f} {row[6]:8.1f} {row[6] - row[5]:+8.1f}" for row in group]
             out += [rule, ""]
-    out += ["Spread", "------", "",
-            "====== ====== ====== ===== ======== ======== ======== ==============",
-            "Mode   Check  Corner Paths Diff min Diff mean Diff max Worst sign-off",
-            "====== ====== ====== ===== ======== ======== ======== =============="]
-    out += [f"{mode:6} {check:6} {corner:6} {count:5d} {low:+8.1f} {mean:+8.1f} {high:+8.1f} {worst:14.1f}"
-            for mode, check, corner, count, low, mean, high, worst in summary]
-    out += ["====== ====== ====== ===== ======== ======== ======== ==============", ""]
+    heads = ["Mode", "Check", "Corner", "Paths", "Diff min", "Diff mean", "Diff max", "Worst sign-off"]
+    cells = [[mode, check, corner, f"{count:d}", f"{low:+.1f}", f"{mean:+.1f}", f"{high:+.1f}", f"{worst:.1f}"]
+             for mode, check, corner, count, low, mean, high, worst in summary]
+    widths = [max(len(row[at]) for row in [heads] + cells) for at in range(len(heads))]
+    rule = " ".join("=" * width for width in widths)
+    line = lambda row: " ".join(f"{word:>{width}}" if at >= 3 else f"{word:{width}}"
+                                for at, (word, width) in enumerate(zip(row, widths))).rstrip()
+    out += ["Spread", "------", "", rule, line(heads), rule] + [line(row) for row in cells] + [rule, ""]
     arguments.out.write_text("\n".join(out))
     print("\n".join(out[-(len(summary) + 5):]))
 
