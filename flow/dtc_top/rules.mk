@@ -7,6 +7,7 @@ TOP_TILE    := $(BUILD)/dtc_tile
 TOP_SDC     := constraints/dtc_top.func.sdc
 TOP_MODES   := constraints/dtc_top.func.sdc constraints/dtc_top.shift.sdc
 TOP_CONFIG  := signoff/dtc_top.toml
+TOP_FEEDS   := signoff/dtc_top.common.toml
 TOP_BUMPS   := flow/dtc_top/bumps.csv
 TOP_COMMON  := $(filter-out flow/common/eco.tcl flow/common/agreement.tcl,$(wildcard flow/common/*.tcl)) flow/dtc_top/query.tcl \
                $(LAYOUT_HOOK)
@@ -257,7 +258,7 @@ top-bumps: $(TOP)/2_1_floorplan.odb
 # grid, and are also written again only on request.
 .PHONY: top-sources
 top-sources: $(TOP)/2_3_pdn.odb
-	$(TOP_SETTINGS) INPUT_DB=$(CURDIR)/$(TOP)/2_3_pdn.odb SIGNOFF_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
+	$(TOP_SETTINGS) INPUT_DB=$(CURDIR)/$(TOP)/2_3_pdn.odb SIGNOFF_CONFIG=$(CURDIR)/$(TOP_FEEDS) \
 		$(call layout,flow/dtc_top/sources.tcl,$(TOP)/logs/sources.log) \
 		|| { tail -20 $(TOP)/logs/sources.log; exit 1; }
 	@tail -1 $(TOP)/logs/sources.log
@@ -295,22 +296,22 @@ $(TOP)/reports/checks.txt: $(TOP)/stamps/checks
 	@cat $@
 
 # Floorplan targets, from the placed DEF, the bump map and these settings
-$(TOP)/stamps/check_floorplan: scripts/check_top_floorplan.tcl $(TOP)/3_3_place.def $(TOP_BUMPS) $(TOP_CONFIG) FORCE
+$(TOP)/stamps/check_floorplan: scripts/check_top_floorplan.tcl $(TOP)/3_3_place.def $(TOP_BUMPS) $(TOP_FEEDS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 
 $(TOP)/reports/check_floorplan.txt: $(TOP)/stamps/check_floorplan
-	$(TOP_SETTINGS) INPUT_DEF=$(CURDIR)/$(TOP)/3_3_place.def SIGNOFF_CONFIG=$(CURDIR)/$(TOP_CONFIG) REPORT=$(CURDIR)/$@ \
+	$(TOP_SETTINGS) INPUT_DEF=$(CURDIR)/$(TOP)/3_3_place.def SIGNOFF_CONFIG=$(CURDIR)/$(TOP_FEEDS) REPORT=$(CURDIR)/$@ \
 		$(call openroad,scripts/check_top_floorplan.tcl,$(TOP)/logs/check_floorplan.log) \
 		|| { tail -30 $(TOP)/logs/check_floorplan.log; exit 1; }
 	@cat $@
 
 # The same targets on the filled and routed layout, whose repair and hold
 # buffers must also keep out of the macros' halos
-$(TOP)/stamps/check_final: scripts/check_top_floorplan.tcl $(TOP)/$(TOP_LAST_STAGE).def $(TOP_BUMPS) $(TOP_CONFIG) FORCE
+$(TOP)/stamps/check_final: scripts/check_top_floorplan.tcl $(TOP)/$(TOP_LAST_STAGE).def $(TOP_BUMPS) $(TOP_FEEDS) FORCE
 	$(call stamp,$(TOP_SETTINGS))
 
 $(TOP)/reports/check_final.txt: $(TOP)/stamps/check_final
-	$(TOP_SETTINGS) INPUT_DEF=$(CURDIR)/$(TOP)/$(TOP_LAST_STAGE).def SIGNOFF_CONFIG=$(CURDIR)/$(TOP_CONFIG) REPORT=$(CURDIR)/$@ \
+	$(TOP_SETTINGS) INPUT_DEF=$(CURDIR)/$(TOP)/$(TOP_LAST_STAGE).def SIGNOFF_CONFIG=$(CURDIR)/$(TOP_FEEDS) REPORT=$(CURDIR)/$@ \
 		$(call openroad,scripts/check_top_floorplan.tcl,$(TOP)/logs/check_final.log) \
 		|| { tail -30 $(TOP)/logs/check_final.log; exit 1; }
 	@cat $@

@@ -140,12 +140,25 @@ def tile_move(text, tile, dx_um, dy_um):
 
 
 # ============================================================================
+# RTL faults
+# ============================================================================
+
+def gate_open(text):
+    """The SRAM clock gate's enable tied high in the patched RTL copy."""
+    changed, count = re.subn(r"\.enable(\s*)\(enable\)", r".enable\1(1'b1)", text)
+    if count != 1:
+        sys.exit(f"plant: the clock gate's enable found {count} times")
+    print("plant: the SRAM clock gate's enable tied to 1")
+    return changed
+
+
+# ============================================================================
 # Command line
 # ============================================================================
 
 parser = argparse.ArgumentParser()
 parser.add_argument("fault", choices=["clamp-bypass", "clamp-open", "register-unclamped", "chain-break",
-                                      "chain-reorder", "cells-slower", "tile-move"])
+                                      "chain-reorder", "cells-slower", "tile-move", "gate-open"])
 parser.add_argument("file")
 parser.add_argument("--instance", default="")
 parser.add_argument("--clamp", default="")
@@ -168,6 +181,8 @@ elif arguments.fault == "chain-reorder":
     content = chain_reorder(content, arguments.instance)
 elif arguments.fault == "cells-slower":
     content = cells_slower(content, "L", "R")
+elif arguments.fault == "gate-open":
+    content = gate_open(content)
 else:
     content = tile_move(content, arguments.instance, arguments.dx, arguments.dy)
 

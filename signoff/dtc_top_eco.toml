@@ -1,0 +1,147 @@
+# ============================================================================
+# dtc_top_eco.toml: top sign-off with the SRAM clock gates
+# ============================================================================
+
+include = ["signoff/dtc_top.limits.toml", "signoff/dtc_top.common.toml"]
+design  = "designs/dtc_top_eco.json"
+
+# The patched copy of the RTL, synthesized for the proofs, and the layout of
+# the ECO stage on release 1.1's routed top
+[files]
+synth = "build/dtc_top_eco/1_synth.v"
+def   = "build/dtc_top_eco/6_1_sram_gates.def"
+gds   = "build/dtc_top_eco/6_final.gds"
+
+# ============================================================================
+# Start
+# ============================================================================
+
+# Each gate takes the place of its macro's own clock buffer, so that the
+# macro keeps its number of clock stages.
+[frozen]
+start  = "build/dtc_top/5_4_eco.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["sram_clock_0", "sram_clock_1", "sram_clock_2", "sram_clock_3", "sram_clock_4", "sram_clock_5"]
+reason = "each SRAM clock buffer is replaced by the clock gate of its macro, driven from the buffer's input net, so that the macro's clock keeps its stages and arrival"
+
+# ============================================================================
+# Targets of the ECO
+# ============================================================================
+
+[[goal]]
+figure = "power_mw"
+max = 90.0
+
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# The patched copy of the project's SRAM model, which fails a functional run
+# on a clock edge while the macro is not enabled
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["build/eco/tb/fakeram7_2048x39.sv"]
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+# Each own check fails on one planted bad input. The checks run on one
+# thread each, since the faults run side by side, and the netlist and layout
+# faults are planted in the built files.
+
+# Clamp check: a buffer behind a clamp moved onto the tile output ahead of it
+[[fault]]
+name    = "clamp_bypassed"
+build   = "python3 tests/faults/plant.py clamp-bypass build/dtc_top_eco/6_1_sram_gates.v --instance 'g_lane[3].g_clamp[40].u_clamp.u_cell'"
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 check-clamps"
+says    = "tile outputs reach other cells than their clamp alone"
+
+# Scan shift: a top chain cut at a flop whose scan input is tied low
+[[fault]]
+name    = "chain_broken"
+build   = "python3 tests/faults/plant.py chain-break build/dtc_top_eco/6_1_sram_gates.v --instance u_frame_ctrl."
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
+says    = "chain loads after"
+
+# Scan shift: two neighbouring flops of a top chain swapped, which keeps the
+# chain's length and polarity
+[[fault]]
+name    = "chain_reordered"
+build   = "python3 tests/faults/plant.py chain-reorder build/dtc_top_eco/6_1_sram_gates.v --instance u_coalesce."
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
+says    = "leaves the stitched order"
+
+# Four-state simulation: one clamp's enable tied high, so it passes the
+# unknown tile output while the tiles are off
+[[fault]]
+name    = "clamp_open_netlist"
+build   = "python3 tests/faults/plant.py clamp-open build/dtc_top_eco/6_1_sram_gates.v --instance 'g_lane[2].g_clamp[60].u_clamp.u_cell'"
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
+says    = "passes x while the tile is off"
+
+# Four-state simulation: an always-on register of the fabric side fed from
+# a tile output ahead of its clamp, so it takes an unknown in each sleep
+[[fault]]
+name    = "register_unclamped"
+build   = "python3 tests/faults/plant.py register-unclamped build/dtc_top_eco/6_1_sram_gates.v --instance 'u_ahb_regs.irq_enable[1]$_DFFE_PP_' --clamp 'g_lane[6].g_clamp[100].u_clamp.u_cell'"
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
+says    = "went unknown"
+
+# Tiles off: the clamp of one tile chain output held open in the RTL
+[[fault]]
+patch   = "tests/faults/tiles_off_clamp_open.patch"
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 tiles-off"
+says    = "on scan_out while the tiles are isolated"
+
+# Level figures: a tile moved 0.6 um south, which widens its north channel
+# past 10 um
+[[fault]]
+name    = "channel_widened"
+build   = "python3 tests/faults/plant.py tile-move build/dtc_top_eco/6_1_sram_gates.def --instance u_tile_4 --dy -0.6"
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
+says    = "a channel of 10.320 um between tiles"
+
+# Level figures: a tile moved 0.216 um east, out of the column
+[[fault]]
+name    = "tile_out_of_column"
+build   = "python3 tests/faults/plant.py tile-move build/dtc_top_eco/6_1_sram_gates.def --instance u_tile_3 --dx 0.216"
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
+says    = "stands out of the column"
+
+# Flat timing: every LVT cell of the tile's routed netlist swapped for its
+# RVT twin, a tile slower than its timing view. The sign-off's copy of the
+# build holds no netlist of its own runs, so the check times the tiles on
+# the router's netlist and extraction here. It runs at a release only.
+[[fault]]
+name    = "tile_slower_than_view"
+build   = "python3 tests/faults/plant.py cells-slower build/dtc_tile/6_final.v"
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 FLAT_TILE_SOURCE=flow flat-timing-func_SS"
+says    = "FAIL: setup slack"
+needs   = ["build/signoff/dtc_tile/report.json", "build/signoff/dtc_top/report.json",
+           "build/dtc_tile/6_final.def", "build/dtc_tile/6_final.v", "build/dtc_tile/6_final.spef",
+           "build/dtc_top_eco/6_1_sram_gates.def", "build/dtc_top_eco/6_1_sram_gates.v", "build/dtc_top_eco/6_1_sram_gates.spef"]
+release = true
+
+# Bench: one gate's enable tied high, which passes every clock edge to its
+# macro as release 1.1 did and changes no output
+[[fault]]
+name    = "sram_gate_stuck_open"
+build   = "python3 tests/faults/plant.py gate-open build/eco/rtl/dtc_sram.sv"
+fails   = "bench"
