@@ -396,25 +396,31 @@ LEVEL_TARGETS += top
 # Views for the integrator
 # ============================================================================
 
+# Release 1.2 hands off the layout of the SRAM clock gate ECO on this routed
+# top (flow/dtc_top_eco/rules.mk).
+TOP_HANDOFF_DIR   := $(BUILD)/dtc_top_eco
+TOP_HANDOFF_STAGE := 6_1_sram_gates
+TOP_HANDOFF_VT    := $(TOP_VT) SL
+
 # Abstract and timing models of the routed top, one corner a session, from
 # the constraints without their driving cells. Each session reads the tiles'
 # view of its own corner.
-TOP_VIEW_DIR     := $(TOP)/views
+TOP_VIEW_DIR     := $(TOP_HANDOFF_DIR)/views
 TOP_VIEW_CORNERS := SS TT FF
 TOP_VIEW_LIBS    := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEW_DIR)/dtc_top_$(corner).lib)
 TOP_TILE_LIBS    := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_TILE)/dtc_tile_$(corner).lib)
 
 $(TOP)/5_3_route.spef: $(TOP)/5_3_route.odb ;
 
-$(TOP_VIEW_DIR)/stamps/views: flow/dtc_top/views.tcl $(TOP)/$(TOP_LAST_STAGE).odb $(TOP)/$(TOP_LAST_STAGE).spef \
+$(TOP_VIEW_DIR)/stamps/views: flow/dtc_top/views.tcl $(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).odb $(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).spef \
 		$(TOP_SDC) $(TOP_TILE_LIBS) $(TOP_COMMON) FORCE
-	$(call stamp,$(TOP_SETUP) $(TOP_VIEW_CORNERS) $(TOP_LAST_STAGE) $(LAYOUT_VERSION))
+	$(call stamp,$(TOP_SETUP) $(TOP_VIEW_CORNERS) $(TOP_HANDOFF_DIR) $(TOP_HANDOFF_STAGE) $(LAYOUT_VERSION))
 
 $(TOP_VIEW_DIR)/dtc_top.lef: $(TOP_VIEW_DIR)/stamps/views
 	@mkdir -p $(TOP_VIEW_DIR)/logs
 	@echo "dtc_top: views"
 	@for corner in $(TOP_VIEW_CORNERS); do \
-		$(TOP_SETUP) CORNER=$$corner STAGE=$(TOP_LAST_STAGE) \
+		$(TOP_SETUP) BUILD_DIR=$(CURDIR)/$(TOP_HANDOFF_DIR) VT_LIST="$(TOP_HANDOFF_VT)" CORNER=$$corner STAGE=$(TOP_HANDOFF_STAGE) \
 			$(call layout,flow/dtc_top/views.tcl,$(TOP_VIEW_DIR)/logs/views_$$corner.log) \
 			|| { tail -20 $(TOP_VIEW_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
@@ -436,7 +442,7 @@ TOP_SDC_FILES := $(foreach mode,$(TOP_SDC_MODES),$(foreach corner,$(TOP_VIEW_COR
 
 # $(call top_liberty,CORNER,TILE_LIB): the cells' views of every flavour,
 # the tile's and the SRAM's
-top_liberty = $(foreach vt,$(TOP_VT),\
+top_liberty = $(foreach vt,$(TOP_HANDOFF_VT),\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -446,12 +452,12 @@ top_liberty = $(foreach vt,$(TOP_VT),\
 # $(call top_handoff_sdc,MODE,CORNER)
 define top_handoff_sdc
 $(TOP_SDC_DIR)/dtc_top_$(1)_$(2).sdc: flow/dtc_top/handoff_sdc.tcl constraints/dtc_top.$(1).sdc \
-		$(TOP)/$(TOP_LAST_STAGE).def $(TOP)/$(TOP_LAST_STAGE).spef $(call top_liberty,$(2),$(TOP_TILE)/dtc_tile_$(2).lib)
+		$(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).def $(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).spef $(call top_liberty,$(2),$(TOP_TILE)/dtc_tile_$(2).lib)
 	@mkdir -p $(TOP_SDC_DIR)
 	@echo "dtc_top: constraints, $(1) at $(2)"
-	@PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(TOP_VT)" MACRO_LEFS="$(TOP_TILE)/dtc_tile.lef $(TOP_SRAM_LEF)" \
-		LIBERTY="$(call top_liberty,$(2),$(TOP_TILE)/dtc_tile_$(2).lib)" DEF=$(TOP)/$(TOP_LAST_STAGE).def \
-		SPEF=$(TOP)/$(TOP_LAST_STAGE).spef SDC=constraints/dtc_top.$(1).sdc MODE=$(1) CORNER=$(2) OUTPUT=$$@ \
+	@PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(TOP_HANDOFF_VT)" MACRO_LEFS="$(TOP_TILE)/dtc_tile.lef $(TOP_SRAM_LEF)" \
+		LIBERTY="$(call top_liberty,$(2),$(TOP_TILE)/dtc_tile_$(2).lib)" DEF=$(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).def \
+		SPEF=$(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).spef SDC=constraints/dtc_top.$(1).sdc MODE=$(1) CORNER=$(2) OUTPUT=$$@ \
 		SLACKS=$(TOP_SDC_DIR)/dtc_top_$(1)_$(2).slacks \
 		$$(call openroad,flow/dtc_top/handoff_sdc.tcl,$(TOP_SDC_DIR)/dtc_top_$(1)_$(2).log) \
 		|| { tail -20 $(TOP_SDC_DIR)/dtc_top_$(1)_$(2).log; exit 1; }
@@ -467,11 +473,11 @@ $(foreach mode,$(TOP_SDC_MODES),$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(ca
 # level.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_FILES = \
-	dtc_top.gds=$(TOP)/6_final.gds \
+	dtc_top.gds=$(TOP_HANDOFF_DIR)/6_final.gds \
 	dtc_top.lef=$(TOP_VIEW_DIR)/dtc_top.lef \
 	$(foreach corner,$(TOP_VIEW_CORNERS),dtc_top_$(corner).lib=$(TOP_VIEW_DIR)/dtc_top_$(corner).lib) \
-	dtc_top.v=$(TOP)/$(TOP_LAST_STAGE).v \
-	dtc_top.spef=$(TOP)/$(TOP_LAST_STAGE).spef \
+	dtc_top.v=$(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).v \
+	dtc_top.spef=$(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).spef \
 	$(foreach file,$(TOP_SDC_FILES),$(file)=$(TOP_SDC_DIR)/$(file)) \
 	dtc_top.upf=rtl/dtc_top.upf \
 	dtc_top_bumps.csv=$(TOP_BUMPS) \

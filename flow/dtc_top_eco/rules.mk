@@ -10,6 +10,10 @@ ECO_PATCHES  := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_SOURCES  := $(TOP_RTL) $(wildcard tb/*.sv)
 ECO_RTL      := $(patsubst rtl/%,$(ECO_COPY)/rtl/%,$(TOP_RTL))
 
+# Flavours of the ECO's cells: the top's, and SLVT for the gates that no
+# other flavour brings near their buffer's arrival
+ECO_VT       := $(TOP_VT) SL
+
 # The start: release 1.1's routed top, as its own flow rebuilds it
 ECO_START    := $(TOP)/$(TOP_LAST_STAGE)
 ECO_STAGE    := 6_1_sram_gates
@@ -38,3 +42,100 @@ $(ECO_RTL): $(ECO_COPY)/manifest.txt ;
 
 .PHONY: eco-copy
 eco-copy: $(ECO_COPY)/manifest.txt
+
+# ============================================================================
+# Synthesis of the copy
+# ============================================================================
+
+# For the proofs of the ECO's netlist: the patched RTL as synthesis maps it
+$(ECO)/stamps/1_synth: tools/synth.tcl $(ECO_COPY)/manifest.txt $(TOP_SDC) $(TOP_TILE)/dtc_tile_SS.lib FORCE
+	$(call stamp,$(TOP_VT))
+
+$(ECO)/1_synth.v: $(ECO)/stamps/1_synth
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	$(call synthesize,dtc_top,$(ECO),$(TOP_SDC),$(ECO_RTL),-vt "$(TOP_VT)" -blackbox dtc_tile \
+		-macro_lib $(TOP_SRAM_LIB) -macro_lib $(TOP_TILE)/dtc_tile_SS.lib) \
+		|| { tail -20 $(ECO)/logs/1_synth.log; exit 1; }
+	@cat $(ECO)/reports/synth_counts.txt
+
+$(ECO)/%: private THREADS := 6
+
+# ============================================================================
+# Gates
+# ============================================================================
+
+# Each gate replaces its macro's clock buffer sram_clock_N. The cells are
+# tried on placement estimates, and the one nearest the buffer's arrival at
+# both corners is kept.
+ECO_GATES = \
+	BUILD_DIR=$(CURDIR)/$(ECO) \
+	TOP_FLOW=$(CURDIR)/flow/dtc_top \
+	ECO_STAGE=$(ECO_STAGE) \
+	VT_LIST="$(ECO_VT)" \
+	FILL_CELLS="$(foreach vt,$(ECO_VT),$(foreach cell,$(TOP_FILL),$(cell)_ASAP7_75t_$(vt)))" \
+	GATE_CELL=ICGx2_ASAP7_75t_L \
+	GATE_CELLS="$(foreach size,1 2 3 4 5 2p67DC 4DC 5p33DC 6p67DC 8DC,$(foreach vt,$(ECO_VT),ICGx$(size)_ASAP7_75t_$(vt)))" \
+	GATE_PLAIN_MISS=2.5
+
+ECO_SETTINGS = $(TOP_ECO_SETTINGS) $(ECO_GATES)
+
+$(ECO)/stamps/$(ECO_STAGE): flow/dtc_top_eco/gates.tcl $(ECO_START).odb $(TOP_SDC) $(TOP_COMMON) \
+		flow/dtc_top/corners.tcl flow/common/eco.tcl FORCE
+	$(call stamp,$(ECO_SETTINGS) $(LAYOUT_VERSION))
+
+$(ECO)/$(ECO_STAGE).odb: $(ECO)/stamps/$(ECO_STAGE)
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	@echo "dtc_top_eco: $(ECO_STAGE)"
+	@$(ECO_SETTINGS) INPUT_DB=$(CURDIR)/$(ECO_START).odb OUTPUT_DB=$(CURDIR)/$@ \
+		$(call layout,flow/dtc_top_eco/gates.tcl,$(ECO)/logs/$(ECO_STAGE).log) \
+		|| { tail -20 $(ECO)/logs/$(ECO_STAGE).log; exit 1; }
+
+$(ECO)/$(ECO_STAGE).def $(ECO)/$(ECO_STAGE).v $(ECO)/$(ECO_STAGE).spef: $(ECO)/$(ECO_STAGE).odb ;
+
+# ============================================================================
+# GDS
+# ============================================================================
+
+ECO_LEFS    = $(TOP_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+ECO_KIT_GDS = $(foreach vt,$(ECO_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(ECO)/stamps/6_gds: flow/dtc_top/stream.py $(ECO)/$(ECO_STAGE).def $(TOP_TILE_GDS) FORCE
+	$(call stamp,$(ECO_LEFS) $(ECO_KIT_GDS) $(TOP_BOXES))
+
+$(ECO)/6_final.gds: $(ECO)/stamps/6_gds
+	@echo "dtc_top_eco: gds"
+	@klayout -zz -r flow/dtc_top/stream.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(ECO_LEFS)" -rd gds_files="$(ECO_KIT_GDS)" -rd block_gds="$(TOP_TILE_GDS)" \
+		-rd boxes="$(TOP_BOXES)" -rd def_file=$(ECO)/$(ECO_STAGE).def -rd out=$@ > $(ECO)/logs/6_gds.log 2>&1 \
+		|| { tail -20 $(ECO)/logs/6_gds.log; exit 1; }
+	@tail -1 $(ECO)/logs/6_gds.log
+
+.PHONY: eco-synth eco-gates eco-gds
+eco-synth: $(ECO)/1_synth.v
+eco-gates: $(ECO)/$(ECO_STAGE).odb
+eco-gds:   $(ECO)/6_final.gds
+
+# ============================================================================
+# SRAM clocks, release 1.1 against the ECO
+# ============================================================================
+
+# Each macro's clock arrival and input slack at SS and FF, one corner a
+# session, on each layout's own extraction
+ECO_CLOCKS  := $(ECO)/sram_clocks
+ECO_LAYOUTS := release_1.1=$(ECO_START) eco=$(ECO)/$(ECO_STAGE)
+
+# $(call sram_clocks,NAME,LAYOUT,CORNER)
+sram_clocks = $(CHECK_LAYOUT) CORNER=$(3) DEF=$(2).def SPEF=$(2).spef MACRO_LEFS="$(CHECK_TOP_LEFS)" \
+	LIBERTY="$(call check_liberty,$(3)) $(CHECK_TILE)/dtc_tile_$(3).lib" SDC=$(TOP_SDC) \
+	OUTPUT=$(ECO_CLOCKS)/$(1)_$(3).tsv $(call openroad,scripts/sram_clocks.tcl,$(ECO_CLOCKS)/$(1)_$(3).log) \
+	|| { tail -20 $(ECO_CLOCKS)/$(1)_$(3).log; exit 1; }
+
+.PHONY: eco-clock-table
+eco-clock-table: $(ECO_START).def $(ECO_START).spef $(ECO)/$(ECO_STAGE).def $(ECO)/$(ECO_STAGE).spef
+	@$(MAKE) --no-print-directory $(CHECK_SEQ_LIBS)
+	@rm -rf $(ECO_CLOCKS) && mkdir -p $(ECO_CLOCKS)
+	@$(foreach layout,$(ECO_LAYOUTS),$(foreach corner,SS FF,\
+		$(call sram_clocks,$(firstword $(subst =, ,$(layout))),$(lastword $(subst =, ,$(layout))),$(corner));))
+	python3 scripts/sram_clock_table.py --folder $(ECO_CLOCKS) --before release_1.1 --after eco \
+		--limit-ps 5 --out $(ECO_CLOCKS)/table.rst
+	@cat $(ECO_CLOCKS)/table.rst
