@@ -100,9 +100,10 @@ top-ci:
 	test $$failed -eq 0
 
 # Three lanes run side by side, each at its own pinned thread count: the
-# top's bench, the tile's bench, and the flow from the model through the
-# routed top. Steps of a lane run in order, and every step runs.
-CI_LANES := bench-check tile-bench-check "model-check tile-ci top-synth-early top-ci"
+# top's bench, the tile's bench and the ECO copy's, and the flow from the
+# model through the routed top and the ECO stage with its proofs. Steps of
+# a lane run in order, and every step runs.
+CI_LANES := bench-check "tile-bench-check eco-bench-check" "model-check tile-ci top-synth-early top-ci eco-ci"
 CI_LOGS  := $(BUILD)/ci
 
 ci:
@@ -127,27 +128,29 @@ ci:
 		done < $$log; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 && test $$passed -eq 6
+	test $$failed -eq 0 && test $$passed -eq 8
 
 # ============================================================================
 # Release
 # ============================================================================
 
-# Both levels to GDS, the whole sign-off of the tile and then the top, the
-# own checks on those runs, and the release bars at both levels. Every step
-# runs, one sign-off at a time, and the last line counts them.
+# Both levels to GDS, release 1.1's top and the ECO on it, the whole
+# sign-off of the tile, the top and the ECO, the own checks on the ECO's
+# layout, and the release bars of the tile and the ECO. Every step runs,
+# one sign-off at a time, and the last line counts them.
 # make signoff RECORD=--record renews runs/signoff.csv in the whole runs. A
 # release compares its figures with that record and can't write it.
 SIGNOFF_JOBS := 8
 RECORD       ?=
 
 SIGNOFF_STEPS := \
-	"tile-gds tile-views tile-picture top-final" \
+	"tile-gds tile-views tile-picture top-final eco-final" \
 	"SIGNOFF:signoff/dtc_tile.toml" \
 	"SIGNOFF:signoff/dtc_top.toml" \
-	"own-checks" \
+	"SIGNOFF:signoff/dtc_top_eco.toml" \
+	"own-checks-eco" \
 	"SIGNOFF:signoff/dtc_tile.toml --release --out $(BUILD)/signoff/dtc_tile.release" \
-	"SIGNOFF:signoff/dtc_top.toml --release --out $(BUILD)/signoff/dtc_top.release"
+	"SIGNOFF:signoff/dtc_top_eco.toml --release --out $(BUILD)/signoff/dtc_top_eco.release"
 
 .PHONY: signoff
 signoff:

@@ -26,7 +26,12 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF)
 read_spef $::env(SPEF)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
+# Properties read a timed graph
+report_worst_slack -max
+report_worst_slack -min
 
 # ============================================================================
 # Macros

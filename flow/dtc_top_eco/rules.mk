@@ -110,10 +110,34 @@ $(ECO)/6_final.gds: $(ECO)/stamps/6_gds
 		|| { tail -20 $(ECO)/logs/6_gds.log; exit 1; }
 	@tail -1 $(ECO)/logs/6_gds.log
 
-.PHONY: eco-synth eco-gates eco-gds
+# ============================================================================
+# Floorplan targets and picture
+# ============================================================================
+
+# The floorplan targets on the ECO's layout, as on the routed top
+$(ECO)/stamps/check_final: scripts/check_top_floorplan.tcl $(ECO)/$(ECO_STAGE).def $(TOP_BUMPS) $(TOP_FEEDS) FORCE
+	$(call stamp,$(TOP_SETTINGS) $(ECO_VT))
+
+$(ECO)/reports/check_final.txt: $(ECO)/stamps/check_final
+	$(TOP_SETTINGS) VT_LIST="$(ECO_VT)" INPUT_DEF=$(CURDIR)/$(ECO)/$(ECO_STAGE).def SIGNOFF_CONFIG=$(CURDIR)/$(TOP_FEEDS) \
+		REPORT=$(CURDIR)/$@ $(call openroad,scripts/check_top_floorplan.tcl,$(ECO)/logs/check_final.log) \
+		|| { tail -30 $(ECO)/logs/check_final.log; exit 1; }
+	@cat $@
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: eco-synth eco-gates eco-gds eco-final own-checks-eco
 eco-synth: $(ECO)/1_synth.v
 eco-gates: $(ECO)/$(ECO_STAGE).odb
 eco-gds:   $(ECO)/6_final.gds
+eco-final: eco-copy eco-synth eco-gds $(ECO)/reports/check_final.txt
+
+# The own checks on the ECO's layout, with the tile's and the ECO's
+# sign-off runs
+own-checks-eco:
+	@$(MAKE) --no-print-directory own-checks CHECK_TOP=$(ECO) CHECK_TOP_STAGE=$(ECO_STAGE)
 
 # ============================================================================
 # SRAM clocks, release 1.1 against the ECO
@@ -139,3 +163,16 @@ eco-clock-table: $(ECO_START).def $(ECO_START).spef $(ECO)/$(ECO_STAGE).def $(EC
 	python3 scripts/sram_clock_table.py --folder $(ECO_CLOCKS) --before release_1.1 --after eco \
 		--limit-ps 5 --out $(ECO_CLOCKS)/table.rst
 	@cat $(ECO_CLOCKS)/table.rst
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The patched copy's bench with the ECO's define, and the ECO stage on the
+# routed top with its proofs and frozen start
+.PHONY: eco-bench-check eco-ci
+eco-bench-check: eco-copy
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco_bench -j 4
+
+eco-ci: eco-gates eco-synth
+	$(SIGNOFF) run $(ECO_CONFIG) --only frozen,equiv,rtl --out $(BUILD)/signoff/ci_eco_proof -j 4
