@@ -141,9 +141,12 @@ Reset               Effect
                     clock gate open.
 ==================  ===============================================================================
 
-Every clock gate is open while the reset of its domain is asserted, so that a
-synchronous reset reaches every stage. No port accepts a transfer while the
-logic behind it is in reset.
+Every clock gate ahead of registers is open while the reset of its domain is
+asserted, so that a synchronous reset reaches every stage. The clock gates of
+the SRAM macros (section 9.3) do not follow this rule. They follow their
+enables, which are reset to 0, so they are closed in a core reset, and the
+macros have no reset that would need an edge. No port accepts a transfer
+while the logic behind it is in reset.
 
 Registers power up in any state. Both resets must therefore be asserted at
 power-up, with their clocks running, for the four cycles given above. The AHB
@@ -540,6 +543,9 @@ request waits until ``west_cancel_ack`` is 0.
 9. Memories and BIST
 ====================
 
+9.1 Macros
+----------
+
 Six ``fakeram7_2048x39`` macros (20.33 x 166.6 um, pins on the west edge on
 M4) sit behind ``dtc_sram`` as ``u_sram_0`` to ``u_sram_5``, one per layer.
 They stay on VDD through self-refresh, so the signatures survive and the
@@ -547,12 +553,77 @@ first frame after wake sends only real damage. The platform's simulation
 model of the macro ORs each write into the word, so the project simulates the
 macro with its own model, which has the same ports and overwrites the word.
 
+9.2 BIST
+--------
+
 ``dtc_bist`` runs March C- on all 2,048 words of the six macros in parallel,
 with all-zero and all-one words: up (w0), up (r0, w1), up (r1, w0),
 down (r0, w1), down (r1, w0), up (r0). It runs when a ``BIST.START`` command
 is taken and no frame is running, takes about 20,500 cycles, and reports for
 each macro whether it passed and the first failing address. The next frame
 is a full refresh.
+
+9.3 Clock gates
+---------------
+
+From release 1.2 the clock of each macro runs only in the cycles that
+access it. ``dtc_sram`` holds a ``dtc_icg`` (``u_icg``) between ``clk`` and
+the macro's clock pin, with ``enable`` on its enable input and the input
+``test_enable`` on its test enable, which the top ties to ``test_mode``.
+The enable of macro l is ``sram_enable[l]``, the signal that also drives the
+macro's ``ce_in``. It comes from a register of the compare unit
+(``op_enable`` while ``hash_active``), of the coalescer (``present_valid``)
+or of the BIST (``running``), through the select on ``bist_busy`` and
+``coalesce_active``. The macro's output register holds ``rd_out`` between
+accesses whether or not its clock runs, so nothing that the logic reads
+changes, and every access that release 1.1 makes still gets its edge.
+
+The gate was added for power. Release 1.1 takes 104.1 mW at TT on the blend
+workload (run 043), and the six macros take 17.1 mW of it as internal power
+on clock edges, although ``ce_in`` and ``we_in`` stay 0 through the whole
+blend window. The figure rests on the platform's view of the macro, which
+charges every clock edge whatever ``ce_in`` is, so the saving is an
+estimate of that view.
+
+The state of the gate in each mode is given in the following table.
+
+==========================================  ==================================================
+Mode or state                               Gate
+==========================================  ==================================================
+Functional, access (compare reads and       Open for the edge that ends each cycle in which
+write-backs, coalescer reads, BIST)         the macro's enable is 1
+Functional, idle (blend pass, gaps between  Closed
+passes and bursts)
+Core reset                                  Closed from the first edge of the synchronized
+                                            reset, which clears the enable registers. An
+                                            access issued for that edge completes, as at
+                                            release 1.1.
+Fabric reset alone                          As in the functional mode. The enables come from
+                                            ``clk_core`` registers, which the fabric reset
+                                            does not clear, so the frame or BIST run in
+                                            progress keeps every access.
+Self-refresh (tiles off)                    Closed, because a sleep is taken only when no
+                                            frame or BIST run is in progress. A BIST run
+                                            started while asleep opens the gate for each of
+                                            its accesses, as in the functional mode.
+Scan shift and capture (``test_mode`` 1)    Open on every edge, as at release 1.1
+==========================================  ==================================================
+
+Release 1.2 is built as a functional ECO on the routed top of release 1.1.
+The RTL and scripts of release 1.1 stay as they are, so that the build
+still makes its database, and the change is applied to that database. Each
+gate takes the place of the macro's own clock buffer (``sram_clock_N``). It
+is driven from that buffer's input net and placed in or beside its site,
+so the macro's clock passes the same number of stages as before, and no
+other cell is moved or removed. The ECO database must meet the following:
+
+* The clock arrival at each macro, at SS and at FF, is within 5 ps of
+  release 1.1's. The macro's inputs need about 50 ps of hold, and its read
+  data feeds the coalescer's one-cycle loop.
+* The enable meets the clock-gating setup check of the gate at SS, where the
+  gate's clock pin sits one stage ahead of the macro's.
+
+The tile is not changed.
 
 10. Power
 =========
