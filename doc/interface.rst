@@ -6,6 +6,11 @@ This document gives what is seen at the ports and registers of ``dtc_top``
 and of the tile partition ``dtc_tile``. Sizes and rules that it does not
 repeat are in the specification.
 
+It holds for release 1.2 as for release 1.1. Release 1.2 gates the clock of
+each SRAM macro in the top (section 9.3 of the specification), and adds no
+port, register, field or command and changes no timing, ordering or reset
+value seen at the ports, so ``ID`` still reads 0x44544301.
+
 1. Top ports
 ============
 
