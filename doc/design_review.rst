@@ -72,3 +72,48 @@ byte order, the closing rule and footprint marking for diagonal moves, the
 blend arithmetic, the tile size at 55 to 58% utilization, the pins per tile
 edge on M4, the clamp count of 1,848, the chain lengths, the west-to-east
 latency, and the port budgets left inside the die (535, 485 and 908 ps).
+
+3. Release 1.2 review
+=====================
+
+The SRAM clock gates of release 1.2 (specification, section 9.3) were given,
+with the requirements and the rest of the plan, to one reviewer who had no
+part in the change, and who worked cases across ordinary operation, resets,
+mode changes and the budgets. This review numbers its findings from DR-13,
+and they are distinct from the earlier DR-13 to DR-16 of section 1, so the
+text refers to them as, for example, DR-13 of the release 1.2 review. The
+findings are listed in the following table. None of the runs that cover
+them has been made yet.
+
+=====  ========  ===========================================================  ===========================================================  ==============================  =================
+ID     Severity  Failing case                                                 Fix                                                          Covered by                      Status
+=====  ========  ===========================================================  ===========================================================  ==============================  =================
+DR-13  serious   A gate placed beside the macro's clock buffer                The gate takes the place of ``sram_clock_N`` and is driven   Table of each macro's clock     open: run pending
+                 ``sram_clock_N``, in series with it, delays the macro's      from that buffer's input net, so the macro's clock keeps     arrival at SS and FF, release
+                 clock by one cell at SS and FF. Each of the 312 macro        its number of stages. The ECO's frozen placement excepts     1.1 against the ECO. Sign-off
+                 inputs loses that much hold, many of them near the limit at  only those six buffers, with that reason. The macro's clock  hold and setup of the ECO
+                 release 1.1 already, and the coalescer's one-cycle loop      arrival stays within 5 ps of release 1.1's at SS and FF.     configuration. The frozen
+                 loses it in setup. Sizing the buffer cannot remove a stage,                                                               check's figures.
+                 and a larger buffer may need a neighbour moved, which the
+                 frozen placement forbids.
+DR-14  minor     A gate whose enable or test enable is stuck at 1 gives       A second test change makes the project's SRAM model fail a   Bench of the ECO configuration  open: run pending
+                 exactly release 1.1's clock. It changes no output and        functional run on any rising edge of its clock pin while     (the SRAM model's clock-edge
+                 survives every bench run, and only the power figure would    ``ce_in`` is 0, under a define that only the ECO             check under the ECO's define).
+                 show it.                                                     configuration sets.                                          Planted fault
+                                                                                                                                           ``sram_gate_stuck_open``.
+DR-15  minor     The specification said that every clock gate is open while   The open-in-reset rule covers the gates ahead of registers.  Bench run ``resets_core`` on    open: run pending
+                 its domain's reset is asserted, but the macro gates are      The macro gates follow their enables and are closed in a     the ECO's patched RTL.
+                 closed in a core reset, since their enables reset to 0. A    core reset (specification, sections 2.3 and 9.3).
+                 core reset alone in mid-traffic was worked and is correct,
+                 so the specification contradicted the design.
+=====  ========  ===========================================================  ===========================================================  ==============================  =================
+
+The reviewer also worked the following cases and found them sound, and they
+were worked by the review and not re-run as separate tests: a compare burst,
+back-to-back coalescer reads and March C- each getting their edge, a BIST
+command during a frame, the SRAM fault runs, the change to the soft-upset
+test, a fabric reset alone, scan shift and capture with the gate's test pin
+on ``test_mode``, a four-state start, sleep and wake with clamped tile
+outputs, the power arithmetic (104.1 mW less 17.1 mW gives about 87 mW
+against the ECO's target of 90 mW), and the size of the ECO (about 6 cells
+and 19 nets before any repair).
