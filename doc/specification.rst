@@ -592,12 +592,13 @@ Mode or state                               Gate
 ==========================================  ==================================================
 Functional, access (compare reads and       Open for the edge that ends each cycle in which
 write-backs, coalescer reads, BIST)         the macro's enable is 1
-Functional, idle (blend pass, gaps between  Closed
-passes and bursts)
-Core reset                                  Closed from the first edge of the synchronized
-                                            reset, which clears the enable registers. An
-                                            access issued for that edge completes, as at
-                                            release 1.1.
+Functional, idle (every cycle without an    Closed
+access, such as the pixel beats of the
+blend pass and the gaps between bursts)
+Core reset                                  Closed after the first edge of the synchronized
+                                            reset, at which the enable registers are
+                                            cleared. An access issued for that edge still
+                                            gets it, as at release 1.1.
 Fabric reset alone                          As in the functional mode. The enables come from
                                             ``clk_core`` registers, which the fabric reset
                                             does not clear, so the frame or BIST run in
