@@ -6,6 +6,7 @@
 #         -rd lefs="A.lef B.lef" -rd def_file=X.def -rd stage=5_4_eco
 #         -rd stages="4_1_cts=A.def 5_3_route=B.def" -rd title="LINE|LINE"
 #         -rd height=1600 -rd out=X.png -rd caption=X.txt
+#         [-rd marks=REGEX -rd marks_label="TEXT"]
 # The legend's text needs the application's fonts: under -zz, drawing it
 # crashes KLayout.
 import collections
@@ -313,6 +314,9 @@ def hold_sinks(holds, instances, macros, nets, units):
 # Inputs
 # ============================================================================
 
+marks = globals().get("marks", "")
+marks_label = globals().get("marks_label", "marked cells")
+
 macros = read_lefs(lefs.split())
 die, instances, nets = read_def(def_file)
 logic, holds, units = assign_units(instances, macros, nets)
@@ -451,6 +455,18 @@ for name, box in blocks:
     left, upper = pixel(box.left, box.top)
     painter.drawText(left + 3, upper + 13, name)
 
+# Cells too small to see are ringed
+MARK_COLOUR = 0xd000d0
+marked = sorted(name for name in logic if marks and re.search(marks, name))
+if marks and not marked:
+    stop(f"cell_picture: no cell matches {marks}")
+painter.setPen(pya.QPen(pya.QBrush(pya.QColor(208, 0, 208)), 3))
+for name in marked:
+    centre = cell_box(logic[name], macros[logic[name].master]).center()
+    column, line = pixel(centre.x, centre.y)
+    painter.drawEllipse(column - 11, line - 11, 22, 22)
+painter.setPen(pya.QColor(0, 0, 0))
+
 
 def number(right, y, value):
     text = str(value)
@@ -493,7 +509,15 @@ painter.drawText(x + 22, y, "tile")
 y += 20
 swatch(x, y, SRAM_COLOUR)
 painter.drawText(x + 22, y, "SRAM")
-y += 32
+y += 20
+if marked:
+    painter.setPen(pya.QPen(pya.QBrush(pya.QColor(208, 0, 208)), 2))
+    painter.drawEllipse(x + 1, y - 12, 12, 12)
+    painter.setPen(pya.QColor(0, 0, 0))
+    painter.drawText(x + 22, y, marks_label)
+    number(x + 205, y, len(marked))
+    y += 20
+y += 12
 
 painter.setFont(pya.QFont(FONT, 10, pya.QFont.Bold))
 painter.drawText(x, y, "Hold buffers, first seen in")
@@ -556,5 +580,7 @@ with open(caption, "w") as report:
     report.write("\nHold buffers are marked " + ", ".join(
         f"#{HOLD_COLOURS[index]:06x} from {name}" for index, name in enumerate(stage_names))
         + f".\nTiles are #{TILE_COLOUR:06x} and SRAMs #{SRAM_COLOUR:06x}.\n")
+    if marked:
+        report.write(f"Ringed in #{MARK_COLOUR:06x}, {marks_label}: {' '.join(marked)}.\n")
 
 print(f"cell_picture: wrote {out}, {image.width()} x {image.height()} px, {len(holds)} hold buffers")

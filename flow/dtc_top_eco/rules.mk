@@ -176,3 +176,27 @@ eco-bench-check: eco-copy
 
 eco-ci: eco-gates eco-synth
 	$(SIGNOFF) run $(ECO_CONFIG) --only frozen,equiv,rtl --out $(BUILD)/signoff/ci_eco_proof -j 4
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# The ECO's top by unit, hold buffers by the stage that added them, and the
+# six gates ringed
+ECO_PICTURE_RUN ?= commit $(shell git rev-parse --short HEAD)
+ECO_PICTURE_STAGES = 4_1_cts=$(TOP)/4_1_cts.def 5_1_global_route=$(TOP)/5_1_global_route.def 5_3_route=$(TOP)/5_3_route.def
+
+$(ECO)/dtc_top_eco_cells.png: flow/dtc_top/cell_picture.py $(ECO)/$(ECO_STAGE).def $(TOP)/4_1_cts.def \
+		$(TOP)/5_1_global_route.def $(TOP)/5_3_route.def
+	@mkdir -p $(ECO)/logs
+	@echo "dtc_top_eco: cell picture"
+	@QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/dtc_top/cell_picture.py -rd lefs="$(ECO_LEFS)" \
+		-rd def_file=$(ECO)/$(ECO_STAGE).def -rd stage=$(ECO_STAGE) -rd stages="$(ECO_PICTURE_STAGES)" \
+		-rd title="dtc_top with SRAM clock gates|$(ECO_PICTURE_RUN)" -rd height=1600 -rd out=$@ \
+		-rd marks='^u_sram_\d\.u_icg\.u_cell$$' -rd marks_label="SRAM clock gates" \
+		-rd caption=$(ECO)/dtc_top_eco_cells.txt > $(ECO)/logs/picture_cells.log 2>&1 \
+		|| { tail -20 $(ECO)/logs/picture_cells.log; exit 1; }
+	@tail -1 $(ECO)/logs/picture_cells.log
+
+.PHONY: eco-picture
+eco-picture: $(ECO)/dtc_top_eco_cells.png
