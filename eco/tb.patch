@@ -42,6 +42,15 @@
          return 1'b1;
        end
      end
+@@ -158,7 +164,7 @@
+     if (number >= 0) present[number] = 1'b1;
+   end
+ 
+-  always_ff @(posedge clk) begin
++  always @(posedge clk) begin
+     if (ce_in) begin
+       if (we_in) begin
+         mem[addr_in] <= stuck(number, addr_in, wd_in);
 @@ -174,13 +180,50 @@
          if (ce_in && we_in && coupled(slot, number, addr_in, mem[addr_in], stuck(number, addr_in, wd_in))) begin
            mem[address[slot]] <= (mem[address[slot]] & ~mask[slot]) | (value[slot] & mask[slot]);
