@@ -134,7 +134,7 @@ name    = "tile_slower_than_view"
 build   = "python3 tests/faults/plant.py cells-slower build/dtc_tile/6_final.v"
 command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 FLAT_TILE_SOURCE=flow flat-timing-func_SS"
 says    = "FAIL: setup slack"
-needs   = ["build/signoff/dtc_tile/report.json", "build/signoff/dtc_top/report.json",
+needs   = ["build/signoff/dtc_tile/report.json", "build/signoff/dtc_top_eco/report.json",
            "build/dtc_tile/6_final.def", "build/dtc_tile/6_final.v", "build/dtc_tile/6_final.spef",
            "build/dtc_top_eco/6_1_sram_gates.def", "build/dtc_top_eco/6_1_sram_gates.v", "build/dtc_top_eco/6_1_sram_gates.spef"]
 release = true
