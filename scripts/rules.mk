@@ -95,7 +95,9 @@ SCAN := $(CHECKS)/scan_shift
 
 # The netlists as stitched, before the clock tree, routing and any ECO
 CHECK_TILE_STITCHED ?= $(CHECK_TILE)/3_3_place.v
-CHECK_TOP_STITCHED  ?= $(CHECK_TOP)/3_3_place.v
+CHECK_TOP_START     ?= $(CHECK_TOP)
+CHECK_TOP_STITCHED  ?= $(CHECK_TOP_START)/3_3_place.v
+CHECK_TOP_CHAINS    ?= $(CHECK_TOP_START)/reports/scan_chains.txt
 
 # $(call scan_trace,LEVEL,NETLIST,LEFS,CHAIN_REPORT,FOLDER,ORDER_REFERENCE)
 scan_trace = $(CHECK_LAYOUT) LEVEL=$(1) NETLIST=$(2) MACRO_LEFS="$(3)" CHAIN_REPORT=$(4) \
@@ -122,9 +124,9 @@ scan-shift-tile: $(CHECKS)/cells/asap7_cells.v
 scan-shift-top: scan-shift-tile
 	@rm -rf $(SCAN)/top
 	@mkdir -p $(SCAN)/top/stitched
-	@$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TOP_STITCHED) $(CHECK_TOP)/reports/scan_chains.txt)
-	@$(call scan_trace,dtc_top,$(CHECK_TOP_STITCHED),$(CHECK_TOP_LEFS),$(CHECK_TOP)/reports/scan_chains.txt,$(SCAN)/top/stitched)
-	@$(call scan_trace,dtc_top,$(CHECK_TOP_NETLIST),$(CHECK_TOP_LEFS),$(CHECK_TOP)/reports/scan_chains.txt,$(SCAN)/top,$(SCAN)/top/stitched/order.txt)
+	@$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TOP_STITCHED) $(CHECK_TOP_CHAINS))
+	@$(call scan_trace,dtc_top,$(CHECK_TOP_STITCHED),$(CHECK_TOP_LEFS),$(CHECK_TOP_CHAINS),$(SCAN)/top/stitched)
+	@$(call scan_trace,dtc_top,$(CHECK_TOP_NETLIST),$(CHECK_TOP_LEFS),$(CHECK_TOP_CHAINS),$(SCAN)/top,$(SCAN)/top/stitched/order.txt)
 	@$(call simulate,scan_shift_tb,tests/netlist/scan_shift_tb.sv $(CHECKS)/cells/asap7_cells.v tb/fakeram7_2048x39.sv \
 		$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(SCAN)/top/simulation.log,$(CHECK_SEED),$(SCAN)/top,SCAN_TOP) \
 		|| { tail -30 $(SCAN)/top/simulation.log; exit 1; }

@@ -70,14 +70,14 @@ model = ["build/eco/tb/fakeram7_2048x39.sv"]
 [[fault]]
 name    = "clamp_bypassed"
 build   = "python3 tests/faults/plant.py clamp-bypass build/dtc_top_eco/6_1_sram_gates.v --instance 'g_lane[3].g_clamp[40].u_clamp.u_cell'"
-command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 check-clamps"
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 check-clamps"
 says    = "tile outputs reach other cells than their clamp alone"
 
 # Scan shift: a top chain cut at a flop whose scan input is tied low
 [[fault]]
 name    = "chain_broken"
 build   = "python3 tests/faults/plant.py chain-break build/dtc_top_eco/6_1_sram_gates.v --instance u_frame_ctrl."
-command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
 says    = "chain loads after"
 
 # Scan shift: two neighbouring flops of a top chain swapped, which keeps the
@@ -85,7 +85,7 @@ says    = "chain loads after"
 [[fault]]
 name    = "chain_reordered"
 build   = "python3 tests/faults/plant.py chain-reorder build/dtc_top_eco/6_1_sram_gates.v --instance u_coalesce."
-command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
 says    = "leaves the stitched order"
 
 # Four-state simulation: one clamp's enable tied high, so it passes the
@@ -93,7 +93,7 @@ says    = "leaves the stitched order"
 [[fault]]
 name    = "clamp_open_netlist"
 build   = "python3 tests/faults/plant.py clamp-open build/dtc_top_eco/6_1_sram_gates.v --instance 'g_lane[2].g_clamp[60].u_clamp.u_cell'"
-command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
 says    = "passes x while the tile is off"
 
 # Four-state simulation: an always-on register of the fabric side fed from
@@ -101,13 +101,13 @@ says    = "passes x while the tile is off"
 [[fault]]
 name    = "register_unclamped"
 build   = "python3 tests/faults/plant.py register-unclamped build/dtc_top_eco/6_1_sram_gates.v --instance 'u_ahb_regs.irq_enable[1]$_DFFE_PP_' --clamp 'g_lane[6].g_clamp[100].u_clamp.u_cell'"
-command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
 says    = "went unknown"
 
 # Tiles off: the clamp of one tile chain output held open in the RTL
 [[fault]]
 patch   = "tests/faults/tiles_off_clamp_open.patch"
-command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 tiles-off"
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 tiles-off"
 says    = "on scan_out while the tiles are isolated"
 
 # Level figures: a tile moved 0.6 um south, which widens its north channel
@@ -115,14 +115,14 @@ says    = "on scan_out while the tiles are isolated"
 [[fault]]
 name    = "channel_widened"
 build   = "python3 tests/faults/plant.py tile-move build/dtc_top_eco/6_1_sram_gates.def --instance u_tile_4 --dy -0.6"
-command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
 says    = "a channel of 10.320 um between tiles"
 
 # Level figures: a tile moved 0.216 um east, out of the column
 [[fault]]
 name    = "tile_out_of_column"
 build   = "python3 tests/faults/plant.py tile-move build/dtc_top_eco/6_1_sram_gates.def --instance u_tile_3 --dx 0.216"
-command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
 says    = "stands out of the column"
 
 # Flat timing: every LVT cell of the tile's routed netlist swapped for its
@@ -132,7 +132,7 @@ says    = "stands out of the column"
 [[fault]]
 name    = "tile_slower_than_view"
 build   = "python3 tests/faults/plant.py cells-slower build/dtc_tile/6_final.v"
-command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_THREADS=1 SIMULATE_THREADS=1 FLAT_TILE_SOURCE=flow flat-timing-func_SS"
+command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 FLAT_TILE_SOURCE=flow flat-timing-func_SS"
 says    = "FAIL: setup slack"
 needs   = ["build/signoff/dtc_tile/report.json", "build/signoff/dtc_top_eco/report.json",
            "build/dtc_tile/6_final.def", "build/dtc_tile/6_final.v", "build/dtc_tile/6_final.spef",

@@ -135,9 +135,9 @@ eco-gds:   $(ECO)/6_final.gds
 eco-final: eco-copy eco-synth eco-gds $(ECO)/reports/check_final.txt
 
 # The own checks on the ECO's layout, with the tile's and the ECO's
-# sign-off runs
+# sign-off runs. The chains were stitched in release 1.1's placement.
 own-checks-eco:
-	@$(MAKE) --no-print-directory own-checks CHECK_TOP=$(ECO) CHECK_TOP_STAGE=$(ECO_STAGE)
+	@$(MAKE) --no-print-directory own-checks CHECK_TOP=$(ECO) CHECK_TOP_STAGE=$(ECO_STAGE) CHECK_TOP_START=$(TOP)
 
 # ============================================================================
 # SRAM clocks, release 1.1 against the ECO
