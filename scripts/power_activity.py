@@ -338,6 +338,7 @@ rule = "================  ======  ======  ========  " + "=" * 20 + "  ========  
 out += [rule, f"{'Macro':16}  ce_in   we_in   clk M/s   {'Clock gate':20}  Internal  Switching  Leakage  Total",
         rule]
 idle_macros = 0
+stopped_macros = 0
 for name in macros:
     chip_enable = pin_activity(name, "ce_in")
     write_enable = pin_activity(name, "we_in")
@@ -345,6 +346,8 @@ for name in macros:
     sums = power[name]
     if chip_enable == (0.0, 0.0) and clock[0] > 0:
         idle_macros += 1
+    elif chip_enable == (0.0, 0.0):
+        stopped_macros += 1
     gate = sram_clocks[name]["gate"] or "-"
     out.append(f"{name:16}  {chip_enable[1]:6.4f}  {write_enable[1]:6.4f}  {clock[0] / 1e6:8.1f}  {gate:20}  "
                f"{sums[0]:8.3f}  {sums[1]:9.3f}  {sums[2]:7.4f}  {sum(sums):8.3f}")
@@ -359,7 +362,10 @@ if idle_macros == len(macros):
 elif idle_macros:
     out.append(f"ce_in is 0 all through the workload window on {idle_macros} of the {len(macros)} macros "
                f"while their clocks toggle.")
-else:
+if stopped_macros:
+    out.append(f"ce_in is 0 all through the workload window on {stopped_macros} of the {len(macros)} macros, "
+               f"whose clocks do not toggle there, so they take leakage alone.")
+if not idle_macros and not stopped_macros:
     out.append("Every macro is enabled for part of the workload window.")
 out.append("")
 
