@@ -39,3 +39,26 @@ dtc_top,setup_slack_ns,0.046132
 dtc_top,synth_cells,23460
 dtc_top,timed_endpoints,26233
 dtc_top,wire_length_um,509070
+dtc_top_eco,bench_bist_cycles,20511
+dtc_top_eco,bench_blend_cycles_per_beat,1.0007
+dtc_top_eco,bench_blend_end_ns,78877.7
+dtc_top_eco,bench_blend_start_ns,59566
+dtc_top_eco,bench_cycles,83900
+dtc_top_eco,bench_split_blend_cycles_per_beat,1.001
+dtc_top_eco,bench_split_cycles_per_kpixel,247.49
+dtc_top_eco,bench_update_cycles_per_kpixel,250.58
+dtc_top_eco,bench_west_to_east_cycles,15
+dtc_top_eco,cell_area_um2,4402.64
+dtc_top_eco,core_area_um2,110048
+dtc_top_eco,die_area_um2,110048
+dtc_top_eco,excepted_endpoints,4400
+dtc_top_eco,exceptions,22
+dtc_top_eco,hold_slack_ns,0.012937
+dtc_top_eco,max_delays_ns,5.943
+dtc_top_eco,multicycles,3
+dtc_top_eco,period_ns,0.943
+dtc_top_eco,power_mw,86.8767
+dtc_top_eco,setup_slack_ns,0.045674
+dtc_top_eco,synth_cells,23448
+dtc_top_eco,timed_endpoints,26245
+dtc_top_eco,wire_length_um,509292
