@@ -79,6 +79,8 @@ name    = "chain_broken"
 build   = "python3 tests/faults/plant.py chain-break build/dtc_top_eco/6_1_sram_gates.v --instance u_frame_ctrl."
 command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
 says    = "chain loads after"
+needs   = ["build/dtc_top/3_3_place.v", "build/dtc_top/reports/scan_chains.txt",
+           "build/dtc_tile/3_3_place.v", "build/dtc_tile/reports/scan_chains.txt"]
 
 # Scan shift: two neighbouring flops of a top chain swapped, which keeps the
 # chain's length and polarity
@@ -87,6 +89,8 @@ name    = "chain_reordered"
 build   = "python3 tests/faults/plant.py chain-reorder build/dtc_top_eco/6_1_sram_gates.v --instance u_coalesce."
 command = "make CHECK_TOP=build/dtc_top_eco CHECK_TOP_STAGE=6_1_sram_gates CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
 says    = "leaves the stitched order"
+needs   = ["build/dtc_top/3_3_place.v", "build/dtc_top/reports/scan_chains.txt",
+           "build/dtc_tile/3_3_place.v", "build/dtc_tile/reports/scan_chains.txt"]
 
 # Four-state simulation: one clamp's enable tied high, so it passes the
 # unknown tile output while the tiles are off
