@@ -76,37 +76,49 @@ latency, and the port budgets left inside the die (535, 485 and 908 ps).
 3. Release 1.2 review
 =====================
 
-The SRAM clock gates of release 1.2 (specification, section 9.3) were given,
-with the requirements and the rest of the plan, to one reviewer who had no
-part in the change, and who worked cases across ordinary operation, resets,
-mode changes and the budgets. This review numbers its findings from DR-13,
-and they are distinct from the earlier DR-13 to DR-16 of section 1, so the
-text refers to them as, for example, DR-13 of the release 1.2 review. The
-findings are listed in the following table. None of the runs that cover
-them has been made yet.
+The review of the SRAM clock gates of release 1.2 (specification, section
+9.3) worked cases across ordinary operation, resets, mode changes and the
+budgets. It numbers its findings from DR-13, and they are distinct from the
+earlier DR-13 to DR-16 of section 1, so the text refers to them as, for
+example, DR-13 of the release 1.2 review. The findings are listed in the
+following table with the runs that cover them.
 
-=====  ========  ===========================================================  ===========================================================  ==============================  =================
+=====  ========  ===========================================================  ===========================================================  ==============================  ================
 ID     Severity  Failing case                                                 Fix                                                          Covered by                      Status
-=====  ========  ===========================================================  ===========================================================  ==============================  =================
-DR-13  serious   A gate placed beside the macro's clock buffer                The gate takes the place of ``sram_clock_N`` and is driven   Table of each macro's clock     open: run pending
-                 ``sram_clock_N``, in series with it, delays the macro's      from that buffer's input net, so the macro's clock keeps     arrival at SS and FF, release
+=====  ========  ===========================================================  ===========================================================  ==============================  ================
+DR-13  serious   A gate placed beside the macro's clock buffer                The gate takes the place of ``sram_clock_N`` and is driven   Table of each macro's clock     closed, runs 046
+                 ``sram_clock_N``, in series with it, delays the macro's      from that buffer's input net, so the macro's clock keeps     arrival at SS and FF, release   and 047
                  clock by one cell at SS and FF. Each of the 312 macro        its number of stages. The ECO's frozen placement excepts     1.1 against the ECO. Sign-off
                  inputs loses that much hold, many of them near the limit at  only those six buffers, with that reason. The macro's clock  hold and setup of the ECO
                  release 1.1 already, and the coalescer's one-cycle loop      arrival stays within 5 ps of release 1.1's at SS and FF.     configuration. The frozen
                  loses it in setup. Sizing the buffer cannot remove a stage,                                                               check's figures.
                  and a larger buffer may need a neighbour moved, which the
                  frozen placement forbids.
-DR-14  minor     A gate whose enable or test enable is stuck at 1 gives       A second test change makes the project's SRAM model fail a   Bench of the ECO configuration  open: run pending
+DR-14  minor     A gate whose enable or test enable is stuck at 1 gives       A second test change makes the project's SRAM model fail a   Bench of the ECO configuration  closed, run 047
                  exactly release 1.1's clock. It changes no output and        functional run on any rising edge of its clock pin while     (the SRAM model's clock-edge
                  survives every bench run, and only the power figure would    ``ce_in`` is 0, under a define that only the ECO             check under the ECO's define).
                  show it.                                                     configuration sets.                                          Planted fault
                                                                                                                                            ``sram_gate_stuck_open``.
-DR-15  minor     The specification said that every clock gate is open while   The open-in-reset rule covers the gates ahead of registers.  Bench run ``resets_core`` on    open: run pending
-                 its domain's reset is asserted, but the macro gates are      The macro gates follow their enables and are closed in a     the ECO's patched RTL.
-                 closed in a core reset, since their enables reset to 0. A    core reset (specification, sections 2.3 and 9.3).
-                 core reset alone in mid-traffic was worked and is correct,
-                 so the specification contradicted the design.
-=====  ========  ===========================================================  ===========================================================  ==============================  =================
+DR-15  minor     The specification said that every clock gate is open while   The open-in-reset rule covers the gates ahead of registers.  Bench run ``resets_core`` on    specification
+                 its domain's reset is asserted, but the macro gates are      The macro gates follow their enables and are closed in a     the ECO's patched RTL, in       closed, bench
+                 closed in a core reset, since their enables reset to 0. A    core reset (specification, sections 2.3 and 9.3).            part: its first access after    run open (see
+                 core reset alone in mid-traffic was worked and is correct,                                                                a core reset is a register      below)
+                 so the specification contradicted the design.                                                                             read.
+=====  ========  ===========================================================  ===========================================================  ==============================  ================
+
+The ECO's clock table (run 046) keeps each macro's clock within 2.6 ps of
+release 1.1's at SS and FF, and the ECO's sign-off (run 047) passed with
+setup +45.7 ps and hold +12.9 ps and a frozen check of 6 cells added, the
+six buffers removed and none moved. The bench of the ECO configuration
+passes with the SRAM model's clock-edge check, and the planted fault
+``sram_gate_stuck_open`` fails it (run 047; run by hand, all twelve runs
+failed). For
+DR-15 the specification now states the rule, and ``resets_core`` passes on
+the patched RTL with core resets in mid-traffic, but no run makes an SRAM
+access in the first cycle after a core reset: the first access after each
+reset is a register read, and the first SRAM access follows about 21,400
+cycles later. A run with that access waits for the testbench to be
+unlocked.
 
 The reviewer also worked the following cases and found them sound, and they
 were worked by the review and not re-run as separate tests: a compare burst,

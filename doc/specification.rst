@@ -624,6 +624,13 @@ other cell is moved or removed. The ECO database must meet the following:
 * The enable meets the clock-gating setup check of the gate at SS, where the
   gate's clock pin sits one stage ahead of the macro's.
 
+The macro's clock pin is a load of 25 fF, so each gate takes the drive that
+brings the macro's clock nearest its buffer's arrival at both corners. The
+gates of ``u_sram_1`` and 4 are ICGx3 and those of 2 and 5 ICGx5p33DC, in
+LVT. The buffers of ``u_sram_0`` and 3 were BUFx12f, and no LVT gate came
+within 5 ps of them, so their gates are ICGx8DC in SLVT, the only SLVT cells
+of the top.
+
 The tile is not changed.
 
 10. Power
