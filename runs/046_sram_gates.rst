@@ -26,11 +26,13 @@ Attempt  Cells tried                                     Worst shift,  Cells add
 =======  ==============================================  ============  ===========  ==========  ===========
 1        ICGx1 to ICGx5, RVT and LVT                     +22.2 / +9.4  34           26          71
 2        and the DC cells (ICGx2p67DC to ICGx8DC)        +8.2 / +1.8   8            0           19
-3        and SLVT, for gates beyond 2.5 ps otherwise     stopped: the fill had no SLVT filler
+3        and SLVT, for gates beyond 2.5 ps otherwise     stopped       -            -           -
 4        SLVT fillers in the ECO's fill                  +2.2 / -2.1   8            0           19
 5        SE on a test-mode net of the right polarity     +2.2 / -2.1   6            0           17
 =======  ==============================================  ============  ===========  ==========  ===========
 
+* Attempt 3 stopped in the fill: the fill cells were those of release
+  1.1's flavours, and the SLVT gates need SLVT fillers beside them.
 * The macro's clock pin is 25 fF. Release 1.1 drives it with BUFx12f for
   ``u_sram_0`` and ``u_sram_3``, BUFx8 for 2 and 5 and BUFx4 for 1 and 4.
   The strongest plain gate, ICGx5, came 22 ps late at SS on the BUFx12f

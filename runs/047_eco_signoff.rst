@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 047: sign-off of the ECO, its own checks and power
-=====================================================
+======================================================
 
 The layouts of run 046 (tile, release 1.1's top and the ECO, built from an
 empty build folder) were signed off in this build: the tile's whole run,
