@@ -48,18 +48,21 @@ level. The tile's files serve a flat analysis, which reads the tile's netlist
 and parasitics once for each of the eight instances. The netlists carry no
 supply pins, and the UPF assigns the supplies.
 
-The files belong to the layout that both levels signed off in run 043 of the
-run records, release 1.1, and were gathered by ``make handoff`` in that
-run's build. The parasitics are the flow's extraction, made with the same
-rules, model and via resistance as sign-off's own.
+The files belong to release 1.2. Its top is the layout of the SRAM clock
+gate ECO, made on the routed top of release 1.1 (specification, section
+9.3), and its tile is that of release 1.1, unchanged. Both levels had their
+whole sign-off in run 047 of the run records, and the files were gathered
+by ``make handoff`` in that run's build. The parasitics are the flow's
+extraction, made with the same rules, model and via resistance as
+sign-off's own.
 
 After gathering, ``make handoff`` reads each constraint file once in a plain
-OpenSTA session, with the gathered netlist, parasitics and tile model and
-the kit's Liberty (with the sequential views of section 9), as a new user
-would. The target fails and removes the manifest when any message is
-printed while a file is read, or when a port's setup or hold slack differs
+OpenSTA session, with the gathered netlist, parasitics and tile model and the
+kit's RVT, LVT and SLVT Liberty (with the sequential views of section 9), as
+a new user would. The target fails and removes the manifest when any message
+is printed while a file is read, or when a port's setup or hold slack differs
 by more than 0.1 ps from that of the source constraints on the same layout.
-The records of these sessions stand in ``build/dtc_top/views/read/``.
+The records of these sessions stand in ``build/dtc_top_eco/views/read/``.
 Linking the netlist prints a warning for each kind of fill, decap and tap
 cell, since these have no timing view and are taken as black boxes.
 
@@ -204,15 +207,24 @@ timing models give it at 20 ps of input slew, is given in the following table
 ======  ==================  ==================
 Corner  ``clk_core``        ``clk_fab``
 ======  ==================  ==================
-SS      487 to 559 ps       203 to 216 ps
-TT      370 to 433 ps       159 to 170 ps
+SS      487 to 561 ps       203 to 216 ps
+TT      370 to 434 ps       159 to 170 ps
 FF      303 to 361 ps       133 to 143 ps
 ======  ==================  ==================
 
-These figures are the rising edge's, on the routed layout of the hand-off,
-signed off in run 043, and move with it. The models carry them as the clock pins' tree delays. OpenSTA adds
-them to the models' arcs where the next level's clocks are propagated, and
-with ideal clocks it takes the edge to arrive at the block's registers.
+These figures are the rising edge's, on the layout of release 1.2 (run
+047), and move with the layout. The models carry them as the clock pins'
+tree delays. OpenSTA adds them to the models' arcs where the next level's
+clocks are propagated, and with ideal clocks it takes the edge to arrive at
+the block's registers.
+
+From release 1.2 the clock of each SRAM macro passes a clock gate of its
+own inside the block, which opens only in the cycles that access the macro
+and is held open while ``test_mode`` is 1 (specification, section 9.3).
+The gates add no port, register or command, and nothing seen at the ports
+and registers changes (interface specification). Each gate took the place
+of its macro's clock buffer, and each macro's clock arrives within 2.6 ps of
+release 1.1's at SS and FF (run 046).
 
 ``rst_core_n`` and ``rst_fab_n`` are asynchronous and active low. Each is
 synchronized in its own domain, must be held for at least four cycles of its
@@ -257,21 +269,21 @@ following table.
 ======  =========================================  ============  =======================
 Corner  Reference register                         Clock         Arrival, early to late
 ======  =========================================  ============  =======================
-SS      ``u_egress.header_entry[0][42]``           ``clk_core``  492.3 to 566.4 ps
-SS      ``u_cdc.status_copy[70]``                  ``clk_fab``   199.9 to 233.3 ps
-TT      ``u_compare.read_data[134]``               ``clk_core``  384.1 to 440.9 ps
-TT      ``u_cdc.status_copy[96]``                  ``clk_fab``   155.0 to 180.2 ps
-FF      ``u_egress.skid_data[0][18]``              ``clk_core``  322.1 to 367.6 ps
+SS      ``u_egress.header_entry[0][2]``            ``clk_core``  492.7 to 566.9 ps
+SS      ``u_cdc.slot_panel_w[5]``                  ``clk_fab``   199.9 to 233.3 ps
+TT      ``u_compare.read_data[18]``                ``clk_core``  384.3 to 441.3 ps
+TT      ``u_cdc.status_copy[106]``                 ``clk_fab``   155.0 to 180.2 ps
+FF      ``u_egress.skid_data[5][77]``              ``clk_core``  321.8 to 368.4 ps
 FF      ``u_cdc.slot_desc[284]``                   ``clk_fab``   129.4 to 149.9 ps
 ======  =========================================  ============  =======================
 
-The west inputs at SS thus carry a maximum input delay of 946.4 ps, and the
-west outputs a maximum output delay of -186.4 ps. These numbers belong to the
-layout of run 043 and are written again with every layout. Each constraint
-file names its reference registers and arrivals in its port budget section.
-The project's own constraints, from which these are written, take the
-reference register from a helper of the sign-off tool and are not part of
-the hand-off.
+The west inputs at SS thus carry a maximum input delay of 946.9 ps, and the
+west outputs a maximum output delay of -186.9 ps. These numbers belong to the
+layout of release 1.2 (run 047) and are written again with every layout.
+Each constraint file names its reference registers and arrivals in its port
+budget section. The project's own constraints, from which these are
+written, take the reference register from a helper of the sign-off tool and
+are not part of the hand-off.
 
 6. Scan
 =======
@@ -342,6 +354,27 @@ instances of the kit's layouts. The six ``fakeram7_2048x39`` instances are
 empty cells, because the kit gives this macro an abstract and a typical
 timing view but no layout.
 
+The logic cells of both levels are RVT and LVT, except two of the six SRAM
+clock gates, which are SLVT. The gates are listed in the following table.
+
+=========================  ==========================  =======
+Instance                   Cell                        Flavour
+=========================  ==========================  =======
+``u_sram_0.u_icg.u_cell``  ``ICGx8DC_ASAP7_75t_SL``    SLVT
+``u_sram_1.u_icg.u_cell``  ``ICGx3_ASAP7_75t_L``       LVT
+``u_sram_2.u_icg.u_cell``  ``ICGx5p33DC_ASAP7_75t_L``  LVT
+``u_sram_3.u_icg.u_cell``  ``ICGx8DC_ASAP7_75t_SL``    SLVT
+``u_sram_4.u_icg.u_cell``  ``ICGx3_ASAP7_75t_L``       LVT
+``u_sram_5.u_icg.u_cell``  ``ICGx5p33DC_ASAP7_75t_L``  LVT
+=========================  ==========================  =======
+
+The top's netlist and GDS also hold ten SLVT fill and decap cells, placed
+by the ECO's fill in the row between the two SLVT gates. A next level that
+reads the top's netlist or its cells with the kit's views, as flat timing,
+a GDS merge or a layout check of its own does, needs the kit's SLVT LEF,
+GDS and Liberty beside the RVT and LVT ones. The abstract blocks the SLVT
+implant layers with the others.
+
 9. Open and estimated
 =====================
 
@@ -349,17 +382,19 @@ The following points are open, or rest on estimates.
 
 * The SRAM has a typical view only, which serves every corner with a 10%
   derate, so the top's timing around the SRAMs is an estimate at SS and FF.
-* Each SRAM is counted at 3 mW in the power and static IR drop of run 043,
+* Each SRAM is counted at 3 mW in the power and static IR drop of run 047,
   a figure that the requirements give, on top of what the macro's Liberty
-  charges for its clock. Run 043 gives 104.1 mW for the block at TT on the
-  full-panel blend workload, and a static drop in the top's grid of 1.25%
-  on VDD, 0.34% on VDD_SW and 1.13% on VSS, against the top's share of
-  2.0%.
+  charges. With its clock gated, an idle macro is charged its leakage alone
+  (0.13 mW). Run 047 gives 86.9 mW for the block at TT on the full-panel
+  blend workload (104.1 mW at release 1.1), and a static drop in the top's
+  grid of 1.04% on VDD, 0.34% on VDD_SW and 0.98% on VSS, against the top's
+  share of 2.0%.
 * The SRAM's layout must be supplied at the next level (section 8).
 * The kit's DRC deck ran on 232 of the top's 1,156 windows in each of ten
   draws of the release 1.1 GDS, 778 windows together (67.3% of the die),
   and on all 40 of the tile's windows in two draws (run 043). The rest of
   the top is unchecked by that deck.
+  DRC_ECO_SENTENCE
 * The tool that writes the models leaves out path exceptions with
   ``-through`` or ``-to``. ``pmic_sw_req`` is therefore modelled as an
   ordinary ``clk_core`` output, without the 943 ps bound and the absent hold
@@ -369,13 +404,14 @@ The following points are open, or rest on estimates.
   arc to their own clock and no hold arc. These inputs are asynchronous
   (section 4), so the next level should bound their wires with a maximum
   delay of its own rather than time them against the block's clocks.
-* The hand-off constraints hold at one corner each, on the layout of run 043
-  (section 5). A new layout needs them written again with ``make handoff``.
+* The hand-off constraints hold at one corner each, on the layout of
+  release 1.2 (run 047, section 5). A new layout needs them written again
+  with ``make handoff``.
 * In the shift mode, OpenSTA passes no clock edge through a clock gate whose
-  enable or test enable is held at 1 by case analysis, so registers behind
-  the gates go untimed with the kit's sequential Liberty. The hand-off
-  constraints were written, and are read by ``make handoff``, with copies of
-  those views that drop the gates' ``when`` condition.
+  enable or test enable is held at 1 by case analysis, so registers and SRAM
+  macros behind the gates go untimed with the kit's sequential Liberty. The
+  hand-off constraints were written, and are read by ``make handoff``, with
+  copies of those views that drop the gates' ``when`` condition.
 * The sign-off status of both levels and the measured figures stand in the
   README (sections 1 and 2). The block is not signed off until the README
   says so.
