@@ -628,8 +628,8 @@ The macro's clock pin is a load of 25 fF, so each gate takes the drive that
 brings the macro's clock nearest its buffer's arrival at both corners. The
 gates of ``u_sram_1`` and 4 are ICGx3 and those of 2 and 5 ICGx5p33DC, in
 LVT. The buffers of ``u_sram_0`` and 3 were BUFx12f, and no LVT gate came
-within 5 ps of them, so their gates are ICGx8DC in SLVT, the only SLVT cells
-of the top.
+within 5 ps of them, so their gates are ICGx8DC in SLVT, the only SLVT logic
+cells of the top, with SLVT fill beside them.
 
 The tile is not changed.
 

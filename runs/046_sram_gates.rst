@@ -106,5 +106,6 @@ early path; it is not near a limit.
 
 The choice of cell rests on placement estimates, which read the buffer and
 the gate alike; after routing the shifts came within 0.6 ps of the
-estimates. The two SLVT gates are the only SLVT cells of the top. No draw
+estimates. The two SLVT gates are the only SLVT logic cells of the top; the fill put
+ten SLVT fill and decap cells in the row between them. No draw
 of the drc check was aimed at the gates' windows in this run (see run 047).
