@@ -165,6 +165,32 @@ eco-clock-table: $(ECO_START).def $(ECO_START).spef $(ECO)/$(ECO_STAGE).def $(EC
 	@cat $(ECO_CLOCKS)/table.rst
 
 # ============================================================================
+# DRC windows of the change
+# ============================================================================
+
+# The windows that hold a gate or a wire of a rerouted net, and how many of
+# them the drc runs of the ECO's layout in ECO_DRC_RUNS have drawn
+ECO_DRC_RUNS     ?= $(wildcard $(BUILD)/signoff/dtc_top_eco $(BUILD)/signoff/eco_drc_seed_*)
+ECO_WANTED       := $(ECO)/reports/drc_windows_wanted.txt
+ECO_WANTED_NEVER := $(ECO)/reports/drc_windows_never_drawn.txt
+
+# The router also moved wires of two nets that the stage did not tear up
+# (_13438_ beside the u_sram_5 gate, net8228 on M5 and M6 about 24 um north
+# of the u_sram_1 gate), and the gates report lists only the nets torn up.
+# They are named so that any other net missing from the report still fails.
+ECO_UNLISTED_NETS := _13438_ net8228
+
+.PHONY: eco-drc-windows
+eco-drc-windows: $(ECO_START).def $(ECO)/$(ECO_STAGE).def
+	python3 scripts/eco_windows.py --start $(ECO_START).def --eco $(ECO)/$(ECO_STAGE).def \
+		--gates $(ECO)/reports/$(ECO_STAGE)_gates.txt --table $(ECO)/reports/$(ECO_STAGE)_table.txt \
+		--lef $(ECO_LEFS) --fill $(TOP_FILL) --unlisted $(ECO_UNLISTED_NETS) --out $(ECO_WANTED)
+	@test -n "$(ECO_DRC_RUNS)" || { echo "eco-drc-windows: no drc run of the ECO's layout in ECO_DRC_RUNS"; exit 1; }
+	python3 scripts/drc_windows.py --def $(ECO)/$(ECO_STAGE).def --wanted $(ECO_WANTED) \
+		--wanted-missing $(ECO_WANTED_NEVER) --missing $(ECO)/reports/drc_windows_never_drawn_all.txt $(ECO_DRC_RUNS)
+	@cat $(ECO_WANTED_NEVER)
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
