@@ -394,7 +394,9 @@ The following points are open, or rest on estimates.
   draws of the release 1.1 GDS, 778 windows together (67.3% of the die),
   and on all 40 of the tile's windows in two draws (run 043). The rest of
   the top is unchecked by that deck.
-  DRC_ECO_SENTENCE
+  The deck's ten draws of the release 1.2 GDS reached 778 windows too, and
+  87 of the 103 windows that hold an ECO cell or a rerouted net; 16, among
+  them the window of the gate of ``u_sram_3``, were never drawn (run 048).
 * The tool that writes the models leaves out path exceptions with
   ``-through`` or ``-to``. ``pmic_sw_req`` is therefore modelled as an
   ordinary ``clk_core`` output, without the 943 ps bound and the absent hold

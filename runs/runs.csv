@@ -71,3 +71,6 @@ dtc_top,046,5_4_eco,44.2,0.0,12.9,0,0,4400.3,2526,4bd42dc,046_sram_gates.rst
 dtc_top_eco,046,6_1_sram_gates,43.8,0.0,12.9,0,0,4402.6,2526,4bd42dc,046_sram_gates.rst
 dtc_tile,047,signoff,30.6,0.0,14.9,0,0,2417.0,1568,61e08df,047_eco_signoff.rst
 dtc_top_eco,047,signoff,45.7,0.0,12.9,0,0,4402.6,2526,61e08df,047_eco_signoff.rst
+dtc_tile,048,release,30.6,0.0,14.9,0,0,2417.0,1568,5a4a87d,048_release.rst
+dtc_top,048,signoff,46.1,0.0,12.9,0,0,4400.3,2526,5a4a87d,048_release.rst
+dtc_top_eco,048,release,45.7,0.0,12.9,0,0,4402.6,2526,5a4a87d,048_release.rst
