@@ -51,14 +51,14 @@ and seeds 6 to 10 in the main build, each with
 ``signoff run signoff/dtc_top_eco.toml --only drc --seed N --out DIR -j 3``
 (33 to 34 minutes each).
 
-======  =========  ===================  ==========================
-Seed    drc        Windows together     Wanted windows together
-======  =========  ===================  ==========================
-1       pass       232                  23
-1 to 5  pass       568                  73
-1 to 7  pass       664                  82
-1 to 10 pass       778 (67.3%)          87 of 103
-======  =========  ===================  ==========================
+=======  =========  ===================  ==========================
+Seeds    drc        Windows together     Wanted windows together
+=======  =========  ===================  ==========================
+1        pass       232                  23
+1 to 5   pass       568                  73
+1 to 7   pass       664                  82
+1 to 10  pass       778 (67.3%)          87 of 103
+=======  =========  ===================  ==========================
 
 The 16 wanted windows never drawn are the following, in um. All 16 are
 among the windows that release 1.1's ten draws never reached either, so
