@@ -134,23 +134,34 @@ ci:
 # Release
 # ============================================================================
 
-# Both levels to GDS, release 1.1's top and the ECO on it, the whole
-# sign-off of the tile, the top and the ECO, the own checks on the ECO's
-# layout, and the release bars of the tile and the ECO. Every step runs,
-# one sign-off at a time, and the last line counts them.
+# Both levels to GDS, release 1.1's top and the ECO on it, their sums
+# against release 1.2's layouts, the whole sign-off of the tile, the top and
+# the ECO, the own checks on the ECO's layout, and the release bars of the
+# three. Every step runs, one sign-off at a time, and the last line counts
+# them.
 # make signoff RECORD=--record renews runs/signoff.csv in the whole runs. A
 # release compares its figures with that record and can't write it.
-SIGNOFF_JOBS := 8
+SIGNOFF_JOBS := 12
 RECORD       ?=
 
 SIGNOFF_STEPS := \
 	"tile-gds tile-views tile-picture top-final eco-final" \
+	"layout-sums" \
 	"SIGNOFF:signoff/dtc_tile.toml" \
 	"SIGNOFF:signoff/dtc_top.toml" \
 	"SIGNOFF:signoff/dtc_top_eco.toml" \
 	"own-checks-eco" \
 	"SIGNOFF:signoff/dtc_tile.toml --release --out $(BUILD)/signoff/dtc_tile.release" \
+	"SIGNOFF:signoff/dtc_top.toml --release --out $(BUILD)/signoff/dtc_top.release" \
 	"SIGNOFF:signoff/dtc_top_eco.toml --release --out $(BUILD)/signoff/dtc_top_eco.release"
+
+# Later releases that change no layout keep those of release 1.2, byte for
+# byte
+LAYOUT_SUMS := runs/layouts_1.2.sha256
+
+.PHONY: layout-sums
+layout-sums:
+	grep -v '^#' $(LAYOUT_SUMS) | (cd $(BUILD) && sha256sum --check --strict -)
 
 .PHONY: signoff
 signoff:
