@@ -110,8 +110,9 @@ Output ports                       ``east_data[57]`` to its port                
 =================================  ============================================  ======  =======  =====  =====  =====
 
 Over all 2,031 ends the top's ``clk_core`` registers launch at 313 to
-330 ps and capture at 358 to 377 ps, the tile pins capture at 228 to 241 ps and
-launch at 199 to 211 ps, and the SRAM clock pins capture at 345 to 382 ps.
+330 ps and capture at 358 to 377 ps, the tile pins capture at 228 to
+241 ps and launch at 199 to 211 ps, and the SRAM clock pins capture at 345
+to 382 ps.
 The worst end without the buffers, from ``without_FF.log``::
 
      321.6 ^ u_egress.skid_data[0][60]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
@@ -128,11 +129,11 @@ The worst end without the buffers, from ``without_FF.log``::
 2. Cause
 ========
 
-At FF every top register sits behind 310 to 380 ps of clock path: the
-trunk, the spine on M6 and M7, four or five delay buffers per band and the
-band's tree. The pads are there because the bands are matched at SS to
-the tiles' registers, whose own tree takes about 206 ps at SS
-(``TILE_CLOCK_LEAD`` 0). The 5% derate acts on all of it at both ends. Two
+At FF every ``clk_core`` register of the top sits behind 310 to 380 ps of
+clock path: the trunk, the spine on M6 and M7, four or five delay buffers
+per band and the band's tree. The pads are there because the bands are matched at SS to
+the tiles' registers, whose own tree takes about 206 ps at SS (run 033,
+``TILE_CLOCK_LEAD`` 0). The 5% derate acts on all of it at both ends. Two
 top registers share most of it, and the common part is credited back
 (38.3 ps on the hop from ``u_compare.read_data[40]`` to ``[39]``). An
 input port's budget counts from the reference register's clock, so nothing
