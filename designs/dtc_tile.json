@@ -38,7 +38,8 @@
       "+test=workload",
       "+test=hash +seed=1",
       "+test=blend +seed=2",
-      "+test=passes +seed=3"
+      "+test=passes +seed=3",
+      "+test=resets +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -14,6 +14,7 @@ module dtc_tile_tb;
   localparam int SIG_SLACK      = 2;   // run edges from the last beat to sig_valid
   localparam int MAX_GROUPS     = 8;
   localparam int RESET_CYCLES   = 8;    // the shortest tile reset allowed
+  localparam int FIRST_TAKEN    = 3;    // cycle with rst_n high that takes the first beat
   localparam int ERROR_LIMIT    = 30;
   localparam longint WATCHDOG   = 400_000;
 
@@ -191,6 +192,8 @@ module dtc_tile_tb;
   bit                   stage_valid [LATENCY+1];
   bit [BEAT_BITS-1:0]   stage_data  [LATENCY+1];
   longint               edge_count;
+  longint               blend_edges;
+  bit                   tile_cleared;
   bit                   checking;
   expected_sig_t        pending[$];
   bit [2:0]             held_col;
@@ -198,18 +201,24 @@ module dtc_tile_tb;
   bit                   sig_valid_before;
   longint               strobes;
   longint               east_beats;
+  longint               reset_checks;
+  longint               release_edge;
 
   initial begin
     model_reset      = 1'b0;
     model_run        = 1'b0;
     model_hash       = 1'b0;
     edge_count       = 0;
+    blend_edges      = 0;
+    tile_cleared     = 1'b0;
     checking         = 1'b0;
     held_col         = '0;
     held_data        = '0;
     sig_valid_before = 1'b0;
     strobes          = 0;
     east_beats       = 0;
+    reset_checks     = 0;
+    release_edge     = 0;
     for (int i = 0; i <= LATENCY; i++) begin
       stage_valid[i] = 1'b0;
       stage_data[i]  = '0;
@@ -223,17 +232,20 @@ module dtc_tile_tb;
       $finish;
     end
 
+    tile_cleared = model_reset;
     if (model_reset) begin
       for (int i = 0; i <= LATENCY; i++) begin
         stage_valid[i] = 1'b0;
         stage_data[i]  = '0;
       end
       pending.delete();
-      held_col  = '0;
-      held_data = '0;
-      checking  = 1'b1;
+      held_col    = '0;
+      held_data   = '0;
+      blend_edges = 0;
+      checking    = 1'b1;
     end else begin
       if (model_run && !model_hash) begin
+        blend_edges++;
         for (int i = LATENCY; i > 0; i--) begin
           stage_valid[i] = stage_valid[i-1];
           stage_data[i]  = stage_data[i-1];
@@ -273,6 +285,15 @@ module dtc_tile_tb;
 
     if (!checking) return;
     pass = model_hash ? "hash pass" : "blend pass";
+
+    // Ports after an edge of the tile reset
+    if (tile_cleared) begin
+      if (east_valid !== 1'b0 || sig_valid !== 1'b0)
+        fail($sformatf("in reset: east_valid %b and sig_valid %b, expected 0", east_valid, sig_valid));
+      if (east_data !== '0 || sig_col !== '0 || sig_data !== '0)
+        fail($sformatf("in reset: east_data %08h, sig_col %0d or sig_data not cleared", east_data, sig_col));
+      reset_checks++;
+    end
 
     // East lane. The data is checked in every cycle, valid or not, because
     // every stage loads its data on each run edge and is cleared by reset.
@@ -364,11 +385,42 @@ module dtc_tile_tb;
     rst_n = 1'b1;
   endtask
 
+  // The lane keeps offering beats through the reset. The task returns in the
+  // first cycle with rst_n high, before that cycle's inputs are driven.
+  task automatic reset_in_traffic(bit hash, bit run);
+    for (int i = 0; i < RESET_CYCLES; i++) begin
+      next_cycle();
+      rst_n      = 1'b0;
+      ctl_run    = run;
+      ctl_hash   = hash;
+      west_valid = 1'b1;
+      west_data  = hash ? random_beat() : blend_data();
+    end
+    next_cycle();
+    rst_n        = 1'b1;
+    release_edge = edge_count + 1;
+  endtask
+
+  // Both rst_n and run are registered, so ctl_run in the first cycle with
+  // rst_n high is lost and the first beat is taken in cycle FIRST_TAKEN.
+  function automatic void check_first_taken(string pass, longint taken_edge);
+    int cycle;
+    cycle = int'(taken_edge - release_edge) + 1;
+    if (cycle != FIRST_TAKEN)
+      fail($sformatf("%s: first beat after the reset taken in cycle %0d with rst_n high, expected %0d",
+                     pass, cycle, FIRST_TAKEN));
+    else
+      bench_note($sformatf("%s: beat offered from the first cycle with rst_n high, taken in cycle %0d",
+                           pass, cycle));
+  endfunction
+
   // Beats that are offered while the registered run is 0 are not taken, so
   // random values are driven then. A reset at beat reset_at restarts the
-  // strip from position 0.
+  // strip from position 0. With offer_at_release the reset comes in traffic,
+  // and the beat at position 0 is offered with ctl_run high from the first
+  // cycle with rst_n high until the tile takes it.
   task automatic run_hash(int groups, int beats, int bubble_percent, int stall_percent,
-                          int reset_at = -1);
+                          int reset_at = -1, bit offer_at_release = 1'b0);
     bit [31:0]          key;
     bit [BEAT_BITS-1:0] beat;
     expected_sig_t      entry;
@@ -376,10 +428,14 @@ module dtc_tile_tb;
     int                 p;
     int                 y;
     bit                 reset_done;
+    bit                 released;
+    bit                 holding;
 
     key        = $urandom;
     k          = 0;
     reset_done = 1'b0;
+    released   = 1'b0;
+    holding    = 1'b0;
     foreach (observed_valid[g, c]) observed_valid[g][c] = 0;
     if (beats < 0) beats = groups * TILE * STRIP;
 
@@ -395,27 +451,36 @@ module dtc_tile_tb;
 
     while (k < beats) begin
       if (k == reset_at && !reset_done) begin
-        apply_reset(RESET_CYCLES, 1'b1);
+        if (offer_at_release) reset_in_traffic(1'b1, 1'b1);
+        else apply_reset(RESET_CYCLES, 1'b1);
         reset_done = 1'b1;
+        released   = offer_at_release;
+        holding    = offer_at_release;
         k          = 0;
         beats      = groups * TILE * STRIP;
         foreach (observed_valid[g, c]) observed_valid[g][c] = 0;
       end
-      next_cycle();
+      if (released) released = 1'b0;
+      else next_cycle();
+      p = k % STRIP;
+      y = k / STRIP;
+      for (int l = 0; l < LAYER_COUNT; l++) beat[32*l +: 32] = hash_pixel(key, l, p, y);
       ctl_hash = 1'b1;
-      ctl_run  = ($urandom_range(0, 99) >= stall_percent);
-      if (!model_run) begin
+      ctl_run  = holding || ($urandom_range(0, 99) >= stall_percent);
+      if (!model_run && holding) begin
+        west_valid = 1'b1;
+        west_data  = beat;
+      end else if (!model_run) begin
         idle_inputs();
       end else if (!model_hash) begin
         west_valid = 1'b0;
         west_data  = random_beat();
-      end else if ($urandom_range(0, 99) < bubble_percent) begin
+      end else if (!holding && $urandom_range(0, 99) < bubble_percent) begin
         west_valid = 1'b0;
         west_data  = random_beat();
       end else begin
-        p = k % STRIP;
-        y = k / STRIP;
-        for (int l = 0; l < LAYER_COUNT; l++) beat[32*l +: 32] = hash_pixel(key, l, p, y);
+        if (holding) check_first_taken("hash", edge_count + 1);
+        holding    = 1'b0;
         west_valid = 1'b1;
         west_data  = beat;
         if (p % TILE == TILE - 1 && y % TILE == TILE - 1) begin
@@ -474,6 +539,73 @@ module dtc_tile_tb;
       ctl_run    = ($urandom_range(0, 99) >= stall_percent);
       west_valid = ($urandom_range(0, 99) < valid_percent);
       west_data  = blend_data();
+    end
+  endtask
+
+  // Valid beats fill the lane from the first cycle with rst_n high. The first
+  // east beat must be the blend of the beat of cycle FIRST_TAKEN, LATENCY
+  // edges after it was taken. With run at 0 in the reset only the reset
+  // opens the clock gates.
+  task automatic reset_in_blend(bit run);
+    bit [BEAT_BITS-1:0] offered [FIRST_TAKEN];
+    longint             offered_edge [FIRST_TAKEN];
+    longint             seen_edge;
+    bit [RGB_BITS-1:0]  seen_rgb;
+    int                 taken;
+
+    reset_in_traffic(1'b0, run);
+    seen_edge = -1;
+    for (int i = 0; i < FIRST_TAKEN + LATENCY + 4; i++) begin
+      if (i > 0) next_cycle();
+      if (seen_edge < 0 && east_valid === 1'b1) begin
+        seen_edge = edge_count;
+        seen_rgb  = east_data;
+      end
+      ctl_hash   = 1'b0;
+      ctl_run    = 1'b1;
+      west_valid = 1'b1;
+      west_data  = blend_data();
+      if (i < FIRST_TAKEN) begin
+        offered[i]      = west_data;
+        offered_edge[i] = edge_count + 1;
+      end
+    end
+
+    taken = -1;
+    for (int i = 0; i < FIRST_TAKEN; i++) if (seen_edge == offered_edge[i] + LATENCY) taken = i;
+    if (taken < 0) begin
+      fail($sformatf("blend: no east beat %0d edges after a beat of the first %0d cycles with rst_n high",
+                     LATENCY, FIRST_TAKEN));
+    end else begin
+      check_first_taken("blend", offered_edge[taken]);
+      if (seen_rgb !== blend_beat(offered[taken]))
+        fail($sformatf("blend: first east beat after the reset is %08h, the blend gives %08h",
+                       seen_rgb, blend_beat(offered[taken])));
+    end
+  endtask
+
+  // The next blend edge loads bank (blend_edges mod 2), as the edges
+  // alternate from 0 at reset. The lane is left stalled with the requested
+  // bank next and no valid beat in the west input register, so that a hash
+  // pass can start on either bank.
+  task automatic align_bank(bit bank);
+    for (int i = 0; i < 2; i++) begin
+      next_cycle();
+      ctl_hash = 1'b0;
+      ctl_run  = 1'b0;
+      idle_inputs();
+    end
+    while (stage_valid[0] || blend_edges[0] != bank) begin
+      next_cycle();
+      ctl_run    = 1'b1;
+      west_valid = 1'b0;
+      west_data  = blend_data();
+      next_cycle();
+      ctl_run    = 1'b0;
+      west_valid = 1'b0;
+      west_data  = blend_data();
+      next_cycle();
+      idle_inputs();
     end
   endtask
 
@@ -693,17 +825,38 @@ module dtc_tile_tb;
     run_blend(2000, 100, 0);
   endtask
 
+  // The hash passes start on both banks, and the banks must hold through
+  // them.
   task automatic test_passes();
     run_blend(1500, 70, 20);
     freeze_blend();
+    align_bank(1'b1);
     run_hash(1, 10 * STRIP + 17, 20, 10);
     run_blend(1500, 70, 20);
+    freeze_blend();
+    align_bank(1'b0);
     run_hash(1, -1, 10, 10);
     run_blend(1000, 70, 20, 500);
     run_hash(1, -1, 10, 10, 9000);
     freeze_blend();
     apply_reset(RESET_CYCLES, 1'b0);
     run_blend(500, 70, 20);
+  endtask
+
+  // The tile reset alone, in blend and hash traffic, a beat offered in the
+  // first cycle after each, and a reset while a stall holds the pipeline
+  task automatic test_resets();
+    run_blend(800, 80, 20);
+    reset_in_blend(1'b1);
+    run_blend(800, 80, 20);
+    freeze_blend();
+    run_hash(1, -1, 10, 10, 4 * STRIP + 100, 1'b1);
+    run_blend(600, 80, 20);
+    freeze_blend();
+    reset_in_blend(1'b0);
+    run_blend(400, 80, 20);
+    if (reset_checks < 4 * RESET_CYCLES)
+      fail($sformatf("only %0d cycles of the ports checked in reset", reset_checks));
   endtask
 
   task automatic test_workload();
@@ -734,12 +887,14 @@ module dtc_tile_tb;
       "hash":     test_hash();
       "blend":    test_blend();
       "passes":   test_passes();
+      "resets":   test_resets();
       "workload": test_workload();
       default:    fail($sformatf("unknown test %s", test));
     endcase
 
     for (int i = 0; i < 4; i++) next_cycle();
-    bench_note($sformatf("%0d edges, %0d signature strobes, %0d east beats", edge_count, strobes, east_beats));
+    bench_note($sformatf("%0d edges, %0d signature strobes, %0d east beats, %0d cycles checked in reset",
+                         edge_count, strobes, east_beats, reset_checks));
     $display("FIGURE cycles %0d", edge_count);
     if (error_count == 0) $display("BENCH PASS");
     else $fatal(1, "BENCH FAIL: %0d errors", error_count);
