@@ -337,6 +337,16 @@ In the blend pass ``east_valid`` of the tile is the ``west_valid`` of the beat,
 carried through the pipeline. The tile keeps no strip state in this pass, so
 any tile can blend any pixel.
 
+``east_data`` is defined in every cycle, whether ``east_valid`` is 1 or not.
+The blend stages behind the west input register move on every blend edge (an
+edge in the blend pass at which the registered ``ctl_run`` is 1), valid beat
+or not, and hold at every other edge, in the hash pass too. ``east_data`` is
+therefore the blend of the beat that the expansion stage took 11 blend edges
+earlier. A stage cleared by the tile reset holds a beat of zero pixels, whose
+blend is 0. The west input register goes on loading in the hash pass, so the
+first blend edge after it moves the last beat taken there into the expansion
+stage.
+
 4.4 Clock gating
 ----------------
 
