@@ -464,7 +464,7 @@ module dtc_tile_tb;
       else next_cycle();
       p = k % STRIP;
       y = k / STRIP;
-      for (int l = 0; l < LAYER_COUNT; l++) beat[32*l +: 32] = hash_pixel(key, l, p, y);
+      if (holding) for (int l = 0; l < LAYER_COUNT; l++) beat[32*l +: 32] = hash_pixel(key, l, p, y);
       ctl_hash = 1'b1;
       ctl_run  = holding || ($urandom_range(0, 99) >= stall_percent);
       if (!model_run && holding) begin
@@ -480,6 +480,7 @@ module dtc_tile_tb;
         west_data  = random_beat();
       end else begin
         if (holding) check_first_taken("hash", edge_count + 1);
+        else for (int l = 0; l < LAYER_COUNT; l++) beat[32*l +: 32] = hash_pixel(key, l, p, y);
         holding    = 1'b0;
         west_valid = 1'b1;
         west_data  = beat;
