@@ -476,6 +476,12 @@ class Model:
         self.sram = [[0] * SRAM_WORDS for _ in range(LAYERS)]
         self.full_pending = True
 
+    def bist_reset_core(self):
+        # The cut run leaves any word, and the run held through the reset
+        # writes every word again.
+        self.reset_core()
+        self.bist()
+
     def sleep(self):
         if self.asleep:
             raise ScenarioError("sleep while asleep has no effect, so ASLEEP never comes")
@@ -625,6 +631,9 @@ def run_command(model, words):
     elif name == "kick_reset_core":
         _numbers(args, 1, name)
         return model.kick_reset_core()
+    elif name == "bist_reset_core":
+        _numbers(args, 1, name)
+        model.bist_reset_core()
     elif name in ("reset_core", "reset_fab", "bist", "sleep", "wake"):
         if args:
             raise ScenarioError(f"{name} takes no arguments")

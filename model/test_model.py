@@ -370,7 +370,7 @@ def test_move_rule_with_unchanged_signatures():
     assert windows(model.kick()) == [(0, 0, 255, 255)]
 
 
-@pytest.mark.parametrize("event", ["kick full", "reset_core", "bist", "kick_reset_core 500"])
+@pytest.mark.parametrize("event", ["kick full", "reset_core", "bist", "kick_reset_core 500", "bist_reset_core 300"])
 def test_full_refresh_events(event):
     command = event if event == "kick full" else f"{event}\nkick"
     frames = frames_of(SPRITE + "kick\n" + command + "\n")

@@ -499,6 +499,118 @@ module dtc_tb;
   end
 
   // ==========================================================================
+  // First accesses after a wake
+  // ==========================================================================
+
+  // A wake ends a fixed number of core edges after the first edge that
+  // samples pmic_sw_ack high (edge 1). A command that waits in the slot is
+  // taken at edge 14, so the first BIST access of the SRAMs and the first
+  // hash request both come at edge 16. The same holds after a core reset,
+  // whose sequencer ends in a wake.
+  localparam int WAKE_TO_ACCESS = 15;
+
+  longint  ack_edge        = -1;
+  realtime ack_edge_time   = 0;
+  logic    ack_sampled     = 1'b0;
+  bit      request_armed   = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (pmic_sw_ack === 1'b1 && ack_sampled !== 1'b1) begin
+      ack_edge      = core_cycle;
+      ack_edge_time = $realtime;
+    end
+    ack_sampled = pmic_sw_ack;
+
+    // First hash request after a wake, armed by '@first_request'
+    if (request_armed && west_req_valid === 1'b1) begin
+      request_armed = 1'b0;
+      if (ack_edge < 0 || core_cycle - ack_edge != WAKE_TO_ACCESS) begin
+        bench_fail($sformatf("first request after a wake offered at edge %0d after the first edge that sampled pmic_sw_ack high, expected edge %0d",
+                             core_cycle - ack_edge + 1, WAKE_TO_ACCESS + 1));
+      end
+      if (west_ready !== 1'b1) bench_fail("west_ready low when the first request after a wake was offered");
+      bench_note($sformatf("first request after a wake offered at edge %0d after pmic_sw_ack", core_cycle - ack_edge + 1));
+    end
+  end
+
+  // The first access of every SRAM after the mark: a March C- write of an
+  // all-zero word to address 0 at edge 16, the same edge for all six
+  task automatic check_first_sram_access(string what);
+    int edges;
+    for (int m = 0; m < LAYER_COUNT; m++) begin
+      if (!fakeram7_2048x39_faults::present[m]) begin
+        bench_fail($sformatf("%s: no model u_sram_%0d to watch", what, m));
+        continue;
+      end
+      if (!fakeram7_2048x39_faults::first_seen[m]) begin
+        bench_fail($sformatf("%s: SRAM %0d has no access", what, m));
+        continue;
+      end
+      edges = int'($floor((fakeram7_2048x39_faults::first_time[m] - ack_edge_time) / core_period_ns + 0.5));
+      if (ack_edge_time < core_release_time || edges != WAKE_TO_ACCESS) begin
+        bench_fail($sformatf("%s: first access of SRAM %0d at %0.3f ns, edge %0d after the first edge that sampled pmic_sw_ack high (%0.3f ns), expected edge %0d",
+                             what, m, fakeram7_2048x39_faults::first_time[m], edges + 1, ack_edge_time, WAKE_TO_ACCESS + 1));
+      end
+      if (fakeram7_2048x39_faults::first_write[m] !== 1'b1 || fakeram7_2048x39_faults::first_address[m] !== 11'd0 ||
+          fakeram7_2048x39_faults::first_data[m] !== 39'd0) begin
+        bench_fail($sformatf("%s: first access of SRAM %0d has write enable %b, address %h and data %h, expected a write of 0 at address 0",
+                             what, m, fakeram7_2048x39_faults::first_write[m], fakeram7_2048x39_faults::first_address[m],
+                             fakeram7_2048x39_faults::first_data[m]));
+      end
+    end
+    fakeram7_2048x39_faults::first_marked = 1'b0;
+    bench_note($sformatf("%s: first SRAM access at edge %0d after pmic_sw_ack", what,
+                         int'($floor((fakeram7_2048x39_faults::first_time[0] - ack_edge_time) / core_period_ns + 0.5)) + 1));
+  endtask
+
+  // A BIST run cut by a core reset, with BIST.START written again while the
+  // reset is asserted. The write is held until the reset ends, and the run
+  // that it starts makes the first SRAM access after the reset. Accesses
+  // are watched from the fifth edge of the reset, after the last one that
+  // the cut run may still make.
+  task automatic do_bist_reset_core(int cycles);
+    ahb_txn    first;
+    ahb_txn    held;
+    bit [31:0] data;
+    wait_frames("frames before a BIST cut by a core reset");
+    wait_idle("idle before a BIST cut by a core reset");
+    first = command(REG_BIST, 32'h1);
+    wait_txn(first, 2000, "BIST.START before a core reset");
+    while (core_cycle < first.done_cycle + cycles) @(posedge clk_core);
+    read_reg(REG_STATUS, data);
+    if (!data[6]) bench_fail($sformatf("STATUS %08h before the core reset, so the reset did not cut a BIST run", data));
+
+    @(posedge clk_core);
+    #(0.29);
+    rst_core_n = 1'b0;
+    repeat (RESET_SETTLE) @(posedge clk_core);
+    fakeram7_2048x39_faults::mark_first();
+    held = command(REG_BIST, 32'h1);
+    repeat (20) @(posedge clk_core);
+    if (held.done) bench_fail("BIST.START written during a core reset ended while the core was in reset");
+    #(0.37);
+    rst_core_n        = 1'b1;
+    core_release_time = $realtime;
+    blend_take_cycles.delete();
+    after_core_reset();
+
+    wait_txn(held, 200, "BIST.START held through a core reset");
+    if (held.error) bench_fail("BIST.START held through a core reset ended with ERROR");
+    wait_event(EVENT_ABORT, 4000, "ABORT after a BIST cut by a core reset");
+    wait_event(EVENT_AWAKE, 6000, "AWAKE after a core reset in mid-BIST");
+    awake_pending = 1'b0;
+    wait_event(EVENT_BIST_DONE, 30000, "BIST_DONE of the BIST.START held through a core reset");
+    access_bist++;
+    check_first_sram_access("BIST.START held through a core reset");
+
+    expect_reg(REG_BIST, 32'h2, "BIST after the run held through a core reset");
+    for (int m = 0; m < LAYER_COUNT; m++) begin
+      expect_reg(REG_BIST_ADDR + 12'(4 * m), 32'h0, "BIST_ADDR after the run held through a core reset");
+    end
+    bist_done = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Register access
   // ==========================================================================
 
@@ -960,6 +1072,8 @@ module dtc_tb;
       if (t.done_time < core_release_time) bench_fail("command written during a core reset ended before the reset did");
     end
     wait_frames("kick");
+    if (request_armed) bench_fail("@first_request: no hash request seen for the kick");
+    request_armed = 1'b0;
     if (was_asleep || awake_pending) begin
       wait_event(EVENT_AWAKE, 400, "AWAKE before the frame of a kick taken while asleep or waking");
       awake_pending = 1'b0;
@@ -1452,6 +1566,7 @@ module dtc_tb;
                          end
       "kick":            return count == 0 || (count == 1 && line.words[1] == "full");
       "kick_reset_core": return count == 1 && line.is_number(1);
+      "bist_reset_core": return count == 1 && line.is_number(1);
       "upset":           return count == 4;
       "reset_core", "reset_fab", "bist", "sleep", "wake": return count == 0;
       "@west":           return (count == 1 && (line.words[1] == "none" || line.words[1] == "wait_ready")) ||
@@ -1473,7 +1588,7 @@ module dtc_tb;
       "@abort_in":       return count == 1 && (line.words[1] == "hash" || line.words[1] == "blend");
       "@fab_access":     return count == 1 && (line.words[1] == "during" || line.words[1] == "first");
       "@east_hold", "@nowait", "@early_next", "@cmd_during_reset", "@sleep_reset", "@lost_kicks", "@regs",
-      "@expect_pending", "@nested_resets":
+      "@expect_pending", "@nested_resets", "@first_request":
                          return count == 0;
       default:           return 0;
     endcase
@@ -1615,10 +1730,14 @@ module dtc_tb;
   //                              bubble of the blend pass
   //   @cover hash_held           ... a hash pass with east_ready low throughout
   //   @cover owed_at_cancel      ... west beats still owed when west_cancel dropped them
+  //   @first_request             the next kick's hash request must come at the first
+  //                              edge that the wake before it allows
   //
   // kick_reset_core N counts N core cycles from the end of the CTRL.KICK
-  // write. Every core reset is followed by a STATUS read in the first fabric
-  // cycle after it, and every fabric reset by an IRQ_ENABLE write.
+  // write, and bist_reset_core N from the end of the BIST.START write. Every
+  // core reset is followed by a STATUS read in the first fabric cycle after
+  // it, except that of bist_reset_core, whose first access is the BIST.START
+  // held through it. Every fabric reset is followed by an IRQ_ENABLE write.
 
   task automatic bench_option(scenario_line line);
     string op;
@@ -1662,6 +1781,7 @@ module dtc_tb;
       "@regs":             register_checks();
       "@cover":            covers.push_back(mode);
       "@expect_pending":   expect_pending();
+      "@first_request":    request_armed = 1'b1;
       default:             bench_fail($sformatf("unknown testbench command %s", op));
     endcase
   endtask
@@ -1699,6 +1819,7 @@ module dtc_tb;
       end
       "kick":            do_kick(line.words.size() == 2);
       "kick_reset_core": do_kick_reset_core(int'(line.value(1)), index);
+      "bist_reset_core": do_bist_reset_core(int'(line.value(1)));
       "upset": begin
         if (!sram_line_ok(line)) begin
           bench_fail($sformatf("scenario line %0d not understood: %s", line.number, line.text()));

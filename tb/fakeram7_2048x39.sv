@@ -129,6 +129,34 @@ package fakeram7_2048x39_faults;
            aggressor[slot] == word_address && ((old_word & ~new_word & mask[slot]) != '0);
   endfunction
 
+  // ==========================================================================
+  // First access after a mark
+  // ==========================================================================
+
+  // After mark_first the model keeps the first access of each macro. An
+  // enable that is unknown counts as an access, and the address, write
+  // enable and data are kept with their unknown bits.
+  bit          first_marked           = 1'b0;
+  bit          first_seen    [10]     = '{default: 1'b0};
+  realtime     first_time    [10]     = '{default: 0.0};
+  logic [10:0] first_address [10]     = '{default: '0};
+  logic        first_write   [10]     = '{default: 1'b0};
+  logic [38:0] first_data    [10]     = '{default: '0};
+
+  function automatic void mark_first();
+    first_marked = 1'b1;
+    for (int m = 0; m < 10; m++) first_seen[m] = 1'b0;
+  endfunction
+
+  function automatic void note_first(int macro_number, logic [10:0] word_address, logic write, logic [38:0] data);
+    if (!first_marked || macro_number < 0 || macro_number > 9 || first_seen[macro_number]) return;
+    first_seen[macro_number]    = 1'b1;
+    first_time[macro_number]    = $realtime;
+    first_address[macro_number] = word_address;
+    first_write[macro_number]   = write;
+    first_data[macro_number]    = data;
+  endfunction
+
 endpackage
 
 // ============================================================================
@@ -167,6 +195,7 @@ module fakeram7_2048x39 (
     end
 
     if (counting && ce_in === 1'b1) count_access(number, addr_in, we_in);
+    if (first_marked && ce_in !== 1'b0) note_first(number, addr_in, we_in, wd_in);
 
     // Faults that reach other words
     if (armed != 0) begin
