@@ -1734,10 +1734,11 @@ module dtc_tb;
   //                              edge that the wake before it allows
   //
   // kick_reset_core N counts N core cycles from the end of the CTRL.KICK
-  // write, and bist_reset_core N from the end of the BIST.START write. Every
-  // core reset is followed by a STATUS read in the first fabric cycle after
-  // it, except that of bist_reset_core, whose first access is the BIST.START
-  // held through it. Every fabric reset is followed by an IRQ_ENABLE write.
+  // write, and bist_reset_core N from the end of the BIST.START write. The
+  // core resets of kick_reset_core and of a plain reset_core are followed by
+  // a STATUS read in the first fabric cycle after them, and that of
+  // bist_reset_core by the BIST.START held through it. Every fabric reset is
+  // followed by an IRQ_ENABLE write.
 
   task automatic bench_option(scenario_line line);
     string op;
