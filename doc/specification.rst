@@ -207,6 +207,77 @@ fabric's last snapshot shows the frame busy and ``IRQ_STATUS.ABORT`` is set
 instead. A step made earlier is loaded while the fabric still sees the core
 out of reset.
 
+2.5 Reset cases
+---------------
+
+After a core reset no SRAM is accessed until the sequencer's wake has ended,
+because the frame control takes a command only while the block is awake or
+asleep, and the sequencer is waking from the end of the reset until then
+(section 10.3). The earliest access is made by a BIST run whose
+``BIST.START`` waits in the command slot, such as one written during the
+reset, which the AHB front end holds until the reset ends. A frame's first
+access, a compare read, comes only after its hash pass has finished a screen
+tile.
+
+The access is counted from the first ``clk_core`` edge that samples
+``pmic_sw_ack`` high, as edge 1. The sequencer sees the acknowledge at edge
+3, releases the tile reset at edge 11 and ``iso_en`` at edge 13, and is then
+awake. The waiting command is taken at edge 14 and BIST starts at edge 15.
+Its first access is made at edge 16, in all six macros, and writes the
+all-zero word to address 0. A ``CTRL.KICK`` that waits in the slot instead
+has its hash request offered, with ``west_ready`` high, for the same edge 16.
+The wake from sleep follows the same sequence. In silicon the acknowledge
+synchronizer can take one edge more to resolve, so the first access comes at
+edge 16 or 17, and in simulation it comes at edge 16. The sequencer raises
+``pmic_sw_req`` only after the acknowledge has been low for 1,024 cycles, so
+the first access comes more than 1,040 core cycles after the reset ends.
+
+Each reset is given in the following table with the testbench runs that
+apply it. The runs are those of the top testbench unless the tile testbench
+is named. Edges are counted as above.
+
+======================  ==============================  ==============================  ==============================  ==============================
+Reset                   Clears                          Alone in mid-traffic            Port access in the first cycle  Earliest SRAM access after it
+                                                                                        after it
+======================  ==============================  ==============================  ==============================  ==============================
+``rst_core_n``          Every ``clk_core`` register,    ``resets_core``, in mid-hash    ``resets_core``, a ``STATUS``   ``resets_core``, a
+                        and the frame, BIST run or      and mid-blend                   read in the first fabric cycle  ``BIST.START`` held through
+                        power sequence in progress      (``kick_reset_core``) and in    after the resets in mid-hash,   the reset makes its first
+                        (section 2.3)                   mid-BIST (``bist_reset_core``)  in mid-blend and while idle.    access at edge 16
+                                                                                        The fetch engine keeps          (``bist_reset_core``)
+                                                                                        offering the beats of the cut
+                                                                                        frame, which the block must
+                                                                                        not take before the
+                                                                                        ``west_cancel`` handshake ends
+``rst_fab_n``           Every ``clk_fab`` register,     ``resets_fab``, during a        ``resets_fab``, an              None. The SRAM enables are
+                        with the descriptors and the    frame, with a kick in the       ``IRQ_ENABLE`` write in the     ``clk_core`` registers, which
+                        command slot (section 2.3)      slot, one held behind it and a  first fabric cycle after the    this reset does not clear, so
+                                                        write during the reset          second reset                    the frame in progress keeps
+                                                                                                                        every access (section 9.3)
+``rst_n`` (tile)        Every tile register. One        Not at the top, because the     ``power``, the hash request of  None. The tiles hold no SRAM
+                        register, ``tile_rst_n`` in     sequencer asserts it only in a  a kick written while asleep at  control, and the SRAMs and
+                        the sequencer, drives           sleep, which is taken while no  edge 16 of the wake, where the  their control stay on VDD
+                        ``rst_n`` of all eight tiles    frame or BIST run is in         tile reset ends at edge 11      (section 10.1)
+                                                        progress, and after a core      (``@first_request``). Tile
+                                                        reset. Tile testbench,          testbench, ``resets +seed=4``,
+                                                        ``resets +seed=4``, in          a beat in the first cycle
+                                                        mid-hash and mid-blend          after
+VDD_SW drop and wake    All tile state, with the        None. ``CTRL.SLEEP`` is taken   ``power``, the hash request of  None. The SRAMs and their
+(section 10.2)          clamps closed. The top and the  only while no frame or BIST     a kick written while asleep at  control are on VDD and keep
+                        SRAMs keep theirs, so the       run is in progress. ``power``   edge 16 of the wake             their state. ``power`` runs
+                        signatures survive              writes it right after a kick,   (``@first_request``)            BIST while asleep
+                                                        and the sleep follows the
+                                                        frame
+Sequencer restart       The sequencer, which starts     Only with a core reset.         ``resets_core``, the hash       ``resets_core``, edge 16
+after a core reset      with the clamps closed, the     ``power``, during power-down    request of a kick written       (``bist_reset_core``)
+(section 10.3)          tile reset asserted and         with ``pmic_sw_ack`` still 1.   during a core reset at edge 16
+                        ``pmic_sw_req`` low             ``resets_core``, during frames  of the wake
+                                                        and BIST                        (``@first_request``)
+======================  ==============================  ==============================  ==============================  ==============================
+
+BIST gives no reset. It writes every word of the six macros and makes the
+next frame a full refresh. The power sequencer gives only the tile reset.
+
 3. Frame sequence
 =================
 
