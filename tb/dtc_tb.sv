@@ -566,8 +566,8 @@ module dtc_tb;
   // A BIST run cut by a core reset, with BIST.START written again while the
   // reset is asserted. The write is held until the reset ends, and the run
   // that it starts makes the first SRAM access after the reset. Accesses
-  // are watched from the fifth edge of the reset, after the last one that
-  // the cut run may still make.
+  // are watched after the fifth edge of the reset, which follows the last
+  // one that the cut run may still make.
   task automatic do_bist_reset_core(int cycles);
     ahb_txn    first;
     ahb_txn    held;
