@@ -99,11 +99,13 @@ DR-14  minor     A gate whose enable or test enable is stuck at 1 gives       A 
                  survives every bench run, and only the power figure would    ``ce_in`` is 0, under a define that only the ECO             check under the ECO's define).
                  show it.                                                     configuration sets.                                          Planted fault
                                                                                                                                            ``sram_gate_stuck_open``.
-DR-15  minor     The specification said that every clock gate is open while   The open-in-reset rule covers the gates ahead of registers.  Bench run ``resets_core`` on    specification
-                 its domain's reset is asserted, but the macro gates are      The macro gates follow their enables and are closed in a     the ECO's patched RTL, in       closed, bench
-                 closed in a core reset, since their enables reset to 0. A    core reset (specification, sections 2.3 and 9.3).            part: its first access after    run open (see
-                 core reset alone in mid-traffic was worked and is correct,                                                                a core reset is a register      below)
-                 so the specification contradicted the design.                                                                             read.
+DR-15  minor     The specification said that every clock gate is open while   The open-in-reset rule covers the gates ahead of registers.  Bench run ``resets_core`` on    closed, bench
+                 its domain's reset is asserted, but the macro gates are      The macro gates follow their enables and are closed in a     the RTL and on the ECO's        at commit
+                 closed in a core reset, since their enables reset to 0. A    core reset (specification, sections 2.3 and 9.3).            patched RTL: a core reset in    ``c263242``
+                 core reset alone in mid-traffic was worked and is correct,                                                                mid-BIST and the first SRAM
+                 so the specification contradicted the design.                                                                             access at the earliest edge
+                                                                                                                                           after it (specification,
+                                                                                                                                           section 2.5).
 =====  ========  ===========================================================  ===========================================================  ==============================  ================
 
 The ECO's clock table (run 046) keeps each macro's clock within 2.6 ps of
@@ -113,12 +115,18 @@ six buffers removed and none moved. The bench of the ECO configuration
 passes with the SRAM model's clock-edge check, and the planted fault
 ``sram_gate_stuck_open`` fails it (run 047; run by hand, all twelve runs
 failed). For
-DR-15 the specification now states the rule, and ``resets_core`` passes on
-the patched RTL with core resets in mid-traffic, but no run makes an SRAM
-access in the first cycle after a core reset: the first access after each
-reset is a register read, and the first SRAM access follows about 21,400
-cycles later. A run with that access waits for the testbench to be
-unlocked.
+DR-15 the specification states the rule, and ``resets_core`` now cuts a
+BIST run with a core reset. A ``BIST.START`` written during that reset is
+held until the reset ends, and the run that it starts makes the first SRAM
+access after the reset. The bench finds that access in all six macros at the
+16th core edge from the first edge that samples ``pmic_sw_ack`` high, the
+earliest that the sequencer's wake allows (specification, section 2.5), as
+a write of zeros to address 0, and no access between the fifth edge of the
+reset and that edge. ``resets_core`` passes with it on the RTL and on the ECO's
+patched RTL with the SRAM model's clock-edge check (the sign-off's design
+and bench checks of both configurations at commit ``c263242``). A copy of
+the RTL whose wake ends one edge later fails it at edge 17, and a copy whose
+BIST addresses word 1 first fails it on the address.
 
 The reviewer also worked the following cases and found them sound, and they
 were worked by the review and not re-run as separate tests: a compare burst,
