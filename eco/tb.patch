@@ -51,7 +51,7 @@
      if (ce_in) begin
        if (we_in) begin
          mem[addr_in] <= stuck(number, addr_in, wd_in);
-@@ -174,13 +180,50 @@
+@@ -174,13 +180,41 @@
          if (ce_in && we_in && coupled(slot, number, addr_in, mem[addr_in], stuck(number, addr_in, wd_in))) begin
            mem[address[slot]] <= (mem[address[slot]] & ~mask[slot]) | (value[slot] & mask[slot]);
          end
@@ -82,26 +82,17 @@
 +  // ==========================================================================
 +
 +  // The clock gate must hold the clock in every functional cycle without an
-+  // access. Counting starts at the first falling edge, after which the gate's
++  // access. Checking starts at the first falling edge, after which the gate's
 +  // latch holds the enable, and skips edges while ce_in is unknown, because
-+  // both are arbitrary before reset.
-+  bit      counting_edges = 1'b0;
-+  int      idle_edges     = 0;
-+  realtime first_idle_edge;
++  // both are arbitrary before reset. The first such edge ends the run with
++  // $fatal, because an $error alone leaves the exit status at 0.
++  bit checking_edges = 1'b0;
 +
-+  always @(negedge clk) counting_edges <= 1'b1;
++  always @(negedge clk) checking_edges <= 1'b1;
 +
 +  always @(posedge clk) begin
-+    if (counting_edges && ce_in === 1'b0 && !test_mode) begin
-+      if (idle_edges == 0) first_idle_edge = $realtime;
-+      idle_edges++;
-+    end
-+  end
-+
-+  final begin
-+    if (idle_edges != 0) begin
-+      $error("%0d rising clock edges with ce_in low in functional mode, the first at %0.3f ns",
-+             idle_edges, first_idle_edge);
++    if (checking_edges && ce_in === 1'b0 && !test_mode) begin
++      $fatal(1, "%m: rising clock edge with ce_in low in functional mode at %0.3f ns", $realtime);
 +    end
 +  end
 +`endif
