@@ -75,7 +75,7 @@
       "+test=lanes",
       "+test=resets_core",
       "+test=resets_fab",
-      "+test=bist",
+      "+test=bist +test_mode_bist=1",
       "+test=power",
       "+test=coalesce",
       "+test=edges",
