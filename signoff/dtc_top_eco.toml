@@ -149,3 +149,10 @@ release = true
 name    = "sram_gate_stuck_open"
 build   = "python3 tests/faults/plant.py gate-open build/eco/rtl/dtc_sram.sv"
 fails   = "bench"
+
+# Bench: the SRAM models not told of the BIST run in test mode, so the first
+# clock edge without an access that the open gates pass ends the run
+[[fault]]
+name    = "sram_test_mode_untold"
+build   = "python3 tests/faults/plant.py test-mode-untold build/eco/tb/dtc_tb.sv"
+fails   = "bench"

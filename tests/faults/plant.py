@@ -153,12 +153,26 @@ def gate_open(text):
 
 
 # ============================================================================
+# Testbench faults
+# ============================================================================
+
+def test_mode_untold(text):
+    """The patched bench drives test_mode without setting the SRAM models' bit."""
+    changed, count = re.subn(r"^[ \t]*fakeram7_2048x39_faults::test_mode\s*=\s*value;\n", "", text, flags=re.MULTILINE)
+    if count != 1:
+        sys.exit(f"plant: the SRAM models' test mode bit set {count} times")
+    print("plant: the SRAM models are not told of test mode")
+    return changed
+
+
+# ============================================================================
 # Command line
 # ============================================================================
 
 parser = argparse.ArgumentParser()
 parser.add_argument("fault", choices=["clamp-bypass", "clamp-open", "register-unclamped", "chain-break",
-                                      "chain-reorder", "cells-slower", "tile-move", "gate-open"])
+                                      "chain-reorder", "cells-slower", "tile-move", "gate-open",
+                                      "test-mode-untold"])
 parser.add_argument("file")
 parser.add_argument("--instance", default="")
 parser.add_argument("--clamp", default="")
@@ -183,6 +197,8 @@ elif arguments.fault == "cells-slower":
     content = cells_slower(content, "L", "R")
 elif arguments.fault == "gate-open":
     content = gate_open(content)
+elif arguments.fault == "test-mode-untold":
+    content = test_mode_untold(content)
 else:
     content = tile_move(content, arguments.instance, arguments.dx, arguments.dy)
 
