@@ -194,11 +194,46 @@ eco-drc-windows: $(ECO_START).def $(ECO)/$(ECO_STAGE).def
 # Continuous integration
 # ============================================================================
 
-# The patched copy's bench with the ECO's define, and the ECO stage on the
-# routed top with its proofs and frozen start
-.PHONY: eco-bench-check eco-ci
+# The patched copy's bench with the ECO's define, its planted cases, and the
+# ECO stage on the routed top with its proofs and frozen start
+.PHONY: eco-bench-check eco-planted-check eco-ci
 eco-bench-check: eco-copy
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_eco_bench -j 4
+	@$(MAKE) --no-print-directory eco-planted-check
+
+# The BIST run with its test mode stretch, in the simulator, on copies of
+# the patched sources: unchanged, with one gate's enable tied high, and with
+# the SRAM models not told of test mode. The clean copy must pass. Each
+# planted copy must exit with a failing status, print the clock check's
+# message and not print BENCH PASS.
+ECO_PLANTED       := $(ECO_COPY)/planted
+ECO_PLANTED_CASES := none gate-open=rtl/dtc_sram.sv test-mode-untold=tb/dtc_tb.sv
+ECO_PLANTED_ARGS  := +test=bist +test_mode_bist=1
+ECO_CLOCK_MESSAGE := rising clock edge with ce_in low in functional mode
+ECO_SIM_FILES      = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	print(" ".join(d["files"] + d["bench"]["files"]))' $(ECO_DESIGN))
+
+eco-planted-check: eco-copy
+	@$(MAKE) --no-print-directory $(CHECKS)/cells/asap7_cells.v
+	@failed=0; \
+	for case in $(ECO_PLANTED_CASES); do \
+		name=$${case%%=*}; folder=$(ECO_PLANTED)/$$name; log=$$folder/bench.log; \
+		rm -rf $$folder && mkdir -p $$folder && cp -r $(ECO_COPY)/rtl $(ECO_COPY)/tb $$folder/; \
+		if [ "$$name" != none ]; then python3 tests/faults/plant.py $$name $$folder/$${case#*=}; fi; \
+		status=0; \
+		$(call simulate,dtc_tb,$(CHECKS)/cells/asap7_cells.v $(subst $(ECO_COPY)/,$$folder/,$(ECO_SIM_FILES)),$$log,\
+			1,,DTC_SRAM_CLOCK_CHECK,$(ECO_PLANTED_ARGS)) || status=$$?; \
+		grep -E 'FATAL|ce_in low|test mode|^BENCH' $$log || tail -5 $$log; \
+		if [ "$$name" = none ]; then \
+			if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "eco-planted-check: $$name passes, exit $$status"; \
+			else echo "eco-planted-check: $$name fails, exit $$status"; failed=$$((failed + 1)); fi; \
+		elif [ $$status -ne 0 ] && grep -q '$(ECO_CLOCK_MESSAGE)' $$log && ! grep -q '^BENCH PASS' $$log; then \
+			echo "eco-planted-check: $$name caught, exit $$status"; \
+		else \
+			echo "eco-planted-check: $$name not caught, exit $$status"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	test $$failed -eq 0
 
 eco-ci: eco-gates eco-synth
 	$(SIGNOFF) run $(ECO_CONFIG) --only frozen,equiv,rtl --out $(BUILD)/signoff/ci_eco_proof -j 4
