@@ -124,8 +124,16 @@ The reviewer also worked the following cases and found them sound, and they
 were worked by the review and not re-run as separate tests: a compare burst,
 back-to-back coalescer reads and March C- each getting their edge, a BIST
 command during a frame, the SRAM fault runs, the change to the soft-upset
-test, a fabric reset alone, scan shift and capture with the gate's test pin
-on ``test_mode``, a four-state start, sleep and wake with clamped tile
+test, a fabric reset alone, scan shift with the gate's test pin on
+``test_mode``, a four-state start, sleep and wake with clamped tile
 outputs, the power arithmetic (104.1 mW less 17.1 mW gives about 87 mW
 against the ECO's target of 90 mW), and the size of the ECO (about 6 cells
 and 19 nets before any repair).
+
+Capture with the gate's test pin on ``test_mode`` is run since release 1.3.
+The bench of the ECO configuration holds ``test_mode`` at 1, with
+``scan_en`` at 0, through the first BIST run of its ``bist`` run and the
+register accesses around it. Every macro's clock then runs on edges
+without an access, and the run passes. With the SRAM models not told of
+test mode the same run fails at the first such edge (planted fault
+``sram_test_mode_untold``).
