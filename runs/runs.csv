@@ -75,4 +75,4 @@ dtc_tile,048,release,30.6,0.0,14.9,0,0,2417.0,1568,5a4a87d,048_release.rst
 dtc_top,048,signoff,46.1,0.0,12.9,0,0,4400.3,2526,5a4a87d,048_release.rst
 dtc_top_eco,048,release,45.7,0.0,12.9,0,0,4402.6,2526,5a4a87d,048_release.rst
 dtc_top_eco,049,hold buffers,,,12.9,,,,2526,5a4a87d,049_hold_buffers.rst
-dtc_tile,050,bench,,,,,,,,87de468,050_bench.rst
+dtc_tile,050,bench,,,,,,,,87de468,050_tile_bench.rst
