@@ -499,6 +499,79 @@ module dtc_tb;
   end
 
   // ==========================================================================
+  // Stored signature words
+  // ==========================================================================
+
+  // The words that a frame's compare wrote are checked when the frame ends,
+  // in all six macros at two screen tiles: the first of the panel, and one
+  // that moves with the frame number. The signature, the valid bit and the
+  // parity bits follow from the frame's content and descriptors. The dirty
+  // bit is checked only through its parity, since the windows show it.
+  frame_content signature_request = null;
+
+  initial fakeram7_2048x39_faults::recording = 1'b1;
+
+  always @(negedge clk_core) begin
+    if (u_fetch.current != signature_request) begin
+      signature_request = u_fetch.current;
+      fakeram7_2048x39_faults::stamp = (signature_request != null) ? signature_request.number : 0;
+    end
+  end
+
+  function automatic bit [31:0] tile_signature(frame_content f, int l, int tx, int ty);
+    bit [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int y = TILE * ty; y < TILE * (ty + 1); y++) begin
+      for (int x = TILE * tx; x < TILE * (tx + 1); x++) crc = crc_update(crc, f.pixel(l, x, y));
+    end
+    return crc ^ 32'hFFFF_FFFF;
+  endfunction
+
+  function automatic bit tile_covered(frame_content f, int l, int tx, int ty);
+    return f.enable[l] && f.w[l] > 0 && f.h[l] > 0 &&
+           f.x0[l] < TILE * (tx + 1) && f.x0[l] + f.w[l] > TILE * tx &&
+           f.y0[l] < TILE * (ty + 1) && f.y0[l] + f.h[l] > TILE * ty;
+  endfunction
+
+  function automatic void check_signature_word(frame_content f, int tx, int ty);
+    int          address;
+    logic [38:0] word;
+    bit [31:0]   signature;
+    bit          covered;
+    bit          word_ok;
+    address = ty * PANEL_COLUMNS + tx;
+    for (int m = 0; m < LAYER_COUNT; m++) begin
+      if (fakeram7_2048x39_faults::written_stamp[m][address] != f.number) begin
+        // A later hash pass may have written the word again.
+        if (u_fetch.current == f) begin
+          bench_fail($sformatf("frame %0d: SRAM %0d word %0d (tx %0d, ty %0d) was not written in the frame's compare",
+                               f.number, m, address, tx, ty));
+        end
+        continue;
+      end
+      word      = fakeram7_2048x39_faults::written[m][address];
+      signature = tile_signature(f, m, tx, ty);
+      covered   = tile_covered(f, m, tx, ty);
+      word_ok   = !$isunknown(word) && word[31:0] == signature && word[32] == covered &&
+                  word[38] == (word[32] ^ word[33]);
+      for (int b = 0; b < 4; b++) if (word[34 + b] !== ^signature[8*b +: 8]) word_ok = 1'b0;
+      if (!word_ok) begin
+        bench_fail($sformatf("frame %0d: SRAM %0d word %0d (tx %0d, ty %0d) written as %010h, expected signature %08h, valid %0b and even parity",
+                             f.number, m, address, tx, ty, word, signature, covered));
+      end
+    end
+  endfunction
+
+  function automatic void check_signature_words(frame_content f);
+    int cells;
+    int index;
+    cells = ceil_div(f.width, TILE) * ceil_div(f.height, TILE);
+    index = (f.number * 37 + 11) % cells;
+    check_signature_word(f, 0, 0);
+    if (index != 0) check_signature_word(f, index % ceil_div(f.width, TILE), index / ceil_div(f.width, TILE));
+  endfunction
+
+  // ==========================================================================
   // Register access
   // ==========================================================================
 
@@ -705,6 +778,7 @@ module dtc_tb;
       end
     end
 
+    check_signature_words(f);
     if (number == measure_frame) report_figures(f);
   endtask
 

@@ -123,6 +123,26 @@ package fakeram7_2048x39_faults;
     end
   endfunction
 
+  // ==========================================================================
+  // Written words
+  // ==========================================================================
+
+  // With recording set, the model keeps the first word written to each
+  // address under each stamp, as the macro's write port saw it. The
+  // testbench sets a new stamp for each hash pass, so a later write under the
+  // same stamp, such as one of a BIST run, leaves the record alone.
+  bit          recording                 = 1'b0;
+  int          stamp                     = 0;
+  logic [38:0] written       [10][2048];
+  int          written_stamp [10][2048]  = '{default: '{default: -1}};
+
+  function automatic void record_write(int macro_number, logic [10:0] word_address, logic [38:0] data);
+    if (macro_number < 0 || macro_number > 9 || $isunknown(word_address)) return;
+    if (written_stamp[macro_number][int'(word_address)] == stamp) return;
+    written[macro_number][int'(word_address)]       = data;
+    written_stamp[macro_number][int'(word_address)] = stamp;
+  endfunction
+
   function automatic bit coupled(int slot, int macro_number, logic [10:0] word_address, logic [38:0] old_word,
                                  logic [38:0] new_word);
     return slot_armed[slot] && kind[slot] == KIND_COUPLED && macro[slot] == macro_number &&
@@ -167,6 +187,7 @@ module fakeram7_2048x39 (
     end
 
     if (counting && ce_in === 1'b1) count_access(number, addr_in, we_in);
+    if (recording && ce_in === 1'b1 && we_in === 1'b1) record_write(number, addr_in, wd_in);
 
     // Faults that reach other words
     if (armed != 0) begin
