@@ -74,3 +74,4 @@ dtc_top_eco,047,signoff,45.7,0.0,12.9,0,0,4402.6,2526,61e08df,047_eco_signoff.rs
 dtc_tile,048,release,30.6,0.0,14.9,0,0,2417.0,1568,5a4a87d,048_release.rst
 dtc_top,048,signoff,46.1,0.0,12.9,0,0,4400.3,2526,5a4a87d,048_release.rst
 dtc_top_eco,048,release,45.7,0.0,12.9,0,0,4402.6,2526,5a4a87d,048_release.rst
+dtc_top,050,bench,,,,,,,,c42bf05,050_top_mutants.rst
