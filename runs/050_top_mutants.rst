@@ -42,8 +42,11 @@ and a scratch copy of the compare unit that drops the write-back of
 
     BENCH FAIL at 40055.732 ns: frame 1: SRAM 3 word 0 (tx 0, ty 0) was not written in the frame's compare
 
-The four-state simulation of the routed netlist in section 3 runs the same
-testbench, and its bench part passed there with the new check
+The check also runs on netlists. ``signoff run signoff/dtc_top.toml
+--only gatesim -j 4`` on copies of the build's synthesized netlist and
+routed layout passed all twelve runs on both, from the random and all-ones
+starts (``PASS gatesim 24 of 24 items passed, 268 s``), and the four-state
+simulation of the routed netlist in section 3 passed its bench part
 (``BENCH PASS``).
 
 2. Runs
@@ -164,7 +167,8 @@ The same netlist unchanged passes the build's own four-state run
   monitors, not on a formal proof with the port rules as constraints.
 * The stored dirty bit is checked only through its parity, and the
   signature words of two screen tiles a frame, not of the whole panel.
-* The tile testbench was not run on mutant 8.
+* The tile testbench was not run on mutant 8, and coverage was not rerun,
+  since the testbench change adds no stimulus.
 * The reset value of ``west_req_y1``, a survivor at release 1.0, is not in
   this draw. The interface specification (section 1.2) defines the request
   fields only while ``west_req_valid`` is 1, so no check of them while it is
