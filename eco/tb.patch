@@ -17,7 +17,7 @@
      .scan_in         ({SCAN_PORTS{1'b0}}),
      .scan_out        (scan_out)
    );
-@@ -1326,6 +1327,69 @@
+@@ -1514,6 +1515,69 @@
    endtask
  
    // ==========================================================================
@@ -87,7 +87,7 @@
    // Register checks
    // ==========================================================================
  
-@@ -1708,7 +1772,7 @@
+@@ -1904,7 +1968,7 @@
        end
        "reset_core":      do_reset_core();
        "reset_fab":       do_reset_fab();
@@ -130,7 +130,7 @@
          return 1'b1;
        end
      end
-@@ -158,7 +165,7 @@
+@@ -206,7 +213,7 @@
      if (number >= 0) present[number] = 1'b1;
    end
  
@@ -139,7 +139,7 @@
      if (ce_in) begin
        if (we_in) begin
          mem[addr_in] <= stuck(number, addr_in, wd_in);
-@@ -174,13 +181,42 @@
+@@ -224,13 +231,42 @@
          if (ce_in && we_in && coupled(slot, number, addr_in, mem[addr_in], stuck(number, addr_in, wd_in))) begin
            mem[address[slot]] <= (mem[address[slot]] & ~mask[slot]) | (value[slot] & mask[slot]);
          end
