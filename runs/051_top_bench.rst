@@ -1,6 +1,6 @@
-=========================================
-Run 051: the top's surviving mutants
-=========================================
+==========================================================
+Run 051: top testbench, resets and the surviving mutants
+==========================================================
 
 At release 1.2 six mutants of the top's draw survived the top testbench,
 three of all modules (8, 13 and 14) and three of control logic (91, 105 and
@@ -160,6 +160,18 @@ clamp, fails on 14::
 The same netlist unchanged passes the build's own four-state run
 (``FOUR-STATE PASS``). Neither own check counts in the sign-off's draw.
 
+Mutant 8 lies in the tile's RTL. It was applied by hand to a scratch copy
+(the ``east_valid`` register cleared in every cycle without ``run``) and
+the tile testbench run on it in the simulator. The tile's own port shows
+it, since section 4.1 has every stage hold while ``run`` is 0. Three of the
+five runs fail::
+
+    test=blend +seed=2   BENCH FAIL at 3818.480 ns: blend pass: east_valid 0, expected 1
+    test=passes +seed=3  BENCH FAIL at 27.376 ns: blend pass: east_valid 0, expected 1
+    test=resets +seed=4  BENCH FAIL at 38.704 ns: blend pass: east_valid 0, expected 1
+
+The workload and hash runs pass, since they do not stall the blend pass.
+
 4. Not checked
 ==============
 
@@ -167,9 +179,68 @@ The same netlist unchanged passes the build's own four-state run
   monitors, not on a formal proof with the port rules as constraints.
 * The stored dirty bit is checked only through its parity, and the
   signature words of two screen tiles a frame, not of the whole panel.
-* The tile testbench was not run on mutant 8, and coverage was not rerun,
-  since the testbench change adds no stimulus.
+* Coverage was not rerun on the signature check's branch alone, since that
+  change adds no stimulus. The merged testbench's coverage is that of the
+  release run (run 052).
 * The reset value of ``west_req_y1``, a survivor at release 1.0, is not in
   this draw. The interface specification (section 1.2) defines the request
   fields only while ``west_req_valid`` is 1, so no check of them while it is
   0 was added.
+
+5. Resets and the ECO's bench
+=============================
+
+The same testbench gained the reset cases of specification section 2.5 in
+two existing runs. ``resets_core`` adds ``bist_reset_core``, a BIST run cut
+by a core reset with ``BIST.START`` written again during the reset, and
+checks that each macro's first access after it is the write of an all-zero
+word to address 0 at edge 16, counted from the first core edge that samples
+``pmic_sw_ack`` high. ``@first_request`` holds the first hash request after
+a wake to the same edge, after the core reset of ``resets_core`` and after
+the wake from sleep of ``power``. The checks failed on three scratch copies
+of the RTL: a wake that ends one edge later (``first access of SRAM 0 ...
+edge 17 ..., expected edge 16``), BIST addressing ``address ^ 1`` (``a
+write of 0000000000 at address 001, expected a write of 0 at address 0``)
+and a BIST whose busy and running registers are not reset. This is the run
+that DR-15 of the release 1.2 review asked for, and it passes on the RTL
+and on the ECO's patched RTL with the SRAM clock check on.
+
+The ECO's patch of the testbench (``eco/tb.patch``) now ends the run with
+``$fatal`` at the first rising clock edge with ``ce_in`` low in the
+functional mode, so that the run exits with a failing status, and holds
+``test_mode`` at 1 with ``scan_en`` at 0 through the first BIST run of the
+``bist`` run (``+test_mode_bist=1`` in the ECO's design file). Each macro's
+clock took 228 edges without an access in that stretch, and the run
+passes, so the check's test-mode exemption is used. The planted fault
+``sram_test_mode_untold`` of the ECO's sign-off drives ``test_mode``
+without telling the SRAM models, and the ``bist`` run then fails at the
+first edge of the stretch (25,465 ns). ``make eco-planted-check``, part of
+``eco-bench-check`` in CI, runs that run in the simulator on the clean
+copy, which must pass, and on the stuck-open gate and the untold case,
+which must each exit with a failing status, print the check's message and
+not print BENCH PASS. With the old ``$error`` in place of ``$fatal`` the
+stuck-open gate's run printed BENCH PASS, and the check failed.
+
+6. Survivors by level
+=====================
+
+The survivors of each level's draw before and after are given in the
+following table. Before is the release 1.2 run (run 048), after is this
+record's runs, and the release run of release 1.3 repeats them.
+
+==================  ==============================  ==============================  =====================================================
+Level               Survivors at release 1.2        Survivors now                   Answer
+==================  ==============================  ==============================  =====================================================
+Tile, all           24                              none                            24 caught by hash passes that start on either bank
+                                                                                    (run 050)
+Tile, control       103                             103                             equivalent under the reset length of section 2.3
+                                                                                    (run 050)
+Top, all            8, 13, 14                       8, 14                           13 caught by the stored signature check. 8 and 14
+                                                                                    equivalent at the top's ports (section 3); the tile
+                                                                                    testbench catches 8, the four-state check 14
+Top, control        91, 105, 110                    91, 105, 110                    equivalent at the ports (section 3); the tiles-off
+                                                                                    check catches 91
+ECO, all            8, 13, 14                       8, 14                           as the top
+ECO, control        91, 105, 109                    91, 105, 109                    as the top
+==================  ==============================  ==============================  =====================================================
+
