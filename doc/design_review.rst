@@ -126,7 +126,9 @@ reset and that edge. ``resets_core`` passes with it on the RTL and on the ECO's
 patched RTL with the SRAM model's clock-edge check (the sign-off's design
 and bench checks of both configurations at commit ``c263242``). A copy of
 the RTL whose wake ends one edge later fails it at edge 17, and a copy whose
-BIST addresses word 1 first fails it on the address.
+BIST addresses word 1 first fails it on the address. The release 1.3 run
+(run 052) passed it again in the whole and release runs of release 1.1's
+top and of the ECO.
 
 The reviewer also worked the following cases and found them sound, and they
 were worked by the review and not re-run as separate tests: a compare burst,

@@ -77,3 +77,6 @@ dtc_top_eco,048,release,45.7,0.0,12.9,0,0,4402.6,2526,5a4a87d,048_release.rst
 dtc_top_eco,049,hold buffers,,,12.9,,,,2526,5a4a87d,049_hold_buffers.rst
 dtc_tile,050,bench,,,,,,,,87de468,050_tile_bench.rst
 dtc_top,051,bench,,,,,,,,c42bf05,051_top_bench.rst
+dtc_tile,052,release,30.6,0.0,14.9,0,0,2417.0,1568,083770f,052_release.rst
+dtc_top,052,release,46.1,0.0,12.9,0,0,4400.3,2526,083770f,052_release.rst
+dtc_top_eco,052,release,45.7,0.0,12.9,0,0,4402.6,2526,083770f,052_release.rst
