@@ -26,14 +26,20 @@ set block [ord::get_db_block]
 # Instances by kind
 # ============================================================================
 
+# Spare flops have their clock, data and scan pins tied low, no reset and
+# no load, so they stay unknown from start to end. They are left out by
+# name, and listed.
 set registers {}
+set spares    {}
 set clamps    {}
 set tiles     {}
 set srams     {}
 foreach inst [$block getInsts] {
     set name   [plain [$inst getName]]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF)} $master]} {
+    if {[regexp {^(SDF|DFF)} $master] && [string match spare_* $name]} {
+        lappend spares $name
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
         if {[$inst findITerm QN] eq "NULL"} {
             puts "four_state: register $name ($master) has no QN pin"
             exit 1
@@ -67,6 +73,8 @@ set text [read $channel]
 close $channel
 set tile_flops [regexp -all -inline -line {^\s*(?:SDF|DFF)\w+\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $text]
 set tile_flops [lmap {match name} $tile_flops { string trimleft $name \\ }]
+set tile_spares [lsearch -all -inline -glob $tile_flops spare_*]
+set tile_flops  [lsearch -all -inline -not -glob $tile_flops spare_*]
 unset text
 if {![llength $tile_flops]} {
     puts "four_state: no flops found in $::env(TILE_NETLIST)"
@@ -155,4 +163,6 @@ puts $include "endfunction"
 close $include
 
 puts "four_state: [llength $registers] registers, [llength $clamps] clamps, [llength $srams] SRAMs"
+puts "four_state: [llength $spares] top spare flops left out: [join [lsort $spares] {, }]"
+puts "four_state: [llength $tile_spares] tile spare flops left out: [join [lsort $tile_spares] {, }]"
 puts "four_state: [llength $tiles] tiles of [llength $tile_flops] flops, with outputs [join $tile_ports {, }]"

@@ -25,9 +25,10 @@ CHECK_TOP_SPEF    ?= $(CHECK_TOP)/$(CHECK_TOP_STAGE).spef
 CHECK_TOP_REPORT  ?= $(CHECK_TOP)/reports/$(CHECK_TOP_STAGE).txt
 
 # The tile's final layout and its sign-off run
-CHECK_TILE_NETLIST ?= $(CHECK_TILE)/$(TILE_LAST_STAGE).v
-CHECK_TILE_DEF     ?= $(CHECK_TILE)/$(TILE_LAST_STAGE).def
-CHECK_TILE_SPEF    ?= $(CHECK_TILE)/$(TILE_LAST_STAGE).spef
+CHECK_TILE_STAGE   ?= $(TILE_LAST_STAGE)
+CHECK_TILE_NETLIST ?= $(CHECK_TILE)/$(CHECK_TILE_STAGE).v
+CHECK_TILE_DEF     ?= $(CHECK_TILE)/$(CHECK_TILE_STAGE).def
+CHECK_TILE_SPEF    ?= $(CHECK_TILE)/$(CHECK_TILE_STAGE).spef
 CHECK_TILE_RUN     ?= $(BUILD)/signoff/dtc_tile
 
 CHECK_SRAM_LEF  := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
@@ -94,7 +95,9 @@ check-clamps:
 SCAN := $(CHECKS)/scan_shift
 
 # The netlists as stitched, before the clock tree, routing and any ECO
-CHECK_TILE_STITCHED ?= $(CHECK_TILE)/3_3_place.v
+CHECK_TILE_START    ?= $(CHECK_TILE)
+CHECK_TILE_STITCHED ?= $(CHECK_TILE_START)/3_3_place.v
+CHECK_TILE_CHAINS   ?= $(CHECK_TILE_START)/reports/scan_chains.txt
 CHECK_TOP_START     ?= $(CHECK_TOP)
 CHECK_TOP_STITCHED  ?= $(CHECK_TOP_START)/3_3_place.v
 CHECK_TOP_CHAINS    ?= $(CHECK_TOP_START)/reports/scan_chains.txt
@@ -112,9 +115,9 @@ scan_check = grep -q '^SCAN PASS' $(1)/simulation.log || { tail -30 $(1)/simulat
 scan-shift-tile: $(CHECKS)/cells/asap7_cells.v
 	@rm -rf $(SCAN)/tile
 	@mkdir -p $(SCAN)/tile/stitched
-	@$(call need,$(CHECK_TILE_NETLIST) $(CHECK_TILE_STITCHED) $(CHECK_TILE)/reports/scan_chains.txt)
-	@$(call scan_trace,dtc_tile,$(CHECK_TILE_STITCHED),,$(CHECK_TILE)/reports/scan_chains.txt,$(SCAN)/tile/stitched)
-	@$(call scan_trace,dtc_tile,$(CHECK_TILE_NETLIST),,$(CHECK_TILE)/reports/scan_chains.txt,$(SCAN)/tile,$(SCAN)/tile/stitched/order.txt)
+	@$(call need,$(CHECK_TILE_NETLIST) $(CHECK_TILE_STITCHED) $(CHECK_TILE_CHAINS))
+	@$(call scan_trace,dtc_tile,$(CHECK_TILE_STITCHED),,$(CHECK_TILE_CHAINS),$(SCAN)/tile/stitched)
+	@$(call scan_trace,dtc_tile,$(CHECK_TILE_NETLIST),,$(CHECK_TILE_CHAINS),$(SCAN)/tile,$(SCAN)/tile/stitched/order.txt)
 	@$(call simulate,scan_shift_tb,tests/netlist/scan_shift_tb.sv $(CHECKS)/cells/asap7_cells.v $(CHECK_TILE_NETLIST),\
 		$(SCAN)/tile/simulation.log,$(CHECK_SEED),$(SCAN)/tile) \
 		|| { tail -30 $(SCAN)/tile/simulation.log; exit 1; }
@@ -151,6 +154,7 @@ four-state: $(CHECKS)/cells/asap7_cells.v
 	@$(CHECK_LAYOUT) NETLIST=$(CHECK_TOP_NETLIST) TILE_NETLIST=$(CHECK_TILE_NETLIST) MACRO_LEFS="$(CHECK_TOP_LEFS)" \
 		INCLUDE=$(FOUR_STATE)/four_state.svh $(call openroad,scripts/four_state.tcl,$(FOUR_STATE)/four_state.log) \
 		|| { tail -20 $(FOUR_STATE)/four_state.log; exit 1; }
+	@grep 'spare flops left out' $(FOUR_STATE)/four_state.log
 	@$(call simulate,dtc_tb four_state_monitor,$(FOUR_STATE_BENCH) tests/netlist/four_state_monitor.sv \
 		$(CHECKS)/cells/asap7_cells.v $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(FOUR_STATE)/simulation.log,\
 		$(CHECK_SEED),$(FOUR_STATE),,+test=four_state) || { tail -30 $(FOUR_STATE)/simulation.log; exit 1; }
