@@ -214,8 +214,11 @@ Field                        Meaning
 carried by the status handshake, and lag it by at most 40 core cycles and 10
 fabric cycles. Each IRQ_STATUS bit is set when the snapshot shows the event,
 and a write of 1 clears it. When an event and the clearing write meet in one
-cycle, the event wins. ``irq`` is the OR of IRQ_STATUS and IRQ_ENABLE, bit by
-bit, from a register.
+cycle, the event wins. ``irq`` is the OR of the five bits of
+``IRQ_STATUS`` AND ``IRQ_ENABLE``, the bitwise AND of the two registers,
+taken by a ``clk_fab`` register. It is therefore 1 while any event bit is
+set with its enable bit, one fabric cycle after the two registers show it,
+and a fabric reset clears it.
 
 3. Commands
 ===========
