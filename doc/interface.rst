@@ -6,10 +6,13 @@ This document gives what is seen at the ports and registers of ``dtc_top``
 and of the tile partition ``dtc_tile``. Sizes and rules that it does not
 repeat are in the specification.
 
-It holds for release 1.2 as for release 1.1. Release 1.2 gates the clock of
-each SRAM macro in the top (section 9.3 of the specification), and adds no
-port, register, field or command and changes no timing, ordering or reset
-value seen at the ports, so ``ID`` still reads 0x44544301.
+It holds for releases 1.1 to 1.4. Release 1.2 gates the clock of each SRAM
+macro in the top (section 9.3 of the specification), and release 1.4 adds
+spare cells that connect to nothing (section 12.4 of the specification).
+Neither adds a port, register, field or command, or changes a timing,
+ordering or reset value seen at the ports. Metal revisions change only the
+value read from ``ID`` (section 2.2), which is 0x44544301 on the base
+layers and 0x44544302 from revision 02.
 
 1. Top ports
 ============
@@ -155,7 +158,7 @@ The registers are listed in the following table. Offsets are byte addresses.
 =========  ===============  ======  ===========  ============================================
 Offset     Name             Access  Reset        Fields
 =========  ===============  ======  ===========  ============================================
-0x000      ``ID``           RO      0x44544301   Block identity and version
+0x000      ``ID``           RO      see 2.2      [31:8] block identity, [7:0] metal revision
 0x004      ``CTRL``         WO      0            [0] KICK, [1] FULL, [2] SLEEP, [3] WAKE
 0x008      ``STATUS``       RO      see 2.2      [0] BUSY, [1] CMD_PENDING, [2] CORE_RESET,
                                                  [5:4] POWER, [6] BIST_BUSY
@@ -183,6 +186,10 @@ The fields are described in the following table.
 ===========================  ==============================================================
 Field                        Meaning
 ===========================  ==============================================================
+``ID``                       0x44544301 on the base layers of release 1.4 and in every
+                             earlier release, 0x44544302 from metal revision 02. [7:0] is
+                             the metal revision, stepped by each revision, and [31:8] is
+                             always 0x445443
 ``CTRL.KICK``                Command: run one frame with the panel and descriptors as they
                              are at this write. ``CTRL.FULL`` with it forces a full refresh
 ``CTRL.SLEEP``               Command: turn VDD_SW off after the work taken before it

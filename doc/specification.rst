@@ -830,6 +830,125 @@ Tile      49.572 x 74.520         3,694.1            3,695
 Top       163.296 x 673.920       110,048            110,050
 ========  ======================  =================  ======================
 
+12.4 Spare cells
+----------------
+
+From release 1.4 both levels hold spare cells, so that a logic fix can be
+made in metal alone on base layers that are already made. Each level gets
+them in a spare stage of its own on its routed database, the tile's final
+database and the top of release 1.2, under the ECO rule of section 9.3.
+Neither level is rebuilt. The stage removes fill cells, places the spare
+clusters in the gaps, ties the spare inputs, routes the tie nets and fills
+again. No other cell is moved, removed or resized and no existing net is
+rerouted.
+
+A cluster holds the 15 RVT cells of the following table. Every spare input
+is tied to the TIELO of its own cluster, and every spare output is left
+open.
+
+==================  =====  ====================================================
+Cell                Count  Connection in the base layers
+==================  =====  ====================================================
+Inverter            2      Input on the cluster's TIELO, output open
+Buffer              2      Input on the cluster's TIELO, output open
+NAND2               2      Inputs on the cluster's TIELO, output open
+NOR2                2      Inputs on the cluster's TIELO, output open
+AND2                1      Inputs on the cluster's TIELO, output open
+OR2                 1      Inputs on the cluster's TIELO, output open
+XOR2                1      Inputs on the cluster's TIELO, output open
+AO22                1      Inputs on the cluster's TIELO, output open. A
+                           2:1 multiplexer by metal
+Scan flop           1      SI, SE, D and clock on the cluster's TIELO, QN open
+TIELO               1      Drives every spare input of the cluster
+TIEHI               1      Output open
+==================  =====  ====================================================
+
+Spare instances are named ``spare_*``. They carry no clock, sit on no scan
+chain and have no reset. Tile spares are on VDD_SW with the tile and top
+spares on VDD, so a top spare can take a tile output only behind its clamp,
+which the clamp check enforces.
+
+Spares and ties connect to nothing that the design uses, so no timing path
+changes. The spare stage of each level must keep setup, hold, power and
+static drop within the sign-off's 2% record of its start, and must also meet
+the release goals as absolute figures: setup at least +20 ps and hold at
+least +10 ps at both levels, and top power at most 90 mW on the blend
+workload. Every row stays filled, with its taps. The unclocked spare flops
+stay unknown from start to end of a four-state simulation, so the
+four-state check leaves out the ``spare_*`` instances by name, and nothing
+else.
+
+The rules for count and placement are given in the following table.
+
+===================================  ===============  ============================
+Rule                                 Tile             Top
+===================================  ===============  ============================
+Spare cells, of the level's placed   1% at least      1% at least
+logic cells
+Distance from every register to the  20 um at most    25 um at most, the north
+nearest cluster                                       block of AHB registers and
+                                                      sequencer included
+Clusters within 25 um of             Not applicable   2 at least
+``dtc_ahb_regs``
+===================================  ===============  ============================
+
+The tile holds 15,158 placed cells without fill and taps (run 043), so it
+needs at least 152 spare cells, or 11 clusters. The distance rule alone asks
+for fewer, since a 2 x 3 grid over the 49.572 x 74.520 um tile puts every
+point within 17.6 um of a cluster centre. The clusters therefore stand on a
+grid of 3 columns and 4 rows, whose cells of 16.5 x 18.6 um are nearly
+square. The farthest point of a grid cell from its centre is a corner, at
+the distance
+
+    d = sqrt(8.26^2 + 9.32^2) = 12.5 um
+
+which leaves 7.5 um of the 20 um rule for a cluster that is placed off its
+grid point, in the nearest gap of fill. A 2 x 6 grid of the same count
+reaches 13.9 um. The tile's figures are given in the following table.
+
+=========================================  ==================
+Figure                                     Tile
+=========================================  ==================
+Placed logic cells (run 043)               15,158
+Grid, columns x rows                       3 x 4
+Pitch                                      16.5 x 18.6 um
+Clusters                                   12
+Spare cells                                180 (1.19%)
+Farthest point from a cluster centre       12.5 um
+=========================================  ==================
+
+.. top spare grid
+
+A spare flop that a metal fix uses must join the scan chain of its clock
+domain, and it is stitched in by metal alone. Its SI takes the previous bit
+of the chain, its SE the chain's ``scan_en`` net and its clock pin the
+domain's clock net, and its QN output drives the SI of the next bit. The
+kit's scan flop has only the QN output, so the bits after it are inverted,
+and the chain's expected shift pattern must follow that inversion. The
+chain grows by one flop.
+
+12.5 Metal revisions
+--------------------
+
+``ID[7:0]`` is the metal revision. It reads 0x01 on the base layers of
+release 1.4, the value of every release so far, and is stepped by each metal
+revision. ``ID[31:8]`` reads 0x445443 in every revision. Every metal
+revision must fit wafers made on release 1.4's base layers, so the release
+run holds the spare tile and the spare top to release 1.4's layouts, byte
+for byte.
+
+Revision 02 reads ``ID`` as 0x44544302 and changes nothing else. It works on
+the spare top's database and changes metal and vias only. Spare gates and tie
+outputs near ``dtc_ahb_regs`` are reconnected to make the new read value,
+with no cell added, removed, moved or resized and the fill untouched. ``ID``
+is read through the AHB read multiplexer on ``clk_fab`` (1,876 ps), so the
+new gates sit on paths with ample slack. The revision reroutes at most 20
+nets and must meet setup of +20 ps and hold of +10 ps at sign-off, and a top
+power of at most 90 mW on the blend workload. The RTL change (``ID_VALUE``
+in ``dtc_ahb_regs``) and the testbench's expected ``ID`` are patches in
+``eco/``, applied to a copy after release 1.2's patch. The patched copy is
+synthesized for the equivalence proof only. The tile is not changed.
+
 13. Timing budgets
 ==================
 
