@@ -147,3 +147,71 @@ register accesses around it. Every macro's clock then runs on edges
 without an access, and the run passes. With the SRAM models not told of
 test mode the same run fails at the first such edge (planted fault
 ``sram_test_mode_untold``).
+
+4. Release 1.4 review
+=====================
+
+The review of the spare cells and metal revision 02 of release 1.4
+(specification, sections 12.4 and 12.5) worked cases by reading and
+arithmetic across ordinary operation, limits, mode changes and the budgets.
+It numbers its findings from DR-16, and they are distinct from the earlier
+DR-16 of section 1, so the text refers to them as, for example, DR-16 of the
+release 1.4 review. The findings are listed in the following table with the
+runs that cover them. A finding stays open until its run has passed.
+
+=====  ========  ===========================================================  ===========================================================  ==============================  ================
+ID     Severity  Failing case                                                 Fix                                                          Covered by                      Status
+=====  ========  ===========================================================  ===========================================================  ==============================  ================
+DR-16  serious   The project's DRC check of the windows that the sign-off     The allowed rules are those that the sign-off's own drc      The check run on each released  open, run 053
+                 does not draw took its allowed stock rules from the markers  runs count as stock markers, as their reports list them, or  layout (run 053 for the
+                 that it found on the tile under review. The sign-off draws   else those of a stock block of the platform checked whole    layouts of release 1.3). A
+                 36 of the tile's 40 windows, so a marker of a non-stock      by the same script. They are never taken from a layout       planted marker of a non-stock
+                 rule from the tie routing in one of the other four passes    under review.                                                rule in an undrawn window,
+                 the tile's sign-off. The check then finds it on the tile                                                                  seen to fail it.
+                 and counts it as stock, and it passes in all eight tiles
+                 and in every top window left to the check.
+DR-17  serious   The 25 um rule for top spares named four regions of the top  A cluster within 25 um of every top register, the north      The spare distance figures of   open, runs 054
+                 and left out the north block, which holds ``dtc_ahb_regs``   block included, and at least two clusters within 25 um of    both levels (runs 054 and       to 056
+                 and the read data of ``ID`` that revision 02 changes. Had    ``dtc_ahb_regs`` (specification, section 12.4).              055). Revision 02's list of
+                 synthesis folded the ``ID`` constant, the fix would need an                                                               the spare cells that it used,
+                 ``ID`` read decode of about 5 gates and an OR2 and an AND2                                                                with their distance to the
+                 with an inverter, 8 to 10 gates, against the 2 NOR2 and 1                                                                 gates that they replace or
+                 AND2 of a cluster.                                                                                                        join (run 056).
+DR-18  serious   The release run held only release 1.2's layouts byte for     From release 1.4 on the release run also holds the spare     The layout sums step of the     open, run 057
+                 byte. A rebuild of the spare top that placed one fill cell   tile and the spare top to release 1.4's layouts              release run, with release
+                 differently would pass, and so would the next metal          (specification, section 12.5).                               1.4's sums committed, and a
+                 revision's base layers check against the spare top rebuilt                                                                flipped byte seen to fail it
+                 in the same run, although its metal would no longer fit                                                                   (run 057).
+                 wafers made on release 1.4's base layers. Time stamps in
+                 the GDS were also expected to break the byte check, but run
+                 052 held all six files byte for byte, so that part does not
+                 apply.
+DR-19  minor     The spare stages were held only to the sign-off's 2% record  Both spare configurations also carry the release bars as     The goals of both spare         open, run 057
+                 of their start (18.9 ps of slack, 2% of power). A start at   absolute goals: setup at least +20 ps, hold at least +10 ps  configurations in their whole
+                 hold +11 ps could pass as a spare top at +3 ps, or 88.5 mW   and top power at most 90 mW (specification, section 12.4).   and release runs (run 057).
+                 as 90.2 mW. Revision 02 adds, moves and resizes no cell and
+                 reroutes at most 20 nets, so it could win back neither hold
+                 nor power.
+DR-20  minor     The top's spare flops are VDD registers with the clock tied  The four-state check leaves out the ``spare_*`` instances    The four-state run on revision  open, run 057
+                 and no reset, so they are unknown from start to end of the   by name, with that reason, and nothing else (specification,  02's netlist, and its list of
+                 four-state simulation of the exit criteria, and the check    section 12.4).                                               excluded instances (run 057).
+                 that no always-on register goes unknown would flag every
+                 one.
+=====  ========  ===========================================================  ===========================================================  ==============================  ================
+
+The reviewer also worked the following cases and found them sound:
+
+* A 3 x 4 grid of clusters in the tile, whose 180 cells are 1.47% of its
+  12,282 synthesized cells.
+* The frozen tables against the sign-off's meanings, with fill removal
+  excepted under placement, spare flops under clock tree and logic, base
+  layers covering fill and the cell figures at 0.
+* A tied spare flop joining a chain by metal, with the bits after it
+  inverted, since the scan flop has only QN.
+* Tile spares staying in the VDD_SW domain, and top spares used only behind
+  a clamp, which the clamp check enforces.
+* A metal fix in the tile, which reaches all eight copies through the one
+  master.
+* Revision 02 staying on ``clk_fab`` at 1,876 ps.
+* The spares' leakage, negligible against 90 mW and the static drop.
+* The window arithmetic, which covers every window of the die.
