@@ -1,0 +1,394 @@
+========================
+Oamaru-DTC Release Notes
+========================
+
+A release of Oamaru-DTC is a commit whose release run, ``make signoff`` on a
+clean checkout with an empty build folder, passed every step. Every release
+stays buildable from its commit. The releases are listed in the following
+table, newest first, with the runs that signed them off.
+
+=======  ===========  ========  ============================================================
+Release  Commit       Runs      Change
+=======  ===========  ========  ============================================================
+1.3      ``083770f``  052       Testbenches and their documents. Layouts of release 1.2
+1.2      ``5a4a87d``  047, 048  SRAM clock gates, a functional ECO on the routed top of 1.1
+1.1      ``b4d2b22``  043, 044  Flow timing agreed with sign-off, power and area taken back
+1.0      ``ddceaf8``  039       Both levels to GDS, signed off
+=======  ===========  ========  ============================================================
+
+1. Release 1.4
+==============
+
+.. release 1.4 notes
+
+2. Release 1.3
+==============
+
+2.1 Changes
+-----------
+
+Release 1.3 is commit ``083770f`` (run 052). It changes only the
+testbenches and their documents. The RTL, the RTL patch of the ECO, the
+constraints, the flow and the layouts are those of release 1.2, and the
+release run held each DEF and GDS to release 1.2's, byte for byte (``make
+layout-sums``).
+
+The top testbench now applies each reset alone in mid-traffic where the
+design allows it, with an access in the first cycle after it ends and the
+earliest SRAM access after it, and the specification says why the other
+cases cannot occur (section 2.5). It also checks the signature words that
+the compare writes (section 5.1). The tile testbench stalls the blend with
+either delay-line bank next and has a tile reset run. The ECO's patch of
+the testbench ends a run with a failing status on an SRAM clock edge
+without an access, and holds ``test_mode`` at 1 through a BIST run, so
+that the check's test-mode exemption is used (runs 050 and 051).
+
+The following were closed in this release:
+
+- Every survivor of both levels' draws is answered (runs 050 and 051). The
+  tile's bank enable survivor and the top's signature bit survivor are
+  caught, and the other six are shown equivalent at their level's ports,
+  each with its reason and section of the specification. Two of them fail
+  the project's own off-window checks and one the tile testbench when
+  applied by hand.
+- DR-15 of the release 1.2 review. ``resets_core`` cuts a BIST run with a
+  core reset, and the run held through the reset makes the first SRAM
+  access at the earliest edge that the wake allows (specification, section
+  2.5), on the RTL and on the ECO's patched RTL.
+- The ECO's SRAM clock check ends a run with a failing status, and its
+  test-mode exemption is used by the ``bist`` run of the ECO's bench. The
+  planted fault ``sram_test_mode_untold`` and ``make eco-planted-check`` in
+  CI show the check failing (run 051).
+- A record of the top's 2,526 hold buffers by interface, with their hold
+  slack without them, the clock arrivals at each end and what in the clock
+  plan makes them necessary (run 049). Nothing was changed.
+
+2.2 Results
+-----------
+
+The targets of release 1.3 are given in the following table against
+release 1.2. The mutant figures are caught against drawn, by the
+sign-off's own draw of each level with its own bench.
+
+==========================================  ==================================  ==========================  ==================
+Figure                                      1.3 target                          1.3 (run 052)               1.2 (run 048)
+==========================================  ==================================  ==========================  ==================
+Mutants, top, all / control                 26 / 14 at least, every survivor    28 / 17                     27 / 17
+                                            killed or shown equivalent
+Mutants, ECO, all / control                 the same                            28 / 17                     27 / 17
+Mutants, tile, all / control                the same                            30 / 19                     29 / 19
+Survivors                                   none unanswered                     top 8, 14, 91, 105, 110     top 8, 13, 14, 91,
+                                                                                and tile 103, each shown    105, 110, tile 24
+                                                                                equivalent (runs 050,       and 103
+                                                                                051)
+Resets with their three runs                every reset                         5 of 5, each run or the     not tabulated
+                                                                                reason why none can exist
+First SRAM access after a core reset        stated and asserted                 edge 16 from the first      not tested
+                                                                                edge sampling
+                                                                                ``pmic_sw_ack`` high
+Coverage, top, lines / branches             90% / 90%                           99.82% / 99.57%             99.82% / 99.57%
+Coverage, tile, lines / branches            90% / 90%                           100% / 100%                 100% / 100%
+CI on a clean clone                         20 minutes at most                  12 minutes (``663b8b0``)    12 minutes
+Layouts                                     those of release 1.2                byte for byte
+==========================================  ==================================  ==========================  ==================
+
+The resets and the runs that apply them are given in the following table,
+in short. Specification section 2.5 gives each in full.
+
+=========================  ==========================  ==========================  ==========================
+Reset                      Alone in mid-traffic        Access in the first cycle   Earliest SRAM access
+                                                       after it                    after it
+=========================  ==========================  ==========================  ==========================
+``rst_core_n``             ``resets_core``: mid-hash,  ``resets_core``: STATUS     ``resets_core``: BIST
+                           mid-blend, mid-BIST         read                        write at edge 16
+``rst_fab_n``              ``resets_fab``: during a    ``resets_fab``:             none, the SRAM control is
+                           frame                       IRQ_ENABLE write            on ``clk_core``
+Tile ``rst_n``             tile testbench ``resets``;  tile testbench ``resets``;  none, the tiles hold no
+                           not alone at the top        ``power`` at the top        SRAM control
+VDD_SW drop and wake       none, a sleep is taken      ``power``: hash request at  none, SRAMs and their
+                           only while idle             edge 16                     control on VDD
+Sequencer restart          only with a core reset      ``resets_core``: hash       ``resets_core``: edge 16
+                           (``power``,                 request at edge 16
+                           ``resets_core``)
+=========================  ==========================  ==========================  ==========================
+
+2.3 Release run
+---------------
+
+``make signoff`` on a clean checkout of ``083770f`` with an empty build
+folder passed all nine steps in one uninterrupted run of 120 minutes on 12
+sign-off jobs (run 052): the build, the layout sums, the whole runs of the
+tile, release 1.1's top and the ECO, the own checks on the ECO's layout,
+and the release runs of the tile, release 1.1's top and the ECO, with
+SIGNOFF PASS in each of the six sign-off runs. Later commits change only
+documents, run records and the open items.
+
+3. Release 1.2
+==============
+
+3.1 Changes
+-----------
+
+Release 1.2 is commit ``5a4a87d`` (runs 047 and 048). It gates the clock of
+each of the six SRAMs with the macro's own enable, so that no clock edge
+reaches an idle macro (specification, section 9.3). The change is a
+functional ECO on the routed top of release 1.1. Release 1.1's RTL,
+constraints and flow stay as they were, ``make`` rebuilds that top from
+them, and the ECO stage (``flow/dtc_top_eco/``) replaces each macro's own
+clock buffer ``sram_clock_N`` by a clock gate on its site, routes the
+touched nets and repairs only what misses. The RTL change and the two test
+changes stand as patches in ``eco/`` that make applies to a copy of
+``rtl/`` and ``tb/`` in the build folder, which the ECO's sign-off
+configuration (``signoff/dtc_top_eco.toml``) reads. The change came from
+the power report of release 1.1 (runs 043 and 046). The tile is unchanged.
+
+The following were closed in this release:
+
+- The SRAM clock gates as a functional ECO on release 1.1's routed top
+  (runs 046 and 047): six gates in place of the six SRAM clock buffers, no
+  other cell moved or removed, 19 nets routed again, nothing for the repair
+  to do, and the macros' clock arrivals within 2.6 ps of release 1.1's at
+  SS and FF. The sign-off's equiv and rtl checks prove the ECO's netlist
+  against the synthesized patched copy and against the patched RTL, and its
+  frozen check holds it to release 1.1's database. A gate planted with its
+  enable stuck at 1 fails the ECO's bench.
+- The project's own checks on the ECO's layout (run 047): clamps, scan
+  shift through all 40 top chains and every tile chain, four-state
+  simulation, tiles-off simulation, flat timing and level figures. Each
+  check fails on a bad input that the sign-off's faults check plants in a
+  copy of the build (runs 037, 039 and 047).
+- The top's static drop on VDD, which rose from 1.07% to 1.25% at release
+  1.1 while its power fell. The worst point moved to a 4.7 um rail stub at
+  a row's west end beside the east SRAM column, where release 1.1's tree
+  put a band clock buffer (run 045). Release 1.2 reads 1.04% at the same
+  point, with the SRAMs' clock power gone.
+- The tile and release 1.1's top signed off again from an empty build
+  folder (run 048).
+
+3.2 Results
+-----------
+
+The targets of release 1.2 are given in the following table against
+release 1.1. Power is the sign-off's at TT on the blend workload, with the
+tiles, and slack is the sign-off's own. The frozen figures are those of the
+sign-off's frozen check against release 1.1's routed database as rebuilt.
+
+=========================================  ==============================  =========================  ==================
+Figure                                     1.2 target                      1.2 (run 047)              1.1 (run 043)
+=========================================  ==============================  =========================  ==================
+Top power, blend workload, tiles included  90 mW at most                   86.9 mW                    104.1 mW
+SRAM macro power, blend workload           each macro's clock idle         0.77 mW, clocks at 0       17.9 mW, clocks at
+                                           through the window              transitions/s              2,121 M/s
+Cells added by the ECO                     100 at most                     6
+Start cells moved or removed               none but the six                the six ``sram_clock_N``
+                                           ``sram_clock_N``                removed, none moved
+Nets rerouted                              100 at most                     19
+Macro clock arrival, each macro, SS / FF   within 5 ps of release 1.1's    +2.2 / -2.6 ps at most
+Setup at sign-off, SS, top                 +20 ps at least                 +45.7 ps                   +46.1 ps
+Hold at sign-off, FF, top                  +10 ps at least                 +12.9 ps                   +12.9 ps
+Flat setup / hold (project's check)        +10 ps at least each            +30.6 / +12.9 ps           +30.6 / +12.9 ps
+Clock-gating setup of the six gates, SS    met, worst slack listed         +179.8 ps (``u_sram_3``)
+=========================================  ==============================  =========================  ==================
+
+Every target is met. The macro clock arrivals and the gates' setup come
+from ``make eco-clock-table`` (run 046), one corner a session on each
+layout's extraction, and the table is in run 046. The six macros keep their
+leakage, and sign-off still adds the limits' fixed 3 mW for each macro (18
+mW of the 86.9). Two of the gates are SLVT cells, the only SLVT logic cells
+of the top, since no LVT gate brought the clock of the two macros that
+BUFx12f drove within the 5 ps. The ECO's fill put ten SLVT fill and decap
+cells in the row between them.
+
+3.3 Release run
+---------------
+
+The layouts of releases 1.2 and 1.3 were built from an empty build folder
+and signed off in run 047. The tile's whole run gave SIGNOFF PASS. The
+ECO's whole run passed every check but faults, whose two scan chain faults
+failed on the clean copy because the scan check looked for the chains in
+the ECO's own build folder. With that mended, the faults check alone
+passed 9 of 9. The own checks passed on the ECO's layout (6 of 6).
+
+``make signoff`` on a clean checkout of ``5a4a87d`` with an empty build
+folder then passed all seven steps in one uninterrupted run of 114 minutes
+on 8 jobs beside DRC draws (run 048): the whole runs of the tile, release
+1.1's top and the ECO, with SIGNOFF PASS at each and their figures within
+2% of the record, the own checks on the ECO's layout, and the release runs
+of the tile and the ECO, with SIGNOFF PASS at each. Its layouts were those
+of run 047, byte for byte. The commits after it and before release 1.3
+changed only documents, run records, the open items and the DRC window
+scripts and their target.
+
+4. Release 1.1
+==============
+
+4.1 Changes
+-----------
+
+Release 1.1 is commit ``b4d2b22`` (runs 043 and 044), and its routed top is
+what ``make top-final`` builds at any later commit. It takes back the power
+and area that release 1.0's margins spent, on a flow whose timing agrees
+with sign-off. Each routed stage now extracts its layout as sign-off does,
+and the repair margins follow from a comparison of the two (specification,
+section 13.5).
+
+The RTL was frozen at commit ``4c1a7dc``. Three changes followed, each with
+its reason from a sign-off report: a lane register stage in front of the
+egress skid buffer, which took the worst setup path off the tile outputs
+that cross the die (run 035), and, from the power report of release 1.0,
+operand isolation of the tile's CRC inputs and the tile's blend delay lines
+in two banks clocked in turn (run 042). ``rtl/`` is release 1.1's RTL. The
+outline is frozen with the RTL, and the sign-off holds both die areas to
+it.
+
+The following were closed in this release:
+
+- The top's clock distribution: a spine from the clock pin to a root at
+  the column's middle, a tap level with each tile, and the tree builder
+  only below the taps, with a tree of its own for ``clk_fab`` (run 033).
+  The top's port registers and the tiles' arrive together at SS (run 041).
+- Extraction as sign-off's at every routed stage. The flow's slack is
+  within 0.3 ps of sign-off's on the top's 20 worst paths of each kind on
+  release 1.0's layout (it was up to 31 ps optimistic), and within -8.7 to
+  +0.2 ps on release 1.1's (runs 040 and 043, ``make top-agreement`` and
+  ``tile-agreement``).
+- Repair margins derived from that agreement (specification, section
+  13.5). The ECO stage of each level repairs only what misses. At release
+  1.1 the top's added no cell and the tile's 183 hold buffers (runs 041 and
+  043).
+- Power by group and the top's clock, register and hold buffer activity
+  from the sign-off's reports (``scripts/power_groups.py``,
+  ``scripts/power_activity.py``, ``runs/power/``).
+- DRC of the tile: the deck ran on all 40 of its windows in two draws (run
+  043).
+
+4.2 Results
+-----------
+
+The targets of release 1.1 are given in the following table against
+release 1.0. Power is the sign-off's at TT on the blend workload, and slack
+is the sign-off's own.
+
+=========================================  =================  ================  ================
+Figure                                     1.1 target         1.1 (run 043)     1.0 (run 039)
+=========================================  =================  ================  ================
+Tile power, blend workload                 7.2 mW at most     6.88 mW           8.87 mW
+Top power, blend workload, tiles included  108 mW at most     104.1 mW          121.4 mW
+Cells that the top's ECO stage adds        1,500 at most      0                 7,254
+Top cell area                              5,300 um2 at most  4,400.3 um2       5,796.2 um2
+Setup at sign-off, SS, top / tile          +20 ps at least    +46.1 / +30.6 ps  +23.1 / +36.9 ps
+Hold at sign-off, FF, top / tile           +10 ps at least    +12.9 / +14.9 ps  +27.3 / +13.3 ps
+Flat setup / hold (project's check)        +10 ps at least    +30.6 / +12.9 ps  +23.1 / +13.6 ps
+Synthesized cells, tile                    12,942 at most     12,282            12,326
+DRC windows checked, top / tile            95% / 40 of 40     67.3% / 40 of 40  37.3% / 36 of 40
+=========================================  =================  ================  ================
+
+Every target but the DRC coverage of the top is met. The sign-off's DRC
+check draws a fifth of the top's windows, weighted by their signal wires,
+so the windows over the tiles and the SRAMs and the sparse rows come up
+rarely. Ten draws of release 1.1's top covered 778 of its 1,156 windows
+(67.3%), each draw taking 25 to 50 minutes on 3 or 4 jobs, and the tenth
+added only 37 (run 043). The item stays in ``signoff/pending``.
+
+4.3 Release run
+---------------
+
+The layouts of release 1.1 were built from an empty build folder and signed
+off in run 043: SIGNOFF PASS in the whole sign-off of the tile (28 checks)
+and of the top (30 checks), and the project's own checks passed (6 of 6).
+``make signoff`` on a clean checkout of ``b4d2b22``, with an empty build
+folder, then passed all six steps in one uninterrupted run of 87 minutes on
+8 sign-off jobs, beside the CI run of the same commit and DRC draws (run
+044): both whole runs, their figures within 2% of run 043's record, the own
+checks, and both release runs, with SIGNOFF PASS at each level. Its layouts
+were those of run 043, byte for byte. CI took 12 minutes on a clean clone
+of ``b4d2b22``.
+
+5. Release 1.0
+==============
+
+5.1 Changes
+-----------
+
+Release 1.0 is commit ``ddceaf8`` (run 039), the first release of both
+levels from RTL to GDS with their views. Its flow, at ``bec62db``, was built
+again from an empty build folder at the start of run 040 and gave the same
+ECO table.
+
+The following were closed in this release:
+
+- Specification, interface specification, integration notes and the design
+  review table (``doc/``).
+- Reference model with self-tests, and the expected results of every
+  testbench case (``model/``, ``tests/cases/``).
+- The RTL at full size, with ``RECT_SLOTS`` set to 4, and the UPF.
+- The top testbench (twelve runs, with SRAM faults, parity upsets, BIST
+  failures and per-frame SRAM access counts) and the tile testbench (four
+  runs, one of them a sustained blend workload), all passing on the RTL
+  and, in the sign-off's gate simulation, on both levels' netlists.
+- Constraints by mode for both levels, with every exception's reason in the
+  specification (section 13.4).
+- The project's own checks on the final layouts: clamps, scan shift through
+  all 40 top chains and every tile chain, four-state simulation, tiles-off
+  simulation, flat timing and level figures. ``signoff/pending`` lists
+  their figures under keys without a colon. Each check fails on a bad input
+  that the sign-off's faults check plants in a copy of the build (runs 037
+  and 039).
+- CI on a clean clone: model, bench, coverage and mutants of both levels,
+  the tile through placement with its checks, proof and early sign-off, and
+  the top routed with the clamp, scan, four-state, tiles-off and level
+  checks. It took 13 minutes on a clean clone of ``ddceaf8``, beside a
+  sign-off run on 8 jobs.
+
+5.2 Results
+-----------
+
+The targets of the requirements are given against the measured results of
+release 1.0 in the following table.
+
+===================================  ===================  ======================  ==========
+Target                               Limit                Measured                Run
+===================================  ===================  ======================  ==========
+Core clock (``clk_core``)            943 ps               943 ps applied          all runs
+Fabric clock (``clk_fab``)           1,876 ps             1,876 ps applied        all runs
+Scan shift clock                     5,000 ps             5,000 ps applied        all runs
+Top setup / hold slack, sign-off     0 at least           +23.1 / +27.3 ps        039
+Tile setup / hold slack, sign-off    0 at least           +36.9 / +13.3 ps        039
+Flat setup / hold, top and tiles     0 at least           +23.1 / +13.6 ps        039
+Port skew, ``clk_core``, top         47.2 ps at most      21.7 ps (SS)            039
+Update cycles per kilopixel          287 at most          250.58                  039
+West-to-east latency                 17 cycles at most    15 cycles               039
+Tile starting utilization            58%                  57.98%                  002
+Tile outline                         1.5:1                49.572 x 74.520 um      002
+Die area, tile / top                 3,695 / 110,050 um2  3,694.1 / 110,048 um2   039
+Channels between tiles               10 um at most        9.72 um                 039
+Static IR drop, top share            2.0% at most         1.07% (VDD)             039
+Static IR drop, tile share           0.4% at most         0.117%                  039
+SLVT share                           35% at most          0%                      039
+Coverage, top, lines / branches      90% / 90%            99.81% / 99.56%         039
+Coverage, tile, lines / branches     90% / 90%            100% / 100%             039
+Mutants, top, all / control          26 / 14 of 30 / 20   26 / 17                 039
+Mutants, tile, all / control         26 / 14 of 30 / 20   30 / 19                 039
+Power, blend workload, TT            (none)               121.4 mW top,           039
+                                                          8.87 mW a tile
+Instances without fill               about 216,000 plan   166,985 (8 x 14,470     039
+                                                          and 51,225)
+===================================  ===================  ======================  ==========
+
+DRC was sampled. The sign-off deck ran on 232 of the top's 1,156 windows in
+the whole run, and two more draws of the same GDS covered 431 windows
+together (37.3%). The tile's deck ran on 36 of its 40 windows.
+
+5.3 Release run
+---------------
+
+``make signoff`` on a clean checkout of commit ``e7b073e`` with an empty
+build folder built both levels to GDS through their ECO stages, gave
+SIGNOFF PASS in the whole sign-off of the tile and of the top, and passed
+the project's own checks (run 039). The release runs then passed in the
+same build, the tile's at ``ed597ef`` and the top's at ``ddceaf8``, after
+fixes to the release step of ``make signoff`` and to a planted fault. On 8
+sign-off jobs the steps took 89 minutes by run 039's table of times,
+leaving out the top's first release run, which failed. The commits between ``e7b073e`` and
+``ddceaf8`` change no stage of the flow, so the layouts are those of the
+clean build.
