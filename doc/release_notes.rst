@@ -139,7 +139,11 @@ clock buffer ``sram_clock_N`` by a clock gate on its site, routes the
 touched nets and repairs only what misses. The RTL change and the two test
 changes stand as patches in ``eco/`` that make applies to a copy of
 ``rtl/`` and ``tb/`` in the build folder, which the ECO's sign-off
-configuration (``signoff/dtc_top_eco.toml``) reads. The change came from
+configuration (``signoff/dtc_top_eco.toml``) reads. In the first test
+change an armed SRAM upset lands in the stored word at arming, and in the
+second, under a define that only the ECO's configuration sets, the SRAM
+model fails a functional run on any clock edge while the macro is not
+enabled. The change came from
 the power report of release 1.1 (runs 043 and 046). The tile is unchanged.
 
 The following were closed in this release:
