@@ -185,7 +185,7 @@ Core reset status        core to ``clk_fab``   Level, synchronized. Holds comman
 The receiving synchronizers are cleared by their own domain's reset. Because
 both handshakes are four-phase and the request register of each sender is
 cleared by its own reset, a reset on either side never creates a request
-(section 9.4 of the interface specification gives the cases).
+(the interface specification, section 4, gives the cases).
 
 The core takes a new status snapshot as soon as the fabric has acknowledged
 the last one. With each synchronizer counted at three cycles of its receiving
