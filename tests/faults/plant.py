@@ -139,6 +139,18 @@ def tile_move(text, tile, dx_um, dy_um):
     return text[:match.start()] + f"{match.group(1)}{x} {y}{match.group(4)}" + text[match.end():]
 
 
+def wire_move(text, net, dx_um):
+    """The first point of one net's wiring moved along x in the DEF."""
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE).group(1))
+    pattern = re.compile(r"^(    - " + re.escape(net) + r" [^;]*?\+ ROUTED \S+ \( )(-?\d+)( )", re.MULTILINE)
+    match = pattern.search(text)
+    if not match:
+        sys.exit(f"plant: no routed net {net}")
+    x = int(match.group(2)) + round(dx_um * units)
+    print(f"plant: the first wire point of {net} moved by {dx_um} um to x = {x / units}")
+    return text[:match.start()] + f"{match.group(1)}{x}{match.group(3)}" + text[match.end():]
+
+
 # ============================================================================
 # RTL faults
 # ============================================================================
@@ -171,8 +183,8 @@ def test_mode_untold(text):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("fault", choices=["clamp-bypass", "clamp-open", "register-unclamped", "chain-break",
-                                      "chain-reorder", "cells-slower", "tile-move", "gate-open",
-                                      "test-mode-untold"])
+                                      "chain-reorder", "cells-slower", "tile-move", "wire-move",
+                                      "gate-open", "test-mode-untold"])
 parser.add_argument("file")
 parser.add_argument("--instance", default="")
 parser.add_argument("--clamp", default="")
@@ -199,6 +211,8 @@ elif arguments.fault == "gate-open":
     content = gate_open(content)
 elif arguments.fault == "test-mode-untold":
     content = test_mode_untold(content)
+elif arguments.fault == "wire-move":
+    content = wire_move(content, arguments.instance, arguments.dx)
 else:
     content = tile_move(content, arguments.instance, arguments.dx, arguments.dy)
 
