@@ -16,6 +16,23 @@ dtc_tile,setup_slack_ns,0.030581
 dtc_tile,synth_cells,12282
 dtc_tile,timed_endpoints,11580
 dtc_tile,wire_length_um,60929.5
+dtc_tile_spares,bench_blend_beats,20480
+dtc_tile_spares,bench_blend_cycles_per_beat,1
+dtc_tile_spares,bench_blend_end_ns,19397.3
+dtc_tile_spares,bench_blend_start_ns,65.136
+dtc_tile_spares,bench_cycles,20555
+dtc_tile_spares,cell_area_um2,2417.04
+dtc_tile_spares,core_area_um2,3694.11
+dtc_tile_spares,die_area_um2,3694.11
+dtc_tile_spares,excepted_endpoints,0
+dtc_tile_spares,exceptions,4
+dtc_tile_spares,hold_slack_ns,0.014865
+dtc_tile_spares,period_ns,0.943
+dtc_tile_spares,power_mw,6.88181
+dtc_tile_spares,setup_slack_ns,0.030581
+dtc_tile_spares,synth_cells,12282
+dtc_tile_spares,timed_endpoints,11580
+dtc_tile_spares,wire_length_um,60929.5
 dtc_top,bench_bist_cycles,20511
 dtc_top,bench_blend_cycles_per_beat,1.0007
 dtc_top,bench_blend_end_ns,78877.7
