@@ -29,17 +29,6 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
 
 # ============================================================================
-# Macros
-# ============================================================================
-
-# The tile is hardened at its own level and placed eight times
-[[macro]]
-name = "dtc_tile"
-lef  = "build/dtc_tile/dtc_tile.lef"
-gds  = "build/dtc_tile/6_final.gds"
-lib  = { slow = "build/dtc_tile/dtc_tile_SS.lib", typical = "build/dtc_tile/dtc_tile_TT.lib", fast = "build/dtc_tile/dtc_tile_FF.lib" }
-
-# ============================================================================
 # Crossings
 # ============================================================================
 

@@ -14,6 +14,13 @@ gds   = "build/dtc_top/6_final.gds"
 # Macros
 # ============================================================================
 
+# The tile is hardened at its own level and placed eight times
+[[macro]]
+name = "dtc_tile"
+lef  = "build/dtc_tile/dtc_tile.lef"
+gds  = "build/dtc_tile/6_final.gds"
+lib  = { slow = "build/dtc_tile/dtc_tile_SS.lib", typical = "build/dtc_tile/dtc_tile_TT.lib", fast = "build/dtc_tile/dtc_tile_FF.lib" }
+
 # The kit's model ORs each write into the word, so the project's own stands in
 [[macro]]
 name  = "fakeram7_2048x39"

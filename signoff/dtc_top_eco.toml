@@ -52,6 +52,13 @@ min = 0.010
 # Macros
 # ============================================================================
 
+# The tile is hardened at its own level and placed eight times
+[[macro]]
+name = "dtc_tile"
+lef  = "build/dtc_tile/dtc_tile.lef"
+gds  = "build/dtc_tile/6_final.gds"
+lib  = { slow = "build/dtc_tile/dtc_tile_SS.lib", typical = "build/dtc_tile/dtc_tile_TT.lib", fast = "build/dtc_tile/dtc_tile_FF.lib" }
+
 # The patched copy of the project's SRAM model, which fails a functional run
 # on a clock edge while the macro is not enabled
 [[macro]]
