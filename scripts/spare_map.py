@@ -130,6 +130,10 @@ def main():
     if worst[0] > arguments.max_distance:
         faults.append(f"register {worst[1]} lies {worst[0]:.1f} um from the nearest cluster, over {arguments.max_distance}")
 
+    # Spread: the farthest a spare stands from its own cluster's centre
+    spread = max(((layout.distance(cell.centre, centres[name]), cell.name)
+                  for name, members in clusters.items() for cell in members), default=(0.0, "-"))
+
     near_lines = []
     if arguments.near:
         near = [cell.centre for cell in registers if layout.unescape(cell.name).startswith(arguments.near)]
@@ -143,9 +147,9 @@ def main():
                               f"({middle[0]:.1f}, {middle[1]:.1f})")
             near_lines.append(f"{'Clusters within ' + str(arguments.near_distance) + ' um of it':<56} {len(within)}")
             for reach, name in reaches[:max(arguments.near_count, 3)]:
-                spread = sorted(layout.distance(register, centres[name]) for register in near)
-                covered = sum(1 for value in spread if value <= arguments.near_distance)
-                near_lines.append(f"  {name:<8} {reach:5.1f} um from it, {spread[0]:5.1f} to {spread[-1]:5.1f} um "
+                reaches_um = sorted(layout.distance(register, centres[name]) for register in near)
+                covered = sum(1 for value in reaches_um if value <= arguments.near_distance)
+                near_lines.append(f"  {name:<8} {reach:5.1f} um from it, {reaches_um[0]:5.1f} to {reaches_um[-1]:5.1f} um "
                                   f"from the registers, {covered} of {len(near)} within {arguments.near_distance:g} um")
             if len(within) < arguments.near_count:
                 faults.append(f"{len(within)} clusters within {arguments.near_distance} um of {arguments.near}")
@@ -171,6 +175,7 @@ def main():
         f"{'Spare cells':<56} {len(spares)} ({100.0 * len(spares) / len(logic):.2f}% of logic cells)",
         f"{'Spare pins tied to their cluster':<56} {tied}",
         f"{'Largest register-to-cluster distance, um':<56} {worst[0]:.1f} ({layout.unescape(worst[1] or '-')} to {worst[2]})",
+        f"{'Largest spare-to-cluster-centre distance, um':<56} {spread[0]:.1f} ({spread[1]})",
     ] + near_lines + [
         f"{'Spares on ' + arguments.power:<56} {len(found[arguments.power])} of {len(spares)}",
         f"{'Spares on ' + arguments.ground:<56} {len(found[arguments.ground])} of {len(spares)}",

@@ -149,7 +149,13 @@ proc legalize_spares {spares avoid_file} {
         $inst setPlacementStatus LOCKED
     }
     set holders [hold_avoided $avoid_file]
+    foreach name $::seated {
+        [$block findInst $name] setPlacementStatus LOCKED
+    }
     detailed_placement
+    foreach name $::seated {
+        [$block findInst $name] setPlacementStatus PLACED
+    }
     foreach holder $holders {
         odb::dbInst_destroy $holder
     }
@@ -208,18 +214,44 @@ proc m2_taken {bins x0 y0 x1 y1} {
     return 0
 }
 
-proc has_m2 {master} {
-    foreach box [$master getObstructions] {
-        if {[[$box getTechLayer] getName] eq "M2"} { return 1 }
-    }
+# M2 shapes of a cell, pins and obstructions, in the cell's own frame
+proc m2_boxes {master} {
+    set boxes {}
+    set shapes [$master getObstructions]
     foreach term [$master getMTerms] {
         foreach pin [$term getMPins] {
-            foreach box [$pin getGeometry] {
-                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} { return 1 }
-            }
+            lappend shapes {*}[$pin getGeometry]
         }
     }
-    return 0
+    foreach box $shapes {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "M2"} {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+proc has_m2 {master} {
+    return [expr {[llength [m2_boxes $master]] > 0}]
+}
+
+# A cell's M2, placed in a row of the given orientation, is clear of the
+# held M2 by the layer's spacing across the track and by its end-of-line
+# keep-out along it
+proc m2_clear {bins master x y orient} {
+    set height [$master getHeight]
+    foreach box [m2_boxes $master] {
+        lassign $box x0 y0 x1 y1
+        if {$orient eq "MX"} {
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        if {[m2_taken $bins [expr {$x + $x0 - 36}] [expr {$y + $y0 - 18}] \
+                [expr {$x + $x1 + 36}] [expr {$y + $y1 + 18}]]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # Spares without room, as lines of the avoid file
@@ -232,8 +264,7 @@ proc crowded_spares {bins tracks} {
         set box [$inst getBBox]
         set room 1
         if {[has_m2 $master]} {
-            set room [expr {![m2_taken $bins [expr {[$box xMin] - 18}] [expr {[$box yMin] - 18}] \
-                [expr {[$box xMax] + 18}] [expr {[$box yMax] + 18}]]}]
+            set room [m2_clear $bins $master {*}[$inst getLocation] [$inst getOrient]]
         }
         foreach pin [$inst getITerms] {
             if {!$room} { break }
@@ -255,6 +286,105 @@ proc crowded_spares {bins tracks} {
         }
     }
     return $crowded
+}
+
+# A cell with M2 of its own is seated before the others, on the nearest
+# free place whose M2 is clear, and held there while the rest legalize
+# around it. The placer alone would walk it one site a round through
+# crowded M2, far from its cluster.
+proc row_spans {} {
+    set spans {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+    }
+    return $spans
+}
+
+proc occupied {avoid_file} {
+    set block [ord::get_db_block]
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} { continue }
+        set box [$inst getBBox]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
+            dict lappend taken $y [list [$box xMin] [$box xMax]]
+        }
+    }
+    if {[file exists $avoid_file]} {
+        set input [open $avoid_file]
+        foreach line [split [read $input] \n] {
+            if {$line eq ""} { continue }
+            lassign [split $line \t] name master_name x y
+            set width [[[ord::get_db] findMaster $master_name] getWidth]
+            dict lappend taken $y [list $x [expr {$x + $width}]]
+        }
+        close $input
+    }
+    return $taken
+}
+
+proc free_intervals {spans taken y} {
+    set free {}
+    set used [expr {[dict exists $taken $y] ? [lsort -integer -index 0 [dict get $taken $y]] : {}}]
+    foreach span [dict get $spans $y] {
+        lassign $span x0 x1 orient site
+        set start $x0
+        foreach interval $used {
+            lassign $interval a b
+            if {$b <= $start || $a >= $x1} { continue }
+            if {$a > $start} { lappend free [list $start $a $x0 $orient $site] }
+            set start [expr {max($start, $b)}]
+        }
+        if {$start < $x1} { lappend free [list $start $x1 $x0 $orient $site] }
+    }
+    return $free
+}
+
+proc seat_m2_cells {spares bins avoid_file window} {
+    set spans [row_spans]
+    set taken [occupied $avoid_file]
+    set ::seated {}
+    foreach inst $spares {
+        set master [$inst getMaster]
+        if {![has_m2 $master]} { continue }
+        set width  [$master getWidth]
+        lassign [$inst getLocation] tx ty
+        set best {}
+        foreach y [dict keys $spans] {
+            if {abs($y - $ty) > $window} { continue }
+            foreach interval [free_intervals $spans $taken $y] {
+                lassign $interval a b x0 orient site
+                if {$b - $a < $width} { continue }
+                set low  [expr {$x0 + (($a - $x0 + $site - 1) / $site) * $site}]
+                set high [expr {$x0 + (($b - $width - $x0) / $site) * $site}]
+                if {$low > $high} { continue }
+                set near [expr {min(max($tx, $low), $high)}]
+                set near [expr {$x0 + (($near - $x0) / $site) * $site}]
+                if {$near < $low} { set near $low }
+                foreach direction {1 -1} {
+                    for {set x $near} {$x >= $low && $x <= $high} {incr x [expr {$direction * $site}]} {
+                        set cost [expr {abs($x - $tx) + abs($y - $ty)}]
+                        if {$best ne {} && $cost >= [lindex $best 0]} { break }
+                        if {[m2_clear $bins $master $x $y $orient]} {
+                            set best [list $cost $x $y $orient]
+                            break
+                        }
+                    }
+                }
+            }
+        }
+        if {$best eq {}} {
+            puts "spares: no clear place within the window for [$inst getName]"
+            continue
+        }
+        lassign $best cost x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        dict lappend taken $y [list $x [expr {$x + $width}]]
+        lappend ::seated [$inst getName]
+    }
+    puts "spares: [llength $::seated] cells with M2 of their own seated on clear places"
 }
 
 proc m2_tracks {} {
@@ -305,6 +435,7 @@ if {$step eq "place"} {
     set avoid_file $build/${stage}_avoid.tsv
     set bins   [held_m2]
     set tracks [m2_tracks]
+    seat_m2_cells $spares $bins $avoid_file [expr {round($::env(SPARE_SEAT_WINDOW) * [$block getDefUnits])}]
     for {set round 1} {1} {incr round} {
         set avoided [legalize_spares $spares $avoid_file]
         set crowded [crowded_spares $bins $tracks]
@@ -316,6 +447,9 @@ if {$step eq "place"} {
         set output [open $avoid_file a]
         puts $output [join $crowded \n]
         close $output
+        foreach line $crowded {
+            set ::seated [lsearch -all -inline -not -exact $::seated [lindex [split $line \t] 0]]
+        }
     }
 
     filler_placement $::env(FILL_CELLS)
@@ -505,13 +639,44 @@ if {$step eq "route"} {
         exit 3
     }
 
+    # A violation at a spare or on a tie net sends the spare back to be
+    # placed again, the one of its cluster nearest the marker if only the
+    # tie net is named
     set violations 0
+    set blamed {}
     if {[file exists $markers]} {
         set input [open $markers]
+        set sources {}
         foreach line [split [read $input] \n] {
-            if {[string match "violation type:*" [string trim $line]]} { incr violations }
+            set line [string trim $line]
+            if {[string match "violation type:*" $line]} { incr violations }
+            if {[string match "srcs:*" $line]} { set sources $line }
+            if {![regexp {^bbox = \(([-\d.]+), ([-\d.]+)\)} $line -> mx my]} { continue }
+            if {[regexp {inst:(spare_\S+)} $sources -> name]} {
+                dict set blamed $name 1
+            } elseif {[regexp {net:(spare_[^_\s]+)_lo} $sources -> cluster]} {
+                set dbu  [$block getDefUnits]
+                set best {}
+                foreach inst [$block getInsts] {
+                    if {![string match ${cluster}_* [$inst getName]]} { continue }
+                    set box  [$inst getBBox]
+                    set cost [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $mx * $dbu) + abs(([$box yMin] + [$box yMax]) / 2.0 - $my * $dbu)}]
+                    if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost [$inst getName]] }
+                }
+                if {$best ne {}} { dict set blamed [lindex $best 1] 1 }
+            }
         }
         close $input
+    }
+    if {[dict size $blamed]} {
+        set output [open $build/${stage}_avoid.tsv a]
+        foreach name [dict keys $blamed] {
+            set inst [$block findInst $name]
+            puts $output [join [list $name [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] \t]
+        }
+        close $output
+        puts "spares: $violations router violations at [dict size $blamed] spares, to be placed again: [dict keys $blamed]"
+        exit 3
     }
     set unrouted {}
     foreach name $ties {

@@ -21,10 +21,12 @@ spare_cells = $(foreach entry,$(SPARE_CLUSTER),$(word 1,$(subst :, ,$(entry))):$
 
 # The share of logic cells and the rounds of the stage: placement rounds
 # move a spare off a place without room on M2, and route rounds place again
-# around a pin that the router found shut in
+# around a pin that the router found shut in. A scan flop, which has M2 of
+# its own, is seated first within SPARE_SEAT_WINDOW um of its centre.
 SPARE_SHARE        := 0.01
 SPARE_PLACE_ROUNDS := 60
 SPARE_ROUTE_ROUNDS := 8
+SPARE_SEAT_WINDOW  := 20
 
 SPARE_SCRIPTS := flow/common/spares.tcl flow/common/def_nets.py flow/common/wires.tcl flow/common/extract.tcl \
                  scripts/spare_layout.py scripts/spare_centres.py scripts/spare_map.py scripts/spare_report.py
@@ -40,13 +42,13 @@ TILE_SPARE_GRID     := 3x4
 TILE_SPARE_DISTANCE := 20
 
 TILE_SPARES_SETTINGS = \
-	$(TILE_BASE) BUILD_DIR=$(CURDIR)/$(TILE_SPARES) THREADS=4 STAGE=$(SPARE_STAGE) \
+	$(TILE_BASE) BUILD_DIR=$(abspath $(TILE_SPARES)) THREADS=4 STAGE=$(SPARE_STAGE) \
 	SPARE_LEFS="$(TILE_LEFS)" START_DEF=$(abspath $(TILE_SPARES_START)).def \
-	SPARE_CENTRES=$(CURDIR)/$(TILE_SPARES)/reports/spare_centres.tsv \
+	SPARE_CENTRES=$(abspath $(TILE_SPARES))/reports/spare_centres.tsv \
 	SPARE_CELLS="$(call spare_cells,$(TILE_SPARE_VT))" SPARE_TIE=tielo SPARE_TIE_PIN=L \
 	SPARE_POWER=VDD SPARE_GROUND=VSS \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 FILL_CELLS="$(TILE_FILL)" \
-	SPARE_PLACE_ROUNDS=$(SPARE_PLACE_ROUNDS) \
+	SPARE_PLACE_ROUNDS=$(SPARE_PLACE_ROUNDS) SPARE_SEAT_WINDOW=$(SPARE_SEAT_WINDOW) \
 	TIMING_CORNERS="SS FF" SPARES_LOADER=$(FLOW_COMMON)/load.tcl
 
 # ============================================================================
@@ -83,7 +85,7 @@ endef
 # one layout, from its database and extraction
 define spare_timing
 	@$(2) SPARES_STEP=timing INPUT_DB=$(abspath $(4)).odb INPUT_SPEF=$(abspath $(4)).spef \
-		TIMING_REPORT=$(CURDIR)/$(1)/reports/$(SPARE_STAGE)_timing_$(3).txt \
+		TIMING_REPORT=$(abspath $(1))/reports/$(SPARE_STAGE)_timing_$(3).txt \
 		$(call layout,flow/common/spares.tcl,$(1)/logs/$(SPARE_STAGE)_timing_$(3).log) \
 		|| { tail -20 $(1)/logs/$(SPARE_STAGE)_timing_$(3).log; exit 1; }
 endef
@@ -143,7 +145,7 @@ $(TILE_SPARES)/stamps/views: flow/dtc_tile/views.tcl $(TILE_SPARES)/$(SPARE_STAG
 $(TILE_SPARES)/dtc_tile.lef: $(TILE_SPARES)/stamps/views
 	@echo "dtc_tile_spares: views"
 	@for corner in SS TT FF; do \
-		$(TILE_FINAL_SETTINGS) BUILD_DIR=$(CURDIR)/$(TILE_SPARES) THREADS=4 CORNER=$$corner STAGE=$(SPARE_STAGE) \
+		$(TILE_FINAL_SETTINGS) BUILD_DIR=$(abspath $(TILE_SPARES)) THREADS=4 CORNER=$$corner STAGE=$(SPARE_STAGE) \
 			$(call layout,flow/dtc_tile/views.tcl,$(TILE_SPARES)/logs/views_$$corner.log) \
 			|| { tail -20 $(TILE_SPARES)/logs/views_$$corner.log; exit 1; }; \
 	done
