@@ -54,7 +54,8 @@ def main():
     parser.add_argument("--halo", type=float, default=1.0, help="candidates kept off blocks, um")
     parser.add_argument("--share", type=float, default=0.01, help="spare cells per logic cell, at least")
     parser.add_argument("--cluster-size", type=int, required=True)
-    parser.add_argument("--near", help="instance prefix whose registers want clusters near them")
+    parser.add_argument("--near", nargs="*", default=[],
+                        help="instance prefixes whose registers, or port:PREFIX whose cells, want clusters near them")
     parser.add_argument("--near-count", type=int, default=2)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -83,13 +84,12 @@ def main():
             radius -= 1.0
             centres = cover(registers, candidates, radius)
 
-        # Clusters within the radius of the named block's registers, taken
-        # at their median point, since the block spreads wider than two radii
-        if arguments.near:
-            near = [cell.centre for cell in logic
-                    if layout.is_register(cell) and layout.unescape(cell.name).startswith(arguments.near)]
+        # Clusters within the radius of each named group, taken at the
+        # median point of its cells, since a block spreads wider than two radii
+        for target in arguments.near:
+            near = layout.near_points(target, logic, arguments.def_file)
             if not near:
-                sys.exit(f"spare_centres: no register of {arguments.near}")
+                sys.exit(f"spare_centres: no cell for {target}")
             middle = layout.median_point(near)
             def reaches(point):
                 return layout.distance(point, middle) <= arguments.radius
@@ -103,7 +103,7 @@ def main():
                     centres.append(point)
                     count += 1
             if count < arguments.near_count:
-                sys.exit(f"spare_centres: {count} clusters within {arguments.radius} um of {arguments.near}")
+                sys.exit(f"spare_centres: {count} clusters within {arguments.radius} um of {target}")
 
     if len(centres) < wanted:
         sys.exit(f"spare_centres: {len(centres)} clusters give fewer than {wanted}, the share of "

@@ -127,6 +127,33 @@ def median_point(points):
     return (xs[len(xs) // 2], ys[len(ys) // 2])
 
 
+def port_cells(def_path, prefix):
+    """Cells on the nets of the ports whose names start with prefix."""
+    cells = set()
+    inside = False
+    with open(def_path) as handle:
+        for line in handle:
+            if re.match(r"^NETS \d+ ;", line):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if inside and line.startswith("    - "):
+                pairs = re.findall(r"\( (\S+) (\S+) \)", line.split("+")[0])
+                if any(first == "PIN" and second.startswith(prefix) for first, second in pairs):
+                    cells.update(first for first, _ in pairs if first != "PIN")
+    return cells
+
+
+def near_points(target, cells, def_path):
+    """Points that a cluster must stand near: the registers of an instance
+    prefix, or with 'port:' the cells on those ports' nets."""
+    if target.startswith("port:"):
+        names = port_cells(def_path, target[len("port:"):])
+        return [cell.centre for cell in cells if cell.name in names]
+    return [cell.centre for cell in cells if is_register(cell) and unescape(cell.name).startswith(target)]
+
+
 def unescape(name):
     return name.replace("\\", "")
 

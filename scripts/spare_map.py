@@ -83,7 +83,8 @@ def main():
     parser.add_argument("--cluster-size", type=int, required=True)
     parser.add_argument("--share", type=float, default=0.01)
     parser.add_argument("--max-distance", type=float, required=True, help="um, register to nearest cluster")
-    parser.add_argument("--near", help="instance prefix whose registers want clusters near them")
+    parser.add_argument("--near", nargs="*", default=[],
+                        help="instance prefixes whose registers, or port:PREFIX whose cells, want clusters near them")
     parser.add_argument("--near-count", type=int, default=2)
     parser.add_argument("--near-distance", type=float, default=25.0)
     parser.add_argument("--power", required=True)
@@ -135,24 +136,25 @@ def main():
                   for name, members in clusters.items() for cell in members), default=(0.0, "-"))
 
     near_lines = []
-    if arguments.near:
-        near = [cell.centre for cell in registers if layout.unescape(cell.name).startswith(arguments.near)]
+    for target in arguments.near:
+        near = layout.near_points(target, logic, arguments.def_file)
+        label = f"cells on the ports {target[5:]}*" if target.startswith("port:") else f"registers of {target}"
         if not near:
-            faults.append(f"no register of {arguments.near}")
-        else:
-            middle = layout.median_point(near)
-            reaches = sorted((layout.distance(middle, centre), name) for name, centre in centres.items())
-            within = [item for item in reaches if item[0] <= arguments.near_distance]
-            near_lines.append(f"{'Median point of the ' + str(len(near)) + ' registers of ' + arguments.near + ', um':<56} "
-                              f"({middle[0]:.1f}, {middle[1]:.1f})")
-            near_lines.append(f"{'Clusters within ' + str(arguments.near_distance) + ' um of it':<56} {len(within)}")
-            for reach, name in reaches[:max(arguments.near_count, 3)]:
-                reaches_um = sorted(layout.distance(register, centres[name]) for register in near)
-                covered = sum(1 for value in reaches_um if value <= arguments.near_distance)
-                near_lines.append(f"  {name:<8} {reach:5.1f} um from it, {reaches_um[0]:5.1f} to {reaches_um[-1]:5.1f} um "
-                                  f"from the registers, {covered} of {len(near)} within {arguments.near_distance:g} um")
-            if len(within) < arguments.near_count:
-                faults.append(f"{len(within)} clusters within {arguments.near_distance} um of {arguments.near}")
+            faults.append(f"no cell for {target}")
+            continue
+        middle = layout.median_point(near)
+        reaches = sorted((layout.distance(middle, centre), name) for name, centre in centres.items())
+        within = [item for item in reaches if item[0] <= arguments.near_distance]
+        near_lines.append(f"{'Median point of the ' + str(len(near)) + ' ' + label + ', um':<56} "
+                          f"({middle[0]:.1f}, {middle[1]:.1f})")
+        near_lines.append(f"{'Clusters within ' + format(arguments.near_distance, 'g') + ' um of it':<56} {len(within)}")
+        for reach, name in reaches[:max(arguments.near_count, 3)]:
+            reaches_um = sorted(layout.distance(point, centres[name]) for point in near)
+            covered = sum(1 for value in reaches_um if value <= arguments.near_distance)
+            near_lines.append(f"  {name:<8} {reach:5.1f} um from it, {reaches_um[0]:5.1f} to {reaches_um[-1]:5.1f} um "
+                              f"from the {len(near)} cells, {covered} within {arguments.near_distance:g} um")
+        if len(within) < arguments.near_count:
+            faults.append(f"{len(within)} clusters within {arguments.near_distance} um of {target}")
 
     found, wrong = supplies(arguments.def_file, {cell.name for cell in spares}, arguments.power, arguments.ground)
     for net in (arguments.power, arguments.ground):

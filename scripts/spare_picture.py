@@ -75,10 +75,12 @@ for line in title.split("|"):
     y += 22
 y += 10
 painter.setFont(pya.QFont(FONT, 10))
-for colour, label in ((SPARE, f"spare cells, {len(spares)} in {len(clusters)} clusters"),
-                      (REGISTER, f"registers, {registers}"),
-                      (LOGIC, "other logic cells"),
-                      (BLOCK, "macros")):
+legend = [(SPARE, f"spare cells, {len(spares)} in {len(clusters)} clusters"),
+          (REGISTER, f"registers, {registers}"),
+          (LOGIC, "other logic cells")]
+if any(cell.kind == "block" for cell in cells):
+    legend.append((BLOCK, "macros"))
+for colour, label in legend:
     painter.fillRect(x, y - 12, 14, 14, colour)
     painter.drawText(x + 22, y, label)
     y += 20

@@ -14,13 +14,15 @@ TOP_SPARES_START_TILE ?= $(TOP_TILE)
 
 # Spares take the top's main flavour, RVT, on VDD. The cover plans each
 # register within TOP_SPARE_PLAN of a cluster centre, which leaves room
-# below the specification's 25 um for legalization, and adds clusters near
-# the AHB registers until two stand within the plan of their median point.
+# below the specification's 25 um for legalization. It then adds clusters
+# until two stand within the plan of the median point of the AHB
+# registers, and two of the read data's last cells at the AHB ports, where
+# the register map's read mux, the ID word's among them, ends.
 TOP_SPARE_VT       := R
 TOP_SPARE_DISTANCE := 25
 TOP_SPARE_PLAN     := 20
 TOP_SPARE_STEP     := 4
-TOP_SPARE_NEAR     := u_ahb_regs.
+TOP_SPARE_NEAR     := u_ahb_regs. port:ahb_hrdata
 
 TOP_SPARES_TILE_VIEWS = $(abspath $(TILE_SPARES))/dtc_tile.lef $(TILE_SPARES)/dtc_tile_SS.lib $(TILE_SPARES)/dtc_tile_FF.lib
 TOP_SPARES_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
