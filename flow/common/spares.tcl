@@ -3,8 +3,8 @@
 # ============================================================================
 
 # One step a session, named by SPARES_STEP: place, route, finish or timing.
-# The steps read the level's layout from DEF, never from its database, since
-# a scratch session from a database crashes the router on special wires.
+# The steps read the level's layout from DEF, so that the start and the
+# result are the files that sign-off compares.
 
 set_thread_count $::env(THREADS)
 set step   $::env(SPARES_STEP)
@@ -116,9 +116,10 @@ proc add_cluster {name x y} {
     return $cells
 }
 
-# Places where the router found no way into a spare's pin, from earlier
-# rounds: a stand-in of the same cell holds each while the spares are
-# legalized, and is taken out again before the fill.
+# Places given up in earlier rounds, for want of room on M2, a pin that the
+# router found shut in or a router violation: a stand-in of the same cell
+# holds each while the spares are legalized, and is taken out again before
+# the fill.
 proc hold_avoided {file} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
@@ -261,7 +262,6 @@ proc crowded_spares {bins tracks} {
     foreach inst [$block getInsts] {
         if {![string match spare_* [$inst getName]]} { continue }
         set master [$inst getMaster]
-        set box [$inst getBBox]
         set room 1
         if {[has_m2 $master]} {
             set room [m2_clear $bins $master {*}[$inst getLocation] [$inst getOrient]]
@@ -544,7 +544,7 @@ if {$step eq "place"} {
     puts $report [format "%-34s %d of %d on %s, %d of %d on %s" "Spare supply pins" \
         $power_pins [llength $added] $::env(SPARE_POWER) $ground_pins [llength $added] $::env(SPARE_GROUND)]
     puts $report [format "%-34s %d" "Supply pins joined by the stage" $supplies_joined]
-    puts $report [format "%-34s %d" "Places given up, no room for pins" $avoided]
+    puts $report [format "%-34s %d" "Places given up in earlier rounds" $avoided]
     close $report
 
     write_def $build/${stage}_placed.def
