@@ -80,3 +80,5 @@ dtc_top,051,bench,,,,,,,,c42bf05,051_top_bench.rst
 dtc_tile,052,release,30.6,0.0,14.9,0,0,2417.0,1568,083770f,052_release.rst
 dtc_top,052,release,46.1,0.0,12.9,0,0,4400.3,2526,083770f,052_release.rst
 dtc_top_eco,052,release,45.7,0.0,12.9,0,0,4402.6,2526,083770f,052_release.rst
+dtc_tile_spares,053,7_1_spares,30.6,0.0,14.9,0,0,2435.1,1568,a9c3e0f,053_spares.rst
+dtc_top_spares,053,7_1_spares,45.6,0.0,12.9,0,0,4474.7,2526,a9c3e0f,053_spares.rst
