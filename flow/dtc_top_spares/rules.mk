@@ -24,7 +24,8 @@ TOP_SPARE_PLAN     := 20
 TOP_SPARE_STEP     := 4
 TOP_SPARE_NEAR     := u_ahb_regs. port:ahb_hrdata
 
-TOP_SPARES_TILE_VIEWS = $(abspath $(TILE_SPARES))/dtc_tile.lef $(TILE_SPARES)/dtc_tile_SS.lib $(TILE_SPARES)/dtc_tile_FF.lib
+TOP_SPARES_TILE_VIEWS = $(foreach tile,$(TILE_SPARES) $(TOP_SPARES_START_TILE),\
+                          $(tile)/dtc_tile.lef $(tile)/dtc_tile_SS.lib $(tile)/dtc_tile_FF.lib)
 TOP_SPARES_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,$(ECO_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(abspath $(TILE_SPARES))/dtc_tile.lef $(TOP_SRAM_LEF)
