@@ -64,11 +64,11 @@ define spare_rounds
 		echo "$(notdir $(1)): $(SPARE_STAGE), round $$round"; \
 		$(2) SPARES_STEP=place $(call layout,flow/common/spares.tcl,$(1)/logs/$(SPARE_STAGE)_place_$$round.log) \
 			|| { tail -20 $(1)/logs/$(SPARE_STAGE)_place_$$round.log; exit 1; }; \
-		grep '^spares:' $(1)/logs/$(SPARE_STAGE)_place_$$round.log | tail -1; \
+		grep '^spares:' $(1)/logs/$(SPARE_STAGE)_place_$$round.log | tail -1 || true; \
 		status=0; \
 		$(2) SPARES_STEP=route $(call layout,flow/common/spares.tcl,$(1)/logs/$(SPARE_STAGE)_route_$$round.log) \
 			|| status=$$?; \
-		grep '^spares:' $(1)/logs/$(SPARE_STAGE)_route_$$round.log; \
+		grep '^spares:' $(1)/logs/$(SPARE_STAGE)_route_$$round.log || true; \
 		if [ $$status -eq 0 ]; then break; fi; \
 		if [ $$status -ne 3 ] || [ $$round -ge $(SPARE_ROUTE_ROUNDS) ]; then \
 			tail -20 $(1)/logs/$(SPARE_STAGE)_route_$$round.log; exit 1; \
