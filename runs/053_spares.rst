@@ -147,6 +147,16 @@ to 2,435.1 um2 in the tile (0.75%) and from 4,402.6 to 4,474.7 um2 at the
 top (1.64%, within the record's 2%), and the top's wire length from
 509,292 to 509,587 um.
 
+The tile's netlist and GDS were also checked with a scratch copy of its
+configuration that names the release build's synthesized netlist, since
+this build holds none. Equiv, rtl and lvs passed, and drc passed in two
+draws (the run's own and ``--seed 2``), which together covered all 40 of
+the tile's windows (``scripts/drc_windows.py``). The first draw alone
+left out 4 windows, among them the edges of clusters c00, c06 and c08.
+The top's equiv and lvs passed in the same way, on the release build's
+synthesized netlist of the ECO's patched copy, with the spare tile traced
+to its pins.
+
 The tile's power, from a run of the power group alone, was 6.882 mW
 against the record's 6.882 mW. The top's power in its run, 31.8 mW,
 leaves out the tiles, whose power comes from their own level runs in a
@@ -165,6 +175,9 @@ Top stage, with the flow timing of start and spares       35 s
 Top GDS, merged with the spare tile's                     10 s
 Tile sign-off groups of the table above                   74 s
 Tile power group                                          71 s
+Tile equiv, rtl, lvs and drc (one draw)                   333 s
+Tile drc, second draw                                     292 s
+Top equiv and lvs                                         147 s
 Top sign-off groups of the table above                    396 s
 ========================================================  ==========
 
@@ -188,19 +201,23 @@ Top sign-off groups of the table above                    396 s
   neither the open spare outputs nor the tied inputs, and an
   ``[[allow]]`` entry for ``spare_*`` failed as matching no finding, so
   neither configuration has one.
-* Two runs of the tile stage in different build folders gave the same
-  DEF and database byte for byte.
+* With the end-of-line margin cut back to the plain spacing in a scratch
+  copy of the stage, the router left 2 violations at ``spare_c05_sdfh_1``,
+  the stage placed that flop again and the second round routed clean, so
+  the path back from a router violation has been seen to work.
+* Two runs of each stage in different build folders gave the same DEFs
+  byte for byte, and the tile's database and LEF as well.
 * The top's spares take 1.64% of the record's cell area, which leaves
   little of the record's 2% for any later change of cell area.
 
 6. Not run
 ==========
 
-* No whole sign-off run of either configuration, so lock, bench, coverage,
-  mutants, gatesim, size, equiv, rtl, crossings, macros, ir, drc, lvs,
-  corners, parasitics, clocks, sdc, constrained, exceptions, rebuilt,
-  levels, faults and record are unchecked on the spare layouts, the tile's
-  power among them. Neither configuration has own-check faults yet.
+* No whole sign-off run of either configuration, so lock, design, bench,
+  coverage, mutants, gatesim, size, crossings, macros, ir, corners,
+  parasitics, clocks, sdc, constrained, exceptions, rebuilt, levels,
+  faults and record are unchecked on the spare layouts, and the top's
+  drc and rtl as well. Neither configuration has own-check faults yet.
 * The four-state check's exclusion of ``spare_*`` (DR-20) and the layout
   sums of release 1.4 (DR-18) are not part of these stages.
 * The stages need the routed layouts, which CI does not build, so they
