@@ -153,7 +153,7 @@ this build holds none. Equiv, rtl and lvs passed, and drc passed in two
 draws (the run's own and ``--seed 2``), which together covered all 40 of
 the tile's windows (``scripts/drc_windows.py``). The first draw alone
 left out 4 windows, among them the edges of clusters c00, c06 and c08.
-The top's equiv and lvs passed in the same way, on the release build's
+The top's equiv, rtl and lvs passed in the same way, on the release build's
 synthesized netlist of the ECO's patched copy, with the spare tile traced
 to its pins.
 
@@ -178,6 +178,7 @@ Tile power group                                          71 s
 Tile equiv, rtl, lvs and drc (one draw)                   333 s
 Tile drc, second draw                                     292 s
 Top equiv and lvs                                         147 s
+Top rtl                                                   39 s
 Top sign-off groups of the table above                    396 s
 ========================================================  ==========
 
@@ -217,7 +218,7 @@ Top sign-off groups of the table above                    396 s
   coverage, mutants, gatesim, size, crossings, macros, ir, corners,
   parasitics, clocks, sdc, constrained, exceptions, rebuilt, levels,
   faults and record are unchecked on the spare layouts, and the top's
-  drc and rtl as well. Neither configuration has own-check faults yet.
+  drc as well. Neither configuration has own-check faults yet.
 * The four-state check's exclusion of ``spare_*`` (DR-20) and the layout
   sums of release 1.4 (DR-18) are not part of these stages.
 * The stages need the routed layouts, which CI does not build, so they
