@@ -185,7 +185,7 @@ Top sign-off groups of the table above                    396 s
 5. Findings
 ===========
 
-* The router first stopped on a spare NAND's pin that held wires shut in
+* The router first stopped on a spare NOR's pin that held wires shut in
   (DRT-0073), and then left 18 violations on M2, most at spare scan
   flops, whose own M2 lay under held wires. The room check on M2 and the
   flop's seating cleared both, and a later violation of end-of-line
