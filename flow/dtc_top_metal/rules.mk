@@ -148,3 +148,48 @@ $(METAL_OUT).odb: $(METAL)/stamps/$(METAL_STAGE)
 	echo "dtc_top_metal: $(METAL_STAGE) in $$(( $$(date +%s) - start )) s" | tee $(METAL_REPORTS)_time.txt
 
 $(METAL_OUT).def $(METAL_OUT).v $(METAL_OUT).spef: $(METAL_OUT).odb ;
+
+# ============================================================================
+# Checks of the revision
+# ============================================================================
+
+# The stage's own check on the built layout, and on three planted copies
+# of its DEF: a spare moved by one site, a spare given another size, and
+# a wire moved on a net that the stage did not route. The clean layout
+# must pass, and each planted copy must fail with its own message.
+METAL_PLANTED  := $(METAL)/planted
+METAL_CHECK    = python3 flow/dtc_top_metal/check_metal.py --start $(METAL_START).def --nets $(METAL_REPORTS)_nets.txt --nets-max 20
+METAL_HELD_NET := clk_fab
+
+.PHONY: metal-check metal-planted-check
+metal-check:
+	@$(call need,$(METAL_START).def $(METAL_OUT).def $(METAL_REPORTS)_nets.txt)
+	$(METAL_CHECK) --final $(METAL_OUT).def --report $(METAL_REPORTS)_check.txt
+
+metal-planted-check:
+	@$(call need,$(METAL_START).def $(METAL_OUT).def $(METAL_REPORTS)_nets.txt $(METAL_REPORTS)_plan.txt)
+	@rm -rf $(METAL_PLANTED) && mkdir -p $(METAL_PLANTED)
+	@spare=$$(awk '$$1 ~ /^[0-9]+$$/ && $$2 ~ /^spare_/ { print $$2; exit }' $(METAL_REPORTS)_plan.txt); \
+	test -n "$$spare" || { echo "metal-planted-check: the plan report lists no spare"; exit 1; }; \
+	failed=0; \
+	for case in none "moved:tile-move --instance $$spare --dx 0.054:cells moved" \
+			"resized:cell-resize --instance $$spare --master AND2x4_ASAP7_75t_R:cells resized" \
+			"unlisted:wire-move --instance $(METAL_HELD_NET) --dx 0.036:nets changed that the stage did not route"; do \
+		name=$${case%%:*}; folder=$(METAL_PLANTED)/$$name; mkdir -p $$folder; \
+		cp $(METAL_OUT).def $$folder/layout.def; \
+		if [ "$$name" != none ]; then \
+			plant=$${case#*:}; python3 tests/faults/plant.py $${plant%%:*} $$folder/layout.def; \
+		fi; \
+		status=0; \
+		$(METAL_CHECK) --final $$folder/layout.def --report $$folder/check.txt > $$folder/check.log 2>&1 || status=$$?; \
+		tail -1 $$folder/check.log; \
+		if [ "$$name" = none ]; then \
+			if [ $$status -eq 0 ]; then echo "metal-planted-check: $$name passes"; \
+			else echo "metal-planted-check: $$name fails, exit $$status"; failed=$$((failed + 1)); fi; \
+		elif [ $$status -ne 0 ] && grep -q "$${case##*:}" $$folder/check.log; then \
+			echo "metal-planted-check: $$name caught, exit $$status"; \
+		else \
+			echo "metal-planted-check: $$name not caught, exit $$status"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	test $$failed -eq 0

@@ -139,6 +139,31 @@ def tile_move(text, tile, dx_um, dy_um):
     return text[:match.start()] + f"{match.group(1)}{x} {y}{match.group(4)}" + text[match.end():]
 
 
+def cell_resize(text, cell, master):
+    """One placed cell given another master in the DEF, its wiring left as it was."""
+    pattern = re.compile(r"^(\s*- " + re.escape(cell) + r" )(\S+)( \+ (?:FIXED|PLACED) )", re.MULTILINE)
+    match = pattern.search(text)
+    if not match:
+        sys.exit(f"plant: no placed instance {cell}")
+    print(f"plant: {cell} changed from {match.group(2)} to {master}")
+    return text[:match.start()] + f"{match.group(1)}{master}{match.group(3)}" + text[match.end():]
+
+
+def wire_move(text, net, dx_um):
+    """The first routed point of one net moved along x in the DEF."""
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.MULTILINE).group(1))
+    nets = text.index("\nNETS ")
+    start = re.compile(r"^\s*- " + re.escape(net) + r" ", re.MULTILINE).search(text, nets)
+    if not start:
+        sys.exit(f"plant: no net {net}")
+    point = re.compile(r"\+ ROUTED \S+ \( (-?\d+) ").search(text, start.end())
+    if not point or text.find(";", start.end()) < point.start():
+        sys.exit(f"plant: net {net} has no wiring")
+    x = int(point.group(1)) + round(dx_um * units)
+    print(f"plant: the first routed point of {net} moved by {dx_um} um")
+    return text[:point.start(1)] + str(x) + text[point.end(1):]
+
+
 # ============================================================================
 # RTL faults
 # ============================================================================
@@ -171,11 +196,12 @@ def test_mode_untold(text):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("fault", choices=["clamp-bypass", "clamp-open", "register-unclamped", "chain-break",
-                                      "chain-reorder", "cells-slower", "tile-move", "gate-open",
-                                      "test-mode-untold"])
+                                      "chain-reorder", "cells-slower", "tile-move", "cell-resize", "wire-move",
+                                      "gate-open", "test-mode-untold"])
 parser.add_argument("file")
 parser.add_argument("--instance", default="")
 parser.add_argument("--clamp", default="")
+parser.add_argument("--master", default="")
 parser.add_argument("--dx", type=float, default=0.0)
 parser.add_argument("--dy", type=float, default=0.0)
 arguments = parser.parse_args()
@@ -195,6 +221,10 @@ elif arguments.fault == "chain-reorder":
     content = chain_reorder(content, arguments.instance)
 elif arguments.fault == "cells-slower":
     content = cells_slower(content, "L", "R")
+elif arguments.fault == "cell-resize":
+    content = cell_resize(content, arguments.instance, arguments.master)
+elif arguments.fault == "wire-move":
+    content = wire_move(content, arguments.instance, arguments.dx)
 elif arguments.fault == "gate-open":
     content = gate_open(content)
 elif arguments.fault == "test-mode-untold":
