@@ -396,11 +396,26 @@ LEVEL_TARGETS += top
 # Views for the integrator
 # ============================================================================
 
-# Release 1.2 hands off the layout of the SRAM clock gate ECO on this routed
-# top (flow/dtc_top_eco/rules.mk).
-TOP_HANDOFF_DIR   := $(BUILD)/dtc_top_eco
-TOP_HANDOFF_STAGE := 6_1_sram_gates
-TOP_HANDOFF_VT    := $(TOP_VT) SL
+# Releases 1.2 and 1.3 hand off the layout of the SRAM clock gate ECO on
+# this routed top (flow/dtc_top_eco/rules.mk) with the tile's final layout.
+# HANDOFF_LAYOUT=metal hands off metal revision 02 on the spare top
+# (flow/dtc_top_metal/rules.mk) with the spare tile.
+HANDOFF_LAYOUT ?= eco
+ifeq ($(HANDOFF_LAYOUT),metal)
+TOP_HANDOFF_DIR        := $(BUILD)/dtc_top_metal
+TOP_HANDOFF_STAGE      := 7_2_metal_02
+TOP_HANDOFF_TILE       := $(BUILD)/dtc_tile_spares
+TOP_HANDOFF_TILE_STAGE := 7_1_spares
+else ifeq ($(HANDOFF_LAYOUT),eco)
+TOP_HANDOFF_DIR        := $(BUILD)/dtc_top_eco
+TOP_HANDOFF_STAGE      := 6_1_sram_gates
+TOP_HANDOFF_TILE       := $(TOP_TILE)
+TOP_HANDOFF_TILE_STAGE := $(TILE_LAST_STAGE)
+else
+$(error HANDOFF_LAYOUT is eco or metal, not $(HANDOFF_LAYOUT))
+endif
+TOP_HANDOFF_TILE_GDS := $(TOP_HANDOFF_TILE)/$(if $(filter metal,$(HANDOFF_LAYOUT)),$(TOP_HANDOFF_TILE_STAGE),6_final).gds
+TOP_HANDOFF_VT       := $(TOP_VT) SL
 
 # Abstract and timing models of the routed top, one corner a session, from
 # the constraints without their driving cells. Each session reads the tiles'
@@ -408,19 +423,22 @@ TOP_HANDOFF_VT    := $(TOP_VT) SL
 TOP_VIEW_DIR     := $(TOP_HANDOFF_DIR)/views
 TOP_VIEW_CORNERS := SS TT FF
 TOP_VIEW_LIBS    := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEW_DIR)/dtc_top_$(corner).lib)
-TOP_TILE_LIBS    := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_TILE)/dtc_tile_$(corner).lib)
+TOP_TILE_LIBS    := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_HANDOFF_TILE)/dtc_tile_$(corner).lib)
 
 $(TOP)/5_3_route.spef: $(TOP)/5_3_route.odb ;
 
 $(TOP_VIEW_DIR)/stamps/views: flow/dtc_top/views.tcl $(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).odb $(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).spef \
 		$(TOP_SDC) $(TOP_TILE_LIBS) $(TOP_COMMON) FORCE
-	$(call stamp,$(TOP_SETUP) $(TOP_VIEW_CORNERS) $(TOP_HANDOFF_DIR) $(TOP_HANDOFF_STAGE) $(LAYOUT_VERSION))
+	$(call stamp,$(TOP_SETUP) $(TOP_VIEW_CORNERS) $(TOP_HANDOFF_DIR) $(TOP_HANDOFF_STAGE) $(LAYOUT_VERSION) \
+		$(if $(filter metal,$(HANDOFF_LAYOUT)),$(TOP_HANDOFF_TILE)))
 
 $(TOP_VIEW_DIR)/dtc_top.lef: $(TOP_VIEW_DIR)/stamps/views
 	@mkdir -p $(TOP_VIEW_DIR)/logs
 	@echo "dtc_top: views"
 	@for corner in $(TOP_VIEW_CORNERS); do \
 		$(TOP_SETUP) BUILD_DIR=$(CURDIR)/$(TOP_HANDOFF_DIR) VT_LIST="$(TOP_HANDOFF_VT)" CORNER=$$corner STAGE=$(TOP_HANDOFF_STAGE) \
+			MACRO_LIBS="$(CURDIR)/$(TOP_HANDOFF_TILE)/dtc_tile_@CORNER@.lib $(TOP_SRAM_LIB)" \
+			MACRO_LEFS="$(CURDIR)/$(TOP_HANDOFF_TILE)/dtc_tile.lef $(TOP_SRAM_LEF)" \
 			$(call layout,flow/dtc_top/views.tcl,$(TOP_VIEW_DIR)/logs/views_$$corner.log) \
 			|| { tail -20 $(TOP_VIEW_DIR)/logs/views_$$corner.log; exit 1; }; \
 	done
@@ -452,11 +470,11 @@ top_liberty = $(foreach vt,$(TOP_HANDOFF_VT),\
 # $(call top_handoff_sdc,MODE,CORNER)
 define top_handoff_sdc
 $(TOP_SDC_DIR)/dtc_top_$(1)_$(2).sdc: flow/dtc_top/handoff_sdc.tcl constraints/dtc_top.$(1).sdc \
-		$(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).def $(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).spef $(call top_liberty,$(2),$(TOP_TILE)/dtc_tile_$(2).lib)
+		$(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).def $(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).spef $(call top_liberty,$(2),$(TOP_HANDOFF_TILE)/dtc_tile_$(2).lib)
 	@mkdir -p $(TOP_SDC_DIR)
 	@echo "dtc_top: constraints, $(1) at $(2)"
-	@PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(TOP_HANDOFF_VT)" MACRO_LEFS="$(TOP_TILE)/dtc_tile.lef $(TOP_SRAM_LEF)" \
-		LIBERTY="$(call top_liberty,$(2),$(TOP_TILE)/dtc_tile_$(2).lib)" DEF=$(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).def \
+	@PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(TOP_HANDOFF_VT)" MACRO_LEFS="$(TOP_HANDOFF_TILE)/dtc_tile.lef $(TOP_SRAM_LEF)" \
+		LIBERTY="$(call top_liberty,$(2),$(TOP_HANDOFF_TILE)/dtc_tile_$(2).lib)" DEF=$(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).def \
 		SPEF=$(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).spef SDC=constraints/dtc_top.$(1).sdc MODE=$(1) CORNER=$(2) OUTPUT=$$@ \
 		SLACKS=$(TOP_SDC_DIR)/dtc_top_$(1)_$(2).slacks \
 		$$(call openroad,flow/dtc_top/handoff_sdc.tcl,$(TOP_SDC_DIR)/dtc_top_$(1)_$(2).log) \
@@ -481,11 +499,11 @@ HANDOFF_FILES = \
 	$(foreach file,$(TOP_SDC_FILES),$(file)=$(TOP_SDC_DIR)/$(file)) \
 	dtc_top.upf=rtl/dtc_top.upf \
 	dtc_top_bumps.csv=$(TOP_BUMPS) \
-	dtc_tile.gds=$(TOP_TILE)/6_final.gds \
-	dtc_tile.lef=$(TOP_TILE)/dtc_tile.lef \
-	$(foreach corner,$(TOP_VIEW_CORNERS),dtc_tile_$(corner).lib=$(TOP_TILE)/dtc_tile_$(corner).lib) \
-	dtc_tile.v=$(TOP_TILE)/$(TILE_LAST_STAGE).v \
-	dtc_tile.spef=$(TOP_TILE)/$(TILE_LAST_STAGE).spef \
+	dtc_tile.gds=$(TOP_HANDOFF_TILE_GDS) \
+	dtc_tile.lef=$(TOP_HANDOFF_TILE)/dtc_tile.lef \
+	$(foreach corner,$(TOP_VIEW_CORNERS),dtc_tile_$(corner).lib=$(TOP_HANDOFF_TILE)/dtc_tile_$(corner).lib) \
+	dtc_tile.v=$(TOP_HANDOFF_TILE)/$(TOP_HANDOFF_TILE_STAGE).v \
+	dtc_tile.spef=$(TOP_HANDOFF_TILE)/$(TOP_HANDOFF_TILE_STAGE).spef \
 	integration.rst=doc/integration.rst
 HANDOFF_SOURCES = $(foreach file,$(HANDOFF_FILES),$(lastword $(subst =, ,$(file))))
 
