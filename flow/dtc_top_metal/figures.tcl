@@ -66,3 +66,5 @@ close $text
 if {$antennas} {
     error "figures: $antennas antenna violations on the revision"
 }
+
+report_stage $stage "propagated clocks, extracted wires"

@@ -150,6 +150,25 @@ $(METAL_OUT).odb: $(METAL)/stamps/$(METAL_STAGE)
 $(METAL_OUT).def $(METAL_OUT).v $(METAL_OUT).spef: $(METAL_OUT).odb ;
 
 # ============================================================================
+# GDS
+# ============================================================================
+
+# The spare tile's layout stands in each tile instance.
+METAL_TILE_GDS ?= $(METAL_TILE)/7_1_spares.gds
+METAL_KIT_GDS   = $(foreach vt,$(METAL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(METAL)/stamps/6_gds: flow/dtc_top/stream.py $(METAL_OUT).def $(METAL_TILE_GDS) FORCE
+	$(call stamp,$(METAL_LEFS) $(METAL_KIT_GDS) $(TOP_BOXES))
+
+$(METAL)/6_final.gds: $(METAL)/stamps/6_gds
+	@echo "dtc_top_metal: gds"
+	@klayout -zz -r flow/dtc_top/stream.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(METAL_LEFS)" -rd gds_files="$(METAL_KIT_GDS)" -rd block_gds="$(METAL_TILE_GDS)" \
+		-rd boxes="$(TOP_BOXES)" -rd def_file=$(METAL_OUT).def -rd out=$@ > $(METAL)/logs/6_gds.log 2>&1 \
+		|| { tail -20 $(METAL)/logs/6_gds.log; exit 1; }
+	@tail -1 $(METAL)/logs/6_gds.log
+
+# ============================================================================
 # Checks of the revision
 # ============================================================================
 
@@ -193,3 +212,23 @@ metal-planted-check:
 		fi; \
 	done; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: metal-synth metal-stage metal-gds metal-final metal-bench-check metal-ci
+metal-synth: $(METAL)/1_synth.v
+metal-stage: $(METAL_OUT).odb
+metal-gds:   $(METAL)/6_final.gds
+metal-final: metal-copy metal-synth metal-stage metal-gds
+
+# The patched copy's bench with release 1.2's define
+metal-bench-check: metal-copy
+	$(SIGNOFF) run $(METAL_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_metal_bench -j 4
+
+# The stage on the spare top, its planted cases, and its proofs with the
+# frozen start
+metal-ci: metal-stage metal-synth
+	@$(MAKE) --no-print-directory metal-planted-check
+	$(SIGNOFF) run $(METAL_CONFIG) --only frozen,equiv,rtl --out $(BUILD)/signoff/ci_metal_proof -j 4
