@@ -155,7 +155,7 @@ The registers are listed in the following table. Offsets are byte addresses.
 =========  ===============  ======  ===========  ============================================
 Offset     Name             Access  Reset        Fields
 =========  ===============  ======  ===========  ============================================
-0x000      ``ID``           RO      0x44544301   Block identity and version
+0x000      ``ID``           RO      see below    [31:8] 0x445443, [7:0] metal revision
 0x004      ``CTRL``         WO      0            [0] KICK, [1] FULL, [2] SLEEP, [3] WAKE
 0x008      ``STATUS``       RO      see 2.2      [0] BUSY, [1] CMD_PENDING, [2] CORE_RESET,
                                                  [5:4] POWER, [6] BIST_BUSY
@@ -174,6 +174,11 @@ Offset     Name             Access  Reset        Fields
 
 m runs from 0 to 5 and l from 0 to 5. Bits that the table does not name read
 0 and ignore writes.
+
+``ID[7:0]`` gives the metal revision of the layout. It reads 0x01 on the base
+layers of release 1.4, as on every earlier release, and 0x02 on metal
+revision 02, which changes nothing else at the ports. ``ID`` therefore reads
+0x44544301 or 0x44544302.
 
 2.2 Fields
 ----------
