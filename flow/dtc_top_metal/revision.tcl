@@ -293,18 +293,21 @@ proc wire_of {option spare} {
     return [expr {$wire + [nearest_pin [$::block findNet $decode_name] $point]}]
 }
 
+# Spares within SPARE_RADIUS of the read mux's output are tried for a bit.
 set choices {}
 foreach bit $changed {
     lassign [options_of $bit] path options
     dict set paths $bit $path
-    set ranked {}
+    set mux [location_of [lindex $path end 2]]
+    set near {}
     foreach option $options {
         foreach spare [spares_of [lindex $option 0]] {
-            lappend ranked [list $option $spare [wire_of $option $spare]]
+            if {[distance [location_of $spare] $mux] > $::env(SPARE_RADIUS)} { continue }
+            lappend near [list $option $spare [wire_of $option $spare]]
         }
     }
-    if {![llength $ranked]} { error "revision: no free spare serves bit $bit" }
-    dict set choices $bit [lrange [lsort -real -index 2 $ranked] 0 $::env(PLAN_WIDTH)-1]
+    if {![llength $near]} { error "revision: no free spare within $::env(SPARE_RADIUS) um serves bit $bit" }
+    dict set choices $bit $near
 }
 
 proc plan_cost {plan} {
@@ -321,7 +324,7 @@ proc plan_cost {plan} {
     return [list [expr {[dict size $nets] + [llength $plan]}] $wire]
 }
 
-# Every plan of the bits' nearest choices, one spare a bit
+# Every plan of those choices, one spare a bit
 set plans {{}}
 foreach bit $changed {
     set longer {}

@@ -90,7 +90,8 @@ METAL_SETUP = \
 
 # The change: ID[7:0] from 0x01 to 0x02 while the data phase reads word 0.
 # The decode of that word is searched for up to DECODE_DEPTH cells behind
-# the word register, and each bit's PLAN_WIDTH nearest spares are tried.
+# the word register, and every spare within SPARE_RADIUS um of a bit's read
+# mux is tried.
 METAL_CHANGE = \
 	ID_BEFORE=0x44544301 \
 	ID_AFTER=0x44544302 \
@@ -99,7 +100,7 @@ METAL_CHANGE = \
 	WORD_VALUE=0 \
 	DECODE_DEPTH=8 \
 	SPARE_PATTERN='spare_*' \
-	PLAN_WIDTH=6 \
+	SPARE_RADIUS=40 \
 	NETS_MAX=20 \
 	NET_NAME=metal_02_%s_%d
 
