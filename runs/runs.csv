@@ -80,3 +80,4 @@ dtc_top,051,bench,,,,,,,,c42bf05,051_top_bench.rst
 dtc_tile,052,release,30.6,0.0,14.9,0,0,2417.0,1568,083770f,052_release.rst
 dtc_top,052,release,46.1,0.0,12.9,0,0,4400.3,2526,083770f,052_release.rst
 dtc_top_eco,052,release,45.7,0.0,12.9,0,0,4402.6,2526,083770f,052_release.rst
+dtc_top_metal,053,metal_02,45.6,0.0,12.9,,,4471.7,2526,66cb249,053_metal_02.rst

@@ -1,0 +1,173 @@
+=================================================
+Run 053: metal revision 02 on the spare top
+=================================================
+
+Metal revision 02 makes ``ID`` read 0x44544302 in place of 0x44544301. The
+stage (``make metal-stage``, ``flow/dtc_top_metal/``, commit 66cb249) ran on
+the spare top ``7_1_spares`` as its own stage had built it, named by
+``METAL_START``, with the spare tile's views (``METAL_TILE``). The start's
+DEF had the sha256
+233cf04e6cb835bb4b3b95ef186f38879b2e0603b7ba9192a055845d491c4ddc, and the
+revision must be made again if the spare top is rebuilt with other bytes.
+Figures are from the stage's reports (``build/dtc_top_metal/reports/``) on
+wires extracted as sign-off extracts them, and from the sign-off runs named
+below.
+
+1. Logic found
+==============
+
+Synthesis folded ``ID_VALUE`` into the read mux, so no net carries the old
+value alone. The stage walks back from each changed port through buffers and
+inverters to the read mux, and gives each net its polarity against the port.
+The read paths of the two changed bits are given in the following table.
+
+==============  ============  ========  ============================  ================
+Port            Net           Polarity  Driver                        At um
+==============  ============  ========  ============================  ================
+ahb_hrdata[0]   net1633       port      ``_25635_`` OR5x2             (72.39, 460.21)
+ahb_hrdata[1]   net8179       inverted  ``rebuffer8187`` INVx6        (76.79, 550.12)
+ahb_hrdata[1]   net1644       port      ``_25661_`` INVx5             (72.22, 470.20)
+ahb_hrdata[1]   ``_07690_``   inverted  ``_25660_`` AND5x2            (72.04, 469.94)
+==============  ============  ========  ============================  ================
+
+The port nets themselves, driven by ``output1633`` (BUFx6f) and
+``rebuffer8188`` (INVx5), are not used, so that no spare drives the pad
+load. The stage computes a truth table over the ten bits of
+``u_ahb_regs.data_word`` for each of the 133 nets that depend on that
+register alone, from the cells' Liberty functions. Three nets decode word 0,
+as the following table gives.
+
+=============  ========  ============================  ================  =====
+Net            Value     Driver                        At um             Sinks
+=============  ========  ============================  ================  =====
+``_07657_``    word 0    ``_25626_`` AND2x2            (71.23, 458.87)   6
+``_07658_``    not 0     ``_25627_`` INVx2             (70.69, 443.20)   5
+net9313        word 0    ``rebuffer9533`` BUFx2        (70.61, 441.31)   2
+=============  ========  ============================  ================  =====
+
+2. Plan and spares
+==================
+
+Each changed bit must flip while word 0 is read. An XOR2 with the decode
+does that on either polarity, an AND2 with the decode's complement where the
+path is 1 at word 0, and an OR2 with the decode where it is 0. The stage
+tries every free spare of those kinds within 40 um of the bit's read mux and
+keeps the plan with the fewest nets to route, then the shortest wire. The
+spares used are given in the following table, with their distance to the
+driver of the net that each joins and to the nearest pin of the decode net.
+
+=======  ====================  =========  ==========  =========  =========  ================
+Bit      Spare                 Cell       Joins       To driver  To decode  At um
+=======  ====================  =========  ==========  =========  =========  ================
+0        ``spare_c36_xor2_1``  XOR2x2     net1633     18.04 um   18.23 um   (64.34, 470.20)
+1        ``spare_c36_or2_1``   OR2x2      net1644     6.45 um    16.79 um   (65.77, 470.20)
+=======  ====================  =========  ==========  =========  =========  ================
+
+Both take the decode ``_07657_``. Each spare's inputs leave the cluster's tie
+net for the path and the decode, and the path's sink moves to a new net on
+the spare's output (``metal_02_ahb_hrdata_0`` and ``_1``). Six nets were
+routed: ``_07657_``, ``net1633``, ``net1644``, the two new nets and the tie
+net ``spare_c36_lo``, which lost four inputs.
+
+The first run kept only the six nearest choices of each bit, which were all
+XOR2 cells with one of the two decode nets, and took two clusters' XOR2
+cells with 7 nets (``_07690_`` and a second tie net). Every spare within the
+radius is now tried, and one cluster's XOR2 and OR2 give 6.
+
+The touched nets are routed in a scratch session from the patched DEF in
+which all 36,390 other nets are held as special wires (676,994 shapes). The
+router ended with no marker after three passes (3, 1, 0 violations). Its
+log also gives 288 violations among cells, supplies at pads, fill and
+blockages that it does not count, which were not examined here. The routed
+nets are spliced into the patched DEF, so that no other net's wiring can
+change.
+
+3. Figures
+==========
+
+The flow's figures at the start and after the revision are given in the
+following table, in ps.
+
+===============================  =======  ========
+Figure                           Start    Rev. 02
+===============================  =======  ========
+Setup WNS, SS                    43.8     43.8
+Hold WNS, SS                     36.0     36.0
+Setup WNS, FF                    230.6    230.6
+Hold WNS, FF                     12.9     12.9
+``ahb_hrdata[0]`` setup, SS      364.2    291.7
+``ahb_hrdata[0]`` hold, FF       124.7    138.0
+``ahb_hrdata[1]`` setup, SS      360.1    269.8
+``ahb_hrdata[1]`` hold, FF       117.8    150.9
+Slew, capacitance, fanout        0        0
+Antenna violations               not run  0
+===============================  =======  ========
+
+The two read paths lose 73 and 90 ps of setup to the spare and its wire,
+and keep over 260 ps on ``clk_fab``. No worst path of either corner moved.
+
+4. Checks
+=========
+
+The stage's own check (``check_metal.py``) compared every component,
+supply, port and net of the revision's DEF with the start's::
+
+    cells_added         0
+    cells_removed       0
+    cells_moved         0
+    cells_resized       0
+    nets_added           2  metal_02_ahb_hrdata_0 metal_02_ahb_hrdata_1
+    nets_rerouted        6  _07657_ metal_02_ahb_hrdata_0 metal_02_ahb_hrdata_1 net1633 net1644 spare_c36_lo
+    special_nets_changed      0
+    pins_changed         0
+    METAL CHECK PASS
+
+``make metal-planted-check`` passed the clean DEF and failed each planted
+copy with its own message: a spare moved by one site ("1 cells moved"), a
+spare given another master ("1 cells resized") and a wire moved on
+``clk_fab`` ("1 nets changed that the stage did not route").
+
+The sign-off runs of ``signoff/dtc_top_metal.toml`` (``-j 4``) gave::
+
+    PASS  equiv        6 of 6 items passed, 56 s
+    PASS  rtl          6 of 6 items passed, 76 s
+    PASS  frozen       5 of 5 items passed, 84 s
+    PASS  bench        16 of 16 items passed, 61 s
+
+A run of the timing groups (``--only slack,electrical``) gave setup
++45.6 ps and hold +12.9 ps, against the goals of +20 and +10 ps::
+
+    PASS  electrical   13 of 13 items passed, 128 s
+    PASS  slack        36 of 36 items passed, 129 s
+    figures: period_ns=0.943 setup_slack_ns=0.045646 hold_slack_ns=0.012939
+
+frozen counted 0 cells added, removed, moved or resized and 6 nets
+rerouted, as the stage's check did. The bench ran the patched testbench on
+the patched RTL, which expects 0x44544302. The ECO's testbench on the same RTL, run by
+hand in the simulator with ``+test=regs``, failed as it must::
+
+    BENCH FAIL at 31.272 ns: ID after power-up: 0x000 reads 44544302, expected 44544301
+
+The stage took 35 s from the spare top's database to the checked layout:
+four layout sessions, the splice and the check. ``make metal-ci`` on the
+built stage, with the copy synthesized again on the spare tile's view, its
+planted cases and the three proofs, took 1 minute 54 seconds (equiv 48 s,
+rtl 62 s and frozen 70 s, side by side), so the stage and its proofs need
+about two and a half minutes once a spare top exists.
+
+5. Not run or open
+==================
+
+* No whole or release run of the configuration, so the goals, power, drop,
+  DRC, LVS and gate simulation of the revision were not judged here, nor the
+  faults of its own checks. The scan shift, four-state, clamp and flat timing
+  checks were not run on the revision's netlist.
+* The drc windows of the change and the stand-in of the top's undrawn
+  windows were not run.
+* The hand-off views were not written from the revision
+  (``make handoff HANDOFF_LAYOUT=metal`` is untried).
+* The held nets lose their non-default rules in the scratch session, so a
+  touched net may pass a clock net at plain spacing. This was not checked.
+* The simulator exits with status 0 on a failing bench run (``BENCH FAIL``),
+  so a check that reads the bench must read its verdict line, as sign-off
+  does.
