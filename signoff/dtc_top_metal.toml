@@ -62,6 +62,13 @@ max = 90.0
 # Macros
 # ============================================================================
 
+# The spare tile, hardened at its own level and placed eight times
+[[macro]]
+name = "dtc_tile"
+lef  = "build/dtc_tile_spares/dtc_tile.lef"
+gds  = "build/dtc_tile_spares/7_1_spares.gds"
+lib  = { slow = "build/dtc_tile_spares/dtc_tile_SS.lib", typical = "build/dtc_tile_spares/dtc_tile_TT.lib", fast = "build/dtc_tile_spares/dtc_tile_FF.lib" }
+
 # The revision's patched copy of the project's SRAM model, which carries
 # release 1.2's clock check
 [[macro]]
