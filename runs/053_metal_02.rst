@@ -141,6 +141,17 @@ A run of the timing groups (``--only slack,electrical``) gave setup
     PASS  slack        36 of 36 items passed, 129 s
     figures: period_ns=0.943 setup_slack_ns=0.045646 hold_slack_ns=0.012939
 
+The gate simulation (``--only gatesim``) ran the patched testbench on the
+synthesized and routed netlists, from three random starts and from all ones,
+``regs`` among its runs::
+
+    PASS  gatesim      24 of 24 items passed, 288 s
+
+These runs read the tile's views from the top's shared settings. With the
+spare tile's views as the configuration's own tile macro, and the shared
+one taken out as it will be, frozen, equiv, rtl and slack passed again with
+the same figures (setup +45.6 ps, hold +12.9 ps).
+
 frozen counted 0 cells added, removed, moved or resized and 6 nets
 rerouted, as the stage's check did. The bench ran the patched testbench on
 the patched RTL, which expects 0x44544302. The ECO's testbench on the same RTL, run by
@@ -159,8 +170,9 @@ about two and a half minutes once a spare top exists.
 ==================
 
 * No whole or release run of the configuration, so the goals, power, drop,
-  DRC, LVS and gate simulation of the revision were not judged here, nor the
-  faults of its own checks. The scan shift, four-state, clamp and flat timing
+  DRC, LVS, structure and crossings of the revision were not judged here,
+  nor the faults of its own checks. Its record rows in ``runs/signoff.csv``
+  are not written yet. The scan shift, four-state, clamp and flat timing
   checks were not run on the revision's netlist.
 * The drc windows of the change and the stand-in of the top's undrawn
   windows were not run.
