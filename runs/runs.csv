@@ -82,3 +82,4 @@ dtc_top,052,release,46.1,0.0,12.9,0,0,4400.3,2526,083770f,052_release.rst
 dtc_top_eco,052,release,45.7,0.0,12.9,0,0,4402.6,2526,083770f,052_release.rst
 dtc_tile_spares,053,7_1_spares,30.6,0.0,14.9,0,0,2435.1,1568,a9c3e0f,053_spares.rst
 dtc_top_spares,053,7_1_spares,45.6,0.0,12.9,0,0,4474.7,2526,a9c3e0f,053_spares.rst
+dtc_top_metal,053,metal_02,45.6,0.0,12.9,,,4471.7,2526,66cb249,053_metal_02.rst
