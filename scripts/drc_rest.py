@@ -336,6 +336,30 @@ def check_window(task):
 # Report
 # ============================================================================
 
+def compare(folder, results, by_rule):
+    """Markers of a sign-off run's list that touch the windows checked here, by rule."""
+    path = os.path.join(folder, "drc", "violations.txt")
+    boxes = [result["box"] for result in results]
+    theirs = {}
+    seen = set()
+    try:
+        source = open(path)
+    except OSError as error:
+        raise RestError(f"{path}: {error.strerror}")
+    with source:
+        for line in source:
+            fields = line.split()
+            rule, left, bottom, right, top = fields[0], *(float(field) for field in fields[1:5])
+            for box in boxes:
+                if left <= box[2] and right >= box[0] and bottom <= box[3] and top >= box[1] and tuple(fields) not in seen:
+                    seen.add(tuple(fields))
+                    theirs[rule] = theirs.get(rule, 0) + 1
+    lines = [f"compare  markers in the same {len(boxes)} windows, here and in {path}"]
+    for rule in sorted(set(theirs) | set(by_rule)):
+        lines.append(f"  {rule:24s} {by_rule.get(rule, 0):7d} {theirs.get(rule, 0):7d}")
+    return lines
+
+
 def fail(text):
     sys.exit(f"drc_rest: {text}")
 
@@ -349,6 +373,7 @@ def main():
     parser.add_argument("--stock", nargs="*", default=[], metavar="SOURCE",
                         help="sign-off runs, or a stock block's rule list, that give the allowed rules")
     parser.add_argument("--write-stock", metavar="FILE", help="write the rules found as a stock block's list")
+    parser.add_argument("--block", metavar="FILE", help="a stock block's rule list, compared with the allowed rules")
     parser.add_argument("--deck", default=os.path.expandvars("$FLOW_HOME/platforms/asap7/drc/asap7.lydrc"))
     parser.add_argument("--out", required=True, help="folder of the windows' runs and the report")
     parser.add_argument("-j", "--jobs", type=int, default=1, help="windows checked side by side")
@@ -357,6 +382,8 @@ def main():
     parser.add_argument("--tap-cells", default=r"^TAPCELL_ASAP7_75t_", help="pattern of the tap cells' names")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds allowed for one window")
     parser.add_argument("--only", type=int, default=0, help="check the first N windows left (a trial)")
+    parser.add_argument("--windows", metavar="TABLE", help="check the windows of a table instead (a trial)")
+    parser.add_argument("--compare", metavar="RUN", help="count a sign-off run's markers in the same windows beside these")
     parser.add_argument("--keep", action="store_true", help="keep each window's clip")
     parser.add_argument("--klayout", default="klayout")
     arguments = parser.parse_args()
@@ -388,6 +415,7 @@ def main():
         compared = same_deck(text, arguments.drawn + [source for source in arguments.stock if os.path.isdir(source)])
         stock = stock_rules(arguments.stock)
         allowed = set().union(*stock.values()) if stock else set()
+        block = set(block_stock(arguments.block)) if arguments.block else None
 
         grid = drc_windows.Grid.of_def(arguments.def_file, arguments.window)
         with open(arguments.def_file) as source:
@@ -404,6 +432,8 @@ def main():
         drawn = {} if arguments.whole else drawn_windows(grid, arguments.drawn, reach, 0.5)
         every = [(column, row) for row in range(grid.rows) for column in range(grid.columns)]
         rest = [window for window in every if window not in drawn]
+        if arguments.windows:
+            rest = drc_windows.read_window_table(grid, arguments.windows)
         if arguments.only:
             rest = rest[:arguments.only]
     except (RestError, drc_windows.GridError, RuntimeError, OSError) as error:
@@ -416,6 +446,10 @@ def main():
     say(f"checked  {len(rest)} windows here, halo {arguments.halo} um, {arguments.jobs} jobs")
     for source, rules in stock.items():
         say(f"stock    {source}: {' '.join(sorted(rules))}")
+    say(f"allowed  {len(allowed)} rules: {' '.join(sorted(allowed))}")
+    if block is not None:
+        say(f"block    {arguments.block}: {len(block)} rules, of them not allowed here: "
+            f"{' '.join(sorted(block - allowed)) or 'none'}; allowed and not broken there: {' '.join(sorted(allowed - block)) or 'none'}")
 
     # Windows side by side, each job reading the layout once
     folder = os.path.join(arguments.out, "windows")
@@ -447,7 +481,7 @@ def main():
     with open(markers_path, "w") as target:
         target.write(f"{'rule':24s} {'column':>6s} {'row':>4s} {'left':>10s} {'bottom':>10s} {'right':>10s} {'top':>10s} class\n")
         for marker, (column, row) in sorted(seen.items(), key=lambda item: (item[0][0], item[1][1], item[1][0], item[0][1:])):
-            kind = "stock" if marker[0] in allowed else "FOREIGN"
+            kind = "stock" if marker[0] in allowed else ("FOREIGN" if arguments.stock else "found")
             target.write(f"{marker[0]:24s} {column:6d} {row:4d} {marker[1]:10.4f} {marker[2]:10.4f} "
                          f"{marker[3]:10.4f} {marker[4]:10.4f} {kind}\n")
 
@@ -456,11 +490,13 @@ def main():
         f"({seconds:.0f} s of deck and clip, {seconds / max(len(results), 1):.1f} s a window)")
     no_tap = sum(1 for result in results if not result["error"] and result.get("tap_um") is None)
     say(f"taps     {no_tap} windows had no tap within 30 um clear of the clip to copy in")
-    covered = len(drawn) + len(results) - len(errors)
-    say(f"coverage {len(drawn)} drawn + {len(results) - len(errors)} here = {covered} of {len(every)} windows")
+    checked = {(result["column"], result["row"]) for result in results if not result["error"]}
+    covered = len(set(drawn) | checked)
+    say(f"coverage {len(drawn)} drawn, {len(checked)} here, {covered} of {len(every)} windows together")
     say(f"markers  {len(seen)} in the windows, listed in {markers_path}")
     for rule in sorted(by_rule):
-        say(f"  {rule:24s} {by_rule[rule]:7d}  {'stock' if rule in allowed else 'NOT STOCK'}")
+        kind = "stock" if rule in allowed else ("NOT STOCK" if arguments.stock else "found")
+        say(f"  {rule:24s} {by_rule[rule]:7d}  {kind}")
     for error in errors:
         say(f"error    {error}")
 
@@ -477,10 +513,13 @@ def main():
         reasons.append(f"{len(errors)} windows with no result")
     if foreign and arguments.stock:
         reasons.append(f"markers of rules outside the stock class: {', '.join(f'{rule} ({count})' for rule, count in sorted(foreign.items()))}")
-    if covered != len(every) and not arguments.only:
+    if arguments.compare:
+        for line in compare(arguments.compare, results, by_rule):
+            say(line)
+    if covered != len(every) and not (arguments.only or arguments.windows):
         reasons.append(f"{len(every) - covered} windows of the die unchecked")
-    if arguments.only:
-        reasons.append(f"a trial of {arguments.only} windows covers no die")
+    if arguments.only or arguments.windows:
+        reasons.append(f"a trial of {len(results)} windows covers no die")
     say(f"DRC REST {'FAIL: ' + '; '.join(reasons) if reasons else 'PASS'}")
     with open(report_path, "w") as target:
         target.write("\n".join(lines) + "\n")
