@@ -268,3 +268,101 @@ own-checks:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ============================================================================
+# DRC of the windows that no draw reached
+# ============================================================================
+
+# The sign-off's drc draws 36 windows of 10 um or a fifth of a die, so the
+# flow's deck runs here on every other window of each layout. DRC_REST_START
+# holds the layouts and their sign-off runs.
+DRC_REST       := $(CHECKS)/drc_rest
+DRC_REST_START ?= $(BUILD)
+DRC_REST_JOBS  ?= 6
+DRC_REST_DECK  := $(PLATFORM_DIR)/drc/asap7.lydrc
+DRC_REST_LAYOUTS := dtc_tile dtc_top_eco
+
+# Each layout's GDS, DEF and the sign-off runs that drew its windows
+DRC_REST_GDS_dtc_tile     ?= $(DRC_REST_START)/dtc_tile/$(TILE_LAST_STAGE).gds
+DRC_REST_DEF_dtc_tile     ?= $(DRC_REST_START)/dtc_tile/$(TILE_LAST_STAGE).def
+DRC_REST_RUNS_dtc_tile    ?= $(wildcard $(DRC_REST_START)/signoff/dtc_tile $(DRC_REST_START)/signoff/dtc_tile.release)
+DRC_REST_GDS_dtc_top_eco  ?= $(DRC_REST_START)/dtc_top_eco/6_final.gds
+DRC_REST_DEF_dtc_top_eco  ?= $(DRC_REST_START)/dtc_top_eco/$(ECO_STAGE).def
+DRC_REST_RUNS_dtc_top_eco ?= $(wildcard $(DRC_REST_START)/signoff/dtc_top_eco $(DRC_REST_START)/signoff/dtc_top_eco.release)
+
+# Allowed rules: those that the sign-off's passing drc runs list as stock
+# markers. Without such a run, those of the platform's own block checked
+# whole, which are otherwise only compared. None is taken from the windows
+# checked here.
+DRC_REST_STOCK_RUNS ?= $(foreach layout,$(DRC_REST_LAYOUTS),$(DRC_REST_RUNS_$(layout)))
+DRC_REST_STOCK_LIST := $(DRC_REST)/stock_block/rules.txt
+DRC_REST_STOCK       = $(or $(strip $(DRC_REST_STOCK_RUNS)),$(DRC_REST_STOCK_LIST)) --block $(DRC_REST_STOCK_LIST)
+
+.PHONY: drc-rest drc-rest-stock-block drc-rest-planted $(addprefix drc-rest-,$(DRC_REST_LAYOUTS))
+$(addprefix drc-rest-,$(DRC_REST_LAYOUTS)): drc-rest-%: $(DRC_REST_STOCK_LIST)
+	@test -n "$(DRC_REST_RUNS_$*)" || { echo "$@: no sign-off run of $* under $(DRC_REST_START)/signoff"; exit 1; }
+	@$(call need,$(DRC_REST_GDS_$*) $(DRC_REST_DEF_$*))
+	@rm -rf $(DRC_REST)/$* && mkdir -p $(DRC_REST)
+	python3 scripts/drc_rest.py --gds $(DRC_REST_GDS_$*) --def $(DRC_REST_DEF_$*) --drawn $(DRC_REST_RUNS_$*) \
+		--stock $(DRC_REST_STOCK) --deck $(DRC_REST_DECK) \
+		--out $(DRC_REST)/$* -j $(DRC_REST_JOBS) > $(DRC_REST)/$*.log 2>&1 || { tail -30 $(DRC_REST)/$*.log; exit 1; }
+	@grep -v '^ *[0-9]*/[0-9]* window' $(DRC_REST)/$*.log
+
+# Every layout runs, and the last line counts them.
+drc-rest:
+	@failed=0; \
+	for layout in $(DRC_REST_LAYOUTS); do \
+		$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory drc-rest-$$layout || failed=$$((failed + 1)); \
+	done; \
+	echo "drc-rest: $$failed of $(words $(DRC_REST_LAYOUTS)) layouts failed"; \
+	test $$failed -eq 0
+
+# ============================================================================
+# Stock block
+# ============================================================================
+
+# The platform's own design through the stock flow, checked whole. Every
+# rule with a marker there is of the stock class.
+STOCK_BLOCK         := $(BUILD)/stock_block
+STOCK_BLOCK_CONFIG  := $(FLOW_HOME)/designs/asap7/gcd/config.mk
+STOCK_BLOCK_RESULTS := $(STOCK_BLOCK)/results/asap7/gcd/base
+
+$(STOCK_BLOCK_RESULTS)/6_final.gds:
+	@mkdir -p $(STOCK_BLOCK)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(STOCK_BLOCK_CONFIG) WORK_HOME=$(abspath $(STOCK_BLOCK)) \
+		NUM_CORES=$(CHECK_THREADS) finish > $(STOCK_BLOCK)/flow.log 2>&1 || { tail -30 $(STOCK_BLOCK)/flow.log; exit 1; }
+	@$(call need,$@ $(STOCK_BLOCK_RESULTS)/6_final.def)
+
+$(DRC_REST_STOCK_LIST): $(STOCK_BLOCK_RESULTS)/6_final.gds
+	@mkdir -p $(@D)
+	python3 scripts/drc_rest.py --gds $< --def $(STOCK_BLOCK_RESULTS)/6_final.def --whole --write-stock $@.new \
+		--deck $(DRC_REST_DECK) --out $(@D) -j $(DRC_REST_JOBS) > $(@D)/drc_rest.log 2>&1 \
+		|| { rm -f $@.new; tail -30 $(@D)/drc_rest.log; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+drc-rest-stock-block: $(DRC_REST_STOCK_LIST)
+
+# ============================================================================
+# Planted shape
+# ============================================================================
+
+# A copy of the tile with a 24 nm wire on M9 in a window that its sign-off
+# run did not draw must fail, and name M9.W.1.
+DRC_REST_PLANTED        := $(DRC_REST)/planted
+DRC_REST_PLANTED_WINDOW ?= 0 0
+DRC_REST_PLANTED_RULE   := M9.W.1
+
+drc-rest-planted: $(DRC_REST_STOCK_LIST)
+	@test -n "$(DRC_REST_RUNS_dtc_tile)" || { echo "$@: no sign-off run of dtc_tile under $(DRC_REST_START)/signoff"; exit 1; }
+	@rm -rf $(DRC_REST_PLANTED) && mkdir -p $(DRC_REST_PLANTED)
+	python3 tests/faults/plant_shape.py $(DRC_REST_GDS_dtc_tile) $(DRC_REST_PLANTED)/dtc_tile.gds \
+		--def $(DRC_REST_DEF_dtc_tile) --window $(DRC_REST_PLANTED_WINDOW)
+	@if python3 scripts/drc_rest.py --gds $(DRC_REST_PLANTED)/dtc_tile.gds --def $(DRC_REST_DEF_dtc_tile) \
+		--drawn $(DRC_REST_RUNS_dtc_tile) --stock $(DRC_REST_STOCK) --deck $(DRC_REST_DECK) \
+		--out $(DRC_REST_PLANTED)/run -j $(DRC_REST_JOBS) > $(DRC_REST_PLANTED)/run.log 2>&1; then \
+		echo "$@: the planted wire passed"; exit 1; fi
+	@grep -E '^(coverage|  [A-Z]|DRC REST)' $(DRC_REST_PLANTED)/run.log
+	@grep -q '^DRC REST FAIL: .*$(DRC_REST_PLANTED_RULE) ' $(DRC_REST_PLANTED)/run.log \
+		|| { echo "$@: the run did not fail on $(DRC_REST_PLANTED_RULE)"; exit 1; }
+	@echo "drc-rest-planted: the planted wire fails the check on $(DRC_REST_PLANTED_RULE)"
