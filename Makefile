@@ -100,10 +100,13 @@ top-ci:
 	test $$failed -eq 0
 
 # Three lanes run side by side, each at its own pinned thread count: the
-# top's bench, the tile's bench and the ECO copy's, and the flow from the
-# model through the routed top and the ECO stage with its proofs. Steps of
-# a lane run in order, and every step runs.
-CI_LANES := bench-check "tile-bench-check eco-bench-check" "model-check tile-ci top-synth-early top-ci eco-ci"
+# top's bench, the benches of the tile and of the ECO's and revision 02's
+# copies, and the flow from the model through the routed top, the ECO stage
+# with its proofs, the spare stages of both levels, and revision 02 with its
+# proofs. Steps of a lane run in order, and every step runs.
+CI_LANES := bench-check "tile-bench-check eco-bench-check metal-bench-check" \
+            "model-check tile-ci top-synth-early top-ci eco-ci tile-spares top-spares metal-ci"
+CI_STEPS := 12
 CI_LOGS  := $(BUILD)/ci
 
 ci:
@@ -128,55 +131,76 @@ ci:
 		done < $$log; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 && test $$passed -eq 8
+	test $$failed -eq 0 && test $$passed -eq $(CI_STEPS)
 
 # ============================================================================
 # Release
 # ============================================================================
 
-# Both levels to GDS, release 1.1's top and the ECO on it, their sums
-# against release 1.2's layouts, the whole sign-off of the tile, the top and
-# the ECO, the own checks on the ECO's layout, and the release bars of the
-# three. Every step runs, one sign-off at a time, and the last line counts
-# them.
+# Every level to GDS through its stages, the layouts held to the sums of
+# releases 1.2 and 1.4, the whole sign-off of the spare tile, the spare top
+# and metal revision 02, the own checks on the last two, their release
+# bars, and the DRC of the windows that the drc draws of the whole runs did
+# not reach. Steps run in order, and every step runs. A step of several
+# parts joined by | runs them side by side; only one of them is a sign-off
+# run. The last line counts the parts.
 # make signoff RECORD=--record renews runs/signoff.csv in the whole runs. A
 # release compares its figures with that record and can't write it.
 SIGNOFF_JOBS := 12
 RECORD       ?=
 
 SIGNOFF_STEPS := \
-	"tile-gds tile-views tile-picture top-final eco-final" \
+	"tile-gds tile-views tile-picture top-final eco-final tile-spares top-spares metal-final drc-rest-stock-block" \
 	"layout-sums" \
-	"SIGNOFF:signoff/dtc_tile.toml" \
-	"SIGNOFF:signoff/dtc_top.toml" \
-	"SIGNOFF:signoff/dtc_top_eco.toml" \
-	"own-checks-eco" \
-	"SIGNOFF:signoff/dtc_tile.toml --release --out $(BUILD)/signoff/dtc_tile.release" \
-	"SIGNOFF:signoff/dtc_top.toml --release --out $(BUILD)/signoff/dtc_top.release" \
-	"SIGNOFF:signoff/dtc_top_eco.toml --release --out $(BUILD)/signoff/dtc_top_eco.release"
+	"SIGNOFF:signoff/dtc_tile_spares.toml" \
+	"SIGNOFF:signoff/dtc_top_spares.toml" \
+	"SIGNOFF:signoff/dtc_top_metal.toml" \
+	"own-checks-spares|own-checks-metal|drc-rest-dtc_tile_spares" \
+	"SIGNOFF:signoff/dtc_tile_spares.toml --release --out $(BUILD)/signoff/dtc_tile_spares.release" \
+	"SIGNOFF:signoff/dtc_top_spares.toml --release --out $(BUILD)/signoff/dtc_top_spares.release|drc-rest-dtc_top_spares" \
+	"SIGNOFF:signoff/dtc_top_metal.toml --release --out $(BUILD)/signoff/dtc_top_metal.release|drc-rest-dtc_top_metal"
 
-# Later releases that change no layout keep those of release 1.2, byte for
-# byte
-LAYOUT_SUMS := runs/layouts_1.2.sha256
+# Later releases keep the layouts of release 1.2 and the spare layouts of
+# release 1.4, byte for byte
+LAYOUT_SUMS := runs/layouts_1.2.sha256 runs/layouts_1.4.sha256
 
 .PHONY: layout-sums
 layout-sums:
-	grep -v '^#' $(LAYOUT_SUMS) | (cd $(BUILD) && sha256sum --check --strict -)
+	cat $(LAYOUT_SUMS) | grep -v '^#' | (cd $(BUILD) && sha256sum --check --strict -)
 
 .PHONY: signoff
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "=== $$step ($$(date -u +%H:%M:%S))"; \
-		case "$$step" in \
-			SIGNOFF:*--release*) command="$(SIGNOFF) run $${step#SIGNOFF:} -j $(SIGNOFF_JOBS)";; \
-			SIGNOFF:*) command="$(SIGNOFF) run $${step#SIGNOFF:} -j $(SIGNOFF_JOBS) $(RECORD)";; \
-			*)         command="$(MAKE) --no-print-directory $$step";; \
-		esac; \
-		if $$command; then \
-			passed=$$((passed + 1)); echo "=== $$step: pass"; \
-		else \
-			failed=$$((failed + 1)); echo "=== $$step: FAIL"; \
+		IFS='|' read -ra parts <<< "$$step"; \
+		for part in "$${parts[@]}"; do \
+			case "$$part" in \
+				SIGNOFF:*--release*) command="$(SIGNOFF) run $${part#SIGNOFF:} -j $(SIGNOFF_JOBS)";; \
+				SIGNOFF:*) command="$(SIGNOFF) run $${part#SIGNOFF:} -j $(SIGNOFF_JOBS) $(RECORD)";; \
+				*)         command="$(MAKE) --no-print-directory $$part";; \
+			esac; \
+			if [ $${#parts[@]} -gt 1 ]; then \
+				log=$(BUILD)/signoff_step_$$(echo "$$part" | tr -c 'A-Za-z0-9_.-' '_').log; \
+				echo "=== $$part: beside, in $$log"; \
+				( $$command > $$log 2>&1; echo $$? > $$log.status ) & \
+			elif $$command; then \
+				passed=$$((passed + 1)); echo "=== $$part: pass"; \
+			else \
+				failed=$$((failed + 1)); echo "=== $$part: FAIL"; \
+			fi; \
+		done; \
+		if [ $${#parts[@]} -gt 1 ]; then \
+			wait; \
+			for part in "$${parts[@]}"; do \
+				log=$(BUILD)/signoff_step_$$(echo "$$part" | tr -c 'A-Za-z0-9_.-' '_').log; \
+				tail -5 $$log; \
+				if [ "$$(cat $$log.status 2>/dev/null)" = 0 ]; then \
+					passed=$$((passed + 1)); echo "=== $$part: pass"; \
+				else \
+					failed=$$((failed + 1)); echo "=== $$part: FAIL"; \
+				fi; \
+			done; \
 		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed ($$(date -u +%H:%M:%S))"; \

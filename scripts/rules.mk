@@ -31,6 +31,11 @@ CHECK_TILE_DEF     ?= $(CHECK_TILE)/$(CHECK_TILE_STAGE).def
 CHECK_TILE_SPEF    ?= $(CHECK_TILE)/$(CHECK_TILE_STAGE).spef
 CHECK_TILE_RUN     ?= $(BUILD)/signoff/dtc_tile
 
+# The RTL and testbench that the simulations of a layout run with: a
+# patched copy's for a layout of changed logic
+CHECK_DESIGN ?= design.json
+CHECK_BENCH   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(CHECK_DESIGN))
+
 CHECK_SRAM_LEF  := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 CHECK_SRAM_LIB  := $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 CHECK_TOP_LEFS   = $(CHECK_TILE)/dtc_tile.lef $(CHECK_SRAM_LEF)
@@ -143,8 +148,7 @@ scan-shift: scan-shift-top
 # ============================================================================
 
 FOUR_STATE       := $(CHECKS)/four_state
-FOUR_STATE_BENCH := rtl/dtc_pkg.sv \
-	$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+FOUR_STATE_BENCH  = $(firstword $(call json_files,$(CHECK_DESIGN))) $(CHECK_BENCH)
 
 .PHONY: four-state
 four-state: $(CHECKS)/cells/asap7_cells.v
@@ -170,9 +174,8 @@ four-state: $(CHECKS)/cells/asap7_cells.v
 # not do, so it runs here, on the runs that sleep and wake.
 TILES_OFF       := $(CHECKS)/tiles_off
 TILES_OFF_TESTS := power four_state
-TILES_OFF_BENCH := $(TOP_RTL) \
-	$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json) \
-	tb/dtc_tb_tiles_off.sv
+CHECK_BENCH_DIR  = $(patsubst %/,%,$(dir $(lastword $(CHECK_BENCH))))
+TILES_OFF_BENCH  = $(call json_files,$(CHECK_DESIGN)) $(CHECK_BENCH) $(CHECK_BENCH_DIR)/dtc_tb_tiles_off.sv
 
 .PHONY: tiles-off
 tiles-off: $(CHECKS)/cells/asap7_cells.v
@@ -181,7 +184,7 @@ tiles-off: $(CHECKS)/cells/asap7_cells.v
 	@failed=0; \
 	for test in $(TILES_OFF_TESTS); do \
 		$(call simulate,dtc_tb_tiles_off,$(CHECKS)/cells/asap7_cells.v $(TILES_OFF_BENCH),$(TILES_OFF)/$$test.log,\
-			$(CHECK_SEED),tb,,+test=$$test) || failed=$$((failed + 1)); \
+			$(CHECK_SEED),$(CHECK_BENCH_DIR),,+test=$$test) || failed=$$((failed + 1)); \
 		grep -E '^(note.*random|BENCH)' $(TILES_OFF)/$$test.log || tail -20 $(TILES_OFF)/$$test.log; \
 		grep -q '^BENCH PASS' $(TILES_OFF)/$$test.log || failed=$$((failed + 1)); \
 	done; \
@@ -284,7 +287,7 @@ DRC_REST       := $(CHECKS)/drc_rest
 DRC_REST_START ?= $(BUILD)
 DRC_REST_JOBS  ?= 6
 DRC_REST_DECK  := $(PLATFORM_DIR)/drc/asap7.lydrc
-DRC_REST_LAYOUTS := dtc_tile dtc_top_eco
+DRC_REST_LAYOUTS := dtc_tile dtc_top_eco dtc_tile_spares dtc_top_spares dtc_top_metal
 
 # Each layout's GDS, DEF and the sign-off runs that drew its windows
 DRC_REST_GDS_dtc_tile     ?= $(DRC_REST_START)/dtc_tile/$(TILE_LAST_STAGE).gds
@@ -293,6 +296,19 @@ DRC_REST_RUNS_dtc_tile    ?= $(wildcard $(DRC_REST_START)/signoff/dtc_tile $(DRC
 DRC_REST_GDS_dtc_top_eco  ?= $(DRC_REST_START)/dtc_top_eco/6_final.gds
 DRC_REST_DEF_dtc_top_eco  ?= $(DRC_REST_START)/dtc_top_eco/$(ECO_STAGE).def
 DRC_REST_RUNS_dtc_top_eco ?= $(wildcard $(DRC_REST_START)/signoff/dtc_top_eco $(DRC_REST_START)/signoff/dtc_top_eco.release)
+
+# The layouts of release 1.4. The release run checks them beside their
+# release runs, so only the whole runs' draws count there, which leaves
+# more windows to the deck here, not fewer.
+DRC_REST_GDS_dtc_tile_spares  ?= $(DRC_REST_START)/dtc_tile_spares/$(SPARE_STAGE).gds
+DRC_REST_DEF_dtc_tile_spares  ?= $(DRC_REST_START)/dtc_tile_spares/$(SPARE_STAGE).def
+DRC_REST_RUNS_dtc_tile_spares ?= $(wildcard $(DRC_REST_START)/signoff/dtc_tile_spares)
+DRC_REST_GDS_dtc_top_spares   ?= $(DRC_REST_START)/dtc_top_spares/6_final.gds
+DRC_REST_DEF_dtc_top_spares   ?= $(DRC_REST_START)/dtc_top_spares/$(SPARE_STAGE).def
+DRC_REST_RUNS_dtc_top_spares  ?= $(wildcard $(DRC_REST_START)/signoff/dtc_top_spares)
+DRC_REST_GDS_dtc_top_metal    ?= $(DRC_REST_START)/dtc_top_metal/6_final.gds
+DRC_REST_DEF_dtc_top_metal    ?= $(DRC_REST_START)/dtc_top_metal/$(METAL_STAGE).def
+DRC_REST_RUNS_dtc_top_metal   ?= $(wildcard $(DRC_REST_START)/signoff/dtc_top_metal)
 
 # Allowed rules: those that the sign-off's passing drc runs list as stock
 # markers. Without such a run, those of the platform's own block checked

@@ -87,14 +87,14 @@ model = ["build/metal/tb/fakeram7_2048x39.sv"]
 [[fault]]
 name    = "clamp_bypassed"
 build   = "python3 tests/faults/plant.py clamp-bypass build/dtc_top_metal/7_2_metal_02.v --instance 'g_lane[3].g_clamp[40].u_clamp.u_cell'"
-command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 check-clamps"
+command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_TILE=build/dtc_tile_spares CHECK_TILE_STAGE=7_1_spares CHECK_TILE_START=build/dtc_tile CHECK_TILE_RUN=build/signoff/dtc_tile_spares CHECK_DESIGN=designs/dtc_top_metal.json CHECK_THREADS=1 SIMULATE_THREADS=1 check-clamps"
 says    = "tile outputs reach other cells than their clamp alone"
 
 # Scan shift: a top chain cut at a flop whose scan input is tied low
 [[fault]]
 name    = "chain_broken"
 build   = "python3 tests/faults/plant.py chain-break build/dtc_top_metal/7_2_metal_02.v --instance u_frame_ctrl."
-command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
+command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_TILE=build/dtc_tile_spares CHECK_TILE_STAGE=7_1_spares CHECK_TILE_START=build/dtc_tile CHECK_TILE_RUN=build/signoff/dtc_tile_spares CHECK_DESIGN=designs/dtc_top_metal.json CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
 says    = "chain loads after"
 needs   = ["build/dtc_top/3_3_place.v", "build/dtc_top/reports/scan_chains.txt",
            "build/dtc_tile/3_3_place.v", "build/dtc_tile/reports/scan_chains.txt"]
@@ -104,7 +104,7 @@ needs   = ["build/dtc_top/3_3_place.v", "build/dtc_top/reports/scan_chains.txt",
 [[fault]]
 name    = "chain_reordered"
 build   = "python3 tests/faults/plant.py chain-reorder build/dtc_top_metal/7_2_metal_02.v --instance u_coalesce."
-command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
+command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_TILE=build/dtc_tile_spares CHECK_TILE_STAGE=7_1_spares CHECK_TILE_START=build/dtc_tile CHECK_TILE_RUN=build/signoff/dtc_tile_spares CHECK_DESIGN=designs/dtc_top_metal.json CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
 says    = "leaves the stitched order"
 needs   = ["build/dtc_top/3_3_place.v", "build/dtc_top/reports/scan_chains.txt",
            "build/dtc_tile/3_3_place.v", "build/dtc_tile/reports/scan_chains.txt"]
@@ -114,7 +114,7 @@ needs   = ["build/dtc_top/3_3_place.v", "build/dtc_top/reports/scan_chains.txt",
 [[fault]]
 name    = "clamp_open_netlist"
 build   = "python3 tests/faults/plant.py clamp-open build/dtc_top_metal/7_2_metal_02.v --instance 'g_lane[2].g_clamp[60].u_clamp.u_cell'"
-command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
+command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_TILE=build/dtc_tile_spares CHECK_TILE_STAGE=7_1_spares CHECK_TILE_START=build/dtc_tile CHECK_TILE_RUN=build/signoff/dtc_tile_spares CHECK_DESIGN=designs/dtc_top_metal.json CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
 says    = "passes x while the tile is off"
 
 # Four-state simulation: an always-on register of the fabric side fed from
@@ -122,13 +122,13 @@ says    = "passes x while the tile is off"
 [[fault]]
 name    = "register_unclamped"
 build   = "python3 tests/faults/plant.py register-unclamped build/dtc_top_metal/7_2_metal_02.v --instance 'u_ahb_regs.irq_enable[1]$_DFFE_PP_' --clamp 'g_lane[6].g_clamp[100].u_clamp.u_cell'"
-command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
+command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_TILE=build/dtc_tile_spares CHECK_TILE_STAGE=7_1_spares CHECK_TILE_START=build/dtc_tile CHECK_TILE_RUN=build/signoff/dtc_tile_spares CHECK_DESIGN=designs/dtc_top_metal.json CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
 says    = "went unknown"
 
 # Tiles off: the clamp of one tile chain output held open in the RTL
 [[fault]]
 patch   = "tests/faults/tiles_off_clamp_open.patch"
-command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 tiles-off"
+command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_TILE=build/dtc_tile_spares CHECK_TILE_STAGE=7_1_spares CHECK_TILE_START=build/dtc_tile CHECK_TILE_RUN=build/signoff/dtc_tile_spares CHECK_DESIGN=designs/dtc_top_metal.json CHECK_THREADS=1 SIMULATE_THREADS=1 tiles-off"
 says    = "on scan_out while the tiles are isolated"
 
 # Level figures: a tile moved 0.6 um south, which widens its north channel
@@ -136,14 +136,14 @@ says    = "on scan_out while the tiles are isolated"
 [[fault]]
 name    = "channel_widened"
 build   = "python3 tests/faults/plant.py tile-move build/dtc_top_metal/7_2_metal_02.def --instance u_tile_4 --dy -0.6"
-command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
+command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_TILE=build/dtc_tile_spares CHECK_TILE_STAGE=7_1_spares CHECK_TILE_START=build/dtc_tile CHECK_TILE_RUN=build/signoff/dtc_tile_spares CHECK_DESIGN=designs/dtc_top_metal.json CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
 says    = "a channel of 10.320 um between tiles"
 
 # Level figures: a tile moved 0.216 um east, out of the column
 [[fault]]
 name    = "tile_out_of_column"
 build   = "python3 tests/faults/plant.py tile-move build/dtc_top_metal/7_2_metal_02.def --instance u_tile_3 --dx 0.216"
-command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
+command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_TILE=build/dtc_tile_spares CHECK_TILE_STAGE=7_1_spares CHECK_TILE_START=build/dtc_tile CHECK_TILE_RUN=build/signoff/dtc_tile_spares CHECK_DESIGN=designs/dtc_top_metal.json CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
 says    = "stands out of the column"
 
 # Flat timing: every LVT cell of the spare tile's routed netlist swapped for
@@ -152,7 +152,7 @@ says    = "stands out of the column"
 [[fault]]
 name    = "tile_slower_than_view"
 build   = "python3 tests/faults/plant.py cells-slower build/dtc_tile_spares/7_1_spares.v"
-command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_TILE=build/dtc_tile_spares CHECK_TILE_NETLIST=build/dtc_tile_spares/7_1_spares.v CHECK_TILE_DEF=build/dtc_tile_spares/7_1_spares.def CHECK_TILE_SPEF=build/dtc_tile_spares/7_1_spares.spef CHECK_TILE_RUN=build/signoff/dtc_tile_spares CHECK_THREADS=1 SIMULATE_THREADS=1 FLAT_TILE_SOURCE=flow flat-timing-func_SS"
+command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_TILE=build/dtc_tile_spares CHECK_TILE_STAGE=7_1_spares CHECK_TILE_START=build/dtc_tile CHECK_TILE_RUN=build/signoff/dtc_tile_spares CHECK_DESIGN=designs/dtc_top_metal.json CHECK_THREADS=1 SIMULATE_THREADS=1 FLAT_TILE_SOURCE=flow flat-timing-func_SS"
 says    = "FAIL: setup slack"
 needs   = ["build/signoff/dtc_tile_spares/report.json", "build/signoff/dtc_top_metal/report.json",
            "build/dtc_tile_spares/7_1_spares.def", "build/dtc_tile_spares/7_1_spares.v", "build/dtc_tile_spares/7_1_spares.spef",

@@ -233,3 +233,14 @@ metal-bench-check: metal-copy
 metal-ci: metal-stage metal-synth
 	@$(MAKE) --no-print-directory metal-planted-check
 	$(SIGNOFF) run $(METAL_CONFIG) --only frozen,equiv,rtl --out $(BUILD)/signoff/ci_metal_proof -j 4
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+# The own checks on revision 02, on the spare tile as the spare top has it
+.PHONY: own-checks-metal
+own-checks-metal:
+	@$(MAKE) --no-print-directory own-checks CHECK_TOP=$(METAL) CHECK_TOP_STAGE=$(METAL_STAGE) CHECK_TOP_START=$(TOP) \
+		CHECK_TILE=$(TILE_SPARES) CHECK_TILE_STAGE=$(SPARE_STAGE) CHECK_TILE_START=$(TILE) \
+		CHECK_TILE_RUN=$(BUILD)/signoff/dtc_tile_spares CHECK_DESIGN=$(METAL_DESIGN)

@@ -127,3 +127,18 @@ top-spares-fault: $(TOP_SPARES)/$(SPARE_STAGE).def
 	$(call spare_nets_fault,$(TOP_SPARES),$(TOP_SPARES_START),$(TOP_SPARES_FAULT_NET))
 
 spare-maps: $(TOP_SPARES)/reports/spare_map.tsv
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+# The own checks on the spare top, with the spare tile and its sign-off
+# run. The chains were stitched in the placements of release 1.1's top and
+# of the tile, and no spare sits on them.
+SPARE_CHECKS = CHECK_TOP=$(TOP_SPARES) CHECK_TOP_STAGE=$(SPARE_STAGE) CHECK_TOP_START=$(TOP) \
+	CHECK_TILE=$(TILE_SPARES) CHECK_TILE_STAGE=$(SPARE_STAGE) CHECK_TILE_START=$(TILE) \
+	CHECK_TILE_RUN=$(BUILD)/signoff/dtc_tile_spares
+
+.PHONY: own-checks-spares
+own-checks-spares:
+	@$(MAKE) --no-print-directory own-checks $(SPARE_CHECKS)
