@@ -92,6 +92,8 @@ def main():
     parser.add_argument("--tie-pin", default="L")
     parser.add_argument("--map", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--revision", action="store_true",
+                        help="a metal revision's DEF: spares on other nets than their tie net are listed as used")
     arguments = parser.parse_args()
 
     sizes, classes = layout.read_sizes(arguments.lef)
@@ -113,13 +115,19 @@ def main():
             handle.write(f"{cell.name}\t{cell.master}\t{cell.x:.3f}\t{cell.y:.3f}\t"
                          f"{cell.orient}\t{' '.join(f'{pin}={net}' for pin, net in sorted(connections.items()))}\n")
 
-    # Ties: every connected spare pin sits on its own cluster's tie net
+    # Ties: every connected spare pin sits on its own cluster's tie net. In
+    # a metal revision a spare with any pin on another net is in use.
+    used = {}
+    tied = 0
     for cell in spares:
         cluster = cell.name[len(arguments.prefix):].split("_")[0]
         for pin, net in pins.get(cell.name, {}).items():
-            if net != f"{arguments.prefix}{cluster}_lo":
+            if net == f"{arguments.prefix}{cluster}_lo":
+                tied += 1
+            elif arguments.revision:
+                used.setdefault(cell.name, []).append(f"{pin}={net}")
+            else:
                 faults.append(f"{cell.name}/{pin} on {net}, not on its cluster's tie net")
-    tied = sum(len(connections) for connections in pins.values())
 
     # Distances
     worst = (0.0, None, None)
@@ -182,6 +190,9 @@ def main():
         f"{'Spares on ' + arguments.power:<56} {len(found[arguments.power])} of {len(spares)}",
         f"{'Spares on ' + arguments.ground:<56} {len(found[arguments.ground])} of {len(spares)}",
     ]
+    if arguments.revision:
+        lines.append(f"{'Spares in use':<56} {len(used)}")
+        lines += [f"  {name:<28} {' '.join(nets)}" for name, nets in sorted(used.items())]
     lines.append("Distances are Manhattan, from a register's centre to the mean of its cluster's cell centres.")
     with open(arguments.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")

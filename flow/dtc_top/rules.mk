@@ -396,11 +396,12 @@ LEVEL_TARGETS += top
 # Views for the integrator
 # ============================================================================
 
-# Releases 1.2 and 1.3 hand off the layout of the SRAM clock gate ECO on
-# this routed top (flow/dtc_top_eco/rules.mk) with the tile's final layout.
-# HANDOFF_LAYOUT=metal hands off metal revision 02 on the spare top
-# (flow/dtc_top_metal/rules.mk) with the spare tile.
-HANDOFF_LAYOUT ?= eco
+# Release 1.4 hands off metal revision 02 on the spare top
+# (flow/dtc_top_metal/rules.mk) with the spare tile, and both spare maps.
+# HANDOFF_LAYOUT=eco hands off releases 1.2 and 1.3: the SRAM clock gate
+# ECO on this routed top (flow/dtc_top_eco/rules.mk) with the tile's final
+# layout.
+HANDOFF_LAYOUT ?= metal
 ifeq ($(HANDOFF_LAYOUT),metal)
 TOP_HANDOFF_DIR        := $(BUILD)/dtc_top_metal
 TOP_HANDOFF_STAGE      := 7_2_metal_02
@@ -504,7 +505,9 @@ HANDOFF_FILES = \
 	$(foreach corner,$(TOP_VIEW_CORNERS),dtc_tile_$(corner).lib=$(TOP_HANDOFF_TILE)/dtc_tile_$(corner).lib) \
 	dtc_tile.v=$(TOP_HANDOFF_TILE)/$(TOP_HANDOFF_TILE_STAGE).v \
 	dtc_tile.spef=$(TOP_HANDOFF_TILE)/$(TOP_HANDOFF_TILE_STAGE).spef \
-	integration.rst=doc/integration.rst
+	integration.rst=doc/integration.rst \
+	$(if $(filter metal,$(HANDOFF_LAYOUT)),dtc_top_spares.tsv=$(BUILD)/dtc_top_metal/reports/spare_map.tsv \
+		dtc_tile_spares.tsv=$(BUILD)/dtc_tile_spares/reports/spare_map.tsv)
 HANDOFF_SOURCES = $(foreach file,$(HANDOFF_FILES),$(lastword $(subst =, ,$(file))))
 
 # $(call gather,FOLDER,FILES): copies FILES (NAME=SOURCE) into FOLDER and

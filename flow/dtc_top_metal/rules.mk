@@ -244,3 +244,17 @@ own-checks-metal:
 	@$(MAKE) --no-print-directory own-checks CHECK_TOP=$(METAL) CHECK_TOP_STAGE=$(METAL_STAGE) CHECK_TOP_START=$(TOP) \
 		CHECK_TILE=$(TILE_SPARES) CHECK_TILE_STAGE=$(SPARE_STAGE) CHECK_TILE_START=$(TILE) \
 		CHECK_TILE_RUN=$(BUILD)/signoff/dtc_tile_spares CHECK_DESIGN=$(METAL_DESIGN)
+
+# ============================================================================
+# Spare map
+# ============================================================================
+
+# The spare map of the hand-off, from revision 02's DEF: the spares that it
+# uses are listed with their nets, every other spare with its tie net.
+$(METAL)/reports/spare_map.tsv: scripts/spare_map.py scripts/spare_layout.py $(METAL_OUT).def
+	python3 scripts/spare_map.py --def $(METAL_OUT).def --lef $(TOP_SPARES_LEFS) --revision \
+		--cluster-size $(SPARE_CLUSTER_SIZE) --share $(SPARE_SHARE) --max-distance $(TOP_SPARE_DISTANCE) \
+		--near $(TOP_SPARE_NEAR) --near-distance $(TOP_SPARE_DISTANCE) \
+		--power VDD --ground VSS --map $@ --report $(METAL)/reports/spare_map.txt
+
+spare-maps: $(METAL)/reports/spare_map.tsv
