@@ -1,16 +1,21 @@
-=================================================
-Run 053: metal revision 02 on the spare top
-=================================================
+===========================================
+Run 056: metal revision 02 on the spare top
+===========================================
 
 Metal revision 02 makes ``ID`` read 0x44544302 in place of 0x44544301. The
 stage (``make metal-stage``, ``flow/dtc_top_metal/``, commit 66cb249) ran on
-the spare top ``7_1_spares`` as its own stage had built it, named by
-``METAL_START``, with the spare tile's views (``METAL_TILE``). The start's
+a development copy of the spare top ``7_1_spares``, named by
+``METAL_START``, with the spare tile's views (``METAL_TILE``). That copy's
 DEF had the sha256
-233cf04e6cb835bb4b3b95ef186f38879b2e0603b7ba9192a055845d491c4ddc, and the
-revision must be made again if the spare top is rebuilt with other bytes.
-Figures are from the stage's reports (``build/dtc_top_metal/reports/``) on
-wires extracted as sign-off extracts them, and from the sign-off runs named
+233cf04e6cb835bb4b3b95ef186f38879b2e0603b7ba9192a055845d491c4ddc. It held
+46 clusters, before the two at the ``ahb_hrdata`` cells were added (run
+055). Its 36,390 held nets and 4,471.7 um2 of cells are 2 tie nets and
+3.0 um2 short of the released spare top's, and its cluster numbers and
+spare places are not those of the released spare top. Sections 1 to 5 give that run. Section 6 gives the stage as it
+has since run on the released spare top, whose DEF sum stands in
+``runs/layouts_1.4.sha256``, with the same 2 gates and 6 nets. Figures are
+from the stage's reports (``build/dtc_top_metal/reports/``) on wires
+extracted as sign-off extracts them, and from the sign-off runs named
 below.
 
 1. Logic found
@@ -183,3 +188,75 @@ about two and a half minutes once a spare top exists.
 * The simulator exits with status 0 on a failing bench run (``BENCH FAIL``),
   so a check that reads the bench must read its verdict line, as sign-off
   does.
+
+6. On the released spare top
+============================
+
+The stage has since run in the project's build on the released spare top
+(``build/dtc_top_spares/7_1_spares.def``), whose sha256
+857126d7841befcfbf96812c2fac4b355578f4bd1615811cbc0f0a724b5c5e83 is the
+one in ``runs/layouts_1.4.sha256``, with the spare tile of run 054. Its
+reports in ``build/dtc_top_metal/reports/`` were read for this section.
+The search found the same read paths and decode nets as in section 1, and
+took the same two gates on the same nets::
+
+    dtc_top 7_2_metal_02: ID 0x44544301 to 0x44544302, 2 spare gates, 6 nets to route
+    0    spare_c36_xor2_1   XOR2x2_ASAP7_75t_R net1633   _25635_   14.90 _07657_   15.09 spare_c36_lo   metal_02_ahb_hrdata_0
+    1    spare_c36_or2_1    OR2x2_ASAP7_75t_R  net1644   _25661_    7.48 _07657_   16.20 spare_c36_lo   metal_02_ahb_hrdata_1
+
+Cluster c36 of the released spare top stands at (66, 470) um, 16.0 um from
+the median point of the registers of ``u_ahb_regs`` (run 055). The spares
+used are given in the following table against the development copy.
+
+=================================  ===================  ===================
+Figure                             Development copy     Released spare top
+=================================  ===================  ===================
+XOR2 to the driver of ``net1633``  18.04 um             14.90 um
+XOR2 to the decode ``_07657_``     18.23 um             15.09 um
+OR2 to the driver of ``net1644``   6.45 um              7.48 um
+OR2 to the decode ``_07657_``      16.79 um             16.20 um
+Nets held, shapes                  36,390, 676,994      36,392, 677,140
+Router violations by pass          3, 1, 0              0
+Setup WNS, SS, start / rev. 02     43.8 / 43.8 ps       43.7 / 43.6 ps
+Hold WNS, FF, start / rev. 02      12.9 / 12.9 ps       12.9 / 12.9 ps
+``ahb_hrdata[0]`` setup, SS        291.7 ps             302.3 ps
+``ahb_hrdata[1]`` setup, SS        269.8 ps             268.6 ps
+``ahb_hrdata[0]`` hold, FF         138.0 ps             133.7 ps
+``ahb_hrdata[1]`` hold, FF         150.9 ps             150.8 ps
+Antenna violations                 0                    0
+Stage time                         35 s                 31 s
+=================================  ===================  ===================
+
+The stage's own check on the released start gave::
+
+    build/dtc_top_metal/7_2_metal_02.def against build/dtc_top_spares/7_1_spares.def, 236540 cells and 36562 nets at the start
+    cells_added         0
+    cells_removed       0
+    cells_moved         0
+    cells_resized       0
+    nets_added           2  metal_02_ahb_hrdata_0 metal_02_ahb_hrdata_1
+    nets_removed         0
+    nets_rerouted        6  _07657_ metal_02_ahb_hrdata_0 metal_02_ahb_hrdata_1 net1633 net1644 spare_c36_lo
+    special_nets_changed      0
+    pins_changed         0
+    METAL CHECK PASS
+
+The revision's spare map (``make spare-maps``, ``reports/spare_map.txt``)
+lists exactly the two spares in use, with their nets, and 1,292 spare pins
+on their cluster's tie net, four fewer than the spare top's 1,296::
+
+    Spares in use                                            2
+      spare_c36_or2_1              B=_07657_ Y=metal_02_ahb_hrdata_1 A=net1644
+      spare_c36_xor2_1             B=_07657_ Y=metal_02_ahb_hrdata_0 A=net1633
+
+The hand-off in the build, which ``make handoff`` now gathers from the
+revision by default, holds its netlist and GDS and the spare tile's
+netlist, as the sums in its manifest show, and both spare maps. The read
+records of its constraints were not examined here.
+
+The flow's setup at SS reads 43.7 ps at the revision's start, where run
+055's stage timed the same layout at 39.0 ps in a session of its own. The
+two sessions were not compared, and sign-off's slack of the released
+revision comes from the release run. No sign-off run of the revision on
+the released spare top was read here: its whole and release runs, its DRC
+stand-in and its own checks belong to the release run (run 057).
