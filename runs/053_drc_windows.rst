@@ -93,7 +93,8 @@ V6.M7.AUX.2      259,183    0
 V7.M8.AUX.2      564,231    0
 ===============  =========  ======
 
-The top took 3,438 s on 6 jobs, each a single-threaded KLayout run
+The table of runs (``runs/runs.csv``) holds a row for each layout, with
+0 markers outside the allowed rules in its DRC column. The top took 3,438 s on 6 jobs, each a single-threaded KLayout run
 (22.0 s a window), and the tile 44 s on 6 jobs for its 4 windows.
 
 3. Agreement with the sign-off
@@ -136,8 +137,10 @@ report``).
 * The latch-up rule merges every device of a clip into one region, so one
   tap within 30 um clears the whole clip, as it clears the whole die. The
   rule therefore checks little in either run.
-* The layouts of release 1.4 (the spare tile, the spare top and revision
-  02) were not yet built, and the script has not run on them.
+* The layouts of release 1.4 (the spare tile of run 054, the spare top of
+  run 055 and revision 02 of run 056) were not yet built when this ran,
+  and the script has not run on them. The release run (run 057) runs it on
+  all three.
 * The top's run used one draw (the whole run's). The nine further draws of
   run 048 were not given, so the script checked more windows than it had
   to.

@@ -192,7 +192,9 @@ about two and a half minutes once a spare top exists.
 6. On the released spare top
 ============================
 
-The stage has since run in the project's build on the released spare top
+The stage has since run in the project's build, at commit ``3780533`` by
+its reports' times and the spare map's in-use list, which that commit
+added, on the released spare top
 (``build/dtc_top_spares/7_1_spares.def``), whose sha256
 857126d7841befcfbf96812c2fac4b355578f4bd1615811cbc0f0a724b5c5e83 is the
 one in ``runs/layouts_1.4.sha256``, with the spare tile of run 054. Its

@@ -80,6 +80,10 @@ dtc_top,051,bench,,,,,,,,c42bf05,051_top_bench.rst
 dtc_tile,052,release,30.6,0.0,14.9,0,0,2417.0,1568,083770f,052_release.rst
 dtc_top,052,release,46.1,0.0,12.9,0,0,4400.3,2526,083770f,052_release.rst
 dtc_top_eco,052,release,45.7,0.0,12.9,0,0,4402.6,2526,083770f,052_release.rst
-dtc_tile_spares,053,7_1_spares,30.6,0.0,14.9,0,0,2435.1,1568,a9c3e0f,053_spares.rst
-dtc_top_spares,053,7_1_spares,45.6,0.0,12.9,0,0,4474.7,2526,a9c3e0f,053_spares.rst
-dtc_top_metal,053,metal_02,45.6,0.0,12.9,,,4471.7,2526,66cb249,053_metal_02.rst
+dtc_tile,053,drc rest,,,,,0,,,e4a17c0,053_drc_windows.rst
+dtc_top_eco,053,drc rest,,,,,0,,,c228e30,053_drc_windows.rst
+dtc_tile_spares,054,7_1_spares,30.6,0.0,14.9,0,0,2435.1,1568,a9c3e0f,054_tile_spares.rst
+dtc_tile_spares,054,signoff,30.6,0.0,14.9,0,0,2435.1,1568,96def64,054_tile_spares.rst
+dtc_top_spares,055,7_1_spares,45.6,0.0,12.9,0,0,4474.7,2526,a9c3e0f,055_top_spares.rst
+dtc_top_metal,056,metal_02,45.6,0.0,12.9,,,4471.7,2526,66cb249,056_metal_02.rst
+dtc_top_metal,056,metal_02 released start,43.6,0.0,12.9,,,4474.7,2526,3780533,056_metal_02.rst
