@@ -892,32 +892,64 @@ Clusters within 25 um of             Not applicable   2 at least
 ``dtc_ahb_regs``
 ===================================  ===============  ============================
 
+Every distance of these rules is Manhattan, as wires run, from a
+register's centre to the mean of its cluster's cell centres, and a register
+meets the rule when the nearest cluster is within the limit. The rule for
+``dtc_ahb_regs`` is read at the median point of its registers, because the
+block spreads over more than two radii.
+
 The tile holds 15,158 placed cells without fill and taps (run 043), so it
 needs at least 152 spare cells, or 11 clusters. The distance rule alone asks
-for fewer, since a 2 x 3 grid over the 49.572 x 74.520 um tile puts every
-point within 17.6 um of a cluster centre. The clusters therefore stand on a
-grid of 3 columns and 4 rows, whose cells of 16.5 x 18.6 um are nearly
-square. The farthest point of a grid cell from its centre is a corner, at
-the distance
+for 10 clusters, since a 2 x 5 grid over the 49.572 x 74.520 um tile puts
+every point within 12.39 + 7.45 = 19.8 um of a cluster centre. The clusters
+stand on a grid of 3 columns and 4 rows, whose cells of 16.5 x 18.6 um are
+nearly square. The farthest point of a grid cell from its centre is a
+corner, at the distance
 
-    d = sqrt(8.26^2 + 9.32^2) = 12.5 um
+    d = 8.26 + 9.32 = 17.6 um
 
-which leaves 7.5 um of the 20 um rule for a cluster that is placed off its
+which leaves 2.4 um of the 20 um rule for a cluster that is placed off its
 grid point, in the nearest gap of fill. A 2 x 6 grid of the same count
-reaches 13.9 um. The tile's figures are given in the following table.
+reaches 18.6 um. The tile's figures are given in the following table, as
+derived and as measured on the spare tile (run 054).
 
-=========================================  ==================
-Figure                                     Tile
-=========================================  ==================
-Placed logic cells (run 043)               15,158
-Grid, columns x rows                       3 x 4
-Pitch                                      16.5 x 18.6 um
-Clusters                                   12
-Spare cells                                180 (1.19%)
-Farthest point from a cluster centre       12.5 um
-=========================================  ==================
+=========================================  ==================  ==================
+Figure                                     Derived             Measured
+=========================================  ==================  ==================
+Placed logic cells (run 043)               15,158              15,158
+Grid, columns x rows                       3 x 4               3 x 4
+Pitch                                      16.5 x 18.6 um      16.5 x 18.6 um
+Clusters                                   12                  12
+Spare cells                                180 (1.19%)         180 (1.19%)
+Farthest point or register from a cluster  17.6 um             17.4 um
+=========================================  ==================  ==================
 
-.. top spare grid
+The top holds 32,458 logic cells and 5,386 registers, with the tiles and
+SRAMs between them, so a grid would put clusters over the macros. Its
+cluster centres come instead from a greedy cover of its registers on a
+4 um grid of candidates kept off the macros. Each new centre reaches the
+most registers not yet within 20 um. The planning distance of 20 um leaves
+5 um of the 25 um rule for a cluster placed off its centre. The cover
+gives 46 clusters, 690 cells, against the 325 cells, or 22 clusters, that
+1% asks for. Three of them lie within 20 um of the median point of the 380
+registers of ``u_ahb_regs``. Those registers spread over about 48 x 130 um,
+so no cluster can be within 25 um of all of them, and the three reach 144,
+172 and 200 of them. Two more clusters stand at the median point of the 32
+cells on the ``ahb_hrdata`` ports, where the read multiplexer ends and a
+change of read data such as revision 02's lands. The top's figures are
+given in the following table, from run 055.
+
+===================================================  ===================
+Figure                                               Top (run 055)
+===================================================  ===================
+Logic cells, registers                               32,458, 5,386
+Planning distance, candidate grid                    20 um, 4 um
+Clusters                                             48
+Spare cells                                          720 (2.22%)
+Farthest register from a cluster                     19.9 um
+Clusters within 25 um of the ``u_ahb_regs`` median   3 (7.9 to 16.1 um)
+Clusters within 25 um of the ``ahb_hrdata`` median   2 (2.2 and 5.9 um)
+===================================================  ===================
 
 A spare flop that a metal fix uses must join the scan chain of its clock
 domain, and it is stitched in by metal alone. Its SI takes the previous bit
