@@ -40,6 +40,9 @@ File                               Contents
 ``dtc_tile_SS.lib`` (TT, FF)       Timing models of the tile, one for each corner
 ``dtc_tile.v``                     Routed netlist of the tile
 ``dtc_tile.spef``                  Parasitics of the tile's routed nets
+``dtc_top_spares.tsv``             Spare map of the top, with the spares that revision 02
+                                   uses (section 9)
+``dtc_tile_spares.tsv``            Spare map of the tile (section 9)
 ``integration.rst``                These notes
 =================================  ===========================================================
 
@@ -48,21 +51,25 @@ level. The tile's files serve a flat analysis, which reads the tile's netlist
 and parasitics once for each of the eight instances. The netlists carry no
 supply pins, and the UPF assigns the supplies.
 
-The files belong to release 1.2. Its top is the layout of the SRAM clock
-gate ECO, made on the routed top of release 1.1 (specification, section
-9.3), and its tile is that of release 1.1, unchanged. Both levels had their
-whole sign-off in run 047 of the run records, and the files were gathered
-by ``make handoff`` in that run's build. The parasitics are the flow's
-extraction, made with the same rules, model and via resistance as
-sign-off's own.
+The files belong to release 1.4. Its top is metal revision 02 (run 056)
+on the spare top (run 055), which added spare cells to the SRAM clock gate
+ECO of release 1.2, and its tile is the spare tile (run 054), release 1.2's
+tile with spare cells. ``make handoff`` gathers them from those layouts by
+default, and ``HANDOFF_LAYOUT=eco`` gathers the files of releases 1.2 and
+1.3 instead. The parasitics are the flow's extraction, made with the same
+rules, model and via resistance as sign-off's own. The spare stages and
+revision 02 moved no cell and rerouted no net but the tie nets and the six
+nets of the revision, none of them a clock, so the figures of sections 4
+and 5, measured on release 1.2's layout (run 047), are expected to hold.
+The release run of release 1.4 (run 057) measures them again.
 
 After gathering, ``make handoff`` reads each constraint file once in a plain
 OpenSTA session, with the gathered netlist, parasitics and tile model and the
-kit's RVT, LVT and SLVT Liberty (with the sequential views of section 9), as
+kit's RVT, LVT and SLVT Liberty (with the sequential views of section 10), as
 a new user would. The target fails and removes the manifest when any message
 is printed while a file is read, or when a port's setup or hold slack differs
 by more than 0.1 ps from that of the source constraints on the same layout.
-The records of these sessions stand in ``build/dtc_top_eco/views/read/``.
+The records of these sessions stand in ``build/dtc_top_metal/views/read/``.
 Linking the netlist prints a warning for each kind of fill, decap and tap
 cell, since these have no timing view and are taken as black boxes.
 
@@ -375,8 +382,51 @@ a GDS merge or a layout check of its own does, needs the kit's SLVT LEF,
 GDS and Liberty beside the RVT and LVT ones. The abstract blocks the SLVT
 implant layers with the others.
 
-9. Open and estimated
-=====================
+9. Spare cells
+==============
+
+Both levels hold clusters of spare cells for logic fixes in metal alone
+(specification, section 12.4). A cluster holds 15 RVT cells: 2 inverters,
+2 buffers, 2 NAND2, 2 NOR2, an AND2, an OR2, an XOR2, an AO22, a scan flop,
+a TIELO and a TIEHI. Every spare input is on the cluster's TIELO net
+(``spare_<cluster>_lo``) and every output is open. The tile holds 12
+clusters (180 cells) on the tile's own supply, which is VDD_SW in the
+block, and the top 48 clusters (720 cells) on VDD. A top spare can
+therefore take a tile output only behind its clamp.
+
+The spare maps of the hand-off list every spare, one a line, with the
+columns of the following table. ``dtc_top_spares.tsv`` is written from
+revision 02's DEF, so it lists the spares that the revision uses with their
+new nets, and ``dtc_tile_spares.tsv`` from the spare tile's DEF.
+
+=============  ===========================================================
+Column         Contents
+=============  ===========================================================
+``instance``   Instance name, ``spare_<cluster>_<kind>_<n>``
+``cell``       Cell of the kit
+``x_um``       Placement origin, x, in um
+``y_um``       Placement origin, y, in um
+``orient``     Orientation in the row
+``tied_pins``  Each connected pin with its net, as ``PIN=NET``
+=============  ===========================================================
+
+A spare is used by metal alone. Its inputs leave the cluster's TIELO net
+for the logic that the fix needs, and its output is joined to the loads,
+which leave their old driver. A spare flop that is used must also be
+stitched into the scan chain of its clock domain, with SI on the chain's
+previous bit, SE on ``scan_en``, its clock pin on the domain's clock net
+and QN on the SI of the next bit. The scan flop has only an inverted
+output, so the bits of the chain after it are inverted and the chain's
+expected shift pattern must follow. Revision 02 uses ``spare_c36_xor2_1``
+and ``spare_c36_or2_1`` of the top.
+
+``ID[7:0]`` gives the metal revision of the block (interface
+specification). It reads 0x02 for this hand-off, so ``ID`` reads
+0x44544302, and 0x01 on the base layers of release 1.4 and every earlier
+release.
+
+10. Open and estimated
+======================
 
 The following points are open, or rest on estimates.
 
@@ -390,13 +440,11 @@ The following points are open, or rest on estimates.
   grid of 1.04% on VDD, 0.34% on VDD_SW and 0.98% on VSS, against the top's
   share of 2.0%.
 * The SRAM's layout must be supplied at the next level (section 8).
-* The kit's DRC deck ran on 232 of the top's 1,156 windows in each of ten
-  draws of the release 1.1 GDS, 778 windows together (67.3% of the die),
-  and on all 40 of the tile's windows in two draws (run 043). The rest of
-  the top is unchecked by that deck.
-  The deck's ten draws of the release 1.2 GDS reached 778 windows too, and
-  87 of the 103 windows that hold an ECO cell or a rerouted net; 16, among
-  them the window of the gate of ``u_sram_3``, were never drawn (run 048).
+* The sign-off's DRC draws a fifth of the top's 1,156 windows in a run.
+  The project's DRC check ran the same deck on every window that the
+  draws did not reach, on release 1.3's top and tile, and both passed, so
+  every window of both was checked (run 053). It has not yet run on the
+  layouts of this hand-off, which the release run does (run 057).
 * The tool that writes the models leaves out path exceptions with
   ``-through`` or ``-to``. ``pmic_sw_req`` is therefore modelled as an
   ordinary ``clk_core`` output, without the 943 ps bound and the absent hold
@@ -406,8 +454,8 @@ The following points are open, or rest on estimates.
   arc to their own clock and no hold arc. These inputs are asynchronous
   (section 4), so the next level should bound their wires with a maximum
   delay of its own rather than time them against the block's clocks.
-* The hand-off constraints hold at one corner each, on the layout of
-  release 1.2 (run 047, section 5). A new layout needs them written again
+* The hand-off constraints hold at one corner each, on the layout that
+  they are written from (section 5). A new layout needs them written again
   with ``make handoff``.
 * In the shift mode, OpenSTA passes no clock edge through a clock gate whose
   enable or test enable is held at 1 by case analysis, so registers and SRAM
