@@ -162,21 +162,27 @@ runs that cover them. A finding stays open until its run has passed.
 =====  ========  ===========================================================  ===========================================================  ==============================  ================
 ID     Severity  Failing case                                                 Fix                                                          Covered by                      Status
 =====  ========  ===========================================================  ===========================================================  ==============================  ================
-DR-16  serious   The project's DRC check of the windows that the sign-off     The allowed rules are those that the sign-off's own drc      The check run on each released  open, run 053
-                 does not draw took its allowed stock rules from the markers  runs count as stock markers, as their reports list them, or  layout (run 053 for the
-                 that it found on the tile under review. The sign-off draws   else those of a stock block of the platform checked whole    layouts of release 1.3). A
-                 36 of the tile's 40 windows, so a marker of a non-stock      by the same script. They are never taken from a layout       planted marker of a non-stock
-                 rule from the tie routing in one of the other four passes    under review.                                                rule in an undrawn window,
-                 the tile's sign-off. The check then finds it on the tile                                                                  seen to fail it.
-                 and counts it as stock, and it passes in all eight tiles
-                 and in every top window left to the check.
-DR-17  serious   The 25 um rule for top spares named four regions of the top  A cluster within 25 um of every top register, the north      The spare distance figures of   open, runs 054
-                 and left out the north block, which holds ``dtc_ahb_regs``   block included, and at least two clusters within 25 um of    both levels (runs 054 and       to 056
-                 and the read data of ``ID`` that revision 02 changes. Had    ``dtc_ahb_regs`` (specification, section 12.4).              055). Revision 02's list of
-                 synthesis folded the ``ID`` constant, the fix would need an                                                               the spare cells that it used,
-                 ``ID`` read decode of about 5 gates and an OR2 and an AND2                                                                with their distance to the
-                 with an inverter, 8 to 10 gates, against the 2 NOR2 and 1                                                                 gates that they replace or
-                 AND2 of a cluster.                                                                                                        join (run 056).
+DR-16  serious   The project's DRC check of the windows that the sign-off     The allowed rules are those that the sign-off's own drc      The check on release 1.3's ECO  passed on
+                 does not draw took its allowed stock rules from the markers  runs count as stock markers, as their reports list them, or  top and tile, 1,156 of 1,156    release 1.3's
+                 that it found on the tile under review. The sign-off draws   else those of a stock block of the platform checked whole    and 40 of 40 windows with the   layouts (run
+                 36 of the tile's 40 windows, so a marker of a non-stock      by the same script. They are never taken from a layout       sign-off's draws, and a 24 nm   053); open, run
+                 rule from the tie routing in one of the other four passes    under review.                                                M9 wire planted in an undrawn   057
+                 the tile's sign-off. The check then finds it on the tile                                                                  tile window, seen to fail it
+                 and counts it as stock, and it passes in all eight tiles                                                                  on M9.W.1 (run 053). The check
+                 and in every top window left to the check.                                                                                on release 1.4's three layouts
+                                                                                                                                           (run 057).
+DR-17  serious   The 25 um rule for top spares named four regions of the top  A cluster within 25 um of every top register, the north      The register-to-cluster         passed, runs 054
+                 and left out the north block, which holds ``dtc_ahb_regs``   block included, and at least two clusters within 25 um of    distances, 17.4 um in the tile  to 056
+                 and the read data of ``ID`` that revision 02 changes. Had    ``dtc_ahb_regs`` (specification, section 12.4).              (run 054) and 19.9 um at the
+                 synthesis folded the ``ID`` constant, the fix would need an                                                               top, with 3 clusters within 25
+                 ``ID`` read decode of about 5 gates and an OR2 and an AND2                                                                um of the median point of
+                 with an inverter, 8 to 10 gates, against the 2 NOR2 and 1                                                                 ``u_ahb_regs`` (run 055).
+                 AND2 of a cluster.                                                                                                        Revision 02's spare map and
+                                                                                                                                           plan, which list the XOR2 and
+                                                                                                                                           OR2 of cluster c36 with their
+                                                                                                                                           distances to the drivers that
+                                                                                                                                           they join and to the decode
+                                                                                                                                           (run 056).
 DR-18  serious   The release run held only release 1.2's layouts byte for     From release 1.4 on the release run also holds the spare     The layout sums step of the     open, run 057
                  byte. A rebuild of the spare top that placed one fill cell   tile and the spare top to release 1.4's layouts              release run, with release
                  differently would pass, and so would the next metal          (specification, section 12.5).                               1.4's sums committed, and a
