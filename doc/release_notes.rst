@@ -19,7 +19,76 @@ Release  Commit       Runs      Change
 1. Release 1.4
 ==============
 
-.. release 1.4 notes
+1.1 Changes
+-----------
+
+Release 1.4 adds spare cells to both levels and makes the top's first metal
+revision with them, so that a logic fix after the base layers are made
+needs new metal masks alone. The RTL, the constraints and the flows of the
+earlier stages are those of release 1.2, and neither level is rebuilt.
+
+Each level gets a spare cell stage on its routed database, an ECO under the
+rule of specification section 9.3 (runs 054 and 055). The tile's stage
+places 12 clusters of 15 cells on a 3 x 4 grid of its final layout, and
+the top's places 48 clusters, from a greedy cover of its registers, on the
+SRAM clock gate ECO. No start cell is moved, removed or resized, and only
+the new tie nets are routed. The tile's views are written again from the
+spare tile, which the spare top reads and merges. Specification section
+12.4 gives the cluster, the rules and their derivation.
+
+Metal revision 02 (run 056) makes ``ID`` read 0x44544302 on the spare top.
+It joins the XOR2 and OR2 of one cluster near the AHB registers to the
+read paths of ``ID[0]`` and ``ID[1]`` and to the word-0 decode, in metal
+and vias alone, and reroutes 6 nets. ``ID[7:0]`` is now the metal revision
+(specification, section 12.5). The hand-off is gathered from revision 02
+with the spare tile, and holds a spare map of each level.
+
+The project's DRC check (``make drc-rest``) runs the sign-off's deck on
+every window that the sign-off's draws leave out, and allows only markers
+of the rules that the sign-off's passing drc runs list as stock. On
+release 1.3's layouts it brought the checked windows to every window of
+both dies (run 053). The release run now also holds the spare tile and the
+spare top to release 1.4's layout sums (``runs/layouts_1.4.sha256``), and
+signs off both spare levels and revision 02.
+
+The structure check of sign-off flags neither open spare outputs nor tied
+inputs, so neither spare configuration lists them as allowed, and an
+entry that allows them fails as matching no finding (run 054).
+
+1.2 Results
+-----------
+
+The targets of release 1.4 are given in the following table against the
+measured figures. The setup and hold of the spare top and of revision 02
+come from sign-off groups run alone, and revision 02's from its
+development copy (run 056).
+
+==========================================  ==================  ===================================  ==========
+Figure                                      1.4 target          Measured                             Run
+==========================================  ==================  ===================================  ==========
+Spare cells, of the logic cells             1% at least         tile 1.19%, top 2.22%                054, 055
+Register to nearest cluster, tile / top     20 / 25 um at most  17.4 / 19.9 um                       054, 055
+Clusters within 25 um of ``dtc_ahb_regs``   2 at least          3 at its median point, and 2 at the  055
+                                                                ``ahb_hrdata`` cells
+Start cells moved, removed, resized         none                0, 0, 0 at both levels               054, 055
+Nets rerouted by the spare stages           the tie nets alone  12 and 48 tie nets, 0 start nets     054, 055
+Setup slack, spare tile / top / rev. 02     +20 ps at least     +30.6 / +45.6 / +45.6 ps             054 to 056
+Hold slack, spare tile / top / rev. 02      +10 ps at least     +14.9 / +12.9 / +12.9 ps             054 to 056
+Top power, blend workload, TT               90 mW at most       not yet measured with the tiles      055
+Revision 02, nets rerouted                  20 at most          6                                    056
+Revision 02, cells added, removed, moved,   none                0                                    056
+resized
+``ID`` on revision 02                       0x44544302          0x44544302 in the bench; the         056
+                                                                release 1.2 bench fails on it
+DRC windows checked, top / tile             every window        1,156 of 1,156 / 40 of 40 on         053
+                                                                release 1.3's layouts
+==========================================  ==================  ===================================  ==========
+
+The stage of revision 02 has since run on the released spare top with the
+same two gates and 6 nets, and its check passed (run 056). The spare tile
+passed a whole sign-off run with 29 checks passed, at 6.882 mW (run 054).
+
+.. release run 057
 
 2. Release 1.3
 ==============
