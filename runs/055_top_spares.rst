@@ -89,8 +89,7 @@ stand between 509 um and the north edge, most of them the port buffers.
 Top spares are on VDD. Each cluster holds the cells of run 054's, all RVT.
 The picture ``runs/pictures/dtc_top_spares.png`` marks each cluster over
 the top's registers. It is written by ``make top-spares-picture``
-(``scripts/spare_picture.py``) from the spare layout of this run, and its
-title names the run as 053, the number that this record had as a draft.
+(``scripts/spare_picture.py``) from the spare layout of this run.
 
 3. Timing
 =========
