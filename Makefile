@@ -146,8 +146,9 @@ ci:
 # run. The last line counts the parts.
 # make signoff RECORD=--record renews runs/signoff.csv in the whole runs. A
 # release compares its figures with that record and can't write it.
-SIGNOFF_JOBS := 12
-RECORD       ?=
+SIGNOFF_JOBS     := 12
+SIGNOFF_DRC_JOBS := 8
+RECORD           ?=
 
 SIGNOFF_STEPS := \
 	"tile-gds tile-views tile-picture top-final eco-final tile-spares top-spares metal-final drc-rest-stock-block" \
@@ -157,8 +158,8 @@ SIGNOFF_STEPS := \
 	"SIGNOFF:signoff/dtc_top_metal.toml" \
 	"own-checks-spares|own-checks-metal|drc-rest-dtc_tile_spares" \
 	"SIGNOFF:signoff/dtc_tile_spares.toml --release --out $(BUILD)/signoff/dtc_tile_spares.release" \
-	"SIGNOFF:signoff/dtc_top_spares.toml --release --out $(BUILD)/signoff/dtc_top_spares.release|drc-rest-dtc_top_spares" \
-	"SIGNOFF:signoff/dtc_top_metal.toml --release --out $(BUILD)/signoff/dtc_top_metal.release|drc-rest-dtc_top_metal"
+	"SIGNOFF:signoff/dtc_top_spares.toml --release --out $(BUILD)/signoff/dtc_top_spares.release|drc-rest-dtc_top_spares DRC_REST_JOBS=$(SIGNOFF_DRC_JOBS)" \
+	"SIGNOFF:signoff/dtc_top_metal.toml --release --out $(BUILD)/signoff/dtc_top_metal.release|drc-rest-dtc_top_metal DRC_REST_JOBS=$(SIGNOFF_DRC_JOBS)"
 
 # Later releases keep the layouts of release 1.2 and the spare layouts of
 # release 1.4, byte for byte

@@ -125,9 +125,12 @@ build   = "python3 tests/faults/plant.py register-unclamped build/dtc_top_metal/
 command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_TILE=build/dtc_tile_spares CHECK_TILE_STAGE=7_1_spares CHECK_TILE_START=build/dtc_tile CHECK_TILE_RUN=build/signoff/dtc_tile_spares CHECK_DESIGN=designs/dtc_top_metal.json CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
 says    = "went unknown"
 
-# Tiles off: the clamp of one tile chain output held open in the RTL
+# Tiles off: the clamp of one tile chain output held open in the RTL. The
+# check simulates the patched copy, so the copy is made again from the
+# planted RTL.
 [[fault]]
 patch   = "tests/faults/tiles_off_clamp_open.patch"
+build   = "make metal-copy"
 command = "make CHECK_TOP=build/dtc_top_metal CHECK_TOP_STAGE=7_2_metal_02 CHECK_TOP_START=build/dtc_top CHECK_TILE=build/dtc_tile_spares CHECK_TILE_STAGE=7_1_spares CHECK_TILE_START=build/dtc_tile CHECK_TILE_RUN=build/signoff/dtc_tile_spares CHECK_DESIGN=designs/dtc_top_metal.json CHECK_THREADS=1 SIMULATE_THREADS=1 tiles-off"
 says    = "on scan_out while the tiles are isolated"
 

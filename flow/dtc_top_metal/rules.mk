@@ -238,10 +238,11 @@ metal-ci: metal-stage metal-synth
 # Own checks
 # ============================================================================
 
-# The own checks on revision 02, on the spare tile as the spare top has it
+# The own checks on revision 02, on the spare tile as the spare top has it,
+# in a folder of their own
 .PHONY: own-checks-metal
 own-checks-metal:
-	@$(MAKE) --no-print-directory own-checks CHECK_TOP=$(METAL) CHECK_TOP_STAGE=$(METAL_STAGE) CHECK_TOP_START=$(TOP) \
+	@$(MAKE) --no-print-directory own-checks CHECKS=$(BUILD)/checks_metal CHECK_TOP=$(METAL) CHECK_TOP_STAGE=$(METAL_STAGE) CHECK_TOP_START=$(TOP) \
 		CHECK_TILE=$(TILE_SPARES) CHECK_TILE_STAGE=$(SPARE_STAGE) CHECK_TILE_START=$(TILE) \
 		CHECK_TILE_RUN=$(BUILD)/signoff/dtc_tile_spares CHECK_DESIGN=$(METAL_DESIGN)
 

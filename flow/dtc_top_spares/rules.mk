@@ -133,9 +133,11 @@ spare-maps: $(TOP_SPARES)/reports/spare_map.tsv
 # ============================================================================
 
 # The own checks on the spare top, with the spare tile and its sign-off
-# run. The chains were stitched in the placements of release 1.1's top and
-# of the tile, and no spare sits on them.
-SPARE_CHECKS = CHECK_TOP=$(TOP_SPARES) CHECK_TOP_STAGE=$(SPARE_STAGE) CHECK_TOP_START=$(TOP) \
+# run, in a folder of their own, since the release run checks revision 02
+# beside them. The chains were stitched in the placements of release 1.1's
+# top and of the tile, and no spare sits on them.
+SPARE_CHECKS = CHECKS=$(BUILD)/checks_spares \
+	CHECK_TOP=$(TOP_SPARES) CHECK_TOP_STAGE=$(SPARE_STAGE) CHECK_TOP_START=$(TOP) \
 	CHECK_TILE=$(TILE_SPARES) CHECK_TILE_STAGE=$(SPARE_STAGE) CHECK_TILE_START=$(TILE) \
 	CHECK_TILE_RUN=$(BUILD)/signoff/dtc_tile_spares
 
