@@ -162,11 +162,11 @@ runs that cover them. A finding stays open until its run has passed.
 =====  ========  ===========================================================  ===========================================================  ==============================  ================
 ID     Severity  Failing case                                                 Fix                                                          Covered by                      Status
 =====  ========  ===========================================================  ===========================================================  ==============================  ================
-DR-16  serious   The project's DRC check of the windows that the sign-off     The allowed rules are those that the sign-off's own drc      The check on release 1.3's ECO  passed on
-                 does not draw took its allowed stock rules from the markers  runs count as stock markers, as their reports list them, or  top and tile, 1,156 of 1,156    release 1.3's
-                 that it found on the tile under review. The sign-off draws   else those of a stock block of the platform checked whole    and 40 of 40 windows with the   layouts (run
-                 36 of the tile's 40 windows, so a marker of a non-stock      by the same script. They are never taken from a layout       sign-off's draws, and a 24 nm   053); open, run
-                 rule from the tie routing in one of the other four passes    under review.                                                M9 wire planted in an undrawn   057
+DR-16  serious   The project's DRC check of the windows that the sign-off     The allowed rules are those that the sign-off's own drc      The check on release 1.3's ECO  passed, runs
+                 does not draw took its allowed stock rules from the markers  runs count as stock markers, as their reports list them, or  top and tile, 1,156 of 1,156    053 and 057
+                 that it found on the tile under review. The sign-off draws   else those of a stock block of the platform checked whole    and 40 of 40 windows with the
+                 36 of the tile's 40 windows, so a marker of a non-stock      by the same script. They are never taken from a layout       sign-off's draws, and a 24 nm
+                 rule from the tie routing in one of the other four passes    under review.                                                M9 wire planted in an undrawn
                  the tile's sign-off. The check then finds it on the tile                                                                  tile window, seen to fail it
                  and counts it as stock, and it passes in all eight tiles                                                                  on M9.W.1 (run 053). The check
                  and in every top window left to the check.                                                                                on release 1.4's three layouts
@@ -183,7 +183,7 @@ DR-17  serious   The 25 um rule for top spares named four regions of the top  A 
                                                                                                                                            distances to the drivers that
                                                                                                                                            they join and to the decode
                                                                                                                                            (run 056).
-DR-18  serious   The release run held only release 1.2's layouts byte for     From release 1.4 on the release run also holds the spare     The layout sums step of the     open, run 057
+DR-18  serious   The release run held only release 1.2's layouts byte for     From release 1.4 on the release run also holds the spare     The layout sums step of the     passed, run 057
                  byte. A rebuild of the spare top that placed one fill cell   tile and the spare top to release 1.4's layouts              release run, with release
                  differently would pass, and so would the next metal          (specification, section 12.5).                               1.4's sums committed, and a
                  revision's base layers check against the spare top rebuilt                                                                flipped byte seen to fail it
@@ -192,13 +192,13 @@ DR-18  serious   The release run held only release 1.2's layouts byte for     Fr
                  the GDS were also expected to break the byte check, but run
                  052 held all six files byte for byte, so that part does not
                  apply.
-DR-19  minor     The spare stages were held only to the sign-off's 2% record  Both spare configurations also carry the release bars as     The goals of both spare         open, run 057
+DR-19  minor     The spare stages were held only to the sign-off's 2% record  Both spare configurations also carry the release bars as     The goals of both spare         passed, run 057
                  of their start (18.9 ps of slack, 2% of power). A start at   absolute goals: setup at least +20 ps, hold at least +10 ps  configurations in their whole
                  hold +11 ps could pass as a spare top at +3 ps, or 88.5 mW   and top power at most 90 mW (specification, section 12.4).   and release runs (run 057).
                  as 90.2 mW. Revision 02 adds, moves and resizes no cell and
                  reroutes at most 20 nets, so it could win back neither hold
                  nor power.
-DR-20  minor     The top's spare flops are VDD registers with the clock tied  The four-state check leaves out the ``spare_*`` instances    The four-state run on revision  open, run 057
+DR-20  minor     The top's spare flops are VDD registers with the clock tied  The four-state check leaves out the ``spare_*`` instances    The four-state run on revision  passed, run 057
                  and no reset, so they are unknown from start to end of the   by name, with that reason, and nothing else (specification,  02's netlist, and its list of
                  four-state simulation of the exit criteria, and the check    section 12.4).                                               excluded instances (run 057).
                  that no always-on register goes unknown would flag every

@@ -61,7 +61,9 @@ rules, model and via resistance as sign-off's own. The spare stages and
 revision 02 moved no cell and rerouted no net but the tie nets and the six
 nets of the revision, none of them a clock, so the figures of sections 4
 and 5, measured on release 1.2's layout (run 047), are expected to hold.
-The release run of release 1.4 (run 057) measures them again.
+The release run of release 1.4 gave sign-off's setup and hold slack, port
+skew, power and static drop of both levels within 0.3 ps and 0.2 ps of
+run 047's (run 057); the port tables were not measured again.
 
 After gathering, ``make handoff`` reads each constraint file once in a plain
 OpenSTA session, with the gathered netlist, parasitics and tile model and the
@@ -443,8 +445,9 @@ The following points are open, or rest on estimates.
 * The sign-off's DRC draws a fifth of the top's 1,156 windows in a run.
   The project's DRC check ran the same deck on every window that the
   draws did not reach, on release 1.3's top and tile, and both passed, so
-  every window of both was checked (run 053). It has not yet run on the
-  layouts of this hand-off, which the release run does (run 057).
+  every window of both was checked (run 053). On the layouts of this
+  hand-off it passed on every window that the whole runs did not draw, so
+  every window of the spare tile and of revision 02 was checked (run 057).
 * The tool that writes the models leaves out path exceptions with
   ``-through`` or ``-to``. ``pmic_sw_req`` is therefore modelled as an
   ordinary ``clk_core`` output, without the 943 ps bound and the absent hold

@@ -10,6 +10,7 @@ table, newest first, with the runs that signed them off.
 =======  ===========  ========  ============================================================
 Release  Commit       Runs      Change
 =======  ===========  ========  ============================================================
+1.4      ``bb77c3e``  053-057   Spare cells in both levels, metal revision 02, DRC of every window
 1.3      ``083770f``  052       Testbenches and their documents. Layouts of release 1.2
 1.2      ``5a4a87d``  047, 048  SRAM clock gates, a functional ECO on the routed top of 1.1
 1.1      ``b4d2b22``  043, 044  Flow timing agreed with sign-off, power and area taken back
@@ -59,9 +60,8 @@ entry that allows them fails as matching no finding (run 054).
 -----------
 
 The targets of release 1.4 are given in the following table against the
-measured figures. The setup and hold of the spare top and of revision 02
-come from sign-off groups run alone, and revision 02's from its
-development copy (run 056).
+measured figures. Slack and power are those of the release run's whole
+sign-off runs (run 057).
 
 ==========================================  ==================  ===================================  ==========
 Figure                                      1.4 target          Measured                             Run
@@ -70,25 +70,33 @@ Spare cells, of the logic cells             1% at least         tile 1.19%, top 
 Register to nearest cluster, tile / top     20 / 25 um at most  17.4 / 19.9 um                       054, 055
 Clusters within 25 um of ``dtc_ahb_regs``   2 at least          3 at its median point, and 2 at the  055
                                                                 ``ahb_hrdata`` cells
-Start cells moved, removed, resized         none                0, 0, 0 at both levels               054, 055
-Nets rerouted by the spare stages           the tie nets alone  12 and 48 tie nets, 0 start nets     054, 055
-Setup slack, spare tile / top / rev. 02     +20 ps at least     +30.6 / +45.6 / +45.6 ps             054 to 056
-Hold slack, spare tile / top / rev. 02      +10 ps at least     +14.9 / +12.9 / +12.9 ps             054 to 056
-Top power, blend workload, TT               90 mW at most       not yet measured with the tiles      055
-Revision 02, nets rerouted                  20 at most          6                                    056
-Revision 02, cells added, removed, moved,   none                0                                    056
+Start cells moved, removed, resized         none                0, 0, 0 at both levels               057
+Nets rerouted by the spare stages           the tie nets alone  12 and 48 tie nets, 0 start nets     057
+Setup slack, spare tile / top / rev. 02     +20 ps at least     +30.6 / +45.6 / +45.4 ps             057
+Hold slack, spare tile / top / rev. 02      +10 ps at least     +14.9 / +12.9 / +12.9 ps             057
+Top power, blend workload, TT               90 mW at most       86.9 mW, spare top and rev. 02       057
+Revision 02, nets rerouted                  20 at most          6                                    057
+Revision 02, cells added, removed, moved,   none                0                                    057
 resized
-``ID`` on revision 02                       0x44544302          0x44544302 in the bench; the         056
-                                                                release 1.2 bench fails on it
-DRC windows checked, top / tile             every window        1,156 of 1,156 / 40 of 40 on         053
-                                                                release 1.3's layouts
+``ID`` on revision 02                       0x44544302          0x44544302 in the bench and the      057
+                                                                gate simulation
+DRC windows checked, top / tile             every window        1,156 of 1,156 / 40 of 40 on every   053, 057
+                                                                released layout
+Layouts of releases 1.2 and 1.4             byte for byte       10 of 10 files                       057
 ==========================================  ==================  ===================================  ==========
 
-The stage of revision 02 has since run on the released spare top with the
-same two gates and 6 nets, and its check passed (run 056). The spare tile
-passed a whole sign-off run with 29 checks passed, at 6.882 mW (run 054).
+1.3 Release run
+---------------
 
-.. release run 057
+``make signoff`` on a clean checkout of ``bb77c3e`` with an empty build
+folder passed every step in 156 minutes on 12 sign-off jobs (run 057):
+the build, the layout sums, SIGNOFF PASS for the spare tile (29 checks),
+the spare top (31) and revision 02 (32) in whole and release runs, the own
+checks on the spare top and on revision 02 (6 of 6 each), and the DRC
+check on the windows of the three layouts that the whole runs did not
+draw, with no marker outside the 13 stock rules. A first attempt at
+``3780533`` failed on one of revision 02's faults and on two own-check runs
+sharing one folder, and both were fixed before the run (run 057).
 
 2. Release 1.3
 ==============

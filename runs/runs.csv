@@ -87,3 +87,6 @@ dtc_tile_spares,054,signoff,30.6,0.0,14.9,0,0,2435.1,1568,96def64,054_tile_spare
 dtc_top_spares,055,7_1_spares,45.6,0.0,12.9,0,0,4474.7,2526,a9c3e0f,055_top_spares.rst
 dtc_top_metal,056,metal_02,45.6,0.0,12.9,,,4471.7,2526,66cb249,056_metal_02.rst
 dtc_top_metal,056,metal_02 released start,43.6,0.0,12.9,,,4474.7,2526,3780533,056_metal_02.rst
+dtc_tile_spares,057,release,30.6,0.0,14.9,0,0,2435.1,1568,bb77c3e,057_release.rst
+dtc_top_spares,057,release,45.6,0.0,12.9,0,0,4474.7,2526,bb77c3e,057_release.rst
+dtc_top_metal,057,release,45.4,0.0,12.9,0,0,4474.7,2526,bb77c3e,057_release.rst
