@@ -21,7 +21,21 @@ quoted_list = $(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(i
 
 # Sources of the design, as the design files list them
 json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-TOP_RTL    := $(call json_files,design.json)
+
+# Speed grade: empty for the base grade at 943 ps, or the name of a grade
+# file in flow/grades/, which sets the period's constraints, the RTL copy,
+# the build folders and the settings that differ before the level rules
+# read them. The levels of a grade are made by make GRADE=NAME, or by the
+# targets NAME-TARGET below.
+GRADE    ?=
+BASE_RTL := $(call json_files,design.json)
+ifneq ($(GRADE),)
+include flow/grades/$(GRADE).mk
+endif
+
+# The RTL that this grade's top synthesizes
+TOP_DESIGN ?= design.json
+TOP_RTL    := $(call json_files,$(TOP_DESIGN))
 
 include tools/tools.mk
 
@@ -45,8 +59,17 @@ endef
 # Levels
 # ============================================================================
 
-include $(wildcard flow/*/rules.mk)
+# A grade leaves out the rule files of the base grade's own later stages
+# (GRADE_SKIP_RULES).
+include $(filter-out $(GRADE_SKIP_RULES),$(wildcard flow/*/rules.mk))
 include scripts/rules.mk
+
+# Targets of a grade from the base make: g12-tile-gds is make GRADE=g12
+# tile-gds
+GRADES := $(patsubst flow/grades/%.mk,%,$(wildcard flow/grades/*.mk))
+ifeq ($(GRADE),)
+$(foreach grade,$(GRADES),$(eval $(grade)-%: ; @$$(MAKE) --no-print-directory GRADE=$(grade) $$*))
+endif
 
 .PHONY: all versions
 all: $(LEVEL_TARGETS)

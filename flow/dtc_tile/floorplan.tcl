@@ -42,6 +42,20 @@ set width     [expr {$sites * $site_width}]
 set rows      [expr {int(round($core_area / $width / $row_height))}]
 set height    [expr {$rows * $row_height}]
 
+# A grade that keeps another grade's outline names it in um (DIE_WIDTH,
+# DIE_HEIGHT), whole sites and rows, in place of the size from its cells.
+if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
+    set sites  [expr {int(round($::env(DIE_WIDTH) / $site_width))}]
+    set width  [expr {$sites * $site_width}]
+    set rows   [expr {int(round($::env(DIE_HEIGHT) / $row_height))}]
+    set height [expr {$rows * $row_height}]
+    if {abs($width - $::env(DIE_WIDTH)) > 1e-6 || abs($height - $::env(DIE_HEIGHT)) > 1e-6} {
+        error "floorplan: DIE_WIDTH and DIE_HEIGHT are not whole sites and rows"
+    }
+    puts [format "floorplan: outline %.3f x %.3f um, set; %.1f%% of it in cells" \
+        $width $height [expr {100.0 * $cell_area / ($width * $height)}]]
+}
+
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $width $height] \
     -core_area [list 0 0 $width $height]

@@ -2,12 +2,12 @@
 # rules.mk: tile stages from RTL to GDS, views and checks
 # ============================================================================
 
-TILE        := $(BUILD)/dtc_tile
-TILE_DESIGN := designs/dtc_tile.json
+TILE        ?= $(BUILD)/dtc_tile
+TILE_DESIGN ?= designs/dtc_tile.json
 TILE_RTL    := $(call json_files,$(TILE_DESIGN))
-TILE_SDC    := constraints/dtc_tile.func.sdc
-TILE_MODES  := constraints/dtc_tile.func.sdc constraints/dtc_tile.shift.sdc
-TILE_CONFIG := signoff/dtc_tile.toml
+TILE_SDC    ?= constraints/dtc_tile.func.sdc
+TILE_MODES  ?= constraints/dtc_tile.func.sdc constraints/dtc_tile.shift.sdc
+TILE_CONFIG ?= signoff/dtc_tile.toml
 TILE_COMMON := flow/common/load.tcl flow/common/scan_map.tcl flow/common/report.tcl \
                flow/common/wires.tcl flow/common/extract.tcl
 
@@ -23,47 +23,47 @@ TILE_LAST_STAGE := 6_final
 # each stage's stamp.
 
 # Libraries and constraints
-TILE_VT   := R L
+TILE_VT   ?= R L
 TILE_BASE  = LEVEL=dtc_tile BUILD_DIR=$(CURDIR)/$(TILE) SDC_FILE=$(CURDIR)/$(TILE_SDC) \
              THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=$(FLOW_COMMON) \
              CORNER=SS VT_LIST="$(TILE_VT)" MACRO_LIBS= MACRO_LEFS= FREE_PORTS="scan_en test_mode" \
              EXTRACTOR="$(EXTRACTOR)"
 
 # Floorplan
-TILE_FLOORPLAN = CORE_UTILIZATION=58        CORE_ASPECT_RATIO=1.5 \
+TILE_FLOORPLAN ?= CORE_UTILIZATION=58        CORE_ASPECT_RATIO=1.5 \
                  PIN_LAYER_HORIZONTAL=M4    PIN_LAYER_VERTICAL=M5 \
                  TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=25
 
 # Grid: M5 straps join the rails to the M6 straps that are the supply pins
-TILE_GRID = PDN_STRAP_WIDTH=0.12  PDN_STRAP_SPACING=0.072 PDN_STRAP_PITCH=2.7 PDN_STRAP_OFFSET=1.35 \
+TILE_GRID ?= PDN_STRAP_WIDTH=0.12  PDN_STRAP_SPACING=0.072 PDN_STRAP_PITCH=2.7 PDN_STRAP_OFFSET=1.35 \
             PDN_PIN_WIDTH=0.288   PDN_PIN_SPACING=0.096   PDN_PIN_PITCH=2.7   PDN_PIN_OFFSET=0.675
 
 # Scan
-TILE_SCAN = SCAN_GROUPS=clk_core:4:0 SCAN_CHAINS=4 SCAN_MAX_LENGTH=800
+TILE_SCAN ?= SCAN_GROUPS=clk_core:4:0 SCAN_CHAINS=4 SCAN_MAX_LENGTH=800
 
 # Placement
-TILE_PLACE = MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 PORT_BUFFER=BUFx2_ASAP7_75t_R \
+TILE_PLACE ?= MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 PORT_BUFFER=BUFx2_ASAP7_75t_R \
              PLACE_DENSITY=0.65   PLACE_SEED=1
 
 TILE_SETTINGS = $(TILE_BASE) $(TILE_FLOORPLAN) $(TILE_GRID) $(TILE_SCAN) $(TILE_PLACE)
 
 # Clock tree: skew within the port registers' window, slew at the slow
 # corner that keeps the typical one under 60 ps
-TILE_CTS = CTS_WIRE_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_R \
+TILE_CTS ?= CTS_WIRE_LAYER=M5 CTS_ROOT_BUFFER=BUFx12f_ASAP7_75t_R \
            CTS_BUFFERS="BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R" \
            CTS_MAX_SKEW=20 CTS_MAX_SLEW=50
 
 # Repair: setup at the slow corner, hold at the slow and the fast one
-TILE_REPAIR = REPAIR_CORNERS="SS FF" SETUP_MARGIN=10 HOLD_MARGIN=15
+TILE_REPAIR ?= REPAIR_CORNERS="SS FF" SETUP_MARGIN=10 HOLD_MARGIN=15
 
 # Routing: capacity taken off each layer for global routing
-TILE_ROUTE = ROUTE_ADJUSTMENTS="M2 0.20 M3 0.25 M4 0.20 M5 0.15"
+TILE_ROUTE ?= ROUTE_ADJUSTMENTS="M2 0.20 M3 0.25 M4 0.20 M5 0.15"
 
 # ECO on wires extracted as sign-off extracts them, in ps: the release
 # floor of sign-off slack, the flow's largest optimistic difference from
 # sign-off (run 040) and 1 ps for the fill and final stage (specification,
 # section 13.5)
-TILE_ECO = ECO_SETUP_MARGIN=22 ECO_HOLD_MARGIN=13 ECO_ROUNDS=3
+TILE_ECO ?= ECO_SETUP_MARGIN=22 ECO_HOLD_MARGIN=13 ECO_ROUNDS=3
 
 # Fill and views: fillers of each flavour, so that each gap takes the
 # implant of its neighbours

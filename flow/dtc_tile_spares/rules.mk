@@ -2,7 +2,7 @@
 # rules.mk: spare cell stage of the routed tile
 # ============================================================================
 
-TILE_SPARES       := $(BUILD)/dtc_tile_spares
+TILE_SPARES       ?= $(BUILD)/dtc_tile_spares
 TILE_SPARES_START ?= $(TILE)/6_final
 SPARE_STAGE       := 7_1_spares
 

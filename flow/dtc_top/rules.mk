@@ -2,11 +2,11 @@
 # rules.mk: top stages from RTL to GDS, views and hand-off
 # ============================================================================
 
-TOP         := $(BUILD)/dtc_top
-TOP_TILE    := $(BUILD)/dtc_tile
-TOP_SDC     := constraints/dtc_top.func.sdc
-TOP_MODES   := constraints/dtc_top.func.sdc constraints/dtc_top.shift.sdc
-TOP_CONFIG  := signoff/dtc_top.toml
+TOP         ?= $(BUILD)/dtc_top
+TOP_TILE    ?= $(BUILD)/dtc_tile
+TOP_SDC     ?= constraints/dtc_top.func.sdc
+TOP_MODES   ?= constraints/dtc_top.func.sdc constraints/dtc_top.shift.sdc
+TOP_CONFIG  ?= signoff/dtc_top.toml
 TOP_FEEDS   := signoff/dtc_top.common.toml
 TOP_BUMPS   := flow/dtc_top/bumps.csv
 TOP_COMMON  := $(filter-out flow/common/eco.tcl flow/common/agreement.tcl,$(wildcard flow/common/*.tcl)) flow/dtc_top/query.tcl \
@@ -15,7 +15,7 @@ TOP_THREADS := 4
 
 # The last stage of the layout, whose database the GDS, views, checks and
 # hand-off read. An ECO stage after routing takes its place here.
-TOP_LAST_STAGE := 5_4_eco
+TOP_LAST_STAGE ?= 5_4_eco
 
 TOP_SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 TOP_SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
@@ -25,7 +25,7 @@ TOP_VIEWS    := $(TOP_TILE)/dtc_tile.lef $(TOP_TILE)/dtc_tile_SS.lib $(TOP_TILE)
 # Settings
 # ============================================================================
 
-TOP_VT := R L
+TOP_VT ?= R L
 
 # Every stage script reads its settings from these words, which also go into
 # each stage's stamp. The SRAM has one typical view, which serves every corner.
@@ -45,7 +45,7 @@ TOP_SETUP = \
 	LAYOUT_HOOK=$(LAYOUT_HOOK)
 
 # Floorplan: channel widths in um of rows between keep-outs
-TOP_FLOORPLAN = \
+TOP_FLOORPLAN ?= \
 	SITE=asap7sc7p5t \
 	WEST_ROWS=2.16 \
 	TILE_CHANNEL_MAX=10 \
@@ -66,7 +66,7 @@ TOP_FLOORPLAN = \
 	ISO_LEAVES=4
 
 # Grid and bumps, in um
-TOP_GRID = \
+TOP_GRID ?= \
 	BUMP_MAP=$(CURDIR)/$(TOP_BUMPS) \
 	BUMP_PITCH=50 \
 	BUMP_PAD=16 \
@@ -81,7 +81,7 @@ TOP_GRID = \
 # Scan and placement. Repair prices 1% of period at 3% of area, near the
 # layout tool's default: at 20% the top carried about 10,000 setup buffers
 # (run 041), and cell area has a release target.
-TOP_PLACE = \
+TOP_PLACE ?= \
 	SCAN_GROUPS="clk_core:6:32 clk_fab:2:38" \
 	SCAN_MAX_LENGTH=800 \
 	PORT_BUFFER=BUFx2_ASAP7_75t_R \
@@ -97,7 +97,7 @@ TOP_SETTINGS = $(TOP_SETUP) $(TOP_FLOORPLAN) $(TOP_GRID) $(TOP_PLACE)
 # levels arrive together at SS. Hold is repaired 2 ps above the ECO's
 # margin, since global-route estimates read hold up to 1.3 ps better than
 # the extraction (run 041), and an ECO hold round pads many ends.
-TOP_CLOCK = \
+TOP_CLOCK ?= \
 	TIMING_CORNERS="SS FF" \
 	CLOCK_WIRE_LAYER=M5 \
 	SPINE_BUFFER=BUFx16f_ASAP7_75t_L \
@@ -130,7 +130,7 @@ TOP_ROUTE = FILL_CELLS="$(foreach vt,$(TOP_VT),$(foreach cell,$(TOP_FILL),$(cell
 # setup, 10 hold), the flow's largest optimistic difference from sign-off
 # on its worst paths (run 040), and 1 ps for what moves after the last
 # extraction (specification, section 13.5).
-TOP_ECO = ECO_SETUP_MARGIN=22 ECO_HOLD_MARGIN=12 ECO_ROUNDS=3
+TOP_ECO ?= ECO_SETUP_MARGIN=22 ECO_HOLD_MARGIN=12 ECO_ROUNDS=3
 
 # Each stage behind the tree stamps the settings up to its own, so that a
 # change restarts the flow from the stage that reads it.

@@ -2,7 +2,7 @@
 # rules.mk: spare cell stage of the top with the SRAM clock gates
 # ============================================================================
 
-TOP_SPARES       := $(BUILD)/dtc_top_spares
+TOP_SPARES       ?= $(BUILD)/dtc_top_spares
 TOP_SPARES_START ?= $(ECO)/$(ECO_STAGE)
 
 # The tile views that the start was routed on, for its own timing

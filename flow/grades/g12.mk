@@ -1,0 +1,66 @@
+# ============================================================================
+# g12.mk: the 1.2 GHz grade, clk_core at 833 ps
+# ============================================================================
+
+# The grade is the base grade's design on the base grade's floorplan (outline,
+# pins and pin order, grid, bump map), implemented again at 833 ps in build
+# folders of its own: make GRADE=g12 TARGET, or make g12-TARGET. The level
+# rules read the names set here in place of their own. Specification,
+# section 15.
+
+GRADE_NAME := g12
+
+# The base grade's later stages (its SRAM gate ECO on release 1.1's top and
+# metal revision 02) are not stages of this grade: the grade's SRAM gates
+# come from synthesis of its RTL copy.
+GRADE_SKIP_RULES := flow/dtc_top_eco/rules.mk flow/dtc_top_metal/rules.mk
+
+# ============================================================================
+# Tile
+# ============================================================================
+
+TILE        := $(BUILD)/dtc_tile_g12
+TILE_DESIGN := designs/dtc_tile_g12.json
+TILE_SDC    := constraints/dtc_tile_g12.func.sdc
+TILE_MODES  := constraints/dtc_tile_g12.func.sdc constraints/dtc_tile.shift.sdc
+TILE_CONFIG := signoff/dtc_tile_g12.toml
+
+# RVT stays the main flavour; LVT and SLVT serve the paths that need them
+TILE_VT := R L
+
+# The base grade's outline, 49.572 x 74.520 um (release 1.4), so that the
+# grade's tile is a drop-in in the top's column
+TILE_FLOORPLAN = CORE_UTILIZATION=58        CORE_ASPECT_RATIO=1.5 \
+                 DIE_WIDTH=49.572           DIE_HEIGHT=74.520 \
+                 PIN_LAYER_HORIZONTAL=M4    PIN_LAYER_VERTICAL=M5 \
+                 TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=25
+
+# ============================================================================
+# RTL and testbench copy
+# ============================================================================
+
+# rtl/ and tb/ stay as released. The grade's copy takes release 1.2's SRAM
+# clock gates and its bench changes, then the grade's own patches, in order;
+# a patch that does not apply cleanly fails the copy.
+GRADE_COPY    := $(BUILD)/g12
+GRADE_PATCHES := eco/rtl.patch eco/tb.patch eco/g12_rtl.patch eco/g12_tb.patch
+TOP_DESIGN    := designs/dtc_top_g12.json
+
+$(GRADE_COPY)/stamps/copy: $(BASE_RTL) $(wildcard tb/*.sv) $(GRADE_PATCHES) FORCE
+	$(call stamp,$(GRADE_PATCHES))
+
+$(GRADE_COPY)/manifest.txt: $(GRADE_COPY)/stamps/copy
+	@rm -rf $(GRADE_COPY)/rtl $(GRADE_COPY)/tb
+	@mkdir -p $(GRADE_COPY)
+	@cp -r rtl tb $(GRADE_COPY)/
+	@for patch in $(GRADE_PATCHES); do \
+		patch -p1 --forward --no-backup-if-mismatch --reject-file=- -d $(GRADE_COPY) < $$patch \
+			|| { echo "g12: $$patch does not apply"; exit 1; }; \
+	done
+	@cd $(GRADE_COPY) && sha256sum rtl/* tb/* > manifest.txt.new && mv manifest.txt.new manifest.txt
+	@echo "g12: copy patched with $(GRADE_PATCHES)"
+
+$(patsubst rtl/%,$(GRADE_COPY)/rtl/%,$(BASE_RTL)) $(GRADE_COPY)/tb/%: $(GRADE_COPY)/manifest.txt ;
+
+.PHONY: copy
+copy: $(GRADE_COPY)/manifest.txt
