@@ -2,13 +2,17 @@
 # rules.mk: the project's own checks beside sign-off
 # ============================================================================
 
-CHECKS        := $(BUILD)/checks
+CHECKS        ?= $(BUILD)/checks
 CHECK_THREADS := 4
-CHECK_TILE    := $(BUILD)/dtc_tile
-CHECK_TOP     := $(BUILD)/dtc_top
+CHECK_TILE    := $(TILE)
+CHECK_TOP     := $(TOP)
 CHECK_VT      := R L SL
 CHECK_SEED    ?= 1
 CHECK_SDC_DIR ?= constraints
+
+# Constraints of each level by name, a grade's own where it has them
+CHECK_SDC_dtc_tile ?= dtc_tile
+CHECK_SDC_dtc_top  ?= dtc_top
 
 # Targets: eight tiles of 231 outputs, the Vt mix, the channels between
 # tiles and the west channel before the tile column (specification, section 12.2)
@@ -29,7 +33,7 @@ CHECK_TILE_STAGE   ?= $(TILE_LAST_STAGE)
 CHECK_TILE_NETLIST ?= $(CHECK_TILE)/$(CHECK_TILE_STAGE).v
 CHECK_TILE_DEF     ?= $(CHECK_TILE)/$(CHECK_TILE_STAGE).def
 CHECK_TILE_SPEF    ?= $(CHECK_TILE)/$(CHECK_TILE_STAGE).spef
-CHECK_TILE_RUN     ?= $(BUILD)/signoff/dtc_tile
+CHECK_TILE_RUN     ?= $(BUILD)/signoff/$(notdir $(TILE))
 
 # The RTL and testbench that the simulations of a layout run with: a
 # patched copy's for a layout of changed logic
@@ -208,7 +212,7 @@ flat-timing-%: $(CHECK_SEQ_LIBS)
 	@rm -f $(FLAT)/$*.txt
 	@$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TOP_DEF) $(CHECK_TOP_SPEF) $(CHECK_TILE_DEF) $(CHECK_TILE_RUN)/report.json)
 	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-		LIBERTY="$(call check_liberty,$(word 2,$(subst _, ,$*)))" SDC=$(CHECK_SDC_DIR)/dtc_top.$(word 1,$(subst _, ,$*)).sdc \
+		LIBERTY="$(call check_liberty,$(word 2,$(subst _, ,$*)))" SDC=$(CHECK_SDC_DIR)/$(CHECK_SDC_dtc_top).$(word 1,$(subst _, ,$*)).sdc \
 		TILE_RUN=$(CHECK_TILE_RUN) $(flat_tile_files) TILE_DEF=$(CHECK_TILE_DEF) TOP_DEF=$(CHECK_TOP_DEF) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 		TOP_SPEF=$(CHECK_TOP_SPEF) TOP_FLOW_REPORT=$(CHECK_TOP_REPORT) SIGNOFF_DIR=$(BUILD)/signoff REPORT=$(FLAT)/$*.txt \
 		$(call timer,scripts/flat_timing.tcl,$(FLAT)/$*.log) || { cat $(FLAT)/$*.txt 2>/dev/null || tail -20 $(FLAT)/$*.log; exit 1; }
@@ -232,7 +236,7 @@ LEVELS := $(CHECKS)/level_figures
 
 # $(call level_figures,LEVEL,CORNER,DEF,SPEF,LEFS,LIBERTY)
 level_figures = $(CHECK_LAYOUT) LEVEL=$(1) CORNER=$(2) DEF=$(3) SPEF=$(4) MACRO_LEFS="$(5)" LIBERTY="$(6)" \
-	SDC=$(CHECK_SDC_DIR)/$(1).func.sdc SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) CHANNEL_MAX_UM=$(CHANNEL_MAX_UM) \
+	SDC=$(CHECK_SDC_DIR)/$(CHECK_SDC_$(1)).func.sdc SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) CHANNEL_MAX_UM=$(CHANNEL_MAX_UM) \
 	WEST_GAP_MAX_UM=$(WEST_GAP_MAX_UM) TILE_RESULTS=$(LEVELS)/dtc_tile_$(2).results \
 	RESULTS=$(LEVELS)/$(1)_$(2).results REPORT=$(LEVELS)/$(1)_$(2).txt \
 	$(call openroad,scripts/level_figures.tcl,$(LEVELS)/$(1)_$(2).log) \

@@ -17,9 +17,15 @@ load_rows
 # The tree builder gives macros a tree of their own, which clocked the SRAMs
 # well before the registers that talk to them. Their clock pins leave the
 # net while the tree is built and join the register tree afterwards.
+# Where synthesis put a clock gate ahead of a macro, the gate's clock pin
+# leaves the net instead, and the gate keeps driving the macro.
 set srams [blocks_named u_sram_*]
 foreach sram $srams {
     set pin [$sram findITerm clk]
+    if {![catch {driver_of [$pin getNet]} driver] && [regexp {^ICG} [[$driver getMaster] getName]]} {
+        set pin [$driver findITerm CLK]
+        set sram_gate([$sram getName]) $driver
+    }
     set sram_clock([$sram getName]) [$pin getNet]
     $pin disconnect
 }
@@ -293,6 +299,13 @@ foreach sram $srams {
             set leaf $driver
             set best_distance $distance
         }
+    }
+    if {[info exists sram_gate([$sram getName])]} {
+        set gate $sram_gate([$sram getName])
+        [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+        puts [format "%s clock through its gate %s from %s, whose leaf buffer stands %.1f um from the pin" \
+            [plain [$sram getName]] [plain [$gate getName]] [[[$leaf findITerm A] getNet] getName] [microns $best_distance]]
+        continue
     }
     set name   sram_clock_[index_of $sram]
     set buffer [odb::dbInst_create $block [$leaf getMaster] $name]

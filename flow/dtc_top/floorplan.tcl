@@ -226,13 +226,30 @@ foreach clamp $clamps {
     set column [expr {$bit % $::env(CLAMP_COLUMNS)}]
     place_near $clamp [expr {$clamp_x + $column * [um $::env(CLAMP_STEP)]}] [pin_y [tile_pin_of $clamp]]
 }
-set gates [cells_named *u_icg*]
+set gates [cells_named g_lane*u_icg*]
 foreach gate $gates {
     set pin [tile_pin_of $gate]
     place_near $gate [pin_x $pin] [expr {[[[$pin getInst] getBBox] yMax] + $halo_y}]
     $gate setDoNotTouch 1
 }
 puts "fixed [llength $clamps] clamps and [llength $gates] tile clock gates"
+
+# A clock gate that drives an SRAM's clock pin stands beside the pin, just
+# outside the halo on the channel side, so that the gated net stays short.
+set sram_gates 0
+foreach sram $srams {
+    set pin    [$sram findITerm clk]
+    if {[catch {driver_of [$pin getNet]} driver] || ![regexp {^ICG} [[$driver getMaster] getName]]} { continue }
+    set box   [$sram getBBox]
+    set x     [pin_x $pin]
+    set width [[$driver getMaster] getWidth]
+    set side  [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+    place_near $driver [expr {$side > 0 ? [$box xMax] + $halo_x : [$box xMin] - $halo_x - $width}] [pin_y $pin]
+    incr sram_gates
+}
+if {$sram_gates} {
+    puts "fixed $sram_gates SRAM clock gates at their macros' clock pins"
+}
 
 # ============================================================================
 # Isolation enable tree

@@ -36,6 +36,38 @@ TILE_FLOORPLAN = CORE_UTILIZATION=58        CORE_ASPECT_RATIO=1.5 \
                  TAP_CELL=TAPCELL_ASAP7_75t_R TAP_DISTANCE=25
 
 # ============================================================================
+# Top
+# ============================================================================
+
+TOP        := $(BUILD)/dtc_top_g12
+TOP_TILE   := $(TILE)
+TOP_SDC    := constraints/dtc_top_g12.func.sdc
+TOP_MODES  := constraints/dtc_top_g12.func.sdc constraints/dtc_top_g12.shift.sdc
+TOP_CONFIG := signoff/dtc_top_g12.toml
+TOP_VT     := R L
+
+# ============================================================================
+# Spare stages
+# ============================================================================
+
+# The spare stages of release 1.4 on the grade's routed tile and top
+TILE_SPARES      := $(BUILD)/dtc_tile_g12_spares
+TOP_SPARES       := $(BUILD)/dtc_top_g12_spares
+TOP_SPARES_START := $(TOP)/5_4_eco
+ECO_VT           := $(TOP_VT) SL
+ECO_LEFS          = $(TOP_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+ECO_KIT_GDS       = $(foreach vt,$(ECO_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+CHECKS             := $(BUILD)/checks_g12
+CHECK_DESIGN       := designs/dtc_top_g12.json
+CHECK_SDC_dtc_tile := dtc_tile_g12
+CHECK_SDC_dtc_top  := dtc_top_g12
+
+# ============================================================================
 # RTL and testbench copy
 # ============================================================================
 
@@ -60,7 +92,8 @@ $(GRADE_COPY)/manifest.txt: $(GRADE_COPY)/stamps/copy
 	@cd $(GRADE_COPY) && sha256sum rtl/* tb/* > manifest.txt.new && mv manifest.txt.new manifest.txt
 	@echo "g12: copy patched with $(GRADE_PATCHES)"
 
-$(patsubst rtl/%,$(GRADE_COPY)/rtl/%,$(BASE_RTL)) $(GRADE_COPY)/tb/%: $(GRADE_COPY)/manifest.txt ;
+$(patsubst rtl/%,$(GRADE_COPY)/rtl/%,$(BASE_RTL)): $(GRADE_COPY)/manifest.txt ;
+$(patsubst tb/%,$(GRADE_COPY)/tb/%,$(wildcard tb/*.sv)): $(GRADE_COPY)/manifest.txt ;
 
 .PHONY: copy
 copy: $(GRADE_COPY)/manifest.txt

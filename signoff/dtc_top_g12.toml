@@ -1,0 +1,142 @@
+# ============================================================================
+# dtc_top_g12.toml: top sign-off of the 1.2 GHz grade
+# ============================================================================
+
+include = ["signoff/dtc_top_g12.limits.toml", "signoff/dtc_top_g12.common.toml"]
+design  = "designs/dtc_top_g12.json"
+
+# The grade's patched copy of the RTL, as synthesis maps it, and the routed
+# layout
+[files]
+synth = "build/dtc_top_g12/1_synth.v"
+def   = "build/dtc_top_g12/5_4_eco.def"
+gds   = "build/dtc_top_g12/6_final.gds"
+
+# ============================================================================
+# Start
+# ============================================================================
+
+# The grade is a drop-in for the base grade's spare top: the same ports, pin
+# shapes and places, pin order and outline. Cells, tree and wires are new.
+[frozen]
+start  = "build/dtc_top_spares/7_1_spares.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade is implemented again at 833 ps on the base grade's floorplan, so only the boundary that the integrator sees is held"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# The grade's tile, hardened at its own level and placed eight times
+[[macro]]
+name = "dtc_tile"
+lef  = "build/dtc_tile_g12/dtc_tile.lef"
+gds  = "build/dtc_tile_g12/6_final.gds"
+lib  = { slow = "build/dtc_tile_g12/dtc_tile_SS.lib", typical = "build/dtc_tile_g12/dtc_tile_TT.lib", fast = "build/dtc_tile_g12/dtc_tile_FF.lib" }
+
+# The grade's patched copy of the project's SRAM model, which carries
+# release 1.2's clock check
+[[macro]]
+name  = "fakeram7_2048x39"
+model = ["build/g12/tb/fakeram7_2048x39.sv"]
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+# Each own check fails on one planted bad input. The checks run on one
+# thread each, since the faults run side by side, and the netlist and layout
+# faults are planted in the built files.
+
+# Clamp check: a buffer behind a clamp moved onto the tile output ahead of it
+[[fault]]
+name    = "clamp_bypassed"
+build   = "python3 tests/faults/plant.py clamp-bypass build/dtc_top_g12/5_4_eco.v --instance 'g_lane[3].g_clamp[40].u_clamp.u_cell'"
+command = "make GRADE=g12 CHECK_THREADS=1 SIMULATE_THREADS=1 check-clamps"
+says    = "tile outputs reach other cells than their clamp alone"
+
+# Scan shift: a top chain cut at a flop whose scan input is tied low
+[[fault]]
+name    = "chain_broken"
+build   = "python3 tests/faults/plant.py chain-break build/dtc_top_g12/5_4_eco.v --instance u_frame_ctrl."
+command = "make GRADE=g12 CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
+says    = "chain loads after"
+needs   = ["build/dtc_top_g12/3_3_place.v", "build/dtc_top_g12/reports/scan_chains.txt",
+           "build/dtc_tile_g12/3_3_place.v", "build/dtc_tile_g12/reports/scan_chains.txt"]
+
+# Scan shift: two neighbouring flops of a top chain swapped, which keeps the
+# chain's length and polarity
+[[fault]]
+name    = "chain_reordered"
+build   = "python3 tests/faults/plant.py chain-reorder build/dtc_top_g12/5_4_eco.v --instance u_coalesce."
+command = "make GRADE=g12 CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
+says    = "leaves the stitched order"
+needs   = ["build/dtc_top_g12/3_3_place.v", "build/dtc_top_g12/reports/scan_chains.txt",
+           "build/dtc_tile_g12/3_3_place.v", "build/dtc_tile_g12/reports/scan_chains.txt"]
+
+# Four-state simulation: one clamp's enable tied high, so it passes the
+# unknown tile output while the tiles are off
+[[fault]]
+name    = "clamp_open_netlist"
+build   = "python3 tests/faults/plant.py clamp-open build/dtc_top_g12/5_4_eco.v --instance 'g_lane[2].g_clamp[60].u_clamp.u_cell'"
+command = "make GRADE=g12 CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
+says    = "passes x while the tile is off"
+
+# Four-state simulation: an always-on register of the fabric side fed from
+# a tile output ahead of its clamp, so it takes an unknown in each sleep
+[[fault]]
+name    = "register_unclamped"
+build   = "python3 tests/faults/plant.py register-unclamped build/dtc_top_g12/5_4_eco.v --instance 'u_ahb_regs.irq_enable[1]$_DFFE_PP_' --clamp 'g_lane[6].g_clamp[100].u_clamp.u_cell'"
+command = "make GRADE=g12 CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
+says    = "went unknown"
+
+# Tiles off: the clamp of one tile chain output held open in the RTL. The
+# check simulates the patched copy, so the copy is made again from the
+# planted RTL.
+[[fault]]
+patch   = "tests/faults/tiles_off_clamp_open.patch"
+build   = "make g12-copy"
+command = "make GRADE=g12 CHECK_THREADS=1 SIMULATE_THREADS=1 tiles-off"
+says    = "on scan_out while the tiles are isolated"
+
+# Level figures: a tile moved 0.6 um south, which widens its north channel
+# past 10 um
+[[fault]]
+name    = "channel_widened"
+build   = "python3 tests/faults/plant.py tile-move build/dtc_top_g12/5_4_eco.def --instance u_tile_4 --dy -0.6"
+command = "make GRADE=g12 CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
+says    = "a channel of 10.320 um between tiles"
+
+# Level figures: a tile moved 0.216 um east, out of the column
+[[fault]]
+name    = "tile_out_of_column"
+build   = "python3 tests/faults/plant.py tile-move build/dtc_top_g12/5_4_eco.def --instance u_tile_3 --dx 0.216"
+command = "make GRADE=g12 CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
+says    = "stands out of the column"
+
+# Flat timing: every LVT cell of the tile's routed netlist swapped for
+# its RVT twin, a tile slower than its timing view. The tiles are timed on
+# the router's netlist and extraction. It runs at a release only.
+[[fault]]
+name    = "tile_slower_than_view"
+build   = "python3 tests/faults/plant.py cells-slower build/dtc_tile_g12/6_final.v"
+command = "make GRADE=g12 CHECK_THREADS=1 SIMULATE_THREADS=1 FLAT_TILE_SOURCE=flow flat-timing-func_SS"
+says    = "FAIL: setup slack"
+needs   = ["build/signoff/dtc_tile_g12/report.json", "build/signoff/dtc_top_g12/report.json",
+           "build/dtc_tile_g12/6_final.def", "build/dtc_tile_g12/6_final.v", "build/dtc_tile_g12/6_final.spef",
+           "build/dtc_top_g12/5_4_eco.def", "build/dtc_top_g12/5_4_eco.v", "build/dtc_top_g12/5_4_eco.spef"]
+release = true
+
+# Bench: one gate's enable tied high, which passes every clock edge to its
+# macro as release 1.1 did and changes no output
+[[fault]]
+name    = "sram_gate_stuck_open"
+build   = "python3 tests/faults/plant.py gate-open build/g12/rtl/dtc_sram.sv"
+fails   = "bench"
+
+# Bench: the SRAM models not told of the BIST run in test mode, so the first
+# clock edge without an access that the open gates pass ends the run
+[[fault]]
+name    = "sram_test_mode_untold"
+build   = "python3 tests/faults/plant.py test-mode-untold build/g12/tb/dtc_tb.sv"
+fails   = "bench"
