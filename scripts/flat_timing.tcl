@@ -70,6 +70,7 @@ foreach path $runs {
     set top_netlist $run/layout/final.v
     set top_spef    $run/parasitics/$corner.spef
     set top_source  "sign-off extraction of [file tail $run]"
+    set run_folder  $run
     set top_figures [dict get $report figures]
     break
 }
@@ -133,6 +134,36 @@ foreach line [split $annotation \n] {
     if {[llength $loads]} { incr unannotated }
 }
 if {$unannotated} { miss "$unannotated driven nets with loads have no parasitics" }
+
+# With FLAT_SHARED_REFERENCE set, every port budget counts from the
+# reference registers that the top's sign-off run chose at this mode and
+# corner, as the top alone counts them, rather than from a mean that the
+# tiles' registers move. The constraints read them from the environment.
+if {[info exists ::env(FLAT_SHARED_REFERENCE)] && $::env(FLAT_SHARED_REFERENCE)} {
+    if {$top_source eq "router's extraction"} {
+        puts "flat_timing: no sign-off run of this top layout and these constraints names its reference registers"
+        exit 1
+    }
+    set effective $run_folder/timing/$mode/$corner/effective.sdc
+    if {![file readable $effective]} {
+        puts "flat_timing: $effective is missing"
+        exit 1
+    }
+    set channel [open $effective]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{(\S+)\}\]} $line -> clock pin]} {
+            if {![info exists ::env(BUDGET_REFERENCE_$clock)]} {
+                set ::env(BUDGET_REFERENCE_$clock) $pin
+                lappend references "$clock at $pin"
+            }
+        }
+    }
+    close $channel
+    if {![info exists references]} {
+        puts "flat_timing: $effective names no reference register"
+        exit 1
+    }
+}
 
 set ::clock_tree_built 1
 source $::env(SDC)
@@ -198,6 +229,9 @@ puts $report "Flat timing, $mode mode at $corner"
 puts $report [format "  %-16s %s" "top netlist" $top_netlist]
 puts $report [format "  %-16s %s (%s)" "top parasitics" $top_spef $top_source]
 puts $report [format "  %-16s %s" "tile netlist" $tile_netlist]
+if {[info exists references]} {
+    puts $report [format "  %-16s %s" "budgets from" [join $references ", "]]
+}
 puts $report [format "  %-16s %s, read for each of %s" "tile parasitics" $tile_spef [join $tiles " "]]
 puts $report [format "  %-16s %d" "unannotated" $unannotated]
 puts $report ""

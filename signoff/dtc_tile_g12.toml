@@ -35,6 +35,7 @@ name    = "tile_chain_reordered"
 build   = "python3 tests/faults/plant.py chain-reorder build/dtc_tile_g12/6_final.v --instance u_blend."
 command = "make GRADE=g12 CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift-tile"
 says    = "leaves the stitched order"
+needs   = ["build/dtc_tile_g12/6_final.v", "build/dtc_tile_g12/3_3_place.v"]
 
 # Scan shift of the tile: chain cut at a flop whose scan input is tied low
 [[fault]]
@@ -42,4 +43,5 @@ name    = "tile_chain_broken"
 build   = "python3 tests/faults/plant.py chain-break build/dtc_tile_g12/6_final.v --instance u_egress."
 command = "make GRADE=g12 CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift-tile"
 says    = "chain loads after"
+needs   = ["build/dtc_tile_g12/6_final.v", "build/dtc_tile_g12/3_3_place.v"]
 

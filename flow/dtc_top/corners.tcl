@@ -69,9 +69,16 @@ proc pad_port_hold {} {
     set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$::env(PORT_HOLD_EXTRA)}] $ports
 }
 
+# With HOLD_BY_UNCERTAINTY, the margin goes into the hold uncertainty as in
+# the ECO stage, so that the repair pads only the ends below it.
 proc repair_hold {} {
     pad_port_hold
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    if {[info exists ::env(HOLD_BY_UNCERTAINTY)] && $::env(HOLD_BY_UNCERTAINTY)} {
+        set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $::env(HOLD_MARGIN)}] [all_clocks]
+        repair_timing -hold -hold_margin -0.01
+    } else {
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    }
     read_constraints
 }
 

@@ -25,6 +25,41 @@ proc padded_figures {figures} {
 }
 
 # ============================================================================
+# Threshold voltage on failing paths
+# ============================================================================
+
+# With ECO_FLAVOUR_STEPS (for example "R:L L:SL"), each step puts the faster
+# flavour on the logic cells of the paths at SS below the setup margin, as
+# the same cell in the other library, and times again before the next step.
+# Registers, clock cells and kept cells stay as they are.
+proc swap_flavours {margin} {
+    if {![info exists ::env(ECO_FLAVOUR_STEPS)] || $::env(ECO_FLAVOUR_STEPS) eq ""} { return }
+    set db [ord::get_db]
+    foreach step $::env(ECO_FLAVOUR_STEPS) {
+        lassign [split $step :] from to
+        set swapped {}
+        foreach path [find_timing_paths -path_delay max -corner SS -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                if {[catch {get_cells -quiet -of_objects [get_property $point pin]} cell] || $cell eq ""} { continue }
+                set name [get_full_name $cell]
+                if {[dict exists $swapped $name]} { continue }
+                set inst [[ord::get_db_block] findInst $name]
+                if {$inst eq "NULL" || [$inst isDoNotTouch]} { continue }
+                set master [[$inst getMaster] getName]
+                if {![regexp "^(.*)_ASAP7_75t_${from}\$" $master -> base]} { continue }
+                if {[[$inst getMaster] isSequential]} { continue }
+                if {[regexp {^(ICG|DFF|SDF|DHL|DLL|TIE|FILL|DECAP|TAP)} $base]} { continue }
+                set twin [$db findMaster ${base}_ASAP7_75t_${to}]
+                if {$twin eq "NULL"} { continue }
+                replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_${to}] 0]
+                dict set swapped $name 1
+            }
+        }
+        puts "eco: [dict size $swapped] cells from $from to $to on paths below $margin ps"
+    }
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 
@@ -43,6 +78,7 @@ set repair {
         repair_design
     }
     if {[llength [lsearch -all -glob $misses setup_*]]} {
+        swap_flavours $setup_margin
         repair_timing -setup -setup_margin $setup_margin
     }
     if {[llength [lsearch -all -glob $misses hold_*]]} {

@@ -44,7 +44,41 @@ TOP_TILE   := $(TILE)
 TOP_SDC    := constraints/dtc_top_g12.func.sdc
 TOP_MODES  := constraints/dtc_top_g12.func.sdc constraints/dtc_top_g12.shift.sdc
 TOP_CONFIG := signoff/dtc_top_g12.toml
-TOP_VT     := R L
+TOP_VT     := R L SL
+
+# Clock and repair as the base grade's, but with the west bus and chain
+# inputs no longer padded (flat timing counts their budgets from the top's
+# own reference registers), and hold repaired only below its margin
+TOP_CLOCK = \
+	TIMING_CORNERS="SS FF" \
+	CLOCK_WIRE_LAYER=M5 \
+	SPINE_BUFFER=BUFx16f_ASAP7_75t_L \
+	SPINE_LAYERS=M6-M7 \
+	TRUNK_STEP=160 \
+	SPINE_FANOUT=4 \
+	PAD_BUFFER=BUFx4_ASAP7_75t_L \
+	PAD_MAX=12 \
+	TILE_CLOCK_LEAD=0 \
+	CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+	CTS_ROOT_BUFFER=BUFx16f_ASAP7_75t_L \
+	CTS_MAX_SKEW=25 \
+	CTS_MAX_SLEW=50 \
+	FAB_MAX_SKEW=20 \
+	CTS_CLUSTER_SIZE=24 \
+	CTS_CLUSTER_DIAMETER=30 \
+	SETUP_MARGIN=30 \
+	HOLD_MARGIN=14 \
+	HOLD_UNCERTAINTY=8 \
+	HOLD_BY_UNCERTAINTY=1 \
+	PORT_HOLD_EXTRA=0 \
+	PORT_HOLD_PORTS="west_valid* west_data* west_req_ready west_cancel_ack east_ready" \
+	PORT_HOLD_CHAINS=38
+
+# The routed top's repair puts LVT and then SLVT on the cells of paths
+# below its setup margin before it sizes and buffers
+TOP_ECO = ECO_SETUP_MARGIN=22 ECO_HOLD_MARGIN=12 ECO_ROUNDS=3 ECO_FLAVOUR_STEPS="R:L L:SL"
+
+FLAT_SHARED_REFERENCE := 1
 
 # ============================================================================
 # Spare stages
