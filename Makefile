@@ -160,20 +160,37 @@ ci:
 # Release
 # ============================================================================
 
-# Every level to GDS through its stages, the layouts held to the sums of
-# releases 1.2 and 1.4, the whole sign-off of the spare tile, the spare top
-# and metal revision 02, the own checks on the last two, their release
-# bars, and the DRC of the windows that the drc draws of the whole runs did
-# not reach. Steps run in order, and every step runs. A step of several
+# Release 1.5: both grades to GDS through their stages, every layout held
+# to its committed sums (releases 1.2 and 1.4 for the base grade, 1.5 for
+# the 1.2 GHz grade), the whole sign-off of the grade's routed tile and top,
+# the whole and release runs of its spare tile and spare top, the own checks
+# on the spare top and the DRC of the windows that the whole runs' drc draws
+# did not reach. Steps run in order, and every step runs. A step of several
 # parts joined by | runs them side by side; only one of them is a sign-off
-# run. The last line counts the parts.
+# run. The last line counts the parts. The base grade's sign-off of release
+# 1.4 (run 057) stands on its layouts, and make signoff-base runs it again.
 # make signoff RECORD=--record renews runs/signoff.csv in the whole runs. A
 # release compares its figures with that record and can't write it.
 SIGNOFF_JOBS     := 12
 SIGNOFF_DRC_JOBS := 8
 RECORD           ?=
 
+SIGNOFF_BUILD := tile-gds tile-views tile-picture top-final eco-final tile-spares top-spares metal-final drc-rest-stock-block \
+                 g12-tile-gds g12-tile-views g12-top-final g12-tile-spares g12-top-spares
+
 SIGNOFF_STEPS := \
+	"$(SIGNOFF_BUILD)" \
+	"layout-sums" \
+	"SIGNOFF:signoff/dtc_tile_g12.toml" \
+	"SIGNOFF:signoff/dtc_top_g12.toml" \
+	"SIGNOFF:signoff/dtc_tile_g12_spares.toml" \
+	"SIGNOFF:signoff/dtc_top_g12_spares.toml" \
+	"g12-own-checks-spares|drc-rest-dtc_tile_g12_spares" \
+	"SIGNOFF:signoff/dtc_tile_g12_spares.toml --release --out $(BUILD)/signoff/dtc_tile_g12_spares.release" \
+	"SIGNOFF:signoff/dtc_top_g12_spares.toml --release --out $(BUILD)/signoff/dtc_top_g12_spares.release|drc-rest-dtc_top_g12_spares DRC_REST_JOBS=$(SIGNOFF_DRC_JOBS)"
+
+# Release 1.4's run of the base grade
+SIGNOFF_BASE_STEPS := \
 	"tile-gds tile-views tile-picture top-final eco-final tile-spares top-spares metal-final drc-rest-stock-block" \
 	"layout-sums" \
 	"SIGNOFF:signoff/dtc_tile_spares.toml" \
@@ -185,17 +202,17 @@ SIGNOFF_STEPS := \
 	"SIGNOFF:signoff/dtc_top_metal.toml --release --out $(BUILD)/signoff/dtc_top_metal.release|drc-rest-dtc_top_metal DRC_REST_JOBS=$(SIGNOFF_DRC_JOBS)"
 
 # Later releases keep the layouts of release 1.2 and the spare layouts of
-# release 1.4, byte for byte
-LAYOUT_SUMS := runs/layouts_1.2.sha256 runs/layouts_1.4.sha256
+# release 1.4, byte for byte, and the grade's layouts of release 1.5
+LAYOUT_SUMS := runs/layouts_1.2.sha256 runs/layouts_1.4.sha256 runs/layouts_1.5.sha256
 
 .PHONY: layout-sums
 layout-sums:
 	cat $(LAYOUT_SUMS) | grep -v '^#' | (cd $(BUILD) && sha256sum --check --strict -)
 
-.PHONY: signoff
-signoff:
+# $(call signoff_steps,STEPS)
+define signoff_steps
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(1); do \
 		echo "=== $$step ($$(date -u +%H:%M:%S))"; \
 		IFS='|' read -ra parts <<< "$$step"; \
 		for part in "$${parts[@]}"; do \
@@ -229,3 +246,11 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed ($$(date -u +%H:%M:%S))"; \
 	test $$failed -eq 0
+endef
+
+.PHONY: signoff signoff-base
+signoff:
+	$(call signoff_steps,$(SIGNOFF_STEPS))
+
+signoff-base:
+	$(call signoff_steps,$(SIGNOFF_BASE_STEPS))

@@ -16,6 +16,40 @@ dtc_tile,setup_slack_ns,0.030581
 dtc_tile,synth_cells,12282
 dtc_tile,timed_endpoints,11580
 dtc_tile,wire_length_um,60929.5
+dtc_tile_g12,bench_blend_beats,20480
+dtc_tile_g12,bench_blend_cycles_per_beat,1
+dtc_tile_g12,bench_blend_end_ns,17137
+dtc_tile_g12,bench_blend_start_ns,57.546
+dtc_tile_g12,bench_cycles,20555
+dtc_tile_g12,cell_area_um2,2500.19
+dtc_tile_g12,core_area_um2,3694.11
+dtc_tile_g12,die_area_um2,3694.11
+dtc_tile_g12,excepted_endpoints,0
+dtc_tile_g12,exceptions,4
+dtc_tile_g12,hold_slack_ns,0.013649
+dtc_tile_g12,period_ns,0.833
+dtc_tile_g12,power_mw,7.99086
+dtc_tile_g12,setup_slack_ns,0.025669
+dtc_tile_g12,synth_cells,12562
+dtc_tile_g12,timed_endpoints,11580
+dtc_tile_g12,wire_length_um,63716.9
+dtc_tile_g12_spares,bench_blend_beats,20480
+dtc_tile_g12_spares,bench_blend_cycles_per_beat,1
+dtc_tile_g12_spares,bench_blend_end_ns,17137
+dtc_tile_g12_spares,bench_blend_start_ns,57.546
+dtc_tile_g12_spares,bench_cycles,20555
+dtc_tile_g12_spares,cell_area_um2,2500.19
+dtc_tile_g12_spares,core_area_um2,3694.11
+dtc_tile_g12_spares,die_area_um2,3694.11
+dtc_tile_g12_spares,excepted_endpoints,0
+dtc_tile_g12_spares,exceptions,4
+dtc_tile_g12_spares,hold_slack_ns,0.013649
+dtc_tile_g12_spares,period_ns,0.833
+dtc_tile_g12_spares,power_mw,7.99086
+dtc_tile_g12_spares,setup_slack_ns,0.025669
+dtc_tile_g12_spares,synth_cells,12562
+dtc_tile_g12_spares,timed_endpoints,11580
+dtc_tile_g12_spares,wire_length_um,63716.9
 dtc_tile_spares,bench_blend_beats,20480
 dtc_tile_spares,bench_blend_cycles_per_beat,1
 dtc_tile_spares,bench_blend_end_ns,19397.3
@@ -79,29 +113,6 @@ dtc_top_eco,setup_slack_ns,0.045674
 dtc_top_eco,synth_cells,23448
 dtc_top_eco,timed_endpoints,26245
 dtc_top_eco,wire_length_um,509292
-dtc_top_spares,bench_bist_cycles,20511
-dtc_top_spares,bench_blend_cycles_per_beat,1.0007
-dtc_top_spares,bench_blend_end_ns,78877.7
-dtc_top_spares,bench_blend_start_ns,59566
-dtc_top_spares,bench_cycles,83900
-dtc_top_spares,bench_split_blend_cycles_per_beat,1.001
-dtc_top_spares,bench_split_cycles_per_kpixel,247.49
-dtc_top_spares,bench_update_cycles_per_kpixel,250.58
-dtc_top_spares,bench_west_to_east_cycles,15
-dtc_top_spares,cell_area_um2,4402.64
-dtc_top_spares,core_area_um2,110048
-dtc_top_spares,die_area_um2,110048
-dtc_top_spares,excepted_endpoints,4400
-dtc_top_spares,exceptions,22
-dtc_top_spares,hold_slack_ns,0.012937
-dtc_top_spares,max_delays_ns,5.943
-dtc_top_spares,multicycles,3
-dtc_top_spares,period_ns,0.943
-dtc_top_spares,power_mw,86.8767
-dtc_top_spares,setup_slack_ns,0.045674
-dtc_top_spares,synth_cells,23448
-dtc_top_spares,timed_endpoints,26245
-dtc_top_spares,wire_length_um,509292
 dtc_top_metal,bench_bist_cycles,20511
 dtc_top_metal,bench_blend_cycles_per_beat,1.0007
 dtc_top_metal,bench_blend_end_ns,78877.7
@@ -125,3 +136,26 @@ dtc_top_metal,setup_slack_ns,0.045674
 dtc_top_metal,synth_cells,23448
 dtc_top_metal,timed_endpoints,26245
 dtc_top_metal,wire_length_um,509292
+dtc_top_spares,bench_bist_cycles,20511
+dtc_top_spares,bench_blend_cycles_per_beat,1.0007
+dtc_top_spares,bench_blend_end_ns,78877.7
+dtc_top_spares,bench_blend_start_ns,59566
+dtc_top_spares,bench_cycles,83900
+dtc_top_spares,bench_split_blend_cycles_per_beat,1.001
+dtc_top_spares,bench_split_cycles_per_kpixel,247.49
+dtc_top_spares,bench_update_cycles_per_kpixel,250.58
+dtc_top_spares,bench_west_to_east_cycles,15
+dtc_top_spares,cell_area_um2,4402.64
+dtc_top_spares,core_area_um2,110048
+dtc_top_spares,die_area_um2,110048
+dtc_top_spares,excepted_endpoints,4400
+dtc_top_spares,exceptions,22
+dtc_top_spares,hold_slack_ns,0.012937
+dtc_top_spares,max_delays_ns,5.943
+dtc_top_spares,multicycles,3
+dtc_top_spares,period_ns,0.943
+dtc_top_spares,power_mw,86.8767
+dtc_top_spares,setup_slack_ns,0.045674
+dtc_top_spares,synth_cells,23448
+dtc_top_spares,timed_endpoints,26245
+dtc_top_spares,wire_length_um,509292

@@ -295,7 +295,8 @@ DRC_REST       := $(CHECKS)/drc_rest
 DRC_REST_START ?= $(BUILD)
 DRC_REST_JOBS  ?= 6
 DRC_REST_DECK  := $(PLATFORM_DIR)/drc/asap7.lydrc
-DRC_REST_LAYOUTS := dtc_tile dtc_top_eco dtc_tile_spares dtc_top_spares dtc_top_metal
+DRC_REST_LAYOUTS := dtc_tile dtc_top_eco dtc_tile_spares dtc_top_spares dtc_top_metal \
+                    dtc_tile_g12_spares dtc_top_g12_spares
 
 # Each layout's GDS, DEF and the sign-off runs that drew its windows
 DRC_REST_GDS_dtc_tile     ?= $(DRC_REST_START)/dtc_tile/$(TILE_LAST_STAGE).gds
@@ -317,6 +318,14 @@ DRC_REST_RUNS_dtc_top_spares  ?= $(wildcard $(DRC_REST_START)/signoff/dtc_top_sp
 DRC_REST_GDS_dtc_top_metal    ?= $(DRC_REST_START)/dtc_top_metal/6_final.gds
 DRC_REST_DEF_dtc_top_metal    ?= $(DRC_REST_START)/dtc_top_metal/$(METAL_STAGE).def
 DRC_REST_RUNS_dtc_top_metal   ?= $(wildcard $(DRC_REST_START)/signoff/dtc_top_metal)
+
+# The spare layouts of the 1.2 GHz grade
+DRC_REST_GDS_dtc_tile_g12_spares  ?= $(DRC_REST_START)/dtc_tile_g12_spares/$(SPARE_STAGE).gds
+DRC_REST_DEF_dtc_tile_g12_spares  ?= $(DRC_REST_START)/dtc_tile_g12_spares/$(SPARE_STAGE).def
+DRC_REST_RUNS_dtc_tile_g12_spares ?= $(wildcard $(DRC_REST_START)/signoff/dtc_tile_g12_spares)
+DRC_REST_GDS_dtc_top_g12_spares   ?= $(DRC_REST_START)/dtc_top_g12_spares/6_final.gds
+DRC_REST_DEF_dtc_top_g12_spares   ?= $(DRC_REST_START)/dtc_top_g12_spares/$(SPARE_STAGE).def
+DRC_REST_RUNS_dtc_top_g12_spares  ?= $(wildcard $(DRC_REST_START)/signoff/dtc_top_g12_spares)
 
 # Allowed rules: those that the sign-off's passing drc runs list as stock
 # markers. Without such a run, those of the platform's own block checked

@@ -396,6 +396,50 @@ foreach tile $tiles {
 }
 
 # ============================================================================
+# Later clocks of named registers
+# ============================================================================
+
+# With LATE_REGISTERS, the clock pins of the matching registers on each leaf
+# net move behind one LATE_BUFFER of their own, which clocks them later than
+# the rest of the tree. It serves port registers that capture well ahead of
+# the mean arrival that their budgets count from.
+if {[info exists ::env(LATE_REGISTERS)] && $::env(LATE_REGISTERS) ne ""} {
+    set leaves {}
+    foreach pattern $::env(LATE_REGISTERS) {
+        foreach inst [cells_named $pattern] {
+            if {![[$inst getMaster] isSequential]} { continue }
+            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [$inst getName]
+        }
+    }
+    set before 0.0
+    set after  0.0
+    set count  0
+    foreach {net names} $leaves {
+        foreach name $names {
+            set before [expr {$before + [pin_arrival [$block findInst $name] CLK max]}]
+        }
+    }
+    set index 0
+    foreach {net names} $leaves {
+        set pins   [lmap name $names { get_pins "$name/CLK" }]
+        set buffer [insert_buffer -buffer_cell $::env(LATE_BUFFER) -load_pins $pins \
+            -buffer_name clock_late_$index -net_name clock_late_${index}_out]
+        set late [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
+        $late setSigType CLOCK
+        incr index
+    }
+    estimate_parasitics -placement
+    foreach {net names} $leaves {
+        foreach name $names {
+            set after [expr {$after + [pin_arrival [$block findInst $name] CLK max]}]
+            incr count
+        }
+    }
+    puts [format "late clocks: %d registers on %d leaf nets behind %s, mean arrival %.1f to %.1f ps" \
+        $count $index $::env(LATE_BUFFER) [expr {$before / $count}] [expr {$after / $count}]]
+}
+
+# ============================================================================
 # Repair behind the tree
 # ============================================================================
 

@@ -136,10 +136,10 @@ spare-maps: $(TOP_SPARES)/reports/spare_map.tsv
 # run, in a folder of their own, since the release run checks revision 02
 # beside them. The chains were stitched in the placements of release 1.1's
 # top and of the tile, and no spare sits on them.
-SPARE_CHECKS = CHECKS=$(BUILD)/checks_spares \
+SPARE_CHECKS = CHECKS=$(CHECKS)_spares \
 	CHECK_TOP=$(TOP_SPARES) CHECK_TOP_STAGE=$(SPARE_STAGE) CHECK_TOP_START=$(TOP) \
 	CHECK_TILE=$(TILE_SPARES) CHECK_TILE_STAGE=$(SPARE_STAGE) CHECK_TILE_START=$(TILE) \
-	CHECK_TILE_RUN=$(BUILD)/signoff/dtc_tile_spares
+	CHECK_TILE_RUN=$(BUILD)/signoff/$(notdir $(TILE_SPARES))
 
 .PHONY: own-checks-spares
 own-checks-spares:

@@ -46,6 +46,13 @@ TOP_MODES  := constraints/dtc_top_g12.func.sdc constraints/dtc_top_g12.shift.sdc
 TOP_CONFIG := signoff/dtc_top_g12.toml
 TOP_VT     := R L SL
 
+# The buffer that clocks the egress's east_data registers later
+TOP_LATE_BUFFER ?= BUFx4_ASAP7_75t_L
+
+# Hold repair margin before the ECO: the ECO's 12 ps and 2 ps for the
+# estimates
+TOP_HOLD_MARGIN ?= 14
+
 # Clock and repair as the base grade's, but with the west bus and chain
 # inputs no longer padded (flat timing counts their budgets from the top's
 # own reference registers), and hold repaired only below its margin
@@ -67,12 +74,14 @@ TOP_CLOCK = \
 	CTS_CLUSTER_SIZE=24 \
 	CTS_CLUSTER_DIAMETER=30 \
 	SETUP_MARGIN=30 \
-	HOLD_MARGIN=14 \
+	HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	HOLD_UNCERTAINTY=8 \
 	HOLD_BY_UNCERTAINTY=1 \
 	PORT_HOLD_EXTRA=0 \
 	PORT_HOLD_PORTS="west_valid* west_data* west_req_ready west_cancel_ack east_ready" \
-	PORT_HOLD_CHAINS=38
+	PORT_HOLD_CHAINS=38 \
+	LATE_REGISTERS="u_egress.east_data*" \
+	LATE_BUFFER=$(TOP_LATE_BUFFER)
 
 # The routed top's repair puts LVT and then SLVT on the cells of paths
 # below its setup margin before it sizes and buffers
@@ -88,7 +97,7 @@ FLAT_SHARED_REFERENCE := 1
 TILE_SPARES      := $(BUILD)/dtc_tile_g12_spares
 TOP_SPARES       := $(BUILD)/dtc_top_g12_spares
 TOP_SPARES_START := $(TOP)/5_4_eco
-ECO_VT           := $(TOP_VT) SL
+ECO_VT           := $(TOP_VT)
 ECO_LEFS          = $(TOP_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 ECO_KIT_GDS       = $(foreach vt,$(ECO_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
