@@ -118,7 +118,48 @@ lappend written "# routed layout. Edit the source, not this file."
 
 # The source's own banner gives way to this file's
 set lines [lrange $lines 3 end]
-foreach line $lines {
+
+# A command that reads the environment is a hook of the project's own
+# checks (flat timing's reference registers), so it stays out of the
+# hand-off with the comment above it and the blank line after it.
+set dropped {}
+set command {}
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {$command eq "" && [string match "#*" [string trim $line]]} {
+        continue
+    }
+    if {$command eq ""} {
+        set first $index
+    }
+    append command $line \n
+    if {![info complete $command]} {
+        continue
+    }
+    if {[string match {*::env(*} $command]} {
+        while {$first > 0 && [string match "#*" [string trim [lindex $lines [expr {$first - 1}]]]]} {
+            incr first -1
+        }
+        set last $index
+        if {[string trim [lindex $lines [expr {$index + 1}]]] eq ""} {
+            incr last
+        }
+        for {set drop $first} {$drop <= $last} {incr drop} {
+            lappend dropped $drop
+        }
+    }
+    set command {}
+}
+if {$command ne ""} {
+    puts "handoff_sdc: $::env(SDC) ends inside a command"
+    exit 1
+}
+
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    if {$index in $dropped} {
+        continue
+    }
+    set line [lindex $lines $index]
 
     if {[regexp {^\s*source\s+\S*sdc\.tcl} $line]} {
         lappend written "# The clock tree is built, so every clock is propagated."
