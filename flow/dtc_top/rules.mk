@@ -400,23 +400,41 @@ LEVEL_TARGETS += top
 # (flow/dtc_top_metal/rules.mk) with the spare tile, and both spare maps.
 # HANDOFF_LAYOUT=eco hands off releases 1.2 and 1.3: the SRAM clock gate
 # ECO on this routed top (flow/dtc_top_eco/rules.mk) with the tile's final
-# layout.
+# layout. A speed grade hands off its spare top with its spare tile
+# (HANDOFF_LAYOUT=spares, set in its grade file with the grade's folders).
 HANDOFF_LAYOUT ?= metal
 ifeq ($(HANDOFF_LAYOUT),metal)
 TOP_HANDOFF_DIR        := $(BUILD)/dtc_top_metal
 TOP_HANDOFF_STAGE      := 7_2_metal_02
 TOP_HANDOFF_TILE       := $(BUILD)/dtc_tile_spares
 TOP_HANDOFF_TILE_STAGE := 7_1_spares
+TOP_HANDOFF_TILE_GDS   := $(TOP_HANDOFF_TILE)/$(TOP_HANDOFF_TILE_STAGE).gds
+TOP_HANDOFF_MAPS       := dtc_top_spares.tsv=$(BUILD)/dtc_top_metal/reports/spare_map.tsv \
+                          dtc_tile_spares.tsv=$(BUILD)/dtc_tile_spares/reports/spare_map.tsv
+else ifeq ($(HANDOFF_LAYOUT),spares)
+ifeq ($(TOP_SPARES),)
+$(error HANDOFF_LAYOUT=spares needs the spare top's folder (TOP_SPARES) from a grade file)
+endif
+TOP_HANDOFF_DIR        := $(TOP_SPARES)
+TOP_HANDOFF_STAGE      := $(SPARE_STAGE)
+TOP_HANDOFF_TILE       := $(TILE_SPARES)
+TOP_HANDOFF_TILE_STAGE := $(SPARE_STAGE)
+TOP_HANDOFF_TILE_GDS   := $(TOP_HANDOFF_TILE)/$(TOP_HANDOFF_TILE_STAGE).gds
+TOP_HANDOFF_MAPS       := dtc_top_spares.tsv=$(TOP_SPARES)/reports/spare_map.tsv \
+                          dtc_tile_spares.tsv=$(TILE_SPARES)/reports/spare_map.tsv
 else ifeq ($(HANDOFF_LAYOUT),eco)
 TOP_HANDOFF_DIR        := $(BUILD)/dtc_top_eco
 TOP_HANDOFF_STAGE      := 6_1_sram_gates
 TOP_HANDOFF_TILE       := $(TOP_TILE)
 TOP_HANDOFF_TILE_STAGE := $(TILE_LAST_STAGE)
+TOP_HANDOFF_TILE_GDS   := $(TOP_HANDOFF_TILE)/6_final.gds
+TOP_HANDOFF_MAPS       :=
 else
-$(error HANDOFF_LAYOUT is eco or metal, not $(HANDOFF_LAYOUT))
+$(error HANDOFF_LAYOUT is eco, metal or spares, not $(HANDOFF_LAYOUT))
 endif
-TOP_HANDOFF_TILE_GDS := $(TOP_HANDOFF_TILE)/$(if $(filter metal,$(HANDOFF_LAYOUT)),$(TOP_HANDOFF_TILE_STAGE),6_final).gds
-TOP_HANDOFF_VT       := $(TOP_VT) SL
+
+# The ECO stages add SLVT cells to a top of RVT and LVT
+TOP_HANDOFF_VT := $(strip $(TOP_VT) $(filter-out $(TOP_VT),SL))
 
 # Abstract and timing models of the routed top, one corner a session, from
 # the constraints without their driving cells. Each session reads the tiles'
@@ -431,7 +449,7 @@ $(TOP)/5_3_route.spef: $(TOP)/5_3_route.odb ;
 $(TOP_VIEW_DIR)/stamps/views: flow/dtc_top/views.tcl $(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).odb $(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).spef \
 		$(TOP_SDC) $(TOP_TILE_LIBS) $(TOP_COMMON) FORCE
 	$(call stamp,$(TOP_SETUP) $(TOP_VIEW_CORNERS) $(TOP_HANDOFF_DIR) $(TOP_HANDOFF_STAGE) $(LAYOUT_VERSION) \
-		$(if $(filter metal,$(HANDOFF_LAYOUT)),$(TOP_HANDOFF_TILE)))
+		$(if $(filter-out eco,$(HANDOFF_LAYOUT)),$(TOP_HANDOFF_TILE)))
 
 $(TOP_VIEW_DIR)/dtc_top.lef: $(TOP_VIEW_DIR)/stamps/views
 	@mkdir -p $(TOP_VIEW_DIR)/logs
@@ -459,6 +477,13 @@ TOP_SDC_DIR   := $(TOP_VIEW_DIR)/sdc
 TOP_SDC_MODES := func shift
 TOP_SDC_FILES := $(foreach mode,$(TOP_SDC_MODES),$(foreach corner,$(TOP_VIEW_CORNERS),dtc_top_$(mode)_$(corner).sdc))
 
+# $(call top_mode_sdc,MODE): the level's constraints of one mode
+top_mode_sdc = $(filter %.$(1).sdc,$(TOP_MODES))
+
+# The sequential views without the clock gates' condition, from the check
+# folder of the base grade or of the grade
+HANDOFF_LIBERTY ?= $(BUILD)/checks/liberty
+
 # $(call top_liberty,CORNER,TILE_LIB): the cells' views of every flavour,
 # the tile's and the SRAM's
 top_liberty = $(foreach vt,$(TOP_HANDOFF_VT),\
@@ -466,17 +491,17 @@ top_liberty = $(foreach vt,$(TOP_HANDOFF_VT),\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
-	$(BUILD)/checks/liberty/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) $(2) $(TOP_SRAM_LIB)
+	$(HANDOFF_LIBERTY)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) $(2) $(TOP_SRAM_LIB)
 
 # $(call top_handoff_sdc,MODE,CORNER)
 define top_handoff_sdc
-$(TOP_SDC_DIR)/dtc_top_$(1)_$(2).sdc: flow/dtc_top/handoff_sdc.tcl constraints/dtc_top.$(1).sdc \
+$(TOP_SDC_DIR)/dtc_top_$(1)_$(2).sdc: flow/dtc_top/handoff_sdc.tcl $(call top_mode_sdc,$(1)) \
 		$(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).def $(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).spef $(call top_liberty,$(2),$(TOP_HANDOFF_TILE)/dtc_tile_$(2).lib)
 	@mkdir -p $(TOP_SDC_DIR)
 	@echo "dtc_top: constraints, $(1) at $(2)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) VT_LIST="$(TOP_HANDOFF_VT)" MACRO_LEFS="$(TOP_HANDOFF_TILE)/dtc_tile.lef $(TOP_SRAM_LEF)" \
 		LIBERTY="$(call top_liberty,$(2),$(TOP_HANDOFF_TILE)/dtc_tile_$(2).lib)" DEF=$(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).def \
-		SPEF=$(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).spef SDC=constraints/dtc_top.$(1).sdc MODE=$(1) CORNER=$(2) OUTPUT=$$@ \
+		SPEF=$(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).spef SDC=$(call top_mode_sdc,$(1)) MODE=$(1) CORNER=$(2) OUTPUT=$$@ \
 		SLACKS=$(TOP_SDC_DIR)/dtc_top_$(1)_$(2).slacks \
 		$$(call openroad,flow/dtc_top/handoff_sdc.tcl,$(TOP_SDC_DIR)/dtc_top_$(1)_$(2).log) \
 		|| { tail -20 $(TOP_SDC_DIR)/dtc_top_$(1)_$(2).log; exit 1; }
@@ -490,7 +515,7 @@ $(foreach mode,$(TOP_SDC_MODES),$(foreach corner,$(TOP_VIEW_CORNERS),$(eval $(ca
 # What the integrator receives, as NAME=SOURCE. The top's GDS already holds
 # the tiles' layout, and the tile's own files serve flat timing at the next
 # level.
-HANDOFF := $(BUILD)/handoff
+HANDOFF ?= $(BUILD)/handoff
 HANDOFF_FILES = \
 	dtc_top.gds=$(TOP_HANDOFF_DIR)/6_final.gds \
 	dtc_top.lef=$(TOP_VIEW_DIR)/dtc_top.lef \
@@ -506,8 +531,7 @@ HANDOFF_FILES = \
 	dtc_tile.v=$(TOP_HANDOFF_TILE)/$(TOP_HANDOFF_TILE_STAGE).v \
 	dtc_tile.spef=$(TOP_HANDOFF_TILE)/$(TOP_HANDOFF_TILE_STAGE).spef \
 	integration.rst=doc/integration.rst \
-	$(if $(filter metal,$(HANDOFF_LAYOUT)),dtc_top_spares.tsv=$(BUILD)/dtc_top_metal/reports/spare_map.tsv \
-		dtc_tile_spares.tsv=$(BUILD)/dtc_tile_spares/reports/spare_map.tsv)
+	$(TOP_HANDOFF_MAPS)
 HANDOFF_SOURCES = $(foreach file,$(HANDOFF_FILES),$(lastword $(subst =, ,$(file))))
 
 # $(call gather,FOLDER,FILES): copies FILES (NAME=SOURCE) into FOLDER and

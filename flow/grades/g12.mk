@@ -102,6 +102,17 @@ CHECK_SDC_dtc_tile := dtc_tile_g12
 CHECK_SDC_dtc_top  := dtc_top_g12
 
 # ============================================================================
+# Hand-off
+# ============================================================================
+
+# The grade has no metal revision yet, so its spare top and spare tile go
+# to the integrator, in a folder beside the base grade's. The sequential
+# views of its constraints are those of its own check folder.
+HANDOFF_LAYOUT  := spares
+HANDOFF         := $(BUILD)/handoff_g12
+HANDOFF_LIBERTY := $(CHECKS)/liberty
+
+# ============================================================================
 # RTL and testbench copy
 # ============================================================================
 
