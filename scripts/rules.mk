@@ -394,3 +394,62 @@ drc-rest-planted: $(DRC_REST_STOCK_LIST)
 	@grep -q '^DRC REST FAIL: .*$(DRC_REST_PLANTED_RULE) ' $(DRC_REST_PLANTED)/run.log \
 		|| { echo "$@: the run did not fail on $(DRC_REST_PLANTED_RULE)"; exit 1; }
 	@echo "drc-rest-planted: the planted wire fails the check on $(DRC_REST_PLANTED_RULE)"
+
+# ============================================================================
+# Drop-in of a speed grade
+# ============================================================================
+
+# A grade's hand-off takes the base grade's place at the next level only
+# with the same outline, pins, pin shapes, obstructions and bump map. Both
+# hand-offs are read as gathered (make handoff, make g12-handoff), and a
+# file that differs from its folder's manifest fails.
+DROPIN_BASE  ?= $(BUILD)/handoff
+DROPIN_GRADE ?= $(BUILD)/handoff_g12
+DROPIN_FILES := dtc_top.lef dtc_tile.lef dtc_top_bumps.csv
+DROPIN       := $(BUILD)/dropin
+
+.PHONY: grade-dropin grade-dropin-planted
+grade-dropin:
+	@mkdir -p $(DROPIN)
+	@for folder in $(DROPIN_BASE) $(DROPIN_GRADE); do \
+		test -s $$folder/manifest.sha256 || { echo "$@: $$folder holds no finished hand-off"; exit 1; }; \
+		(cd $$folder && grep -E ' ($(subst $(space),|,$(DROPIN_FILES)))$$' manifest.sha256 > $(abspath $(DROPIN))/sums \
+			&& test $$(wc -l < $(abspath $(DROPIN))/sums) -eq $(words $(DROPIN_FILES)) \
+			&& sha256sum --check --strict --quiet $(abspath $(DROPIN))/sums) \
+			|| { echo "$@: $$folder differs from its manifest"; exit 1; }; \
+	done
+	python3 scripts/grade_dropin.py \
+		--lef $(DROPIN_BASE)/dtc_top.lef $(DROPIN_GRADE)/dtc_top.lef \
+		--lef $(DROPIN_BASE)/dtc_tile.lef $(DROPIN_GRADE)/dtc_tile.lef \
+		--bumps $(DROPIN_BASE)/dtc_top_bumps.csv $(DROPIN_GRADE)/dtc_top_bumps.csv
+
+# Two copies of the base grade's files stand in for a grade. The identical
+# copy must pass, and the copy with one pin shape of the top moved by an M4
+# track must fail on that pin alone.
+DROPIN_PLANTED       := $(DROPIN)/planted
+DROPIN_PLANTED_PIN   := west_data[0]
+DROPIN_PLANTED_TRACK := 0.048
+
+grade-dropin-planted:
+	@$(call need,$(addprefix $(DROPIN_BASE)/,$(DROPIN_FILES)))
+	@rm -rf $(DROPIN_PLANTED)
+	@for copy in same moved; do \
+		mkdir -p $(DROPIN_PLANTED)/$$copy; \
+		cp $(addprefix $(DROPIN_BASE)/,$(DROPIN_FILES)) $(DROPIN_PLANTED)/$$copy/; \
+	done
+	@python3 tests/faults/plant.py pin-move $(DROPIN_PLANTED)/moved/dtc_top.lef \
+		--instance '$(DROPIN_PLANTED_PIN)' --dy $(DROPIN_PLANTED_TRACK)
+	@for copy in same moved; do \
+		(cd $(DROPIN_PLANTED)/$$copy && sha256sum $(DROPIN_FILES) > manifest.sha256); \
+	done
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory grade-dropin DROPIN_GRADE=$(DROPIN_PLANTED)/same \
+		> $(DROPIN_PLANTED)/same.log 2>&1 || { cat $(DROPIN_PLANTED)/same.log; echo "$@: the identical copy failed"; exit 1; }
+	@tail -1 $(DROPIN_PLANTED)/same.log
+	@if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory grade-dropin DROPIN_GRADE=$(DROPIN_PLANTED)/moved \
+		> $(DROPIN_PLANTED)/moved.log 2>&1; then \
+		cat $(DROPIN_PLANTED)/moved.log; echo "$@: the moved pin passed"; exit 1; fi
+	@grep -E '^(  pin |DROPIN)' $(DROPIN_PLANTED)/moved.log
+	@grep -qF '  pin $(DROPIN_PLANTED_PIN): shapes differ, ' $(DROPIN_PLANTED)/moved.log \
+		&& grep -qxF 'DROPIN FAIL: 1 difference' $(DROPIN_PLANTED)/moved.log \
+		|| { echo "$@: the check did not fail on $(DROPIN_PLANTED_PIN) alone"; exit 1; }
+	@echo "grade-dropin-planted: the moved pin fails the check"

@@ -164,6 +164,22 @@ def wire_move(text, net, dx_um):
     return text[:point.start(1)] + str(x) + text[point.end(1):]
 
 
+def pin_move(text, pin, dx_um, dy_um):
+    """The first shape of one pin moved in the LEF, its other shapes left as they were."""
+    start = re.compile(r"^\s*PIN " + re.escape(pin) + r"\s*$", re.MULTILINE).search(text)
+    if not start:
+        sys.exit(f"plant: no pin {pin}")
+    end = re.compile(r"^\s*END " + re.escape(pin) + r"\s*$", re.MULTILINE).search(text, start.end())
+    rect = re.compile(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;")
+    match = rect.search(text, start.end(), end.start() if end else len(text))
+    if not match:
+        sys.exit(f"plant: pin {pin} has no RECT")
+    x0, y0, x1, y1 = (float(value) for value in match.groups())
+    moved = f"RECT  {x0 + dx_um:.3f} {y0 + dy_um:.3f} {x1 + dx_um:.3f} {y1 + dy_um:.3f} ;"
+    print(f"plant: the first shape of {pin} moved by ({dx_um}, {dy_um}) um to {moved}")
+    return text[:match.start()] + moved + text[match.end():]
+
+
 # ============================================================================
 # RTL faults
 # ============================================================================
@@ -197,7 +213,7 @@ def test_mode_untold(text):
 parser = argparse.ArgumentParser()
 parser.add_argument("fault", choices=["clamp-bypass", "clamp-open", "register-unclamped", "chain-break",
                                       "chain-reorder", "cells-slower", "tile-move", "cell-resize", "wire-move",
-                                      "gate-open", "test-mode-untold"])
+                                      "pin-move", "gate-open", "test-mode-untold"])
 parser.add_argument("file")
 parser.add_argument("--instance", default="")
 parser.add_argument("--clamp", default="")
@@ -225,6 +241,8 @@ elif arguments.fault == "cell-resize":
     content = cell_resize(content, arguments.instance, arguments.master)
 elif arguments.fault == "wire-move":
     content = wire_move(content, arguments.instance, arguments.dx)
+elif arguments.fault == "pin-move":
+    content = pin_move(content, arguments.instance, arguments.dx, arguments.dy)
 elif arguments.fault == "gate-open":
     content = gate_open(content)
 elif arguments.fault == "test-mode-untold":
