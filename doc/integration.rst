@@ -469,3 +469,153 @@ The following points are open, or rest on estimates.
   README (sections 1 and 2). The block is not signed off until the README
   says so.
 
+
+11. Speed grades
+================
+
+From release 1.5 the block comes in two speed grades. The base grade is
+the block of the sections above, with ``clk_core`` at 943 ps. The 1.2 GHz
+grade runs ``clk_core`` at 833 ps and has the function, registers, ports,
+floorplan and power intent of the base grade, but its own synthesis,
+placement, clock trees and routing, and so its own base layers. Either
+grade can be placed in the same site at the next level, and only its
+layout, netlists, parasitics, timing models and constraints are exchanged.
+
+11.1 What differs
+-----------------
+
+The hand-off files that differ between the grades are given in the
+following table. Each must be taken from the hand-off of the grade that is
+placed, and files of the two grades must not be mixed.
+
+===================================  ===============================  ===============================
+Files                                Base grade                       1.2 GHz grade
+===================================  ===============================  ===============================
+``dtc_top.gds``, ``dtc_tile.gds``    Revision 02 on the spare top,    The grade's spare top with its
+                                     with the spare tile              spare tile
+``dtc_top_*.lib``,                   Timed with ``clk_core`` at       Timed with ``clk_core`` at
+``dtc_tile_*.lib``                   943 ps                           833 ps
+``dtc_top_*.sdc``                    ``clk_core`` at 943 ps, with     ``clk_core`` at 833 ps, with
+                                     the arrivals of that layout      the arrivals of that layout
+``dtc_top.v``, ``dtc_tile.v``        Revision 02's and the spare      The grade's netlists, with SRAM
+                                     tile's netlists                  clock gates from synthesis
+``dtc_top.spef``, ``dtc_tile.spef``  Parasitics of those layouts      Parasitics of the grade's
+                                                                      layouts
+``dtc_top_spares.tsv``               Revision 02's map, with the      The spare top's map, with no
+                                     spares that it uses              spare used
+===================================  ===============================  ===============================
+
+The timing figures that the integrator works with change with the period,
+as the following table gives. The port budgets themselves stay the same
+in ps, so the time left inside the block shrinks by 110 ps on each
+``clk_core`` interface. The PMIC's response bound keeps its time, about
+0.97 us, and so takes more cycles.
+
+=================================================  ===================  ===================
+Item                                               Base grade           1.2 GHz grade
+=================================================  ===================  ===================
+``clk_core`` period, functional mode               943 ps               833 ps
+Left in the block, west ports (section 5)          535 ps               425 ps
+Left in the block, east ports (section 5)          485 ps               375 ps
+Maximum delay of the reset ports, ``pmic_sw_ack``  943 ps               833 ps
+and ``pmic_sw_req`` (section 4)
+Maximum delay between ``clk_core`` and             943 ps               833 ps
+``clk_fab``
+``PMIC_OFF_CYCLES``, PMIC response bound           1,024 core cycles    1,160 core cycles
+(section 3)
+``ID``                                             0x44544302           0x44544311
+=================================================  ===================  ===================
+
+Every other bound of sections 3 and 4 stated in core cycles is the same
+number of cycles in both grades. Where those sections and section 10 give a
+bound as 943 ps, it reads 833 ps in the 1.2 GHz grade.
+
+The grade draws up to 1.25 times the base grade's supply current, at the
+same voltages. The specification bounds its power on the full-panel blend
+workload at TT at 8.6 mW a tile and 105 mW for the block, and holds its
+static drop to the same shares as section 2.2 gives, at the grade's power. The supplies and bumps of the next level must be sized for
+the grade if it may be placed.
+
+The grade's netlists can hold LVT and SLVT cells wherever its timing
+needed them, within the same limit of 35% SLVT, so the kit's SLVT views are
+needed beside the RVT and LVT ones, as section 8 says. The table of SRAM
+clock gates in section 8 is the base grade's.
+
+``ID[7:4]`` gives the set of base layers (0 for the base grade, 1 for the
+1.2 GHz grade) and ``ID[3:0]`` the metal revision, as section 9 gives it.
+The grade's hand-off has the first metal of its base layers and reads
+0x44544311. A metal revision of one grade applies to that grade's base
+layers alone.
+
+11.2 What stays the same
+------------------------
+
+The following are the same in both grades, so that either can be placed
+where the other was:
+
+* the outline of the block (163.296 x 673.920 um) and of the tile
+  (49.572 x 74.520 um);
+* every pin of both abstracts, with its name, direction, use, layer and
+  shapes, and so the pin order along each edge;
+* the obstructions of both abstracts;
+* the 42 bumps of section 2.2, with their nets, centres and pads;
+* the power intent (``dtc_top.upf``), the supply grid on M8 and M9 and the
+  clamps of section 2.1;
+* the function, the registers and the commands of the interface
+  specification, except the value of ``ID``;
+* ``clk_fab`` (1,876 ps), the shift mode (5,000 ps), the uncertainty, the
+  derates and the corners of section 7;
+* the port budgets in ps, the loads and the driving cell of section 5;
+* the 40 scan chains and their ports (section 6), each at most 800 flops,
+  though a chain's length can differ between the grades.
+
+The insertion delays of section 4, the reference registers of section 5
+and the figures of section 10 belong to the base grade. In the 1.2 GHz
+grade each hand-off constraint file names its reference registers and
+their arrivals in its port budget section, and the timing models carry the
+clock insertion delays of its layout. The measured figures of each grade
+(slack, power, static drop and SLVT share) stand in the README's targets
+table.
+
+11.3 Hand-off of each grade
+---------------------------
+
+Each grade's hand-off is gathered by its own make target into a folder of
+its own, with the file names and manifest of section 1, as the following
+table gives.
+
+=================  ======================  ========================  ========================================
+Grade              Command                 Folder                    Layouts
+=================  ======================  ========================  ========================================
+Base, 943 ps       ``make handoff``        ``build/handoff/``        Revision 02 on the spare top, spare tile
+1.2 GHz, 833 ps    ``make g12-handoff``    ``build/handoff_g12/``    The grade's spare top and spare tile
+=================  ======================  ========================  ========================================
+
+``make g12-handoff`` writes the grade's constraints from its own
+constraints of both modes, and reads each file back in a plain timing
+session as section 1 describes. The records of these sessions stand in
+``build/dtc_top_g12_spares/views/read/``. Hooks that serve only the
+project's own checks, such as the reference registers of flat timing, are
+left out of the hand-off constraints of both grades.
+
+11.4 Drop-in check
+------------------
+
+``make grade-dropin`` compares the two hand-offs in ``build/handoff/`` and
+``build/handoff_g12/`` and fails on any difference between them, which it
+lists. It reads the abstracts of the top and of the tile and the bump map,
+and compares the following:
+
+* each abstract's macro name, class, foreign cell, size and origin;
+* each pin's direction, use, shape type, layers and shapes;
+* the obstructions of each layer;
+* each bump's net, centre and pad side.
+
+Pins and bumps are compared by name, so the order in which a file lists
+them does not count. The check fails when a folder holds no manifest, when
+one of the three files differs from its manifest, and when a file is
+missing or holds a line that the check does not parse. ``make
+grade-dropin-planted`` runs the check on two copies of the base grade's
+files. The identical copy must pass, and the copy in which the first shape
+of ``west_data[0]`` is moved north by one M4 track (48 nm) must fail on
+that pin alone.
