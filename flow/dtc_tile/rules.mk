@@ -314,16 +314,17 @@ LEVEL_TARGETS += tile
 # The flow's slack on the 20 worst setup paths at SS and hold paths at FF
 # of each mode in a sign-off run of this layout, beside sign-off's own.
 # TILE_AGREE_RUN names the run folder.
-TILE_AGREE_RUN ?= $(BUILD)/signoff/dtc_tile
+TILE_AGREE_RUN ?= $(BUILD)/signoff/$(notdir $(TILE))
 TILE_AGREE     := $(TILE)/agreement
 
 .PHONY: tile-agreement
 tile-agreement: $(TILE)/$(TILE_LAST_STAGE).odb $(TILE)/$(TILE_LAST_STAGE).spef
 	@mkdir -p $(TILE_AGREE) $(TILE)/logs
 	python3 scripts/timing_agreement.py paths --run $(TILE_AGREE_RUN) --modes func shift --out $(TILE_AGREE)/paths.tsv
-	@for mode in func shift; do \
+	@for sdc in $(TILE_MODES); do \
+		mode=$$(basename $$sdc .sdc); mode=$${mode##*.}; \
 		$(TILE_FINAL_SETTINGS) STAGE=$(TILE_LAST_STAGE) AGREE_MODE=$$mode \
-			AGREE_SDC=$(CURDIR)/constraints/dtc_tile.$$mode.sdc AGREE_SPEF=$(CURDIR)/$(TILE)/$(TILE_LAST_STAGE).spef \
+			AGREE_SDC=$(CURDIR)/$$sdc AGREE_SPEF=$(CURDIR)/$(TILE)/$(TILE_LAST_STAGE).spef \
 			AGREE_PATHS=$(CURDIR)/$(TILE_AGREE)/paths.tsv AGREE_OUT=$(CURDIR)/$(TILE_AGREE)/flow_$$mode.tsv \
 			$(call layout,flow/dtc_tile/agreement.tcl,$(TILE)/logs/agreement_$$mode.log) \
 			|| { tail -20 $(TILE)/logs/agreement_$$mode.log; exit 1; }; \

@@ -592,16 +592,17 @@ handoff:         $(HANDOFF)/manifest.sha256
 # The flow's slack, with the tiles on their views, on the 20 worst setup
 # paths at SS and hold paths at FF of each mode in a sign-off run of this
 # layout, beside sign-off's own. TOP_AGREE_RUN names the run folder.
-TOP_AGREE_RUN ?= $(BUILD)/signoff/dtc_top
+TOP_AGREE_RUN ?= $(BUILD)/signoff/$(notdir $(TOP))
 TOP_AGREE     := $(TOP)/agreement
 
 .PHONY: top-agreement
 top-agreement: $(TOP)/$(TOP_LAST_STAGE).odb $(TOP)/$(TOP_LAST_STAGE).spef
 	@mkdir -p $(TOP_AGREE) $(TOP)/logs
 	python3 scripts/timing_agreement.py paths --run $(TOP_AGREE_RUN) --modes func shift --out $(TOP_AGREE)/paths.tsv
-	@for mode in func shift; do \
+	@for sdc in $(TOP_MODES); do \
+		mode=$$(basename $$sdc .sdc); mode=$${mode##*.}; \
 		$(TOP_ECO_SETTINGS) INPUT_DB=$(CURDIR)/$(TOP)/$(TOP_LAST_STAGE).odb AGREE_MODE=$$mode \
-			AGREE_SDC=$(CURDIR)/constraints/dtc_top.$$mode.sdc AGREE_SPEF=$(CURDIR)/$(TOP)/$(TOP_LAST_STAGE).spef \
+			AGREE_SDC=$(CURDIR)/$$sdc AGREE_SPEF=$(CURDIR)/$(TOP)/$(TOP_LAST_STAGE).spef \
 			AGREE_PATHS=$(CURDIR)/$(TOP_AGREE)/paths.tsv AGREE_OUT=$(CURDIR)/$(TOP_AGREE)/flow_$$mode.tsv \
 			$(call layout,flow/dtc_top/agreement.tcl,$(TOP)/logs/agreement_$$mode.log) \
 			|| { tail -20 $(TOP)/logs/agreement_$$mode.log; exit 1; }; \

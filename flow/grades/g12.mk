@@ -47,7 +47,7 @@ TOP_CONFIG := signoff/dtc_top_g12.toml
 TOP_VT     := R L SL
 
 # The buffer that clocks the egress's east_data registers later
-TOP_LATE_BUFFER ?= BUFx4_ASAP7_75t_L
+TOP_LATE_BUFFER ?= BUFx2_ASAP7_75t_SL
 
 # Hold repair margin before the ECO: the ECO's 12 ps and 2 ps for the
 # estimates
