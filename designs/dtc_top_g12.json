@@ -76,7 +76,7 @@
       "+test=resets_core",
       "+test=resets_fab",
       "+test=bist +test_mode_bist=1",
-      "+test=power",
+      "+test=power +late_pmic_ns=900",
       "+test=coalesce",
       "+test=edges",
       "+test=regs"

@@ -177,6 +177,15 @@ def gate_open(text):
     return changed
 
 
+def pmic_guard_short(text):
+    """The grade's PMIC guard set back to the base grade's 1,024 core cycles."""
+    changed, count = re.subn(r"(localparam int PMIC_OFF_CYCLES = )1160;", r"\g<1>1024;", text)
+    if count != 1:
+        sys.exit(f"plant: PMIC_OFF_CYCLES of 1160 found {count} times")
+    print("plant: PMIC_OFF_CYCLES set to 1024")
+    return changed
+
+
 # ============================================================================
 # Testbench faults
 # ============================================================================
@@ -197,7 +206,7 @@ def test_mode_untold(text):
 parser = argparse.ArgumentParser()
 parser.add_argument("fault", choices=["clamp-bypass", "clamp-open", "register-unclamped", "chain-break",
                                       "chain-reorder", "cells-slower", "tile-move", "cell-resize", "wire-move",
-                                      "gate-open", "test-mode-untold"])
+                                      "gate-open", "pmic-guard-short", "test-mode-untold"])
 parser.add_argument("file")
 parser.add_argument("--instance", default="")
 parser.add_argument("--clamp", default="")
@@ -227,6 +236,8 @@ elif arguments.fault == "wire-move":
     content = wire_move(content, arguments.instance, arguments.dx)
 elif arguments.fault == "gate-open":
     content = gate_open(content)
+elif arguments.fault == "pmic-guard-short":
+    content = pmic_guard_short(content)
 elif arguments.fault == "test-mode-untold":
     content = test_mode_untold(content)
 else:
