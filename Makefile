@@ -105,6 +105,18 @@ bench-check:
 tile-bench-check:
 	$(SIGNOFF) run signoff/dtc_tile.toml --only design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tile_bench -j 4
 
+# The 1.2 GHz grade's benches at 833 ps: the top's on its patched copy,
+# with the late PMIC case on a copy planted with the base grade's PMIC
+# count, and the tile's
+.PHONY: g12-bench-check g12-tile-bench-check
+g12-bench-check:
+	@$(MAKE) --no-print-directory GRADE=g12 copy
+	$(SIGNOFF) run signoff/dtc_top_g12.toml --only lock,design,bench --out $(BUILD)/signoff/ci_g12_bench -j 4
+	@$(MAKE) --no-print-directory GRADE=g12 pmic-planted
+
+g12-tile-bench-check:
+	$(SIGNOFF) run signoff/dtc_tile_g12.toml --only design,bench --out $(BUILD)/signoff/ci_g12_tile_bench -j 4
+
 top-synth-early: tile-views $(BUILD)/dtc_top/1_synth.v
 	$(SIGNOFF) run signoff/dtc_top.toml --early $(BUILD)/dtc_top/1_synth.v --out $(BUILD)/signoff/ci_top_early
 

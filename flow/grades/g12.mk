@@ -6,7 +6,7 @@
 # pins and pin order, grid, bump map), implemented again at 833 ps in build
 # folders of its own: make GRADE=g12 TARGET, or make g12-TARGET. The level
 # rules read the names set here in place of their own. Specification,
-# section 15.
+# section 14.
 
 GRADE_NAME := g12
 
@@ -97,3 +97,44 @@ $(patsubst tb/%,$(GRADE_COPY)/tb/%,$(wildcard tb/*.sv)): $(GRADE_COPY)/manifest.
 
 .PHONY: copy
 copy: $(GRADE_COPY)/manifest.txt
+
+# ============================================================================
+# Late PMIC case
+# ============================================================================
+
+# The power run with its wake cut by a core reset and a PMIC that answers
+# late, in the simulator at the grade's period, on copies of the patched
+# sources: unchanged, and with PMIC_OFF_CYCLES set back to the base grade's
+# 1,024. The clean copy must pass. The planted copy must print the PMIC
+# model's message, BENCH FAIL and no BENCH PASS.
+PMIC_PLANTED         := $(GRADE_COPY)/planted
+PMIC_PLANTED_CASES   := none pmic-guard-short=rtl/dtc_pkg.sv
+PMIC_PLANTED_TEST    := +test=power +late_pmic_ns=900
+PMIC_PLANTED_MESSAGE := pmic_sw_req rose before the PMIC answered its fall
+PMIC_PERIOD_NS        = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(TOP_DESIGN))
+PMIC_SIM_FILES        = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	print(" ".join(d["files"] + d["bench"]["files"]))' $(TOP_DESIGN))
+
+.PHONY: pmic-planted
+pmic-planted: copy $(CHECKS)/cells/asap7_cells.v
+	@grep -qF -- '"$(PMIC_PLANTED_TEST)"' $(TOP_DESIGN) \
+		|| { echo "pmic-planted: $(TOP_DESIGN) has no run $(PMIC_PLANTED_TEST)"; exit 1; }
+	@failed=0; \
+	for case in $(PMIC_PLANTED_CASES); do \
+		name=$${case%%=*}; folder=$(PMIC_PLANTED)/$$name; log=$$folder/bench.log; \
+		rm -rf $$folder && mkdir -p $$folder && cp -r $(GRADE_COPY)/rtl $(GRADE_COPY)/tb $$folder/; \
+		if [ "$$name" != none ]; then python3 tests/faults/plant.py $$name $$folder/$${case#*=} || exit 1; fi; \
+		status=0; \
+		$(call simulate,dtc_tb,$(CHECKS)/cells/asap7_cells.v $(subst $(GRADE_COPY)/,$$folder/,$(PMIC_SIM_FILES)),$$log,\
+			1,,DTC_SRAM_CLOCK_CHECK,$(PMIC_PLANTED_TEST) +period_ns=$(PMIC_PERIOD_NS)) || status=$$?; \
+		grep -E 'late acknowledge|answered its fall|^BENCH' $$log || tail -5 $$log; \
+		if [ "$$name" = none ]; then \
+			if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "pmic-planted: $$name passes, exit $$status"; \
+			else echo "pmic-planted: $$name fails, exit $$status"; failed=$$((failed + 1)); fi; \
+		elif grep -q '$(PMIC_PLANTED_MESSAGE)' $$log && grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log; then \
+			echo "pmic-planted: $$name caught, exit $$status"; \
+		else \
+			echo "pmic-planted: $$name not caught, exit $$status"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	test $$failed -eq 0
