@@ -1094,3 +1094,148 @@ than the top does on the tiles' views (run 041). Hold repair at the top
 therefore counts those inputs' minimum delay 20 ps early: the flat floor of
 10 ps, plus the 20.3 ps, plus 1 ps, less the ECO's margin of 12 ps, rounded
 up.
+
+14. 1.2 GHz grade
+=================
+
+From release 1.5 the design has a second speed grade, which runs
+``clk_core`` at 833 ps (1.200 GHz) and is named ``g12`` in file names. Its
+function, registers, ports, outline, pins, floorplan, bump map and power
+intent are those of the base grade of release 1.4, which stays as released.
+The grade is a new implementation of them on base layers of its own, built
+by ``make GRADE=g12`` or the ``g12-`` targets into build folders of its own.
+
+14.1 The grade
+--------------
+
+The grade is compared with the base grade in the following table.
+
+=========================  ===============================  ===============================
+Item                       Base grade (release 1.4)         1.2 GHz grade
+=========================  ===============================  ===============================
+``clk_core`` period        943 ps                           833 ps
+``clk_fab``, scan shift    1,876 ps, 5,000 ps               The same
+Uncertainty, corners       Section 2.2                      The same
+Top port budgets           West 380 ps, east 430 ps,        The same, in ps
+                           AHB-Lite 940 ps
+Update cycles per          287 at most (2 ms)               271 at most (1.67 ms)
+kilopixel
+West-to-east latency       17 cycles at most                The same
+Tile RTL                   ``rtl/``                         The same
+Top RTL                    ``rtl/`` (release 1.2's SRAM     ``rtl/`` with release 1.2's
+                           gates by ECO on the layout)      SRAM gates and the grade
+                                                            patch, in a copy
+``ID``                     0x44544301, revision 02          0x44544311
+                           0x44544302
+``PMIC_OFF_CYCLES``        1,024 (0.97 us)                  1,160 (0.97 us)
+Function, registers,       Release 1.4                      The same
+ports, outline, pins,
+floorplan, bump map, UPF
+=========================  ===============================  ===============================
+
+The full-panel update of section 3.4 (1,845,200 cycles) takes 1.54 ms
+instead of 1.74 ms, so a 144 Hz panel keeps the share of its frame that
+2 ms is of a 120 Hz frame. The update limit of 271 cycles per kilopixel is
+1.67 ms over the full panel at 833 ps.
+
+The grade's top RTL is a copy of ``rtl/`` with ``eco/rtl.patch`` (the SRAM
+clock gates of section 9.3) and ``eco/g12_rtl.patch`` applied in that
+order, and it is synthesized as it is, so the gates come from synthesis and
+not from an ECO. The grade patch changes ``ID_VALUE`` (section 14.2) and
+``PMIC_OFF_CYCLES`` (section 14.3) and nothing else. The top testbench is
+the SRAM gate ECO's copy with ``eco/tb.patch`` and ``eco/g12_tb.patch``, run
+with the SRAM clock check define and the BIST run in test mode. The tile
+testbench is ``tb/`` unchanged. Both take the core period as
+``+period_ns``, and every run of the grade uses 0.833 ns.
+
+14.2 ID encoding
+----------------
+
+From release 1.5 ``ID[7:0]`` is divided into the base-layer set
+(``ID[7:4]``) and the metal revision (``ID[3:0]``). ``ID[31:8]`` reads
+0x445443 in every grade and revision. A metal revision steps ``ID[3:0]`` and
+keeps ``ID[7:4]``, and a new set of base layers steps ``ID[7:4]``, so
+software and production test can tell both the grade and its metal fix
+from the register alone. The base grade's values are unchanged, since its
+base-layer set is 0. The values in use are given in the following table.
+
+==========  ======================  ======================  =====================================
+``ID``      Base-layer set [7:4]    Metal revision [3:0]    Layout
+==========  ======================  ======================  =====================================
+0x44544301  0                       1                       Base grade, base layers of release
+                                                            1.4 and every earlier release
+0x44544302  0                       2                       Base grade, metal revision 02
+0x44544311  1                       1                       1.2 GHz grade, base layers of
+                                                            release 1.5
+==========  ======================  ======================  =====================================
+
+The grade patch composes ``ID_VALUE`` in ``dtc_ahb_regs`` from the
+localparams ``ID_BASE_LAYERS`` and ``ID_REVISION``. The grade's testbench
+expects 0x44544311 as a plain value.
+
+14.3 Timed constants
+--------------------
+
+The block counts some times in core cycles. Where such a count bounds a
+party outside the block that keeps its own time, such as the PMIC, the
+count must keep its time in the grade, and the grade patch scales it. Where
+the party counts in ``clk_core`` cycles itself, or the count only shortens
+a wait, it keeps its cycles. The counts are given in the following table,
+with their times at both periods.
+
+===========================  ==============  ==================  ==================  ======================================
+Count                        Party           Base grade, 943 ps  1.2 GHz, 833 ps     Time kept
+===========================  ==============  ==================  ==================  ======================================
+``PMIC_OFF_CYCLES``,         PMIC            1,024 cycles,       1,160 cycles,       Yes, by the grade patch. The PMIC
+acknowledge low after a                      966 ns              966 ns (1,024       answers in its own time, and a
+core reset (section 10.3)                                        would be 853 ns)    late answer to a request cut by
+                                                                                     the reset must come inside the count
+``pmic_sw_req`` output       PMIC            1 cycle, 943 ps     1 cycle, 833 ps     No. The PMIC takes the request as
+delay after its register                                                             a level, and a shorter delay only
+                                                                                     brings it earlier
+``rst_core_n`` held at       Reset           4 cycles, 3.8 ns    4 cycles, 3.3 ns    No. The reset synchronizer needs
+least                        controller                                              clock edges, not time, and a
+                                                                                     controller that keeps 3.8 ns still
+                                                                                     gives 4 cycles
+``TILE_RESET_CYCLES``, and   Tiles           8 + 2 cycles,       8 + 2 cycles,       No. The tiles run on ``clk_core``,
+``iso_en`` 2 cycles later                    9.4 ns              8.3 ns              and VDD_SW is good before the count
+(section 10.2)                                                                       starts, since the PMIC raises its
+                                                                                     acknowledge only then
+First hash request or SRAM   Fetch engine    Edge 16             Edge 16             No. The fetch engine runs on
+access after the             and software                                            ``clk_core``
+acknowledge (section 2.5)
+West-to-east latency         Compressor      17 cycles,          17 cycles,          No. The compressor schedules on
+(section 4.1)                                16.0 ns             14.2 ns             it in ``clk_core`` cycles
+Status snapshot lag          Software        40 core and 10      40 core and 10      No. Software sees each change
+(interface specification,                    fabric cycles,      fabric cycles,      sooner
+section 2.2)                                 56.5 ns             52.1 ns
+Count step that a core       Software        8 core and 9        8 core and 9        No. The window in which an
+reset can lose                               fabric cycles,      fabric cycles,      interrupt bit can be lost is
+(section 2.4)                                24.4 ns             23.5 ns             shorter
+BIST run (section 9.2)       Software        About 20,500        About 20,500        No. ``BIST_DONE`` comes sooner
+                                             cycles, 19.3 us     cycles, 17.1 us
+Full-panel update            Software and    1,845,200 cycles,   1,845,200 cycles,   No. The update limit is set by the
+(section 3.4)                panel           1.74 ms             1.54 ms             panel's frame rate (section 14.1)
+===========================  ==============  ==================  ==================  ======================================
+
+Only ``PMIC_OFF_CYCLES`` keeps its time. The grade sets it to 1,160
+cycles, which is 966.3 ns at 833 ps against 965.6 ns for 1,024 cycles at
+943 ps, so the PMIC must answer each change of ``pmic_sw_req`` within
+0.97 us in both grades. Its counter in ``dtc_power_seq`` is ``$clog2(PMIC_OFF_CYCLES)``
+bits wide, 11 bits for 1,160, and compares with 1,159. The first SRAM
+access after a core reset (section 2.5) comes more than 1,176 core cycles
+after the reset ends in the grade.
+
+At 833 ps a count of 1,024 would let a PMIC that answers in 0.9 us, within
+the base grade's bound, acknowledge a wake request that a core reset cut
+after the count has ended. The sequencer would then raise ``pmic_sw_req``
+again, take that acknowledge as power being good, release the tile reset
+and open the clamps while the PMIC turns VDD_SW off for the cut request.
+The grade's top testbench covers this case. With ``+late_pmic_ns=900`` the
+``power`` run ends with a sleep and a wake whose request a core reset cuts,
+while a PMIC model that answers each change of the request in order, a rise
+after 900 ns and a fall after 50 ns, drives ``pmic_sw_ack``. The model fails
+the run if ``pmic_sw_req`` rises before it has answered the fall, and the
+testbench fails it if ``IRQ_STATUS.AWAKE`` is seen while VDD_SW is off. The
+run passes with 1,160 and fails with 1,024 at 833 ps, and passes with 1,024
+at 943 ps (run 058).
