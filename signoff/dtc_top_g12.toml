@@ -140,3 +140,11 @@ fails   = "bench"
 name    = "sram_test_mode_untold"
 build   = "python3 tests/faults/plant.py test-mode-untold build/g12/tb/dtc_tb.sv"
 fails   = "bench"
+
+# Bench: the PMIC count set back to the base grade's 1,024 cycles, 853 ns at
+# 833 ps, so that the late PMIC's acknowledge of a wake request cut by a
+# core reset comes after the count has ended
+[[fault]]
+name  = "pmic_guard_short"
+build = "python3 tests/faults/plant.py pmic-guard-short build/g12/rtl/dtc_pkg.sv"
+fails = "bench:run/test=power,late_pmic_ns=900"
