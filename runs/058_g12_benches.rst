@@ -114,7 +114,7 @@ The runs were ``signoff run signoff/dtc_top_g12.toml --only
 lock,design,bench,coverage,mutants --out build/signoff/g12_bench -j 4`` and
 ``signoff run signoff/dtc_tile_g12.toml --only design,bench,coverage,mutants
 --out build/signoff/g12_tile_bench -j 4``, one after the other, on the
-patches of commit ``6adc22b``. The machine was shared with other work. The
+patches of commit ``6adc22b``, while other work ran on the machine. The
 top's lines were::
 
     PASS  lock         3 of 3 items passed, 0 s
