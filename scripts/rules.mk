@@ -38,6 +38,10 @@ CHECK_TILE_RUN     ?= $(BUILD)/signoff/$(notdir $(TILE))
 # The RTL and testbench that the simulations of a layout run with: a
 # patched copy's for a layout of changed logic
 CHECK_DESIGN ?= design.json
+
+# The core period of the simulations, a grade's own where it sets one; the
+# benches' default is the base grade's
+CHECK_PERIOD_ARGS ?=
 CHECK_BENCH   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(CHECK_DESIGN))
 
 CHECK_SRAM_LEF  := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
@@ -165,7 +169,7 @@ four-state: $(CHECKS)/cells/asap7_cells.v
 	@grep 'spare flops left out' $(FOUR_STATE)/four_state.log
 	@$(call simulate,dtc_tb four_state_monitor,$(FOUR_STATE_BENCH) tests/netlist/four_state_monitor.sv \
 		$(CHECKS)/cells/asap7_cells.v $(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),$(FOUR_STATE)/simulation.log,\
-		$(CHECK_SEED),$(FOUR_STATE),,+test=four_state) || { tail -30 $(FOUR_STATE)/simulation.log; exit 1; }
+		$(CHECK_SEED),$(FOUR_STATE),,+test=four_state $(CHECK_PERIOD_ARGS)) || { tail -30 $(FOUR_STATE)/simulation.log; exit 1; }
 	@grep -E '^(four-state|BENCH|FOUR-STATE)' $(FOUR_STATE)/simulation.log
 	@grep -q '^BENCH PASS' $(FOUR_STATE)/simulation.log && grep -q '^FOUR-STATE PASS' $(FOUR_STATE)/simulation.log
 
@@ -188,7 +192,7 @@ tiles-off: $(CHECKS)/cells/asap7_cells.v
 	@failed=0; \
 	for test in $(TILES_OFF_TESTS); do \
 		$(call simulate,dtc_tb_tiles_off,$(CHECKS)/cells/asap7_cells.v $(TILES_OFF_BENCH),$(TILES_OFF)/$$test.log,\
-			$(CHECK_SEED),$(CHECK_BENCH_DIR),,+test=$$test) || failed=$$((failed + 1)); \
+			$(CHECK_SEED),$(CHECK_BENCH_DIR),,+test=$$test $(CHECK_PERIOD_ARGS)) || failed=$$((failed + 1)); \
 		grep -E '^(note.*random|BENCH)' $(TILES_OFF)/$$test.log || tail -20 $(TILES_OFF)/$$test.log; \
 		grep -q '^BENCH PASS' $(TILES_OFF)/$$test.log || failed=$$((failed + 1)); \
 	done; \

@@ -109,6 +109,7 @@ CHECKS             := $(BUILD)/checks_g12
 CHECK_DESIGN       := designs/dtc_top_g12.json
 CHECK_SDC_dtc_tile := dtc_tile_g12
 CHECK_SDC_dtc_top  := dtc_top_g12
+CHECK_PERIOD_ARGS  := +period_ns=0.833
 
 # ============================================================================
 # Hand-off
