@@ -47,12 +47,12 @@ figure = "cells_resized"
 max = 0
 
 # Sign-off counts a net as rerouted when its wiring differs from the start,
-# and a new net as well, so the tie net of each of the 48 clusters counts
+# and a new net as well, so the tie net of each of the 47 clusters counts
 # and nothing else may.
 [[goal]]
 figure = "nets_rerouted"
-min = 48
-max = 48
+min = 47
+max = 47
 
 # ============================================================================
 # Macros
