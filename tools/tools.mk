@@ -45,6 +45,10 @@ openroad = $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit $(1) > $(2)
 # Settings of the layout tool's own, which each top stage sources
 LAYOUT_HOOK := $(CURDIR)/tools/layout_hook.tcl
 
+# The same, with the inputs of a gate timed one at a time as sign-off times
+# them, for the spread sessions of run 059
+SINGLE_INPUTS_HOOK := $(CURDIR)/tools/single_inputs_hook.tcl
+
 # The open timer's session that extracts a routed DEF, as the stages call it
 EXTRACTOR = $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit
 
