@@ -390,3 +390,71 @@ drc-rest-planted: $(DRC_REST_STOCK_LIST)
 	@grep -q '^DRC REST FAIL: .*$(DRC_REST_PLANTED_RULE) ' $(DRC_REST_PLANTED)/run.log \
 		|| { echo "$@: the run did not fail on $(DRC_REST_PLANTED_RULE)"; exit 1; }
 	@echo "drc-rest-planted: the planted wire fails the check on $(DRC_REST_PLANTED_RULE)"
+
+# ============================================================================
+# Flow timing sessions against sign-off
+# ============================================================================
+
+# One routed level timed as each flow session times it and as sign-off
+# does, on its own extraction (run 059), by default the spare top. A session
+# is name, timer, order of the constraints and parasitics, corners, test
+# ports and hook. Layout names the tool that laid the database out, open
+# the open timer on its DEF.
+SPREAD            ?= $(BUILD)/spread
+SPREAD_LAYOUT     ?= $(BUILD)/dtc_top_spares/7_1_spares
+SPREAD_RUN        ?= $(BUILD)/signoff/dtc_top_spares
+SPREAD_SDC        ?= $(TOP_SDC)
+SPREAD_VT         ?= $(ECO_VT)
+SPREAD_MAX_LAYER  ?= M7
+SPREAD_TILE       ?= $(BUILD)/dtc_tile_spares
+SPREAD_MACRO_LIBS ?= $(abspath $(SPREAD_TILE))/dtc_tile_@CORNER@.lib $(TOP_SRAM_LIB)
+SPREAD_MACRO_LEFS ?= $(abspath $(SPREAD_TILE))/dtc_tile.lef $(TOP_SRAM_LEF)
+SPREAD_THREADS    := 3
+SPREAD_SESSIONS ?= \
+	stage:layout:sdc_first:SS+FF:free:flow \
+	stage_again:layout:sdc_again:SS+FF:free:flow \
+	revision:layout:spef_first:SS+FF:free:flow \
+	revision_held:layout:spef_first:SS+FF:held:flow \
+	revision_ss:layout:spef_first:SS:free:flow \
+	single_stage:layout:sdc_first:SS+FF:free:single \
+	single:layout:spef_first:SS+FF:free:single \
+	single_ss:layout:spef_first:SS:held:single \
+	open:open:spef_first:SS+FF:free:none \
+	open_ss:open:spef_first:SS:held:none
+
+SPREAD_SETTINGS = \
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_COMMON=$(FLOW_COMMON) TOP_FLOW=$(CURDIR)/flow/dtc_top \
+	THREADS=$(SPREAD_THREADS) VT_LIST="$(SPREAD_VT)" SDC_FILE=$(abspath $(SPREAD_SDC)) \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(SPREAD_MAX_LAYER) \
+	MACRO_LIBS="$(SPREAD_MACRO_LIBS)" MACRO_LEFS="$(SPREAD_MACRO_LEFS)" \
+	SPREAD_SPEF=$(abspath $(SPREAD_LAYOUT)).spef AGREE_MODE=func
+
+.PHONY: flow-spread
+flow-spread: private override THREADS := $(SPREAD_THREADS)
+flow-spread:
+	@$(call need,$(SPREAD_LAYOUT).odb $(SPREAD_LAYOUT).def $(SPREAD_LAYOUT).spef $(abspath $(SPREAD_SDC)) \
+		$(SPREAD_RUN)/timing/func/SS/sta.tsv $(SPREAD_RUN)/timing/func/FF/sta.tsv)
+	@mkdir -p $(SPREAD)
+	python3 scripts/timing_agreement.py paths --run $(SPREAD_RUN) --modes func --out $(SPREAD)/paths.tsv
+	@for session in $(SPREAD_SESSIONS); do \
+		IFS=: read name timer order corners ports hook <<< "$$session"; \
+		export TIMING_CORNERS="$${corners//+/ }" SPREAD_ORDER=$$order \
+			FREE_PORTS="$$([ $$ports = free ] && echo scan_en test_mode)" \
+			LAYOUT_HOOK=$$([ $$hook = single ] && echo $(SINGLE_INPUTS_HOOK) || echo $(LAYOUT_HOOK)) \
+			SPREAD_REPORT=$(abspath $(SPREAD))/$$name.txt \
+			AGREE_PATHS=$(abspath $(SPREAD))/paths_$$name.tsv AGREE_OUT=$(abspath $(SPREAD))/flow_$$name.tsv \
+			SPREAD_PORTS=$(abspath $(SPREAD))/ports_$$name.tsv; \
+		awk -F'\t' -v corners=" $$TIMING_CORNERS " '/^#/ || index(corners, " " $$2 " ")' \
+			$(SPREAD)/paths.tsv > $$AGREE_PATHS; \
+		if [ $$timer = open ]; then \
+			SPREAD_DEF=$(abspath $(SPREAD_LAYOUT)).def $(SPREAD_SETTINGS) \
+				$(call openroad,scripts/flow_spread.tcl,$(SPREAD)/$$name.log) || { tail -20 $(SPREAD)/$$name.log; exit 1; }; \
+		else \
+			INPUT_DB=$(abspath $(SPREAD_LAYOUT)).odb $(SPREAD_SETTINGS) \
+				$(call layout,scripts/flow_spread.tcl,$(SPREAD)/$$name.log) || { tail -20 $(SPREAD)/$$name.log; exit 1; }; \
+		fi; \
+		printf '%-14s %s\n' $$name "$$(grep -m1 '^SS ' $(SPREAD)/$$name.txt)"; \
+	done
+	python3 scripts/spread_table.py --folder $(SPREAD) --paths $(SPREAD)/paths.tsv --run $(SPREAD_RUN) \
+		--sessions $(SPREAD_SESSIONS) \
+		--out $(SPREAD)/spread.rst
