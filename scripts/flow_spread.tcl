@@ -155,13 +155,15 @@ foreach path [lrange $paths 0 4] {
 }
 close $report
 
-# Whole paths of the worst five, and of any endpoint named in SPREAD_ENDPOINTS
+# Whole paths of the worst five, and of each pin or port in SPREAD_ENDPOINTS
 set fields {-format full_clock_expanded -fields {slew cap input_pins} -digits 4}
 report_checks -path_delay max -corner $scene -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
     {*}$fields >> $::env(SPREAD_REPORT)
 if {[info exists ::env(SPREAD_ENDPOINTS)]} {
     foreach name $::env(SPREAD_ENDPOINTS) {
-        report_checks -path_delay max -corner $scene -to [get_pins $name] {*}$fields >> $::env(SPREAD_REPORT)
+        set end [get_pins -quiet $name]
+        if {![llength $end]} { set end [get_ports $name] }
+        report_checks -path_delay max -corner $scene -to $end {*}$fields >> $::env(SPREAD_REPORT)
     }
 }
 set text [open $::env(SPREAD_REPORT)]
