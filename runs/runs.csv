@@ -90,3 +90,4 @@ dtc_top_metal,056,metal_02 released start,43.6,0.0,12.9,,,4474.7,2526,3780533,05
 dtc_tile_spares,057,release,30.6,0.0,14.9,0,0,2435.1,1568,bb77c3e,057_release.rst
 dtc_top_spares,057,release,45.6,0.0,12.9,0,0,4474.7,2526,bb77c3e,057_release.rst
 dtc_top_metal,057,release,45.4,0.0,12.9,0,0,4474.7,2526,bb77c3e,057_release.rst
+dtc_top_spares,059,signoff timing,45.6,0.0,12.9,,,4474.7,2526,d8d3d14,059_flow_spread.rst
