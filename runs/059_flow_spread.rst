@@ -69,8 +69,8 @@ Corners                    SS and FF together            SS and FF together     
 Constraints                read before the parasitics    read after the parasitics     read after the parasitics
 Test ports                 ``scan_en``, ``test_mode``    ``scan_en``, ``test_mode``    held by the SDC
                            free                          free
-Clocks                     propagated, explicitly        propagated by the SDC's       propagated
-                                                         helper
+Clocks                     propagated, explicitly        propagated by sign-off's       propagated
+                                                         ``sdc.tcl``
 Derates, driving cell      from ``dtc_top.func.sdc``     from ``dtc_top.func.sdc``     from ``dtc_top.func.sdc``
 Inputs on one signal       timed as switching together   timed as switching together   timed one at a time
 =========================  ============================  ============================  ==========================
@@ -107,7 +107,7 @@ The late arrival at the reference pin starts every input budget, so the
 That is the whole difference between 39.0 and 43.7 ps. Reading the
 constraints a second time after the SPEF (session ``stage_again``) gave
 43.7 ps, as revision 02 did. The clock gets the same pins in the layout
-tool's branch of the helper and in the open timer's.
+tool's branch of sign-off's ``sdc.tcl`` and in the open timer's.
 
 4. Inputs that carry one signal
 ===============================

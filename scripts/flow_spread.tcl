@@ -58,8 +58,8 @@ if {[info exists ::env(SPREAD_DEF)]} {
 
 # The register that at_mean_arrival takes for a clock, or the named one,
 # with its latency at each corner and the mean of all registers, in ps. The
-# sign-off helper's branch for the layout tool gives ps, the open timer's
-# gives seconds.
+# branch of sign-off's sdc.tcl for the layout tool gives ps, the open
+# timer's gives seconds.
 proc reference_of {clock {name ""}} {
     if {$name eq ""} {
         set words [at_mean_arrival $clock]
