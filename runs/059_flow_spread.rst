@@ -69,7 +69,7 @@ Corners                    SS and FF together            SS and FF together     
 Constraints                read before the parasitics    read after the parasitics     read after the parasitics
 Test ports                 ``scan_en``, ``test_mode``    ``scan_en``, ``test_mode``    held by the SDC
                            free                          free
-Clocks                     propagated, explicitly        propagated by sign-off's       propagated
+Clocks                     propagated, explicitly        propagated by sign-off's      propagated
                                                          ``sdc.tcl``
 Derates, driving cell      from ``dtc_top.func.sdc``     from ``dtc_top.func.sdc``     from ``dtc_top.func.sdc``
 Inputs on one signal       timed as switching together   timed as switching together   timed one at a time
