@@ -134,14 +134,17 @@ top-ci:
 	done; \
 	test $$failed -eq 0
 
-# Three lanes run side by side, each at its own pinned thread count: the
+# Four lanes run side by side, each at its own pinned thread count: the
 # top's bench, the benches of the tile and of the ECO's and revision 02's
-# copies, and the flow from the model through the routed top, the ECO stage
+# copies, the flow from the model through the routed top, the ECO stage
 # with its proofs, the spare stages of both levels, and revision 02 with its
-# proofs. Steps of a lane run in order, and every step runs.
+# proofs, and the 1.2 GHz grade's benches with the PMIC plant and its flow
+# through placement at both levels. The grade's routing, spare stages and
+# sign-off are make signoff's. Steps of a lane run in order, and every step runs.
 CI_LANES := bench-check "tile-bench-check eco-bench-check metal-bench-check" \
-            "model-check tile-ci top-synth-early top-ci eco-ci tile-spares top-spares metal-ci"
-CI_STEPS := 12
+            "model-check tile-ci top-synth-early top-ci eco-ci tile-spares top-spares metal-ci" \
+            "g12-bench-check g12-tile-bench-check g12-grade-ci"
+CI_STEPS := 15
 CI_LOGS  := $(BUILD)/ci
 
 ci:
@@ -193,6 +196,7 @@ SIGNOFF_BUILD := tile-gds tile-views tile-picture top-final eco-final tile-spare
 SIGNOFF_STEPS := \
 	"$(SIGNOFF_BUILD)" \
 	"layout-sums" \
+	"handoff g12-handoff grade-dropin grade-dropin-planted" \
 	"SIGNOFF:signoff/dtc_tile_g12.toml" \
 	"SIGNOFF:signoff/dtc_top_g12.toml" \
 	"SIGNOFF:signoff/dtc_tile_g12_spares.toml" \

@@ -193,3 +193,14 @@ pmic-planted: copy $(CHECKS)/cells/asap7_cells.v
 		fi; \
 	done; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# The grade's tile placed, with its checks, proof and early sign-off, the
+# tile routed for the views that the top's synthesis reads, and the top
+# synthesized and placed with its checks and early sign-off
+.PHONY: grade-ci
+grade-ci: tile-ci top-checks top-early
+	$(SIGNOFF) run $(TOP_CONFIG) --early $(TOP)/1_synth.v --out $(BUILD)/signoff/ci_g12_top_early
