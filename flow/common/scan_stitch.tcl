@@ -182,8 +182,24 @@ dict for {clock flops} $members {
         set half  [expr {[llength $strip] / 2}]
         set down  [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
         set up    [lsort -integer -index 1 [lrange $strip $half end]]
+        # No chain ends on a synchronizer's first stage (stage_1 of the
+        # synchronizer wrappers), whose output would then also drive the
+        # chain's port: a segment that ends on another flop goes last.
+        set segments_in_order [concat $down $up]
+        set end [expr {[llength $segments_in_order] - 1}]
+        set last $end
+        while {$last >= 0 && [string match {*.stage_1*} [[lindex [lindex $segments_in_order $last] 2 end] getName]]} {
+            incr last -1
+        }
+        if {$last < 0} {
+            error "scan_stitch: every segment of chain $chain of $clock ends on a synchronizer's first stage"
+        }
+        if {$last != $end} {
+            set moved [lindex $segments_in_order $last]
+            set segments_in_order [concat [lreplace $segments_in_order $last $last] [list $moved]]
+        }
         set order {}
-        foreach segment [concat $down $up] {
+        foreach segment $segments_in_order {
             lappend order {*}[lindex $segment 2]
         }
         if {[llength $order] > $max_length} {

@@ -49,9 +49,10 @@ TOP_VT     := R L SL
 # The buffer that clocks the egress's east_data registers later
 TOP_LATE_BUFFER ?= BUFx2_ASAP7_75t_SL
 
-# Hold repair margin before the ECO: the ECO's 12 ps and 2 ps for the
-# estimates
-TOP_HOLD_MARGIN ?= 14
+# Hold repair margin before the ECO: the ECO's 12 ps and the 1.3 ps by
+# which estimates read hold better than the extraction (run 041). The ECO
+# repairs what is left on extracted wires, so no more is padded here.
+TOP_HOLD_MARGIN ?= 13.3
 
 # Clock and repair as the base grade's, but with the west bus and chain
 # inputs no longer padded (flat timing counts their budgets from the top's
