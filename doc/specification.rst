@@ -1239,3 +1239,227 @@ the run if ``pmic_sw_req`` rises before it has answered the fall, and the
 testbench fails it if ``IRQ_STATUS.AWAKE`` is seen while VDD_SW is off. The
 run passes with 1,160 and fails with 1,024 at 833 ps, and passes with 1,024
 at 943 ps (run 058).
+
+14.4 Timing budgets
+-------------------
+
+The grade keeps every port budget of section 13.1 in ps and counts it
+against its own period, so each ``clk_core`` interface leaves 110 ps less
+inside the die. The budgets of the top are given in the following table,
+with the time left inside the die after the 28 ps setup uncertainty.
+
+==========================  ============  ========  ===========  ===================
+Interface                   Clock         Period    Budget       Left inside the die
+==========================  ============  ========  ===========  ===================
+West                        ``clk_core``  833 ps    380 ps       425 ps
+East                        ``clk_core``  833 ps    430 ps       375 ps
+AHB-Lite                    ``clk_fab``   1,876 ps  940 ps       908 ps
+Chain ports, functional     own           own       100 ps
+Shift                       both          5,000 ps  2,500 ps     2,472 ps
+==========================  ============  ========  ===========  ===================
+
+The chain ports carry a nominal 100 ps in the functional mode, as in the
+base grade, because the tester holds them still there. The figure keeps
+their paths timed without steering the repair.
+
+The tile's budgets follow from the top's as in section 13.2. The west pins
+take the top's 380 ps plus 40 ps for the port buffer and the wire across
+the west channel, so 420 ps. Every other tile port faces a top register,
+with 60% of the period on the top side, which is 500 ps at 833 ps, and
+333 ps inside the tile. The tile's budgets are given in the following
+table.
+
+=================================================  ==================  ==================
+Tile ports                                         Base grade          1.2 GHz grade
+=================================================  ==================  ==================
+``west_valid``, ``west_data``                      420 ps              420 ps
+``ctl_run``, ``ctl_hash``, ``rst_n``,              566 ps              500 ps
+``scan_en``, ``test_mode``, ``scan_in``
+``east_*``, ``sig_*``, ``scan_out``                566 ps              500 ps
+Every port, shift mode                             2,500 ps            2,500 ps
+=================================================  ==================  ==================
+
+The exceptions of section 13.4 are kept with the same reasons, and every
+bound of one core period becomes 833 ps. The exceptions of the grade's top
+are given in the following table.
+
+============================  =========================  ====================================================
+Paths                         Exception                  Reason
+============================  =========================  ====================================================
+``iso_en`` through the        Two core cycles            As section 13.4, with the same assertions in
+clamp enables                                            ``dtc_top``
+Tile ``sig_data`` to the      Two core cycles            As section 13.4, with the same assertion in
+compare unit's ``op_data``                               ``dtc_compare``
+Resets and ``pmic_sw_ack``    833 ps, no hold check      Asynchronous, each taken by a two-stage
+to their synchronizers                                   synchronizer
+Sequencer to ``pmic_sw_req``  833 ps, no hold check      The PMIC takes the request without a clock
+``clk_fab`` to ``clk_core``   833 ps each way, no hold   Handshakes hold their data from request to
+and back                      check, in both modes       acknowledge (section 2.4)
+============================  =========================  ====================================================
+
+In the shift mode the asynchronous inputs keep the bound of one shift
+period (5,000 ps), as in the base grade.
+
+Every port budget counts from sign-off's mean clock arrival of the clock's
+registers, the register that sign-off's constraint helper takes as nearest
+that mean. This holds in the flow as in sign-off, so the flow repairs
+against the same reference as the one that sign-off times. The choice is
+made when the constraints are read, so a session that times or repairs a
+routed layout must read them after the parasitics that it times on. A
+session that read them before the parasitics counted the budgets from a
+register 5.8 ps after the mean at SS (run 059). Port registers that
+capture well away from the mean are clocked nearer it by the tree
+(section 14.5), and the reference is never moved.
+
+Flat timing of the grade's top with its tiles counts every budget from the
+reference registers that the top's own sign-off run chose at that mode and
+corner, which its constraints take from the environment
+(``BUDGET_REFERENCE_clk_core`` and ``BUDGET_REFERENCE_clk_fab``). The
+tiles' registers therefore do not move the reference, and flat timing and
+the top read a port path alike. Flat timing fails when no sign-off run of
+the top names the registers. The 20 ps by which the base grade's hold
+repair counts the west inputs and the chain inputs early (section 13.5) is
+not needed and is not applied.
+
+The grade must meet setup of at least +15 ps (1.8% of the period) and hold
+of at least +10 ps at sign-off, at both levels and in flat timing. The
+flow's slack must agree with sign-off's within 2 ps on the 20 worst setup
+paths at SS and the 20 worst hold paths at FF of each mode and level.
+The layout tool reads every output budget of the top 9 to 53 ps below
+sign-off at SS, where the open timer agrees with sign-off (run 059). That
+difference is pessimistic, and the output ports are judged by sign-off's
+own figures.
+
+The grade keeps the repair margins of section 13.5, which were derived for
+the base grade's +20 ps floor, so they leave 7 ps more above the grade's
++15 ps floor than that derivation needs. Hold repair before the ECO
+carries its margin in the hold uncertainty, as the ECO stage does, so it
+pads only the ends whose slack is below the margin. The margins are given
+in the following table, in ps.
+
+=====  ===================================  ======  ======
+Level  Stage                                Setup   Hold
+=====  ===================================  ======  ======
+Top    After the clock tree, global route   30      14
+Top    ECO on extracted wires               22      12
+Tile   ECO on extracted wires               22      13
+=====  ===================================  ======  ======
+
+The top's hold margin before the ECO is the ECO's 12 ps and 2 ps for the
+estimates, as in section 13.5.
+
+14.5 Threshold voltage rule
+---------------------------
+
+RVT stays the main flavour. LVT and SLVT are used only on paths that fail
+in RVT. The tile is synthesized with RVT and LVT cells and the top with
+RVT, LVT and SLVT. SLVT cells must be at most 35% of the instances of each
+level, counted by the project's level figures (``slvt_share``).
+
+The ECO stage of the routed top puts the faster flavours on before it
+sizes and buffers. Its first step gives every logic cell of a path at SS
+below the ECO's setup margin (22 ps) the same cell in LVT, and the second
+step, after timing again, gives the cells of the paths still below it the
+same cell in SLVT. Registers, clock gates, tie, tap and fill cells and
+kept cells are not swapped.
+
+The egress's ``east_data`` registers are clocked later than the rest of
+the tree. On each leaf net of the top's tree, the clock pins of the
+``u_egress.east_data`` registers move behind one ``BUFx2_ASAP7_75t_SL`` of
+their own (``LATE_REGISTERS``, ``LATE_BUFFER``). These registers capture
+``east_ready``, whose 430 ps budget counts from the mean arrival. On the
+grade's routed top of commit ``e9c0a2a`` they received ``clk_core`` about
+29 ps ahead of that mean nominally, and the derates took 56 ps more, so
+the ``east_ready`` paths stayed the worst of the top with every logic cell
+on them in SLVT. The later clock gives that time back to the paths, and
+the ``east_data`` outputs that the same registers launch keep ample setup.
+Moving the reference instead would make the flow count the budgets from
+another point than sign-off does (section 14.4).
+
+14.6 Power bounds
+-----------------
+
+The grade's power is bounded on the full-panel blend workload at TT, with
+the benches at 0.833 ns. The tile's bound is 1.25 times the base grade's
+6.88 mW (run 043), so 8.6 mW. Of the factor, 1.13 is the clock's
+(943 / 833), and the rest, about 1.11, is left for the faster cells and
+the repair. The top's bound counts eight such tiles, the six SRAMs at the
+fixed 3 mW each of the limits, which does not follow the clock, and 1.25
+times the top's own 13.8 mW. That figure is the clock network, the
+registers, the combinational logic and the macros' leakage of run 047,
+whose top came to 86.9 mW::
+
+    P_top = 8 x 8.6 + 6 x 3 + 1.25 x 13.8 = 68.8 + 18.0 + 17.3 = 104.1 mW
+
+The bound is rounded up to 105 mW. The bounds are given in the following
+table.
+
+=====  ====================  ======================  ===================
+Level  Base grade            Scaled                  1.2 GHz grade bound
+=====  ====================  ======================  ===================
+Tile   6.88 mW (run 043)     x 1.25                  8.6 mW
+Top    86.9 mW (run 047)     As above                105 mW
+=====  ====================  ======================  ===================
+
+The grade draws up to a quarter more supply current than the base grade,
+at the same voltages. The static drop keeps the shares of section 13.3,
+2.0% for the top and 0.4% inside the tile, judged at the grade's own
+power.
+
+14.7 Implementation
+-------------------
+
+The grade keeps the base grade's floorplan: the outline, the tile column
+and its channels, the SRAM places, the pins and their order, the grid and
+the bump map (section 12). The tile's outline is fixed at 49.572 x
+74.520 um (``DIE_WIDTH``, ``DIE_HEIGHT``) instead of following from the
+starting utilization, because the grade's tile has a cell area of its own
+and must still be a drop-in in the top's column. Placement, clock trees and routing are new.
+The stage scripts are the base grade's, with the period, the RTL copy, the
+settings and the build folders set by ``flow/grades/g12.mk``.
+
+The SRAM clock gates of section 9.3 come from synthesis of the grade's RTL
+copy. The floorplan finds each clock gate that drives a macro's clock pin
+and places it beside that pin, just outside the halo on the channel side.
+The clock tree stage then connects the gate's clock input to the net above
+the leaf buffer nearest the pin, so the macro's clock is balanced against
+the registers that write it. The gates are judged by a table as run 046's
+on the SRAM inputs' hold at FF, the read paths' setup at SS and each
+gate's enable setup at SS, which was about 180 ps at 943 ps (run 046) and
+so comes to about 70 ps at 833 ps.
+
+The top's hold buffers, counted by interface with run 049's script, must
+be at most 1,300, against the base grade's 2,526.
+
+The spare stage of section 12.4 runs on the grade's routed tile and top,
+with the same cluster contents and distance rules. The top's greedy cover
+runs on the grade's own layout, so its cluster count is its own. Each
+stage is held to the grade's routed layout of its level as section 12.4
+holds the base grade's. No start cell is moved, removed or resized, and
+the only rerouted nets are the new tie nets, one for each cluster. Its
+goals are the grade's margins and power bounds in place of the absolute
+goals of section 12.4, and its record is the sign-off run of the grade's
+routed layout of its level.
+
+The grade's sign-off configurations are given in the following table.
+Each includes the grade's limits of its level, which hold the period, the
+port budgets, the margins, the power bound, the throughput and latency
+goals (top) and the die area.
+
+=======================  =======================  ==========================  ===================================
+Configuration            Layout                   Frozen against              Kept
+=======================  =======================  ==========================  ===================================
+``dtc_tile_g12``         Routed tile              The base grade's spare      Ports, pins, pin order, outline
+                                                  tile
+``dtc_top_g12``          Routed top, after its    The base grade's spare top  Ports, pins, pin order, outline
+                         ECO stage
+``dtc_tile_g12_spares``  Spare tile               The grade's routed tile     Ports, pins, pin order, outline,
+                                                                              placement, logic and clock tree,
+                                                                              except ``spare_*``
+``dtc_top_g12_spares``   Spare top                The grade's routed top      As the spare tile
+=======================  =======================  ==========================  ===================================
+
+The release run holds the base grade's layouts to the sums of releases 1.2
+and 1.4 and the grade's routed and spare layouts to the sums of release
+1.5 (``runs/layouts_1.5.sha256``). The grade's hand-off is gathered from
+its spare top and spare tile.
