@@ -6,13 +6,20 @@ This document gives what is seen at the ports and registers of ``dtc_top``
 and of the tile partition ``dtc_tile``. Sizes and rules that it does not
 repeat are in the specification.
 
-It holds for releases 1.1 to 1.4. Release 1.2 gates the clock of each SRAM
+It holds for releases 1.1 to 1.5. Release 1.2 gates the clock of each SRAM
 macro in the top (section 9.3 of the specification), and release 1.4 adds
 spare cells that connect to nothing (section 12.4 of the specification).
 Neither adds a port, register, field or command, or changes a timing,
 ordering or reset value seen at the ports. Metal revisions change only the
-value read from ``ID`` (section 2.2), which is 0x44544301 on the base
-layers and 0x44544302 from revision 02.
+value read from ``ID`` (section 2.2).
+
+From release 1.5 the block comes in two speed grades, the base grade with
+``clk_core`` at 943 ps and the 1.2 GHz grade at 833 ps (specification,
+section 14). Both have the same ports, registers, fields and commands. They
+differ at the ports and registers in the ``clk_core`` period, the value of
+``ID`` and the number of core cycles that bound the PMIC's response
+(section 1.1). Every other count in core cycles in this document is the
+same number of cycles in both grades.
 
 1. Top ports
 ============
@@ -26,7 +33,7 @@ the north edge.
 ==================  ===  =====  ========================================================
 Port                Dir  Width  Description
 ==================  ===  =====  ========================================================
-``clk_core``        in   1      Core clock, 943 ps
+``clk_core``        in   1      Core clock, 943 ps (833 ps in the 1.2 GHz grade)
 ``clk_fab``         in   1      Fabric clock, 1,876 ps, asynchronous to ``clk_core``
 ``rst_core_n``      in   1      Core reset, asynchronous, active low, at least 4 cycles
 ``rst_fab_n``       in   1      Fabric reset, asynchronous, active low, at least 4 cycles
@@ -40,6 +47,25 @@ Port                Dir  Width  Description
 ``pmic_sw_ack``     in   1      VDD_SW good from the PMIC, asynchronous
 ``irq``             out  1      Interrupt, ``clk_fab``, active high
 ==================  ===  =====  ========================================================
+
+The PMIC must answer every change of ``pmic_sw_req`` on ``pmic_sw_ack``
+within 0.97 us in both grades. After a core reset the block keeps
+``pmic_sw_req`` low until ``pmic_sw_ack`` has been low for
+``PMIC_OFF_CYCLES`` core cycles in a row, and only then raises it. The
+count is set so that it keeps its time in both grades, as the following
+table gives.
+
+=================  ==============  ===================  ===========
+Grade              ``clk_core``    ``PMIC_OFF_CYCLES``  Time
+=================  ==============  ===================  ===========
+Base               943 ps          1,024 cycles         0.97 us
+1.2 GHz            833 ps          1,160 cycles         0.97 us
+=================  ==============  ===================  ===========
+
+A PMIC that answers later than 0.97 us can acknowledge a wake request that
+a core reset cut after the count has ended. The block then takes that
+acknowledge as VDD_SW being good, and opens the clamps while the PMIC
+turns VDD_SW off.
 
 1.2 West port
 -------------
@@ -158,7 +184,8 @@ The registers are listed in the following table. Offsets are byte addresses.
 =========  ===============  ======  ===========  ============================================
 Offset     Name             Access  Reset        Fields
 =========  ===============  ======  ===========  ============================================
-0x000      ``ID``           RO      see 2.2      [31:8] block identity, [7:0] metal revision
+0x000      ``ID``           RO      see 2.2      [31:8] block identity, [7:4] base-layer set,
+                                                 [3:0] metal revision
 0x004      ``CTRL``         WO      0            [0] KICK, [1] FULL, [2] SLEEP, [3] WAKE
 0x008      ``STATUS``       RO      see 2.2      [0] BUSY, [1] CMD_PENDING, [2] CORE_RESET,
                                                  [5:4] POWER, [6] BIST_BUSY
@@ -186,10 +213,13 @@ The fields are described in the following table.
 ===========================  ==============================================================
 Field                        Meaning
 ===========================  ==============================================================
-``ID``                       0x44544301 on the base layers of release 1.4 and in every
-                             earlier release, 0x44544302 from metal revision 02. [7:0] is
-                             the metal revision, stepped by each revision, and [31:8] is
-                             always 0x445443
+``ID``                       [31:8] is always 0x445443. [7:4] is the base-layer set, 0 for
+                             the base grade and 1 for the 1.2 GHz grade. [3:0] is the metal
+                             revision, stepped by each metal revision of a base-layer set.
+                             The values in use are 0x44544301 (base grade, base layers of
+                             release 1.4 and every earlier release), 0x44544302 (base
+                             grade, metal revision 02) and 0x44544311 (1.2 GHz grade, base
+                             layers of release 1.5)
 ``CTRL.KICK``                Command: run one frame with the panel and descriptors as they
                              are at this write. ``CTRL.FULL`` with it forces a full refresh
 ``CTRL.SLEEP``               Command: turn VDD_SW off after the work taken before it
