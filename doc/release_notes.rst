@@ -10,6 +10,7 @@ table, newest first, with the runs that signed them off.
 =======  ===========  ========  ============================================================
 Release  Commit       Runs      Change
 =======  ===========  ========  ============================================================
+1.5      pending      058-066   A 1.2 GHz speed grade beside the base grade
 1.4      ``bb77c3e``  053-057   Spare cells in both levels, metal revision 02, DRC of every window
 1.3      ``083770f``  052       Testbenches and their documents. Layouts of release 1.2
 1.2      ``5a4a87d``  047, 048  SRAM clock gates, a functional ECO on the routed top of 1.1
@@ -17,10 +18,111 @@ Release  Commit       Runs      Change
 1.0      ``ddceaf8``  039       Both levels to GDS, signed off
 =======  ===========  ========  ============================================================
 
-1. Release 1.4
+1. Release 1.5
 ==============
 
 1.1 Changes
+-----------
+
+Release 1.5 adds a second speed grade of the design, which runs
+``clk_core`` at 833 ps (1.2 GHz) and is named ``g12`` in file names
+(specification, section 14). The grade has the function, registers,
+ports, outline, pins, floorplan, bump map and power intent of the base
+grade, and base layers of its own. Its top RTL is a copy of ``rtl/`` with
+release 1.2's SRAM clock gates and a grade patch, which sets ``ID`` to
+0x44544311 and ``PMIC_OFF_CYCLES`` to 1,160, so that the PMIC keeps its
+response bound of 0.97 us. ``rtl/`` and ``tb/`` are unchanged.
+
+``make GRADE=g12 TARGET``, or ``make g12-TARGET``, builds the grade into
+build folders of its own, with the settings of ``flow/grades/g12.mk``,
+which are read before the level rules. The stage scripts are the base
+grade's. The grade's top closes with the measures of specification
+sections 14.4 and 14.5. Every port budget counts from sign-off's mean in
+the flow and in sign-off, and hold is repaired only below its margin,
+with no padding of the west bus and chain inputs. The top's ECO stage
+puts LVT and then SLVT on the logic of failing paths, and the egress's
+``east_data`` registers are clocked later.
+
+The grade's four sign-off configurations are given in the following
+table (specification, section 14.7). Each includes the grade's limits of
+its level.
+
+=========================  ==================================================
+Configuration              Layout, and the layout that it is frozen against
+=========================  ==================================================
+``dtc_tile_g12``           Routed tile, against the base grade's spare tile
+``dtc_top_g12``            Routed top, against the base grade's spare top
+``dtc_tile_g12_spares``    Spare tile, against the grade's routed tile
+``dtc_top_g12_spares``     Spare top, against the grade's routed top
+=========================  ==================================================
+
+The release also adds the following:
+
+- The grade's testbenches at 0.833 ns on its RTL before any layout (run
+  058), with a late PMIC case on the ``power`` run and its plant at the
+  base grade's 1,024 cycles (``make g12-pmic-planted``), which is also the
+  bench fault ``pmic_guard_short`` of the grade's top configuration.
+- ``make g12-handoff``, which gathers the grade's hand-off from its spare
+  top and spare tile into ``build/handoff_g12/``, and ``make
+  grade-dropin``, which compares the two grades' abstracts and bump maps
+  and fails on any difference. ``make grade-dropin-planted`` shows it
+  failing on a pin moved by one M4 track (integration notes, section 11).
+- The explanation of the spread between two flow sessions and sign-off on
+  release 1.4's spare top (39.0, 43.7 and 45.6 ps), with ``make
+  flow-spread`` (run 059).
+- A fourth CI lane with the grade's testbenches, the PMIC plant and the
+  grade's flow through placement at both levels, with its checks, proof
+  and early sign-off.
+- ``make signoff`` now runs release 1.5: both grades built, the layout
+  sums, both hand-offs with the drop-in check and its plant, the whole
+  runs of the grade's routed tile and top, the whole and release runs of
+  its spare tile and spare top, and the own checks and the DRC of every
+  window on the grade's spare layouts. ``make signoff-base`` runs release
+  1.4's steps.
+
+The release's results and its release run will be recorded in runs 064
+to 066.
+
+1.2 What stays the same
+-----------------------
+
+The base grade is release 1.4 as released. Its stage settings are
+unchanged, and the release run holds its layouts to the sums of releases
+1.2 and 1.4, byte for byte. Its sign-off stands from run 057 on those
+layouts, and ``make signoff-base`` runs it again. Its hand-off constraint
+files, written again with the changed hand-off script, are byte for byte
+those of the release 1.4 hand-off. Releases 1.0 to 1.4 stay buildable
+from their commits.
+
+1.3 Known limits
+----------------
+
+The following limits are known.
+
+- The layout tool counts output budgets from the early clock arrival of
+  the reference register, so it reads every output budget of the top 9 to
+  53 ps below sign-off at SS, and those of the tile 8 to 27 ps below (run
+  059). No setting was found that changes this. The difference is
+  pessimistic, and output ports are judged by sign-off.
+- The late PMIC case is carried by the ``power`` run
+  (``+late_pmic_ns=900``), because sign-off allows at most twelve bench
+  runs (run 058). The PMIC model that answers in order serves only that
+  case, and the case cuts the request at one point with one pair of PMIC
+  times.
+- The spare stage's timing step still reads the constraints before the
+  parasitics, so its own report counts the port budgets from a register
+  chosen on arrivals without wires (run 059). Its layout is not affected.
+- The grade's flow still times the inputs of a gate that one net drives as
+  switching together, where sign-off times them one at a time. On release
+  1.4's spare top this read single paths up to 8.9 ps below sign-off (run
+  059).
+- The flow was compared with sign-off in the functional mode alone on
+  release 1.4's spare top, and the shift mode was not compared (run 059).
+
+2. Release 1.4
+==============
+
+2.1 Changes
 -----------
 
 Release 1.4 adds spare cells to both levels and makes the top's first metal
@@ -56,7 +158,7 @@ The structure check of sign-off flags neither open spare outputs nor tied
 inputs, so neither spare configuration lists them as allowed, and an
 entry that allows them fails as matching no finding (run 054).
 
-1.2 Results
+2.2 Results
 -----------
 
 The targets of release 1.4 are given in the following table against the
@@ -85,7 +187,7 @@ DRC windows checked, top / tile             every window        1,156 of 1,156 /
 Layouts of releases 1.2 and 1.4             byte for byte       10 of 10 files                       057
 ==========================================  ==================  ===================================  ==========
 
-1.3 Release run
+2.3 Release run
 ---------------
 
 ``make signoff`` on a clean checkout of ``bb77c3e`` with an empty build
@@ -98,10 +200,10 @@ draw, with no marker outside the 13 stock rules. A first attempt at
 ``3780533`` failed on one of revision 02's faults and on two own-check runs
 sharing one folder, and both were fixed before the run (run 057).
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.3 is commit ``083770f`` (run 052). It changes only the
@@ -140,7 +242,7 @@ The following were closed in this release:
   slack without them, the clock arrivals at each end and what in the clock
   plan makes them necessary (run 049). Nothing was changed.
 
-2.2 Results
+3.2 Results
 -----------
 
 The targets of release 1.3 are given in the following table against
@@ -189,7 +291,7 @@ Sequencer restart          only with a core reset      ``resets_core``: hash    
                            ``resets_core``)
 =========================  ==========================  ==========================  ==========================
 
-2.3 Release run
+3.3 Release run
 ---------------
 
 ``make signoff`` on a clean checkout of ``083770f`` with an empty build
@@ -200,10 +302,10 @@ and the release runs of the tile, release 1.1's top and the ECO, with
 SIGNOFF PASS in each of the six sign-off runs. Later commits change only
 documents, run records and the open items.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.2 is commit ``5a4a87d`` (runs 047 and 048). It gates the clock of
@@ -246,7 +348,7 @@ The following were closed in this release:
 - The tile and release 1.1's top signed off again from an empty build
   folder (run 048).
 
-3.2 Results
+4.2 Results
 -----------
 
 The targets of release 1.2 are given in the following table against
@@ -280,7 +382,7 @@ of the top, since no LVT gate brought the clock of the two macros that
 BUFx12f drove within the 5 ps. The ECO's fill put ten SLVT fill and decap
 cells in the row between them.
 
-3.3 Release run
+4.3 Release run
 ---------------
 
 The layouts of releases 1.2 and 1.3 were built from an empty build folder
@@ -300,10 +402,10 @@ of run 047, byte for byte. The commits after it and before release 1.3
 changed only documents, run records, the open items and the DRC window
 scripts and their target.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.1 is commit ``b4d2b22`` (runs 043 and 044), and its routed top is
@@ -343,7 +445,7 @@ The following were closed in this release:
 - DRC of the tile: the deck ran on all 40 of its windows in two draws (run
   043).
 
-4.2 Results
+5.2 Results
 -----------
 
 The targets of release 1.1 are given in the following table against
@@ -371,7 +473,7 @@ rarely. Ten draws of release 1.1's top covered 778 of its 1,156 windows
 (67.3%), each draw taking 25 to 50 minutes on 3 or 4 jobs, and the tenth
 added only 37 (run 043). The item stays in ``signoff/pending``.
 
-4.3 Release run
+5.3 Release run
 ---------------
 
 The layouts of release 1.1 were built from an empty build folder and signed
@@ -385,10 +487,10 @@ checks, and both release runs, with SIGNOFF PASS at each level. Its layouts
 were those of run 043, byte for byte. CI took 12 minutes on a clean clone
 of ``b4d2b22``.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.0 is commit ``ddceaf8`` (run 039), the first release of both
@@ -421,7 +523,7 @@ The following were closed in this release:
   checks. It took 13 minutes on a clean clone of ``ddceaf8``, beside a
   sign-off run on 8 jobs.
 
-5.2 Results
+6.2 Results
 -----------
 
 The targets of the requirements are given against the measured results of
@@ -460,7 +562,7 @@ DRC was sampled. The sign-off deck ran on 232 of the top's 1,156 windows in
 the whole run, and two more draws of the same GDS covered 431 windows
 together (37.3%). The tile's deck ran on 36 of its 40 windows.
 
-5.3 Release run
+6.3 Release run
 ---------------
 
 ``make signoff`` on a clean checkout of commit ``e7b073e`` with an empty
