@@ -1254,7 +1254,7 @@ Interface                   Clock         Period    Budget       Left inside the
 West                        ``clk_core``  833 ps    380 ps       425 ps
 East                        ``clk_core``  833 ps    430 ps       375 ps
 AHB-Lite                    ``clk_fab``   1,876 ps  940 ps       908 ps
-Chain ports, functional     own           own       100 ps
+Chain ports, functional     both                    100 ps
 Shift                       both          5,000 ps  2,500 ps     2,472 ps
 ==========================  ============  ========  ===========  ===================
 
@@ -1301,8 +1301,8 @@ In the shift mode the asynchronous inputs keep the bound of one shift
 period (5,000 ps), as in the base grade.
 
 Every port budget counts from sign-off's mean clock arrival of the clock's
-registers, the register that sign-off's constraint helper takes as nearest
-that mean. This holds in the flow as in sign-off, so the flow repairs
+registers, the register that sign-off's ``at_mean_arrival`` takes as
+nearest that mean. This holds in the flow as in sign-off, so the flow repairs
 against the same reference as the one that sign-off times. The choice is
 made when the constraints are read, so a session that times or repairs a
 routed layout must read them after the parasitics that it times on. A
