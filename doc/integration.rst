@@ -173,7 +173,9 @@ so an acknowledge left high from before the reset is never taken as power
 being good (specification, section 10.3).
 
 The PMIC's side of the handshake must keep to the bounds of the following
-table, in which a core cycle is 943 ps.
+table, in which a core cycle is 943 ps. The 1.2 GHz grade waits 1,160 core
+cycles of 833 ps, the same 0.97 us, and its ``pmic_sw_req`` bound is 833 ps
+(section 11).
 
 =======================================  ===================================================
 Event                                    Bound
@@ -422,10 +424,10 @@ output, so the bits of the chain after it are inverted and the chain's
 expected shift pattern must follow. Revision 02 uses ``spare_c36_xor2_1``
 and ``spare_c36_or2_1`` of the top.
 
-``ID[7:0]`` gives the metal revision of the block (interface
-specification). It reads 0x02 for this hand-off, so ``ID`` reads
-0x44544302, and 0x01 on the base layers of release 1.4 and every earlier
-release.
+``ID[3:0]`` gives the metal revision of the block and ``ID[7:4]`` its
+base-layer set (interface specification). It reads 0x02 for this hand-off,
+so ``ID`` reads 0x44544302, and 0x01 on the base layers of release 1.4 and
+every earlier release. The 1.2 GHz grade reads 0x44544311.
 
 10. Open and estimated
 ======================

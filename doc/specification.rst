@@ -229,8 +229,9 @@ has its hash request offered, with ``west_ready`` high, for the same edge 16.
 The wake from sleep follows the same sequence. In silicon the acknowledge
 synchronizer can take one edge more to resolve, so the first access comes at
 edge 16 or 17, and in simulation it comes at edge 16. The sequencer raises
-``pmic_sw_req`` only after the acknowledge has been low for 1,024 cycles, so
-the first access comes more than 1,040 core cycles after the reset ends.
+``pmic_sw_req`` only after the acknowledge has been low for 1,024 cycles
+(1,160 in the 1.2 GHz grade, section 14.3), so the first access comes more
+than 1,040 core cycles after the reset ends.
 
 Each reset is given in the following table with the testbench runs that
 apply it. The runs are those of the top testbench unless the tile testbench
@@ -750,7 +751,8 @@ asserted, the tile clocks running and ``pmic_sw_req`` low. It waits until
 which bounds the PMIC's response, and then wakes as in section 10.2. An
 acknowledge that is still high from before the reset is therefore never
 taken as power being good. The PMIC must answer a request within 1,024 core
-cycles (about 0.97 us).
+cycles (about 0.97 us). The 1.2 GHz grade counts 1,160 cycles, the same
+0.97 us (section 14.3).
 
 11. Test
 ========
@@ -962,9 +964,9 @@ chain grows by one flop.
 12.5 Metal revisions
 --------------------
 
-``ID[7:0]`` is the metal revision. It reads 0x01 on the base layers of
-release 1.4, the value of every release so far, and is stepped by each metal
-revision. ``ID[31:8]`` reads 0x445443 in every revision. Every metal
+``ID[3:0]`` is the metal revision and ``ID[7:4]`` the base-layer set
+(section 14.2). The revision reads 1 on the base layers of release 1.4, the
+value of every release so far, and is stepped by each metal revision. ``ID[31:8]`` reads 0x445443 in every revision. Every metal
 revision must fit wafers made on release 1.4's base layers, so the release
 run holds the spare tile and the spare top to release 1.4's layouts, byte
 for byte.
