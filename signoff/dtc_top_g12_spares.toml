@@ -47,12 +47,12 @@ figure = "cells_resized"
 max = 0
 
 # Sign-off counts a net as rerouted when its wiring differs from the start,
-# and a new net as well, so the tie net of each of the 47 clusters counts
+# and a new net as well, so the tie net of each of the 44 clusters counts
 # and nothing else may.
 [[goal]]
 figure = "nets_rerouted"
-min = 47
-max = 47
+min = 44
+max = 44
 
 # ============================================================================
 # Macros
