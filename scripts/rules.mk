@@ -405,6 +405,44 @@ drc-rest-planted: $(DRC_REST_STOCK_LIST)
 	@echo "drc-rest-planted: the planted wire fails the check on $(DRC_REST_PLANTED_RULE)"
 
 # ============================================================================
+# Hold buffers by interface
+# ============================================================================
+
+# The top's hold buffers of one layout stage, timed on the router's netlist
+# and extraction at FF and SS with them, without them, and without them
+# with the clk_core data and chain inputs counted HOLD_PADDING ps early.
+# HOLD_TOP and HOLD_STAGE name any top layout folder and stage.
+HOLD_TOP     ?= $(CHECK_TOP)
+HOLD_STAGE   ?= $(CHECK_TOP_STAGE)
+HOLD_CTS_DEF ?= $(HOLD_TOP)/4_1_cts.def
+HOLD_PADDING := 20
+HOLD_TABLE   ?= $(CHECKS)/hold_buffers/$(notdir $(HOLD_TOP))_$(HOLD_STAGE)
+
+# $(call hold_session,CORNER,NAME,SETTINGS)
+hold_session = LIBERTY="$(call check_liberty,$(1)) $(CHECK_TILE)/dtc_tile_$(1).lib" \
+	NETLIST=$(HOLD_TOP)/$(HOLD_STAGE).v SPEF=$(HOLD_TOP)/$(HOLD_STAGE).spef \
+	SDC=$(CHECK_SDC_DIR)/$(CHECK_SDC_dtc_top).func.sdc REPORT=$(HOLD_TABLE)/$(2)_$(1).tsv $(3) \
+	$(call timer,scripts/hold_buffers.tcl,$(HOLD_TABLE)/$(2)_$(1).log) \
+	|| { tail -20 $(HOLD_TABLE)/$(2)_$(1).log; exit 1; }
+
+hold-buffer-table: private override THREADS := 2
+
+.PHONY: hold-buffer-table
+hold-buffer-table: $(CHECK_SEQ_LIBS)
+	@$(call need,$(HOLD_TOP)/$(HOLD_STAGE).v $(HOLD_TOP)/$(HOLD_STAGE).spef $(HOLD_CTS_DEF) \
+		$(CHECK_TILE)/dtc_tile_FF.lib $(CHECK_TILE)/dtc_tile_SS.lib)
+	@rm -rf $(HOLD_TABLE) && mkdir -p $(HOLD_TABLE)
+	@echo "hold-buffer-table: $(HOLD_TOP)/$(HOLD_STAGE)"
+	@$(foreach corner,FF SS,\
+		$(call hold_session,$(corner),with,); \
+		$(call hold_session,$(corner),without,ENDS=$(HOLD_TABLE)/with_FF.tsv); \
+		$(call hold_session,$(corner),without_padded,ENDS=$(HOLD_TABLE)/with_FF.tsv PORT_HOLD_EXTRA=$(HOLD_PADDING));)
+	@grep -h '^hold_buffers:' $(HOLD_TABLE)/*.log
+	python3 scripts/hold_buffer_table.py $(HOLD_TABLE) --cts-def $(HOLD_CTS_DEF) > $(HOLD_TABLE)/table.txt \
+		|| { cat $(HOLD_TABLE)/table.txt; exit 1; }
+	@cat $(HOLD_TABLE)/table.txt
+
+# ============================================================================
 # Drop-in of a speed grade
 # ============================================================================
 
