@@ -37,9 +37,10 @@ report_worst_slack -min
 # Macros
 # ============================================================================
 
-# Clock arrival at the macro's pin, late and early, and the worst setup and
-# hold slack of its inputs. A gate on the macro's clock adds the setup slack
-# at its enable.
+# Clock arrival at the macro's pin, late and early, the worst setup and
+# hold slack of its inputs and the worst setup slack of its read paths,
+# through its outputs. A gate on the macro's clock adds the setup slack at
+# its enable.
 set rows {}
 for {set index 0} {$index < 6} {incr index} {
     set macro [get_cells -quiet u_sram_$index.u_macro]
@@ -59,22 +60,30 @@ for {set index 0} {$index < 6} {incr index} {
         if {$setup eq {} || $pin_setup < $setup} { set setup $pin_setup }
         if {$hold eq {} || $pin_hold < $hold} { set hold $pin_hold }
     }
+    # The read paths' slack comes from the worst path, since an output pin's
+    # own slack leaves out the reconvergence credit of the path's end.
+    set read {}
+    set read_paths [find_timing_paths -path_delay max -through [get_pins -of_objects $macro -filter "direction == output"] \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $read_paths]} {
+        set read [get_property [lindex $read_paths 0] slack]
+    }
     set enable [get_pins -quiet u_sram_$index.u_icg.u_cell/ENA]
     set gate   -
     if {[llength $enable]} {
         set gate [format %.1f [get_property $enable slack_max]]
     }
-    foreach value [list $late $early $setup $hold] {
+    foreach value [list $late $early $setup $hold $read] {
         if {![string is double -strict $value]} {
             puts "sram_clocks: u_sram_$index has no timed figure ($value)"
             exit 1
         }
     }
-    lappend rows [format "u_sram_%d\t%.1f\t%.1f\t%.1f\t%.1f\t%s" $index $late $early $setup $hold $gate]
+    lappend rows [format "u_sram_%d\t%.1f\t%.1f\t%.1f\t%.1f\t%s\t%.1f" $index $late $early $setup $hold $gate $read]
 }
 
 set output [open $::env(OUTPUT) w]
-puts $output "macro\tarrival_late_ps\tarrival_early_ps\tinput_setup_ps\tinput_hold_ps\tgate_enable_setup_ps"
+puts $output "macro\tarrival_late_ps\tarrival_early_ps\tinput_setup_ps\tinput_hold_ps\tgate_enable_setup_ps\tread_setup_ps"
 puts $output [join $rows \n]
 close $output
 puts "sram_clocks: $::env(CORNER), [llength $rows] macros, wrote $::env(OUTPUT)"

@@ -151,3 +151,30 @@ $(patsubst tb/%,$(GRADE_COPY)/tb/%,$(wildcard tb/*.sv)): $(GRADE_COPY)/manifest.
 
 .PHONY: copy
 copy: $(GRADE_COPY)/manifest.txt
+
+# ============================================================================
+# SRAM clocks
+# ============================================================================
+
+# Each macro's clock arrival, its inputs' and read paths' slack and its
+# synthesized gate's enable slack, one corner a session, on the routed
+# top's extraction (the table of release 1.2's ECO, for one layout)
+GRADE_CLOCKS       = $(CHECKS)/sram_clocks
+GRADE_CLOCK_LAYOUT = $(CHECK_TOP)/$(CHECK_TOP_STAGE)
+
+sram-clock-table: private override THREADS := 2
+
+.PHONY: sram-clock-table
+sram-clock-table:
+	@$(MAKE) --no-print-directory $(CHECK_SEQ_LIBS)
+	@$(call need,$(GRADE_CLOCK_LAYOUT).def $(GRADE_CLOCK_LAYOUT).spef $(CHECK_TILE)/dtc_tile_SS.lib $(CHECK_TILE)/dtc_tile_FF.lib)
+	@rm -rf $(GRADE_CLOCKS) && mkdir -p $(GRADE_CLOCKS)
+	@for corner in SS FF; do \
+		$(CHECK_LAYOUT) CORNER=$$corner DEF=$(GRADE_CLOCK_LAYOUT).def SPEF=$(GRADE_CLOCK_LAYOUT).spef \
+			MACRO_LEFS="$(CHECK_TOP_LEFS)" LIBERTY="$(call check_liberty,$${corner}) $(CHECK_TILE)/dtc_tile_$${corner}.lib" \
+			SDC=$(TOP_SDC) OUTPUT=$(GRADE_CLOCKS)/$(GRADE_NAME)_$$corner.tsv \
+			$(call openroad,scripts/sram_clocks.tcl,$(GRADE_CLOCKS)/$(GRADE_NAME)_$$corner.log) \
+			|| { tail -20 $(GRADE_CLOCKS)/$(GRADE_NAME)_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/sram_clock_table.py --folder $(GRADE_CLOCKS) --layout $(GRADE_NAME) --out $(GRADE_CLOCKS)/table.rst
+	@cat $(GRADE_CLOCKS)/table.rst
