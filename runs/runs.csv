@@ -90,3 +90,8 @@ dtc_top_metal,056,metal_02 released start,43.6,0.0,12.9,,,4474.7,2526,3780533,05
 dtc_tile_spares,057,release,30.6,0.0,14.9,0,0,2435.1,1568,bb77c3e,057_release.rst
 dtc_top_spares,057,release,45.6,0.0,12.9,0,0,4474.7,2526,bb77c3e,057_release.rst
 dtc_top_metal,057,release,45.4,0.0,12.9,0,0,4474.7,2526,bb77c3e,057_release.rst
+dtc_tile_g12,060,3_3_place,13.7,0.0,,,,2270.6,0,16fff7a,060_g12_tile.rst
+dtc_tile_g12,060,4_2_repair,19.3,0.0,15.0,,,2480.0,1476,16fff7a,060_g12_tile.rst
+dtc_tile_g12,060,5_1_route_global,19.1,0.0,15.0,,,2500.2,1664,16fff7a,060_g12_tile.rst
+dtc_tile_g12,060,6_final,25.5,0.0,13.7,,0,2500.2,1664,16fff7a,060_g12_tile.rst
+dtc_tile_g12,060,signoff,25.7,0.0,13.6,,0,2500.2,1664,7435cd4,060_g12_tile.rst
