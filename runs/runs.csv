@@ -98,3 +98,4 @@ dtc_tile_g12,060,4_2_repair,19.3,0.0,15.0,,,2480.0,1476,16fff7a,060_g12_tile.rst
 dtc_tile_g12,060,5_1_route_global,19.1,0.0,15.0,,,2500.2,1664,16fff7a,060_g12_tile.rst
 dtc_tile_g12,060,6_final,25.5,0.0,13.7,,0,2500.2,1664,16fff7a,060_g12_tile.rst
 dtc_tile_g12,060,signoff,25.7,0.0,13.6,,0,2500.2,1664,7435cd4,060_g12_tile.rst
+dtc_top_g12,062,hold buffers,,,15.5,,,,1249,36505c9,062_g12_hold_sram.rst
