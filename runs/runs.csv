@@ -98,3 +98,10 @@ dtc_tile_g12,060,4_2_repair,19.3,0.0,15.0,,,2480.0,1476,16fff7a,060_g12_tile.rst
 dtc_tile_g12,060,5_1_route_global,19.1,0.0,15.0,,,2500.2,1664,16fff7a,060_g12_tile.rst
 dtc_tile_g12,060,6_final,25.5,0.0,13.7,,0,2500.2,1664,16fff7a,060_g12_tile.rst
 dtc_tile_g12,060,signoff,25.7,0.0,13.6,,0,2500.2,1664,7435cd4,060_g12_tile.rst
+dtc_top_g12,061,5_4_eco round A,-7.6,-155.8,14.0,0,0,4490.9,3356,adaab1b,061_g12_top_rounds.rst
+dtc_top_g12,061,5_4_eco round B,7.3,0.0,12.8,0,0,4292.4,895,e9c0a2a,061_g12_top_rounds.rst
+dtc_top_g12,061,5_4_eco round C,6.9,0.0,13.0,0,0,4292.4,895,e9c0a2a,061_g12_top_rounds.rst
+dtc_top_g12,061,5_4_eco round D,22.3,0.0,12.9,0,0,4314.2,1335,7435cd4,061_g12_top_rounds.rst
+dtc_top_g12,061,5_4_eco round F,22.8,0.0,12.6,0,0,4298.8,1180,0124917,061_g12_top_rounds.rst
+dtc_top_g12,061,5_4_eco round H,22.1,0.0,13.6,0,0,4301.5,1366,36505c9,061_g12_top_rounds.rst
+dtc_top_g12,061,5_4_eco round I,22.1,0.0,15.1,0,0,4290.4,1249,84bd123,061_g12_top_rounds.rst
