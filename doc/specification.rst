@@ -1342,13 +1342,16 @@ in the following table, in ps.
 =====  ===================================  ======  ======
 Level  Stage                                Setup   Hold
 =====  ===================================  ======  ======
-Top    After the clock tree, global route   30      14
+Top    After the clock tree, global route   30      13.3
 Top    ECO on extracted wires               22      12
 Tile   ECO on extracted wires               22      13
 =====  ===================================  ======  ======
 
-The top's hold margin before the ECO is the ECO's 12 ps and 2 ps for the
-estimates, as in section 13.5.
+The top's hold margin before the ECO is the ECO's 12 ps and the 1.3 ps by
+which the estimates read hold better than the extraction (section 13.5),
+without the further 0.7 ps that the base grade keeps. At 14 ps the top
+took 1,366 hold buffers, over its limit of 1,300, and at 13.3 ps it takes
+1,249 (run 061).
 
 14.5 Threshold voltage rule
 ---------------------------
