@@ -113,6 +113,52 @@ dtc_top_eco,setup_slack_ns,0.045674
 dtc_top_eco,synth_cells,23448
 dtc_top_eco,timed_endpoints,26245
 dtc_top_eco,wire_length_um,509292
+dtc_top_g12,bench_bist_cycles,20508
+dtc_top_g12,bench_blend_cycles_per_beat,1.0007
+dtc_top_g12,bench_blend_end_ns,69835
+dtc_top_g12,bench_blend_start_ns,52776
+dtc_top_g12,bench_cycles,84100
+dtc_top_g12,bench_split_blend_cycles_per_beat,1.001
+dtc_top_g12,bench_split_cycles_per_kpixel,247.49
+dtc_top_g12,bench_update_cycles_per_kpixel,250.58
+dtc_top_g12,bench_west_to_east_cycles,15
+dtc_top_g12,cell_area_um2,4290.37
+dtc_top_g12,core_area_um2,110048
+dtc_top_g12,die_area_um2,110048
+dtc_top_g12,excepted_endpoints,4400
+dtc_top_g12,exceptions,22
+dtc_top_g12,hold_slack_ns,0.015212
+dtc_top_g12,max_delays_ns,5.833
+dtc_top_g12,multicycles,3
+dtc_top_g12,period_ns,0.833
+dtc_top_g12,power_mw,97.3115
+dtc_top_g12,setup_slack_ns,0.021551
+dtc_top_g12,synth_cells,23518
+dtc_top_g12,timed_endpoints,26249
+dtc_top_g12,wire_length_um,510251
+dtc_top_g12_spares,bench_bist_cycles,20508
+dtc_top_g12_spares,bench_blend_cycles_per_beat,1.0007
+dtc_top_g12_spares,bench_blend_end_ns,69835
+dtc_top_g12_spares,bench_blend_start_ns,52776
+dtc_top_g12_spares,bench_cycles,84100
+dtc_top_g12_spares,bench_split_blend_cycles_per_beat,1.001
+dtc_top_g12_spares,bench_split_cycles_per_kpixel,247.49
+dtc_top_g12_spares,bench_update_cycles_per_kpixel,250.58
+dtc_top_g12_spares,bench_west_to_east_cycles,15
+dtc_top_g12_spares,cell_area_um2,4290.37
+dtc_top_g12_spares,core_area_um2,110048
+dtc_top_g12_spares,die_area_um2,110048
+dtc_top_g12_spares,excepted_endpoints,4400
+dtc_top_g12_spares,exceptions,22
+dtc_top_g12_spares,hold_slack_ns,0.015212
+dtc_top_g12_spares,max_delays_ns,5.833
+dtc_top_g12_spares,multicycles,3
+dtc_top_g12_spares,period_ns,0.833
+dtc_top_g12_spares,power_mw,97.3115
+dtc_top_g12_spares,setup_slack_ns,0.021551
+dtc_top_g12_spares,synth_cells,23518
+dtc_top_g12_spares,timed_endpoints,26249
+dtc_top_g12_spares,wire_length_um,510251
 dtc_top_metal,bench_bist_cycles,20511
 dtc_top_metal,bench_blend_cycles_per_beat,1.0007
 dtc_top_metal,bench_blend_end_ns,78877.7
