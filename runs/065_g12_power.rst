@@ -35,15 +35,15 @@ Total                       6.882        7.991        86.877       97.312
 Limit of the grade          -            8.6          -            105
 ==========================  ===========  ===========  ===========  ===========
 
-The grade's period is 11.8% shorter, so the same workload runs 13.2%
+The grade's period is 11.7% shorter, so the same workload runs 13.2%
 more cycles a second. The tile rose by 16.1%, and the top by 12.0%, of
 which the eight tiles make 8.87 mW and the top's own cells 1.56 mW. The
 18 mW that sign-off adds for the SRAMs does not follow the clock, which
 holds the top's rise below the clock's.
 
 In the tile the clock network rose most, by 24.1%. The grade's tile tree
-gives a mean insertion of 247.4 ps against 210.9 ps (run 060), with more
-buffers on the clock nets, and its hold buffers take 0.456 mW (1,664
+gives a mean insertion of 247.4 ps against 210.9 ps (run 060), and its
+hold buffers take 0.456 mW (1,664
 cells). At the top the hold buffers take 0.080 mW (1,249 cells, 706 of
 which never toggle in the workload), against 0.460 mW for the base
 grade's 2,526 in run 043. The six SRAM clocks do not toggle in the
