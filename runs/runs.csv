@@ -106,3 +106,5 @@ dtc_top_g12,061,5_4_eco round F,22.8,0.0,12.6,0,0,4298.8,1180,0124917,061_g12_to
 dtc_top_g12,061,5_4_eco round H,22.1,0.0,13.6,0,0,4301.5,1366,36505c9,061_g12_top_rounds.rst
 dtc_top_g12,061,5_4_eco round I,22.1,0.0,15.1,0,0,4290.4,1249,84bd123,061_g12_top_rounds.rst
 dtc_top_g12,062,hold buffers,,,15.5,,,,1249,36505c9,062_g12_hold_sram.rst
+dtc_tile_g12_spares,063,7_1_spares signoff,25.7,0.0,13.7,,0,2518.2,1664,84bd123,063_g12_spares.rst
+dtc_top_g12_spares,063,7_1_spares signoff,23.6,0.0,15.2,,0,4356.4,1249,84bd123,063_g12_spares.rst
