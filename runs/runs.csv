@@ -108,3 +108,7 @@ dtc_top_g12,061,5_4_eco round I,22.1,0.0,15.1,0,0,4290.4,1249,84bd123,061_g12_to
 dtc_top_g12,062,hold buffers,,,15.5,,,,1249,36505c9,062_g12_hold_sram.rst
 dtc_tile_g12_spares,063,7_1_spares signoff,25.7,0.0,13.7,,0,2518.2,1664,84bd123,063_g12_spares.rst
 dtc_top_g12_spares,063,7_1_spares signoff,23.6,0.0,15.2,,0,4356.4,1249,84bd123,063_g12_spares.rst
+dtc_tile_g12,066,signoff,25.7,0.0,13.6,,0,2500.2,1664,84bd123,066_g12_signoff.rst
+dtc_top_g12,066,signoff,21.6,0.0,15.2,,0,4290.4,1249,84bd123,066_g12_signoff.rst
+dtc_tile_g12_spares,066,release,25.7,0.0,13.7,0,0,2518.2,1664,84bd123,066_g12_signoff.rst
+dtc_top_g12_spares,066,release,23.6,0.0,15.2,0,0,4356.4,1249,84bd123,066_g12_signoff.rst
