@@ -77,10 +77,15 @@ Cell area                 2,518.2     4,356.4     within 2% of the record
 ========================  ==========  ==========  ==========================
 
 As at release 1.4, sign-off counts one cell a cluster fewer as added than
-the stages place (168 of 180 and 616 of 660). The frozen check's notes
-say that its exceptions allow 12 and 44 changes on the logic and on the
-clock tree, one a cluster, which fits the spare flop being counted with
-the clock tree rather than among the added cells. That was not confirmed.
+the stages place (168 of 180 and 616 of 660). The uncounted cell is each
+cluster's TIEHIx1, whose output drives nothing. This was found with the
+frozen check alone (``--only frozen``, own output folder, 37 s each) on
+two scratch copies of the spare tile's DEF. With the 12 TIEHIx1 cells
+taken out it still counted 168 cells added, and with the 12 AO22x1 cells
+taken out instead (their pins removed from the tie nets) it counted 156.
+The scratch copies and their configuration were not kept. The same
+applies to release 1.4's 168 of 180 and 672 of 720, one TIEHIx1 a
+cluster.
 The drc check of each run drew 36 of the tile's 40 windows and 232 of the
 top's 1,156 and found no violation.
 
@@ -120,7 +125,7 @@ all of the 14 stock rules that the two spare runs list. The spare top's
 4. Not checked here
 ===================
 
-The uncounted cell of each cluster was not identified. The clusters were
+The clusters were
 not re-planned for the grade: the stage's cover ran as released and its
 figures stand within the rules. Scan was flushed in the shift mode only,
 as at release 1.4, and no chain holds a spare flop. The shorter clock
