@@ -83,9 +83,9 @@ frozen check alone (``--only frozen``, own output folder, 37 s each) on
 two scratch copies of the spare tile's DEF. With the 12 TIEHIx1 cells
 taken out it still counted 168 cells added, and with the 12 AO22x1 cells
 taken out instead (their pins removed from the tie nets) it counted 156.
-The scratch copies and their configuration were not kept. The same
-applies to release 1.4's 168 of 180 and 672 of 720, one TIEHIx1 a
-cluster.
+The scratch copies and their configuration were not kept. Release 1.4's
+168 of 180 and 672 of 720 are one a cluster short in the same way, with
+the same cluster contents, but were not tested so.
 The drc check of each run drew 36 of the tile's 40 windows and 232 of the
 top's 1,156 and found no violation.
 
