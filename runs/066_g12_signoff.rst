@@ -33,6 +33,14 @@ The release 1.5 sums were taken at commit ``0b0f42d`` from a development
 build and from a clean clone's build. This build is a third, from an
 empty folder, and the base grade's layouts are again those of releases
 1.2 and 1.4, byte for byte.
+The check was seen to fail once on the 1.5 sums: a folder of links to
+this build with one byte of the grade's spare top DEF flipped (byte
+36,648,923), checked with ``make layout-sums BUILD=/var/cache/flip``,
+gave::
+
+    dtc_top_g12_spares/7_1_spares.def: FAILED
+    sha256sum: WARNING: 1 computed checksum did NOT match
+    make: *** [Makefile:226: layout-sums] Error 1
 
 2. Steps
 ========
