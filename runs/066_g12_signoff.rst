@@ -65,7 +65,7 @@ Time         Step                                              Result
 20:49-20:50  ``make drc-rest-dtc_tile_g12_spares``             DRC REST PASS, 40 of 40 windows
 20:49-20:55  Release run of ``dtc_tile_g12_spares``, -j 8      SIGNOFF PASS
 20:56-21:36  Release run of ``dtc_top_g12_spares``, -j 8       SIGNOFF PASS
-20:56-       ``make drc-rest-dtc_top_g12_spares``, 6 jobs      see section 5
+20:56-22:11  ``make drc-rest-dtc_top_g12_spares``, 6 jobs      DRC REST PASS, 1,156 of 1,156 windows
 ===========  ================================================  ==============================================
 
 The first top run failed one check::
@@ -160,7 +160,19 @@ minutes::
 =============================
 
 The spare tile's 4 undrawn windows passed (run 063). The spare top's 924
-undrawn windows ran on 6 jobs from 20:56, beside the release run.
+undrawn windows ran on 6 jobs beside the release run and took 74 minutes
+(4,455 s, 28.4 s a window)::
+
+    coverage 232 drawn, 924 here, 1156 of 1156 windows together
+    markers  1104528 in the windows, listed in build/checks/drc_rest/dtc_top_g12_spares/markers.txt
+      V7.M8.AUX.2               564244  stock
+      V6.M7.AUX.2               259476  stock
+      V4.M5.AUX.2               141988  stock
+    DRC REST PASS
+
+Every marker lies in one of the 14 rules that the two spare runs list as
+stock, so every window of both spare layouts has been through the deck
+with no marker of another rule.
 
 6. Not checked here
 ===================
