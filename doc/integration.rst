@@ -541,7 +541,9 @@ the grade if it may be placed.
 The grade's netlists can hold LVT and SLVT cells wherever its timing
 needed them, within the same limit of 35% SLVT, so the kit's SLVT views are
 needed beside the RVT and LVT ones, as section 8 says. The table of SRAM
-clock gates in section 8 is the base grade's.
+clock gates in section 8 is the base grade's. In the 1.2 GHz grade each of
+the six gates is the synthesized ``ICGx2_ASAP7_75t_R`` of its
+``u_sram_N.u_icg``, placed beside its macro's clock pin (run 062).
 
 ``ID[7:4]`` gives the set of base layers (0 for the base grade, 1 for the
 1.2 GHz grade) and ``ID[3:0]`` the metal revision, as section 9 gives it.
