@@ -231,25 +231,23 @@ mode changes and the budgets. It read the plan of the grade and its draft
 limits against the released specification, constraints, testbenches and
 run records, and ran nothing. It numbers its findings from DR-21. The
 findings are listed in the following table with the runs that cover them.
-A finding stays open until its run has passed. The grade's agreement
-tables, its whole sign-off runs and its release run will be recorded in
-runs 064 to 066.
+A finding stays open until its run has passed.
 
-=====  ========  ===========================================================  ===========================================================  ==============================  ==================
+=====  ========  ===========================================================  ===========================================================  ==============================  =====================
 ID     Severity  Failing case                                                 Fix                                                          Covered by                      Status
-=====  ========  ===========================================================  ===========================================================  ==============================  ==================
-DR-21  serious   The grade's top carries release 1.2's SRAM clock gates but   The grade's top testbench is the ECO's patched copy, with    The grade's top testbench at    bench passed, run
-                 was to run the locked testbench unpatched. Its SRAM model    its SRAM clock check define and the BIST run in test mode,   0.833 ns on the RTL, before     058. Faults open,
-                 applies an armed upset only on an edge of the macro's own    and a grade test patch that changes only the expected        layout (run 058). The two       run 066
+=====  ========  ===========================================================  ===========================================================  ==============================  =====================
+DR-21  serious   The grade's top carries release 1.2's SRAM clock gates but   The grade's top testbench is the ECO's patched copy, with    The grade's top testbench at    passed, runs 058
+                 was to run the locked testbench unpatched. Its SRAM model    its SRAM clock check define and the BIST run in test mode,   0.833 ns on the RTL, before     and 066
+                 applies an armed upset only on an edge of the macro's own    and a grade test patch that changes only the expected        layout (run 058). The two
                  clock, and the BIST scenario arms upsets between frames,     ``ID`` (specification, section 14.1). The ECO's two bench    faults in the grade's whole
                  while the gates are closed. The upsets never land, the       faults, ``sram_gate_stuck_open`` and                         run (run 066).
                  reference model applies them, and the next frame's windows   ``sram_test_mode_untold``, are carried into the grade's top
                  differ. Without the ECO's clock check define and test-mode   configuration.
                  BIST run, a gate that never closes (DR-14 of the release
                  1.2 review) would also pass.
-DR-22  serious   After a core reset the sequencer waits until                 The grade patch sets ``PMIC_OFF_CYCLES`` to 1,160 (0.97 us   The table of timed constants    passed, run 058.
-                 ``pmic_sw_ack`` has been low for 1,024 core cycles, which    at 833 ps). The specification lists every core-cycle count   (specification, section 14.3).  Fault in the whole
-                 bounds the PMIC's response at 0.97 us at 943 ps but at 0.85  that bounds an outside party with its time in both grades    The late PMIC case on the       run open, run 066
+DR-22  serious   After a core reset the sequencer waits until                 The grade patch sets ``PMIC_OFF_CYCLES`` to 1,160 (0.97 us   The table of timed constants    passed, runs 058
+                 ``pmic_sw_ack`` has been low for 1,024 core cycles, which    at 833 ps). The specification lists every core-cycle count   (specification, section 14.3).  and 066
+                 bounds the PMIC's response at 0.97 us at 943 ps but at 0.85  that bounds an outside party with its time in both grades    The late PMIC case on the
                  us at 833 ps. A PMIC that answers in 0.9 us, within the      (section 14.3).                                              ``power`` run at 0.833 ns,
                  base grade's bound, can acknowledge a wake request that the                                                               which passes with 1,160 and
                  reset cut after the count has ended. The tiles then leave                                                                 fails with its plant at 1,024
@@ -257,27 +255,27 @@ DR-22  serious   After a core reset the sequencer waits until                 Th
                                                                                                                                            g12-pmic-planted``). The fault
                                                                                                                                            ``pmic_guard_short`` in the
                                                                                                                                            grade's whole run (run 066).
-DR-23  serious   The plan counted interface budgets from the mean of each     Every port budget counts from sign-off's mean in the flow    Flow against sign-off on the    open, runs 064 and
-                 interface's own port registers, while sign-off counts every  and in sign-off, and flat timing counts from the reference   port paths in the grade's       066
-                 port budget from the mean arrival of all the clock's         registers of the top's own sign-off run (specification,      agreement table (run 064).
-                 registers. The egress registers behind ``east_ready`` and    section 14.4). Port registers that capture away from the     Sign-off hold of the grade's
-                 the chain inputs capture about 12 ps after that mean (run    mean are clocked nearer it instead of moving the reference.  top (run 066).
+DR-23  serious   The plan counted interface budgets from the mean of each     Every port budget counts from sign-off's mean in the flow    Flow against sign-off on the    open: flow 2.5 to
+                 interface's own port registers, while sign-off counts every  and in sign-off, and flat timing counts from the reference   port paths in the grade's       4.6 ps below sign-off
+                 port budget from the mean arrival of all the clock's         registers of the top's own sign-off run (specification,      agreement table (run 064).      on 7 setup paths
+                 registers. The egress registers behind ``east_ready`` and    section 14.4). Port registers that capture away from the     Sign-off hold of the grade's    (run 064). Hold
+                 the chain inputs capture about 12 ps after that mean (run    mean are clocked nearer it instead of moving the reference.  top (run 066).                  passed (run 066)
                  049), so a hold repair to 12 ps on the later reference       On the grade's layout the egress's ``east_data`` registers
                  leaves about 0 ps at sign-off against the +10 ps goal, and   captured ahead of it, and their clock pins on each leaf net
                  the flow could not agree with sign-off within 2 ps.          are behind one buffer (section 14.5).
-DR-24  serious   The spare stage on the grade's layouts had no configuration  Spare configurations of the grade at both levels,            Whole runs of the grade's       open, run 066
+DR-24  serious   The spare stage on the grade's layouts had no configuration  Spare configurations of the grade at both levels,            Whole runs of the grade's       passed, run 066
                  of its own. The grade's one ``[frozen]`` table points at     ``dtc_tile_g12_spares`` and ``dtc_top_g12_spares``, frozen   routed and spare layouts, with
                  the base grade's spare layout for the drop-in, so nothing    against the grade's routed layouts as section 12.4 of the    the frozen and goal figures of
                  held the stage to its start, and the grade's routed layouts  specification does. Their goals are the grade's margins and  the spare runs (run 066).
                  had no record. The absolute goals of specification section   power bounds, and their record is the sign-off run of the
                  12.4 (+20 ps, 90 mW) would fail a grade whose top comes to   grade's routed layouts (section 14.7).
                  about 96 mW.
-DR-25  serious   The grade's new base layers would read ``ID`` 0x44544301     ``ID[7:4]`` is the base-layer set (0 for the base grade, 1   The ``ID`` read in the grade's  RTL passed, run
-                 like the base grade's, and its first metal fix 0x44544302    for this grade) and ``ID[3:0]`` the metal revision, which    top testbench on the RTL (run   058. Gates open,
-                 like the base grade's revision 02, so software and           keeps the base grade's values (specification, section        058) and in the gate            run 066
+DR-25  serious   The grade's new base layers would read ``ID`` 0x44544301     ``ID[7:4]`` is the base-layer set (0 for the base grade, 1   The ``ID`` read in the grade's  passed, runs 058
+                 like the base grade's, and its first metal fix 0x44544302    for this grade) and ``ID[3:0]`` the metal revision, which    top testbench on the RTL (run   and 066
+                 like the base grade's revision 02, so software and           keeps the base grade's values (specification, section        058) and in the gate
                  production test could not tell the grades or their fixes     14.2). The grade reads 0x44544311, by the grade patch and    simulation of the grade's
                  apart.                                                       the testbench copy's expected value.                         whole run (run 066).
-=====  ========  ===========================================================  ===========================================================  ==============================  ==================
+=====  ========  ===========================================================  ===========================================================  ==============================  =====================
 
 Run 058 ran the grade's testbenches at 0.833 ns on the grade's RTL before
 any layout, the top on the ECO's patched copy with the grade's patches.
@@ -286,12 +284,24 @@ cycles equal to the base grade's. In the same run the late PMIC case
 passed with 1,160 and failed with ``PMIC_OFF_CYCLES`` set back to 1,024 at
 0.833 ns, and passed with 1,024 at 0.943 ns. The fault
 ``pmic_guard_short`` was caught in a scratch configuration that held the
-grade's top settings and that fault alone. The grade's top configuration
-was not run with its faults, so the two faults of DR-21 have not yet been
-seen to fail the grade's bench. The grade's routed tile gave SIGNOFF PASS
-in a whole run at commit ``7435cd4``, whose figures are the record of
-both of the grade's tile configurations. The grade's top, spare tile and
-spare top have not been signed off.
+grade's top settings and that fault alone. The grade's routed tile gave
+SIGNOFF PASS in a whole run at commit ``7435cd4``, whose figures are the
+record of both of the grade's tile configurations (run 060).
+
+In its whole run the grade's top configuration caught 11 of its 11
+faults, the ECO's two bench faults and ``pmic_guard_short`` among them,
+and its gate simulation, whose testbench expects ``ID`` 0x44544311,
+passed (run 066). Sign-off read +15.2 ps of hold at FF on the grade's top
+(run 066). The flow agreed with sign-off within 0.1 ps on the top's hold
+paths, but read 7 of its 40 worst setup paths 2.5 to 4.6 ps below
+sign-off (run 064), so DR-23 stays open. With the inputs of a gate timed
+one at a time the flow agreed within 0.7 ps, which puts the difference on
+the joint inputs of run 059 and not on the reference of the budgets. The
+flow stages were not changed. The grade's spare tile moved, removed and
+resized no start cell, rerouted only its 12 tie nets and met its 9 goals,
+and the spare top did the same with its 44 tie nets and 11 goals. Neither
+frozen table showed a change against the grade's routed layout of its
+level (run 066).
 
 The review's lesser remarks were taken into the plan as follows.
 
