@@ -80,9 +80,6 @@ The release also adds the following:
   window on the grade's spare layouts. ``make signoff-base`` runs release
   1.4's steps.
 
-The release's results and its release run will be recorded in runs 064
-to 066.
-
 1.2 What stays the same
 -----------------------
 
@@ -94,7 +91,102 @@ files, written again with the changed hand-off script, are byte for byte
 those of the release 1.4 hand-off. Releases 1.0 to 1.4 stay buildable
 from their commits.
 
-1.3 Known limits
+1.3 Results
+-----------
+
+The targets of release 1.5 are given in the following table against the
+1.2 GHz grade's limits (specification, section 14). Slack, power and the
+static drop are those of the whole sign-off runs of run 066 where no other
+run is named.
+
+=======================================  =====================  =======================  ========
+Figure                                   1.2 GHz limit          Measured                 Run
+=======================================  =====================  =======================  ========
+Setup / hold slack, routed tile          +15 / +10 ps at least  +25.7 / +13.6 ps         060
+Setup / hold slack, routed top           +15 / +10 ps at least  +21.6 / +15.2 ps         066
+Setup / hold slack, spare tile           +15 / +10 ps at least  +25.7 / +13.7 ps         066
+Setup / hold slack, spare top            +15 / +10 ps at least  +23.6 / +15.2 ps         066
+Flat setup / hold, spare top and tiles   +15 / +10 ps at least  +23.6 / +13.6 ps         063
+Flow against sign-off, tile              2 ps on the worst 20   0.8 ps at most           060
+Flow against sign-off, top               2 ps on the worst 20   4.6 ps (not met)         064
+Power, blend workload, TT, tile          8.6 mW at most         7.991 mW                 066
+Power, blend workload, TT, routed top /  105 mW at most         97.31 / 97.32 mW         066
+spare top
+Static IR drop, tile / top               0.4% / 2.0% at most    0.134% / within, figure  060, 066
+                                                                not recorded
+Update cycles per kilopixel              271 at most            250.58                   066
+West-to-east latency                     17 cycles at most      15 cycles                066
+Hold buffers, top                        1,300 at most          1,249                    062
+SLVT share, spare top / spare tile       35% at most            8.1% / none              063
+SRAM input hold, FF                      +10 ps at least        +20.0 ps (``u_sram_2``)  062
+Spare cells, of the logic cells          1% at least            tile 1.12%, top 2.08%    063
+Register to nearest cluster, tile / top  20 / 25 um at most     17.5 / 20.1 um           063
+Start cells moved, removed, resized      none                   0, 0, 0 at both levels   066
+Nets rerouted by the spare stages        the tie nets alone     12 and 44 tie nets       066
+Ports, pins, pin order, outline          none changed           0 changes                066
+against the base grade's spare top
+Pins and bumps against the base          none different         2,074, 436 and 42, none  066
+grade's hand-off                                                different
+Layouts of releases 1.2, 1.4 and 1.5     byte for byte          18 of 18 files           066
+=======================================  =====================  =======================  ========
+
+The grade's tile met its limits on its first layout, with the base grade's
+settings but for the outline and the cell flavours, and its power rose by
+16.1% against 13.2% for the clock alone (run 060). Its clock network rose
+from 1.009 to 1.252 mW, its registers from 3.079 to 3.495 mW and its
+combinational logic from 2.794 to 3.244 mW (run 065). The top needed the
+measures of specification sections 14.4 and 14.5. With the base grade's
+settings it ended at -7.6 ps with 3,356 hold buffers. Hold repair below
+its margin alone, without the 20 ps padding of the inputs, brought the
+buffers to 895, and the later clock of the egress's ``east_data``
+registers brought setup to +22.3 ps. An SLVT late buffer and a hold margin
+of 13.3 ps then left 1,249 buffers (run 061), 81 of them on the west bus,
+which takes 1,508 in the base grade (run 062). The spare stages placed 12
+clusters in the tile and 44 at the top, where the base grade's top has 48
+(run 063).
+
+The flow agreed with sign-off within 0.8 ps at the tile and within 0.1 ps
+on the top's hold paths. It read 7 of the top's 40 worst setup paths of
+the two modes 2.5 to 4.6 ps below sign-off, against the 2 ps goal. With
+the inputs of a gate timed one at a time, as in run 059's session
+``single``, it agreed within 0.7 ps, so the cause is the joint timing of
+inputs on one net, and the flow stages were left as they are (run 064).
+The top's 97.31 mW on the blend workload is 12.0% above the base grade's
+ECO top. It holds eight tiles at 7.991 mW (63.93 mW), the SRAMs' fixed
+18.0 mW, 0.77 mW of SRAM leakage and 14.61 mW of top logic, of which the
+hold buffers draw 0.080 mW (run 065).
+
+1.4 Release run
+---------------
+
+The release run of release 1.5, one uninterrupted ``make signoff`` from a
+clean checkout with an empty build folder, has not yet been made, so the
+release has no commit. Each of its steps was run alone on a build from an
+empty build folder, and every one passed (run 066). The layouts were built
+at commit ``84bd123``, and the records of the runs stand at commit
+``ccdf00b``. The steps were the following:
+
+- the build of every layout of both grades, in 22 minutes, and the layout
+  sums, 18 of 18 files, seen to fail on one flipped byte of the grade's
+  spare top;
+- both hand-offs, with the drop-in check (no difference on 2,074 top pins,
+  436 tile pins and 42 bumps) and its plant, which failed on its moved pin;
+- SIGNOFF PASS for the grade's routed tile and top in whole runs, and for
+  its spare tile and spare top in whole and release runs;
+- the own checks on the spare top with the spare tile, 6 of 6 (run 063);
+- the DRC check on the 4 and 924 windows of the spare tile and spare top
+  that the whole runs did not draw, with 2,211 and 1,104,528 markers, all
+  in the 14 stock rules, so every window of both was checked.
+
+An earlier whole run of the grade's top, in a fresh build folder that did
+not hold the tile's own run, failed the levels check alone (``dtc_tile: no
+run of its own has judged this GDS``). Its power of 33.4 mW left out the
+tiles' eight block powers for the same reason, so its record rows were
+discarded and the run was repeated after the tile's. Every other check of
+that run passed, with +21.6 ps of setup, +15.2 ps of hold and 11 of 11
+faults caught, ``pmic_guard_short`` among them (run 066).
+
+1.5 Known limits
 ----------------
 
 The following limits are known.
@@ -111,13 +203,42 @@ The following limits are known.
   times.
 - The spare stage's timing step still reads the constraints before the
   parasitics, so its own report counts the port budgets from a register
-  chosen on arrivals without wires (run 059). Its layout is not affected.
+  chosen on arrivals without wires (run 059). On the grade's top it reads
+  +11.9 ps of setup and +9.2 ps of hold, against sign-off's +23.6 and
+  +15.2 ps on the same layout (runs 063 and 066). The layout is not
+  affected.
+- Sign-off counts 168 of the spare tile's 180 cells and 616 of the spare
+  top's 660 as added, one a cluster fewer (run 066). The cell left out is
+  each cluster's TIEHIx1, whose output drives nothing: a scratch copy of
+  the spare tile without its 12 TIEHIx1 cells still counted 168, and one
+  without its 12 AO22x1 cells counted 156 (run 063). Release 1.4's counts
+  are short in the same way, which was not tested so.
+- The grade's ``clk_core`` port skew at the top is 37.9 ps at SS, against
+  its limit of 41.7 ps, at the late ``east_data`` registers (run 066).
+- The grade's trees are longer than the plan's 210 and 530 ps, at 245.8 ps
+  in the tile and 584.8 ps at the top's port registers at SS, and were not
+  shortened (run 063).
+- The top's static drop passed sign-off's check within its 2.0% share, and
+  its figure is not recorded here (run 066).
 - The grade's flow still times the inputs of a gate that one net drives as
   switching together, where sign-off times them one at a time. On release
   1.4's spare top this read single paths up to 8.9 ps below sign-off (run
   059).
 - The flow was compared with sign-off in the functional mode alone on
   release 1.4's spare top, and the shift mode was not compared (run 059).
+- The grade's flow reads 7 of the top's 40 worst setup paths 2.5 to 4.6
+  ps below sign-off, against the 2 ps goal, because of the joint timing of
+  inputs above (run 064). The difference is pessimistic.
+- The first whole run of the grade's routed tile failed its faults check,
+  because the clean run of the tile's scan shift failed. The second run
+  overwrote its log, so the cause was not read, and the clean run passed
+  in the second run on the same layout (run 060).
+- At global route a session that reads the constraints after the last
+  estimate times the grade's top up to 5.3 ps below the stage's own
+  report. Whether the reference register moves was not traced (run 061).
+- The hold slack of the grade's top without its buffers comes from an
+  edited netlist on the routed wires, not from a layout built without
+  them, and the shift mode and TT were not timed for it (run 062).
 
 2. Release 1.4
 ==============
