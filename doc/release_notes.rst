@@ -112,8 +112,7 @@ Flow against sign-off, top               2 ps on the worst 20   4.6 ps (not met)
 Power, blend workload, TT, tile          8.6 mW at most         7.991 mW                 066
 Power, blend workload, TT, routed top /  105 mW at most         97.31 / 97.32 mW         066
 spare top
-Static IR drop, tile / top               0.4% / 2.0% at most    0.134% / within, figure  060, 066
-                                                                not recorded
+Static IR drop, tile / top               0.4% / 2.0% at most    0.134% / 0.97% (VDD)     060, 066
 Update cycles per kilopixel              271 at most            250.58                   066
 West-to-east latency                     17 cycles at most      15 cycles                066
 Hold buffers, top                        1,300 at most          1,249                    062
@@ -214,12 +213,10 @@ The following limits are known.
   without its 12 AO22x1 cells counted 156 (run 063). Release 1.4's counts
   are short in the same way, which was not tested so.
 - The grade's ``clk_core`` port skew at the top is 37.9 ps at SS, against
-  its limit of 41.7 ps, at the late ``east_data`` registers (run 066).
+  its limit of 41.65 ps, at the late ``east_data`` registers (run 066).
 - The grade's trees are longer than the plan's 210 and 530 ps, at 245.8 ps
   in the tile and 584.8 ps at the top's port registers at SS, and were not
   shortened (run 063).
-- The top's static drop passed sign-off's check within its 2.0% share, and
-  its figure is not recorded here (run 066).
 - The grade's flow still times the inputs of a gate that one net drives as
   switching together, where sign-off times them one at a time. On release
   1.4's spare top this read single paths up to 8.9 ps below sign-off (run

@@ -31,7 +31,7 @@ base grade's buffers of run 049 beside them. Padded counts the inputs
 
 ==================================  =====  ==========  =======  ======  ===  =======  ======  ===  ==========
 Interface                           Ends   Buffers     FF with  FF w/o  < 0  FF w/o,  SS w/o  < 0  Base grade
-                                           tree, route                       padded                buffers
+                                           tree/route                        padded                buffers
 ==================================  =====  ==========  =======  ======  ===  =======  ======  ===  ==========
 Input ports to tile pins            81     80, 1       +22.9    +9.8    0    -10.2    +32.1   0    1,508
 Input ports to top registers        183    149, 105    +18.8    -15.4   37   -35.4    -10.8   17   245

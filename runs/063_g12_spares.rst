@@ -1,6 +1,6 @@
-===============================================
+================================================
 Run 063: the grade's spare stages and own checks
-===============================================
+================================================
 
 The spare stages of release 1.4 (runs 054 and 055) ran unchanged on the
 grade's routed tile and top, in the build of commit ``84bd123`` made from
@@ -103,7 +103,8 @@ the spare tile and their sign-off runs, at the grade's period
                                 bit lost across two sleeps; 44 top and 12 tile spare flops left out
     tiles-off                   BENCH PASS in the power and four-state runs
     LEVEL PASS                  tile 16,273 instances, 0 SLVT; top 32,382 instances, 2,614 SLVT (8.1%),
-                                1.6% over the eight tiles and the top
+                                1.6% over the eight tiles and the top; die 163.296 x 673.920 um,
+                                seven channels of 9.720 um, tile column 4.320 um from the west edge
     FLAT PASS                   setup +23.6 ps at SS, hold +13.6 ps at FF (inside the tiles;
                                 +15.8 ps in the top)
 

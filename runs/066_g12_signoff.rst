@@ -48,25 +48,25 @@ gave::
 The steps and their results are given in the following table, in the
 order in which they ran (UTC, 2026-12-23).
 
-===========  ================================================  ==============================================
-Time         Step                                              Result
-===========  ================================================  ==============================================
-17:57-18:19  Build of every layout of both grades              all layouts, layout sums 18 of 18
-18:15-19:12  Whole run of ``dtc_top_g12``, -j 8, ``--record``  SIGNOFF FAIL on levels alone, record discarded
-19:08-19:20  Whole run of ``dtc_tile_g12``, -j 12              SIGNOFF PASS, record 19 of 19
-19:20-19:59  Whole run of ``dtc_top_g12``, -j 14, ``--record`` SIGNOFF PASS, 23 figures recorded
-19:29-19:52  ``make ci`` by ``.ci/run``, clean clone, empty    15 passed, 0 failed
+===========  ====================================================  ==============================================
+Time         Step                                                  Result
+===========  ====================================================  ==============================================
+17:57-18:19  Build of every layout of both grades                  all layouts, layout sums 18 of 18
+18:15-19:12  Whole run of ``dtc_top_g12``, -j 8, ``--record``      SIGNOFF FAIL on levels alone, record discarded
+19:08-19:20  Whole run of ``dtc_tile_g12``, -j 12                  SIGNOFF PASS, record 19 of 19
+19:20-19:59  Whole run of ``dtc_top_g12``, -j 14, ``--record``     SIGNOFF PASS, 23 figures recorded
+19:29-19:52  ``make ci`` by ``.ci/run``, clean clone, empty        15 passed, 0 failed
              home, commit ``9ebd695``
-19:59-20:03  Whole run of ``dtc_tile_g12_spares``, -j 14       SIGNOFF PASS, record 19 of 19
-20:18-20:43  Whole run of ``dtc_top_g12_spares``, -j 14        SIGNOFF PASS, record 25 of 25
-20:35-20:48  ``make handoff g12-handoff grade-dropin           DROPIN PASS, and FAIL on the planted pin
+19:59-20:03  Whole run of ``dtc_tile_g12_spares``, -j 14           SIGNOFF PASS, record 19 of 19
+20:18-20:43  Whole run of ``dtc_top_g12_spares``, -j 14            SIGNOFF PASS, record 25 of 25
+20:35-20:48  ``make handoff g12-handoff grade-dropin               DROPIN PASS, and FAIL on the planted pin
              grade-dropin-planted``
-20:49-21:03  ``make g12-own-checks-spares``                    6 passed, 0 failed (run 063)
-20:49-20:50  ``make drc-rest-dtc_tile_g12_spares``             DRC REST PASS, 40 of 40 windows
-20:49-20:55  Release run of ``dtc_tile_g12_spares``, -j 8      SIGNOFF PASS
-20:56-21:36  Release run of ``dtc_top_g12_spares``, -j 8       SIGNOFF PASS
-20:56-22:11  ``make drc-rest-dtc_top_g12_spares``, 6 jobs      DRC REST PASS, 1,156 of 1,156 windows
-===========  ================================================  ==============================================
+20:49-21:03  ``make g12-own-checks-spares``                        6 passed, 0 failed (run 063)
+20:49-20:50  ``make drc-rest-dtc_tile_g12_spares``                 DRC REST PASS, 40 of 40 windows
+20:49-20:55  Release run of ``dtc_tile_g12_spares``, -j 8          SIGNOFF PASS
+20:56-21:36  Release run of ``dtc_top_g12_spares``, -j 8           SIGNOFF PASS
+20:56-22:11  ``make drc-rest-dtc_top_g12_spares``, 6 jobs          DRC REST PASS, 1,156 of 1,156 windows
+===========  ====================================================  ==============================================
 
 The first top run failed one check::
 
