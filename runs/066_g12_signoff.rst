@@ -156,6 +156,13 @@ minutes::
     g12-grade-ci pass 458
     15 passed, 0 failed
 
+A second run on a clean clone of ``1ce9438`` with an empty home, from
+22:11 to 22:26 with nothing else running, passed 15 of 15 in 14 minutes
+50 seconds (``real 14m49.507s``), its longest lane being the top's bench,
+coverage and mutants (783 s). CI runs the grade's flow through placement
+at both levels; its routing, spare stages, sign-off, own checks and DRC
+check are left to the release run, whose steps this run made.
+
 5. DRC of the undrawn windows
 =============================
 
