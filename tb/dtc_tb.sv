@@ -89,6 +89,7 @@ module dtc_tb;
   logic                      hash_busy;
 
   logic [SCAN_PORTS-1:0]     scan_out;
+  logic                      test_mode = 1'b0;
 
   dtc_top dut (
     .clk_core        (clk_core),
@@ -129,7 +130,7 @@ module dtc_tb;
     .pmic_sw_req     (pmic_sw_req),
     .pmic_sw_ack     (pmic_sw_ack),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         ({SCAN_PORTS{1'b0}}),
     .scan_out        (scan_out)
   );
@@ -1514,6 +1515,69 @@ module dtc_tb;
   endtask
 
   // ==========================================================================
+  // BIST in test mode
+  // ==========================================================================
+
+  // With +test_mode_bist=N the Nth BIST run of the scenario, and the register
+  // traffic around it, runs with test_mode at 1 and scan_en at 0. That is
+  // functional capture with every clock gate open, so each macro's clock also
+  // runs on the edges without an access. Test mode also holds the clamps open
+  // and pmic_sw_req high, which is only legal while the block is awake.
+  int test_mode_bist = 0;
+  int bist_runs      = 0;
+
+  initial void'($value$plusargs("test_mode_bist=%d", test_mode_bist));
+
+  // test_mode changes just after a falling core edge, while the gates'
+  // latches are open, so the next rising edge already follows the new mode.
+  task automatic set_test_mode(bit value);
+    @(negedge clk_core);
+    #(0.1);
+    test_mode                          = value;
+    fakeram7_2048x39_faults::test_mode = value;
+  endtask
+
+  task automatic run_bist();
+    bit [31:0] status;
+    int        edges [LAYER_COUNT];
+    bist_runs++;
+    if (bist_runs != test_mode_bist) begin
+      do_bist();
+      return;
+    end
+
+    // Entry while awake and idle
+    wait_frames("frames before test mode");
+    read_reg(REG_STATUS, status);
+    if (status[5:4] != 0 || asleep) begin
+      bench_fail($sformatf("BIST run %0d in test mode asked for with STATUS %08h, not awake", bist_runs, status));
+      give_up();
+    end
+    foreach (edges[m]) edges[m] = fakeram7_2048x39_faults::test_mode_edges[m];
+    set_test_mode(1'b1);
+
+    // Registers, the BIST run and its results
+    expect_reg(REG_ID, ID_VALUE, "ID in test mode");
+    expect_reg(REG_BIST, bist_done ? 32'h2 : 32'h0, "BIST in test mode before the run");
+    do_bist();
+    read_reg(REG_STATUS, status);
+    if (status[6] || status[5:4] != 0 || status[0]) bench_fail($sformatf("STATUS %08h in test mode after BIST", status));
+    if (pmic_sw_req !== 1'b1 || pmic_sw_ack !== 1'b1) bench_fail("PMIC request or acknowledge low in test mode");
+    repeat (100) @(posedge clk_core);
+    set_test_mode(1'b0);
+
+`ifdef DTC_SRAM_CLOCK_CHECK
+    // Every macro's clock must have run without an access.
+    foreach (edges[m]) begin
+      edges[m] = fakeram7_2048x39_faults::test_mode_edges[m] - edges[m];
+      if (edges[m] == 0) bench_fail($sformatf("SRAM %0d took no clock edge without an access in test mode", m));
+    end
+    bench_note($sformatf("BIST run %0d in test mode: %0d, %0d, %0d, %0d, %0d and %0d clock edges without an access on SRAM 0 to 5",
+                         bist_runs, edges[0], edges[1], edges[2], edges[3], edges[4], edges[5]));
+`endif
+  endtask
+
+  // ==========================================================================
   // Register checks
   // ==========================================================================
 
@@ -1904,7 +1968,7 @@ module dtc_tb;
       end
       "reset_core":      do_reset_core();
       "reset_fab":       do_reset_fab();
-      "bist":            do_bist();
+      "bist":            run_bist();
       "sleep":           do_sleep();
       "wake":            do_wake();
       default:           bench_option(line);

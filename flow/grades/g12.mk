@@ -127,11 +127,11 @@ HANDOFF_LIBERTY := $(CHECKS)/liberty
 # RTL and testbench copy
 # ============================================================================
 
-# rtl/ and tb/ stay as released. The grade's copy takes release 1.2's SRAM
-# clock gates and its bench changes, then the grade's own patches, in order;
-# a patch that does not apply cleanly fails the copy.
+# rtl/ and tb/ hold the base grade, SRAM clock gates included. The grade's
+# copy takes its own patches, in order; a patch that does not apply cleanly
+# fails the copy.
 GRADE_COPY    := $(BUILD)/g12
-GRADE_PATCHES := eco/rtl.patch eco/tb.patch eco/g12_rtl.patch eco/g12_tb.patch
+GRADE_PATCHES := eco/g12_rtl.patch eco/g12_tb.patch
 TOP_DESIGN    := designs/dtc_top_g12.json
 
 $(GRADE_COPY)/stamps/copy: $(BASE_RTL) $(wildcard tb/*.sv) $(GRADE_PATCHES) FORCE
