@@ -59,9 +59,12 @@ endef
 # Levels
 # ============================================================================
 
-# A grade leaves out the rule files of the base grade's own later stages
-# (GRADE_SKIP_RULES).
-include $(filter-out $(GRADE_SKIP_RULES),$(wildcard flow/*/rules.mk))
+# The SRAM clock gate ECO on release 1.1's top and metal revision 02 on its
+# spare top are stages of neither grade, since both tops synthesize the
+# gates. Their rules, scripts and patches stay, and build at release 1.4
+# (commit bb77c3e).
+RETIRED_RULES := flow/dtc_top_eco/rules.mk flow/dtc_top_metal/rules.mk
+include $(filter-out $(RETIRED_RULES),$(wildcard flow/*/rules.mk))
 include scripts/rules.mk
 
 # Targets of a grade from the base make: g12-tile-gds is make GRADE=g12
@@ -135,16 +138,15 @@ top-ci:
 	test $$failed -eq 0
 
 # Four lanes run side by side, each at its own pinned thread count: the
-# top's bench, the benches of the tile and of the ECO's and revision 02's
-# copies, the flow from the model through the routed top, the ECO stage
-# with its proofs, the spare stages of both levels, and revision 02 with its
-# proofs, and the 1.2 GHz grade's benches with the PMIC plant and its flow
-# through placement at both levels. The grade's routing, spare stages and
-# sign-off are make signoff's. Steps of a lane run in order, and every step runs.
-CI_LANES := bench-check "tile-bench-check eco-bench-check metal-bench-check" \
-            "model-check tile-ci top-synth-early top-ci eco-ci tile-spares top-spares metal-ci" \
+# top's bench, the tile's bench, the flow from the model through the routed
+# top and the spare stages of both levels, and the 1.2 GHz grade's benches
+# with the PMIC plant and its flow through placement at both levels. The
+# grade's routing, spare stages and sign-off are make signoff's. Steps of a
+# lane run in order, and every step runs.
+CI_LANES := bench-check tile-bench-check \
+            "model-check tile-ci top-synth-early top-ci tile-spares top-spares" \
             "g12-bench-check g12-tile-bench-check g12-grade-ci"
-CI_STEPS := 15
+CI_STEPS := 11
 CI_LOGS  := $(BUILD)/ci
 
 ci:
@@ -175,28 +177,34 @@ ci:
 # Release
 # ============================================================================
 
-# Release 1.5: both grades to GDS through their stages, every layout held
-# to its committed sums (releases 1.2 and 1.4 for the base grade, 1.5 for
-# the 1.2 GHz grade), the whole sign-off of the grade's routed tile and top,
-# the whole and release runs of its spare tile and spare top, the own checks
-# on the spare top and the DRC of the windows that the whole runs' drc draws
-# did not reach. Steps run in order, and every step runs. A step of several
-# parts joined by | runs them side by side; only one of them is a sign-off
-# run. The last line counts the parts. The base grade's sign-off of release
-# 1.4 (run 057) stands on its layouts, and make signoff-base runs it again.
-# make signoff RECORD=--record renews runs/signoff.csv in the whole runs. A
-# release compares its figures with that record and can't write it.
+# Both grades to GDS through their stages, the base grade's tiles and the
+# 1.2 GHz grade's layouts held to their committed sums, both hand-offs and
+# the drop-in check, and for each grade the whole sign-off of the routed
+# tile and top, the whole and release runs of the spare tile and spare top,
+# the own checks on the spare top and the DRC of the windows that the whole
+# runs' drc draws did not reach. Steps run in order, and every step runs. A
+# step of several parts joined by | runs them side by side; only one of
+# them is a sign-off run. The last line counts the parts. make signoff
+# RECORD=--record renews runs/signoff.csv in the whole runs. A release
+# compares its figures with that record and can't write it.
 SIGNOFF_JOBS     := 12
 SIGNOFF_DRC_JOBS := 8
 RECORD           ?=
 
-SIGNOFF_BUILD := tile-gds tile-views tile-picture top-final eco-final tile-spares top-spares metal-final drc-rest-stock-block \
+SIGNOFF_BUILD := tile-gds tile-views tile-picture top-final tile-spares top-spares drc-rest-stock-block \
                  g12-tile-gds g12-tile-views g12-top-final g12-tile-spares g12-top-spares
 
 SIGNOFF_STEPS := \
 	"$(SIGNOFF_BUILD)" \
 	"layout-sums" \
 	"handoff g12-handoff grade-dropin grade-dropin-planted" \
+	"SIGNOFF:signoff/dtc_tile.toml" \
+	"SIGNOFF:signoff/dtc_top.toml" \
+	"SIGNOFF:signoff/dtc_tile_spares.toml" \
+	"SIGNOFF:signoff/dtc_top_spares.toml" \
+	"own-checks-spares|drc-rest-dtc_tile_spares" \
+	"SIGNOFF:signoff/dtc_tile_spares.toml --release --out $(BUILD)/signoff/dtc_tile_spares.release" \
+	"SIGNOFF:signoff/dtc_top_spares.toml --release --out $(BUILD)/signoff/dtc_top_spares.release|drc-rest-dtc_top_spares DRC_REST_JOBS=$(SIGNOFF_DRC_JOBS)" \
 	"SIGNOFF:signoff/dtc_tile_g12.toml" \
 	"SIGNOFF:signoff/dtc_top_g12.toml" \
 	"SIGNOFF:signoff/dtc_tile_g12_spares.toml" \
@@ -205,25 +213,18 @@ SIGNOFF_STEPS := \
 	"SIGNOFF:signoff/dtc_tile_g12_spares.toml --release --out $(BUILD)/signoff/dtc_tile_g12_spares.release" \
 	"SIGNOFF:signoff/dtc_top_g12_spares.toml --release --out $(BUILD)/signoff/dtc_top_g12_spares.release|drc-rest-dtc_top_g12_spares DRC_REST_JOBS=$(SIGNOFF_DRC_JOBS)"
 
-# Release 1.4's run of the base grade
-SIGNOFF_BASE_STEPS := \
-	"tile-gds tile-views tile-picture top-final eco-final tile-spares top-spares metal-final drc-rest-stock-block" \
-	"layout-sums" \
-	"SIGNOFF:signoff/dtc_tile_spares.toml" \
-	"SIGNOFF:signoff/dtc_top_spares.toml" \
-	"SIGNOFF:signoff/dtc_top_metal.toml" \
-	"own-checks-spares|own-checks-metal|drc-rest-dtc_tile_spares" \
-	"SIGNOFF:signoff/dtc_tile_spares.toml --release --out $(BUILD)/signoff/dtc_tile_spares.release" \
-	"SIGNOFF:signoff/dtc_top_spares.toml --release --out $(BUILD)/signoff/dtc_top_spares.release|drc-rest-dtc_top_spares DRC_REST_JOBS=$(SIGNOFF_DRC_JOBS)" \
-	"SIGNOFF:signoff/dtc_top_metal.toml --release --out $(BUILD)/signoff/dtc_top_metal.release|drc-rest-dtc_top_metal DRC_REST_JOBS=$(SIGNOFF_DRC_JOBS)"
-
-# Later releases keep the layouts of release 1.2 and the spare layouts of
-# release 1.4, byte for byte, and the grade's layouts of release 1.5
-LAYOUT_SUMS := runs/layouts_1.2.sha256 runs/layouts_1.4.sha256 runs/layouts_1.5.sha256
+# Every later release keeps the base grade's tiles of releases 1.2 and 1.4
+# and the 1.2 GHz grade's layouts of release 1.5, byte for byte. The base
+# grade's top is laid out anew, so the lines of its release 1.2 and 1.4
+# layouts (dtc_top, dtc_top_eco and dtc_top_spares) are left out of the
+# check, and the files keep them as those releases' record.
+LAYOUT_SUMS    := runs/layouts_1.2.sha256 runs/layouts_1.4.sha256 runs/layouts_1.5.sha256
+LAYOUT_NEW_TOP := dtc_top dtc_top_eco dtc_top_spares
 
 .PHONY: layout-sums
 layout-sums:
-	cat $(LAYOUT_SUMS) | grep -v '^#' | (cd $(BUILD) && sha256sum --check --strict -)
+	cat $(LAYOUT_SUMS) | grep -v '^#' | grep -v -E ' ($(subst $(space),|,$(LAYOUT_NEW_TOP)))/' \
+		| (cd $(BUILD) && sha256sum --check --strict -)
 
 # $(call signoff_steps,STEPS)
 define signoff_steps
@@ -264,9 +265,6 @@ define signoff_steps
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff signoff-base
+.PHONY: signoff
 signoff:
 	$(call signoff_steps,$(SIGNOFF_STEPS))
-
-signoff-base:
-	$(call signoff_steps,$(SIGNOFF_BASE_STEPS))

@@ -75,11 +75,14 @@
       "+test=lanes",
       "+test=resets_core",
       "+test=resets_fab",
-      "+test=bist",
+      "+test=bist +test_mode_bist=1",
       "+test=power",
       "+test=coalesce",
       "+test=edges",
       "+test=regs"
+    ],
+    "defines": [
+      "DTC_SRAM_CLOCK_CHECK"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,6 +56,15 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set fab_outside  [at_mean_arrival clk_fab]
 
+# Flat timing of the top with its tiles names the reference registers that
+# the top alone counts from (BUDGET_REFERENCE_clk_core, _clk_fab), since the
+# tiles' registers would move the mean and with it every budget.
+foreach {clock budget} {clk_core core_outside clk_fab fab_outside} {
+    if {[info exists ::env(BUDGET_REFERENCE_$clock)]} {
+        set $budget [list -clock $clock -reference_pin [get_pins $::env(BUDGET_REFERENCE_$clock)]]
+    }
+}
+
 # ============================================================================
 # clk_core interfaces
 # ============================================================================

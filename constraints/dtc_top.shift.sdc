@@ -55,6 +55,14 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set fab_outside  [at_mean_arrival clk_fab]
 
+# Flat timing names the top's own reference registers, as in the
+# functional constraints
+foreach {clock budget} {clk_core core_outside clk_fab fab_outside} {
+    if {[info exists ::env(BUDGET_REFERENCE_$clock)]} {
+        set $budget [list -clock $clock -reference_pin [get_pins $::env(BUDGET_REFERENCE_$clock)]]
+    }
+}
+
 # ============================================================================
 # clk_core interfaces
 # ============================================================================

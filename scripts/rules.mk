@@ -209,9 +209,10 @@ FLAT_RUNS := func_SS shift_SS func_FF shift_FF
 # extraction, for a copy of the build that holds no sign-off netlists.
 FLAT_TILE_SOURCE ?= signoff
 
-# FLAT_SHARED_REFERENCE=1 counts the budgets from the top's own reference
-# registers, which its sign-off run names
-FLAT_SHARED_REFERENCE ?=
+# Budgets count from the top's own reference registers, which its sign-off
+# run names (FLAT_SHARED_REFERENCE=1), and not from a mean that the tiles'
+# registers move. An empty value counts them from that mean.
+FLAT_SHARED_REFERENCE ?= 1
 flat_tile_files = $(if $(filter flow,$(FLAT_TILE_SOURCE)),TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF))
 
 .PHONY: flat-timing
@@ -299,18 +300,14 @@ DRC_REST       := $(CHECKS)/drc_rest
 DRC_REST_START ?= $(BUILD)
 DRC_REST_JOBS  ?= 6
 DRC_REST_DECK  := $(PLATFORM_DIR)/drc/asap7.lydrc
-DRC_REST_LAYOUTS := dtc_tile dtc_top_eco dtc_tile_spares dtc_top_spares dtc_top_metal \
-                    dtc_tile_g12_spares dtc_top_g12_spares
+DRC_REST_LAYOUTS := dtc_tile dtc_tile_spares dtc_top_spares dtc_tile_g12_spares dtc_top_g12_spares
 
 # Each layout's GDS, DEF and the sign-off runs that drew its windows
 DRC_REST_GDS_dtc_tile     ?= $(DRC_REST_START)/dtc_tile/$(TILE_LAST_STAGE).gds
 DRC_REST_DEF_dtc_tile     ?= $(DRC_REST_START)/dtc_tile/$(TILE_LAST_STAGE).def
 DRC_REST_RUNS_dtc_tile    ?= $(wildcard $(DRC_REST_START)/signoff/dtc_tile $(DRC_REST_START)/signoff/dtc_tile.release)
-DRC_REST_GDS_dtc_top_eco  ?= $(DRC_REST_START)/dtc_top_eco/6_final.gds
-DRC_REST_DEF_dtc_top_eco  ?= $(DRC_REST_START)/dtc_top_eco/$(ECO_STAGE).def
-DRC_REST_RUNS_dtc_top_eco ?= $(wildcard $(DRC_REST_START)/signoff/dtc_top_eco $(DRC_REST_START)/signoff/dtc_top_eco.release)
 
-# The layouts of release 1.4. The release run checks them beside their
+# The base grade's spare layouts. The release run checks them beside their
 # release runs, so only the whole runs' draws count there, which leaves
 # more windows to the deck here, not fewer.
 DRC_REST_GDS_dtc_tile_spares  ?= $(DRC_REST_START)/dtc_tile_spares/$(SPARE_STAGE).gds
@@ -319,9 +316,6 @@ DRC_REST_RUNS_dtc_tile_spares ?= $(wildcard $(DRC_REST_START)/signoff/dtc_tile_s
 DRC_REST_GDS_dtc_top_spares   ?= $(DRC_REST_START)/dtc_top_spares/6_final.gds
 DRC_REST_DEF_dtc_top_spares   ?= $(DRC_REST_START)/dtc_top_spares/$(SPARE_STAGE).def
 DRC_REST_RUNS_dtc_top_spares  ?= $(wildcard $(DRC_REST_START)/signoff/dtc_top_spares)
-DRC_REST_GDS_dtc_top_metal    ?= $(DRC_REST_START)/dtc_top_metal/6_final.gds
-DRC_REST_DEF_dtc_top_metal    ?= $(DRC_REST_START)/dtc_top_metal/$(METAL_STAGE).def
-DRC_REST_RUNS_dtc_top_metal   ?= $(wildcard $(DRC_REST_START)/signoff/dtc_top_metal)
 
 # The spare layouts of the 1.2 GHz grade
 DRC_REST_GDS_dtc_tile_g12_spares  ?= $(DRC_REST_START)/dtc_tile_g12_spares/$(SPARE_STAGE).gds

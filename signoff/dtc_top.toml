@@ -5,10 +5,42 @@
 include = ["signoff/dtc_top.limits.toml", "signoff/dtc_top.common.toml"]
 design  = "design.json"
 
+# The RTL with its SRAM clock gates, as synthesis maps it, and the routed
+# layout
 [files]
 synth = "build/dtc_top/1_synth.v"
 def   = "build/dtc_top/5_4_eco.def"
 gds   = "build/dtc_top/6_final.gds"
+
+# ============================================================================
+# Start
+# ============================================================================
+
+# The top is laid out again at 943 ps on release 1.4's floorplan, which the
+# 1.2 GHz grade's spare top keeps and release 1.5's sums hold: the same
+# ports, pin shapes and places, pin order and outline. Cells, tree and
+# wires are new.
+[frozen]
+start  = "build/dtc_top_g12_spares/7_1_spares.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "the base grade is implemented again from synthesis on the floorplan of release 1.4, so only the boundary that the integrator sees is held"
+
+# ============================================================================
+# Targets of the base grade
+# ============================================================================
+
+# Release bars of the base grade at sign-off
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "power_mw"
+max = 90.0
 
 # ============================================================================
 # Macros
@@ -21,7 +53,9 @@ lef  = "build/dtc_tile/dtc_tile.lef"
 gds  = "build/dtc_tile/6_final.gds"
 lib  = { slow = "build/dtc_tile/dtc_tile_SS.lib", typical = "build/dtc_tile/dtc_tile_TT.lib", fast = "build/dtc_tile/dtc_tile_FF.lib" }
 
-# The kit's model ORs each write into the word, so the project's own stands in
+# The kit's model ORs each write into the word, so the project's own stands
+# in. It fails a functional run on a clock edge while the macro is not
+# enabled.
 [[macro]]
 name  = "fakeram7_2048x39"
 model = ["tb/fakeram7_2048x39.sv"]
@@ -106,3 +140,17 @@ needs   = ["build/signoff/dtc_tile/report.json", "build/signoff/dtc_top/report.j
            "build/dtc_tile/6_final.def", "build/dtc_tile/6_final.v", "build/dtc_tile/6_final.spef",
            "build/dtc_top/5_4_eco.def", "build/dtc_top/5_4_eco.v", "build/dtc_top/5_4_eco.spef"]
 release = true
+
+# Bench: one gate's enable tied high, which passes every clock edge to its
+# macro as release 1.1 did and changes no output
+[[fault]]
+name    = "sram_gate_stuck_open"
+build   = "python3 tests/faults/plant.py gate-open rtl/dtc_sram.sv"
+fails   = "bench"
+
+# Bench: the SRAM models not told of the BIST run in test mode, so the first
+# clock edge without an access that the open gates pass ends the run
+[[fault]]
+name    = "sram_test_mode_untold"
+build   = "python3 tests/faults/plant.py test-mode-untold tb/dtc_tb.sv"
+fails   = "bench"

@@ -3,15 +3,16 @@
 # ============================================================================
 
 include = ["signoff/dtc_top.limits.toml", "signoff/dtc_top.common.toml"]
-design  = "designs/dtc_top_eco.json"
+design  = "design.json"
 
-# The start is the top with the SRAM clock gates as its flow rebuilds it.
+# The start is the routed top, with its synthesized SRAM clock gates, as
+# its flow rebuilds it.
 # The tiles are the spare tile, whose views the stage read.
 [vars]
-start = "build/dtc_top_eco/6_1_sram_gates"
+start = "build/dtc_top/5_4_eco"
 
 [files]
-synth = "build/dtc_top_eco/1_synth.v"
+synth = "build/dtc_top/1_synth.v"
 def   = "build/dtc_top_spares/7_1_spares.def"
 gds   = "build/dtc_top_spares/6_final.gds"
 
@@ -50,12 +51,12 @@ figure = "cells_resized"
 max = 0
 
 # Sign-off counts a net as rerouted when its wiring differs from the start,
-# and a new net as well, so the tie net of each of the 48 clusters counts
+# and a new net as well, so the tie net of each of the 45 clusters counts
 # and nothing else may.
 [[goal]]
 figure = "nets_rerouted"
-min = 48
-max = 48
+min = 45
+max = 45
 
 [[goal]]
 figure = "setup_slack_ns"
@@ -76,11 +77,11 @@ lef  = "build/dtc_tile_spares/dtc_tile.lef"
 gds  = "build/dtc_tile_spares/7_1_spares.gds"
 lib  = { slow = "build/dtc_tile_spares/dtc_tile_SS.lib", typical = "build/dtc_tile_spares/dtc_tile_TT.lib", fast = "build/dtc_tile_spares/dtc_tile_FF.lib" }
 
-# The patched copy of the project's SRAM model, which fails a functional run
-# on a clock edge while the macro is not enabled
+# The project's SRAM model, which fails a functional run on a clock edge
+# while the macro is not enabled
 [[macro]]
 name  = "fakeram7_2048x39"
-model = ["build/eco/tb/fakeram7_2048x39.sv"]
+model = ["tb/fakeram7_2048x39.sv"]
 
 # ============================================================================
 # Spares

@@ -25,7 +25,8 @@ TOP_VIEWS    := $(TOP_TILE)/dtc_tile.lef $(TOP_TILE)/dtc_tile_SS.lib $(TOP_TILE)
 # Settings
 # ============================================================================
 
-TOP_VT ?= R L
+# RVT first, LVT and SLVT for the paths that need them
+TOP_VT ?= R L SL
 
 # Every stage script reads its settings from these words, which also go into
 # each stage's stamp. The SRAM has one typical view, which serves every corner.
@@ -91,12 +92,23 @@ TOP_PLACE ?= \
 
 TOP_SETTINGS = $(TOP_SETUP) $(TOP_FLOORPLAN) $(TOP_GRID) $(TOP_PLACE)
 
+# Hold repair margin before the ECO: the ECO's 12 ps and the 1.3 ps by
+# which estimates read hold better than the extraction (run 041). The ECO
+# repairs what is left on extracted wires.
+TOP_HOLD_MARGIN ?= 13.3
+
+# The egress's east_data registers capture east_ready well ahead of the
+# mean arrival that its 430 ps budget counts from, so their leaf nets are
+# clocked later, behind one buffer each.
+TOP_LATE_BUFFER ?= BUFx2_ASAP7_75t_SL
+
 # Clock spine, trees and repair, in ps and um, on SS and FF in one session.
 # The tiles' registers are clocked TILE_CLOCK_LEAD ahead of the top's, so a
 # negative lead clocks them behind; with none, the port registers of both
-# levels arrive together at SS. Hold is repaired 2 ps above the ECO's
-# margin, since global-route estimates read hold up to 1.3 ps better than
-# the extraction (run 041), and an ECO hold round pads many ends.
+# levels arrive together at SS. The west bus and chain inputs are not
+# padded (PORT_HOLD_EXTRA=0), since flat timing counts their budgets from
+# the top's own reference registers, and hold is repaired only below its
+# margin (HOLD_BY_UNCERTAINTY).
 TOP_CLOCK ?= \
 	TIMING_CORNERS="SS FF" \
 	CLOCK_WIRE_LAYER=M5 \
@@ -115,22 +127,26 @@ TOP_CLOCK ?= \
 	CTS_CLUSTER_SIZE=24 \
 	CTS_CLUSTER_DIAMETER=30 \
 	SETUP_MARGIN=30 \
-	HOLD_MARGIN=14 \
+	HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	HOLD_UNCERTAINTY=8 \
-	PORT_HOLD_EXTRA=20 \
+	HOLD_BY_UNCERTAINTY=1 \
+	PORT_HOLD_EXTRA=0 \
 	PORT_HOLD_PORTS="west_valid* west_data* west_req_ready west_cancel_ack east_ready" \
-	PORT_HOLD_CHAINS=38
+	PORT_HOLD_CHAINS=38 \
+	LATE_REGISTERS="u_egress.east_data*" \
+	LATE_BUFFER=$(TOP_LATE_BUFFER)
 
 # Fill, largest first, in each flavour
 TOP_FILL  = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 TOP_ROUTE = FILL_CELLS="$(foreach vt,$(TOP_VT),$(foreach cell,$(TOP_FILL),$(cell)_ASAP7_75t_$(vt)))"
 
-# ECO on wires extracted as sign-off extracts them, in ps, with the inputs
-# padded as above. Each margin is the release floor of sign-off slack (20
-# setup, 10 hold), the flow's largest optimistic difference from sign-off
-# on its worst paths (run 040), and 1 ps for what moves after the last
-# extraction (specification, section 13.5).
-TOP_ECO ?= ECO_SETUP_MARGIN=22 ECO_HOLD_MARGIN=12 ECO_ROUNDS=3
+# ECO on wires extracted as sign-off extracts them, in ps. Each margin is
+# the release floor of sign-off slack (20 setup, 10 hold), the flow's
+# largest optimistic difference from sign-off on its worst paths (run 040),
+# and 1 ps for what moves after the last extraction (specification, section
+# 13.5). The ECO puts LVT and then SLVT on the cells of paths below its
+# setup margin before it sizes and buffers.
+TOP_ECO ?= ECO_SETUP_MARGIN=22 ECO_HOLD_MARGIN=12 ECO_ROUNDS=3 ECO_FLAVOUR_STEPS="R:L L:SL"
 
 # Each stage behind the tree stamps the settings up to its own, so that a
 # change restarts the flow from the stage that reads it.
@@ -396,25 +412,11 @@ LEVEL_TARGETS += top
 # Views for the integrator
 # ============================================================================
 
-# Release 1.4 hands off metal revision 02 on the spare top
-# (flow/dtc_top_metal/rules.mk) with the spare tile, and both spare maps.
-# HANDOFF_LAYOUT=eco hands off releases 1.2 and 1.3: the SRAM clock gate
-# ECO on this routed top (flow/dtc_top_eco/rules.mk) with the tile's final
-# layout. A speed grade hands off its spare top with its spare tile
-# (HANDOFF_LAYOUT=spares, set in its grade file with the grade's folders).
-HANDOFF_LAYOUT ?= metal
-ifeq ($(HANDOFF_LAYOUT),metal)
-TOP_HANDOFF_DIR        := $(BUILD)/dtc_top_metal
-TOP_HANDOFF_STAGE      := 7_2_metal_02
-TOP_HANDOFF_TILE       := $(BUILD)/dtc_tile_spares
-TOP_HANDOFF_TILE_STAGE := 7_1_spares
-TOP_HANDOFF_TILE_GDS   := $(TOP_HANDOFF_TILE)/$(TOP_HANDOFF_TILE_STAGE).gds
-TOP_HANDOFF_MAPS       := dtc_top_spares.tsv=$(BUILD)/dtc_top_metal/reports/spare_map.tsv \
-                          dtc_tile_spares.tsv=$(BUILD)/dtc_tile_spares/reports/spare_map.tsv
-else ifeq ($(HANDOFF_LAYOUT),spares)
-ifeq ($(TOP_SPARES),)
-$(error HANDOFF_LAYOUT=spares needs the spare top's folder (TOP_SPARES) from a grade file)
-endif
+# Each grade hands off its spare top with its spare tile and both spare
+# maps, the base grade in build/handoff and a grade in the folder that its
+# grade file names.
+TOP_SPARES ?= $(BUILD)/dtc_top_spares
+
 TOP_HANDOFF_DIR        := $(TOP_SPARES)
 TOP_HANDOFF_STAGE      := $(SPARE_STAGE)
 TOP_HANDOFF_TILE       := $(TILE_SPARES)
@@ -422,18 +424,8 @@ TOP_HANDOFF_TILE_STAGE := $(SPARE_STAGE)
 TOP_HANDOFF_TILE_GDS   := $(TOP_HANDOFF_TILE)/$(TOP_HANDOFF_TILE_STAGE).gds
 TOP_HANDOFF_MAPS       := dtc_top_spares.tsv=$(TOP_SPARES)/reports/spare_map.tsv \
                           dtc_tile_spares.tsv=$(TILE_SPARES)/reports/spare_map.tsv
-else ifeq ($(HANDOFF_LAYOUT),eco)
-TOP_HANDOFF_DIR        := $(BUILD)/dtc_top_eco
-TOP_HANDOFF_STAGE      := 6_1_sram_gates
-TOP_HANDOFF_TILE       := $(TOP_TILE)
-TOP_HANDOFF_TILE_STAGE := $(TILE_LAST_STAGE)
-TOP_HANDOFF_TILE_GDS   := $(TOP_HANDOFF_TILE)/6_final.gds
-TOP_HANDOFF_MAPS       :=
-else
-$(error HANDOFF_LAYOUT is eco, metal or spares, not $(HANDOFF_LAYOUT))
-endif
 
-# The ECO stages add SLVT cells to a top of RVT and LVT
+# The ECO stage may add SLVT cells to a top synthesized without them
 TOP_HANDOFF_VT := $(strip $(TOP_VT) $(filter-out $(TOP_VT),SL))
 
 # Abstract and timing models of the routed top, one corner a session, from
@@ -448,8 +440,7 @@ $(TOP)/5_3_route.spef: $(TOP)/5_3_route.odb ;
 
 $(TOP_VIEW_DIR)/stamps/views: flow/dtc_top/views.tcl $(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).odb $(TOP_HANDOFF_DIR)/$(TOP_HANDOFF_STAGE).spef \
 		$(TOP_SDC) $(TOP_TILE_LIBS) $(TOP_COMMON) FORCE
-	$(call stamp,$(TOP_SETUP) $(TOP_VIEW_CORNERS) $(TOP_HANDOFF_DIR) $(TOP_HANDOFF_STAGE) $(LAYOUT_VERSION) \
-		$(if $(filter-out eco,$(HANDOFF_LAYOUT)),$(TOP_HANDOFF_TILE)))
+	$(call stamp,$(TOP_SETUP) $(TOP_VIEW_CORNERS) $(TOP_HANDOFF_DIR) $(TOP_HANDOFF_STAGE) $(LAYOUT_VERSION) $(TOP_HANDOFF_TILE))
 
 $(TOP_VIEW_DIR)/dtc_top.lef: $(TOP_VIEW_DIR)/stamps/views
 	@mkdir -p $(TOP_VIEW_DIR)/logs

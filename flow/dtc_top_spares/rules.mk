@@ -1,9 +1,9 @@
 # ============================================================================
-# rules.mk: spare cell stage of the top with the SRAM clock gates
+# rules.mk: spare cell stage of the routed top
 # ============================================================================
 
 TOP_SPARES       ?= $(BUILD)/dtc_top_spares
-TOP_SPARES_START ?= $(ECO)/$(ECO_STAGE)
+TOP_SPARES_START ?= $(TOP)/$(TOP_LAST_STAGE)
 
 # The tile views that the start was routed on, for its own timing
 TOP_SPARES_START_TILE ?= $(TOP_TILE)
@@ -11,6 +11,11 @@ TOP_SPARES_START_TILE ?= $(TOP_TILE)
 # ============================================================================
 # Settings
 # ============================================================================
+
+# Flavours, LEFs and kit GDS of the start's cells
+ECO_VT      ?= $(TOP_VT)
+ECO_LEFS    ?= $(TOP_LEFS)
+ECO_KIT_GDS ?= $(TOP_KIT_GDS)
 
 # Spares take the top's main flavour, RVT, on VDD. The cover plans each
 # register within TOP_SPARE_PLAN of a cluster centre, which leaves room
@@ -133,9 +138,8 @@ spare-maps: $(TOP_SPARES)/reports/spare_map.tsv
 # ============================================================================
 
 # The own checks on the spare top, with the spare tile and its sign-off
-# run, in a folder of their own, since the release run checks revision 02
-# beside them. The chains were stitched in the placements of release 1.1's
-# top and of the tile, and no spare sits on them.
+# run, in a folder of their own. The chains were stitched in the placements
+# of the routed top and of the tile, and no spare sits on them.
 SPARE_CHECKS = CHECKS=$(CHECKS)_spares \
 	CHECK_TOP=$(TOP_SPARES) CHECK_TOP_STAGE=$(SPARE_STAGE) CHECK_TOP_START=$(TOP) \
 	CHECK_TILE=$(TILE_SPARES) CHECK_TILE_STAGE=$(SPARE_STAGE) CHECK_TILE_START=$(TILE) \

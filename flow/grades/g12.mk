@@ -10,11 +10,6 @@
 
 GRADE_NAME := g12
 
-# The base grade's later stages (its SRAM gate ECO on release 1.1's top and
-# metal revision 02) are not stages of this grade: the grade's SRAM gates
-# come from synthesis of its RTL copy.
-GRADE_SKIP_RULES := flow/dtc_top_eco/rules.mk flow/dtc_top_metal/rules.mk
-
 # ============================================================================
 # Tile
 # ============================================================================
@@ -54,9 +49,9 @@ TOP_LATE_BUFFER ?= BUFx2_ASAP7_75t_SL
 # repairs what is left on extracted wires, so no more is padded here.
 TOP_HOLD_MARGIN ?= 13.3
 
-# Clock and repair as the base grade's, but with the west bus and chain
-# inputs no longer padded (flat timing counts their budgets from the top's
-# own reference registers), and hold repaired only below its margin
+# Clock and repair, with the west bus and chain inputs not padded (flat
+# timing counts their budgets from the top's own reference registers), and
+# hold repaired only below its margin
 TOP_CLOCK = \
 	TIMING_CORNERS="SS FF" \
 	CLOCK_WIRE_LAYER=M5 \
@@ -116,10 +111,9 @@ CHECK_PERIOD_ARGS  := +period_ns=0.833
 # Hand-off
 # ============================================================================
 
-# The grade has no metal revision yet, so its spare top and spare tile go
-# to the integrator, in a folder beside the base grade's. The sequential
-# views of its constraints are those of its own check folder.
-HANDOFF_LAYOUT  := spares
+# The grade's spare top and spare tile go to the integrator in a folder
+# beside the base grade's. The sequential views of its constraints are
+# those of its own check folder.
 HANDOFF         := $(BUILD)/handoff_g12
 HANDOFF_LIBERTY := $(CHECKS)/liberty
 
