@@ -100,6 +100,11 @@ spare tile's 6.882 mW (run 057, the same layout byte for byte) the top
 reads about 86.7 mW, against 86.9 mW at release 1.4 and the bar of
 90 mW. That sum is an estimate and no whole run measured it.
 
+``make handoff g12-handoff grade-dropin`` then gathered both grades'
+spare layouts, 25 files each, read every constraint file back without a
+message, and found the two abstracts and the bump map alike (2,074 top
+pins, 436 tile pins, 42 bumps, 0 differences), in 10 minutes.
+
 3. Worst paths
 ==============
 
@@ -162,8 +167,8 @@ fault and record checks of the new tops are not judged, and
 ``runs/signoff.csv`` still holds the release 1.1 and 1.4 rows of
 ``dtc_top`` and ``dtc_top_spares``, which the new layouts will not meet
 within 2%. The project's own checks other than the level figures, flat
-timing, the hold buffers by interface, the SRAM clock table, the
-hand-offs, the drop-in check and ``make drc-rest`` did not run. The
+timing, the hold buffers by interface, the SRAM clock table and ``make
+drc-rest`` did not run. The
 bench ran on the RTL alone, with the SRAM clock check define and the
 test-mode BIST run (``--only design,bench``, 16 of 16). Whether RVT and
 LVT alone would close the top at 943 ps, without its 2,245 SLVT cells,
