@@ -100,7 +100,8 @@ A beat is taken in a cycle in which ``west_ready`` is 1 and ``west_valid`` is
 not 0. ``west_ready`` does not depend on ``west_valid`` in the same cycle, and
 the fetch engine may wait for ``west_ready`` before it offers a beat or may
 offer it early. A beat that is offered while ``west_ready`` is 0 must be held
-until it is taken.
+until it is taken. The data of a lane whose valid bit is 0, and of a cycle
+without a beat, is ignored.
 
 For a hash request, the fields are 0, 0, W - 1 and H - 1, and the fetch engine
 answers with 320 beats for each of the 64 NY rows in strip order, as the
@@ -110,9 +111,10 @@ the rows y0 to y1 of the window, each in ceil((x1 - x0 + 1) / 8) beats, lane k
 of beat n carrying pixel x0 + 8n + k. Beats of a request come after all beats
 of the requests before it.
 
-``west_cancel`` rises after a core reset and stays 1 until ``west_cancel_ack``
-is 1. No request is offered and ``west_ready`` stays 0 from the start of the
-reset until ``west_cancel_ack`` has returned to 0 after ``west_cancel`` fell.
+``west_cancel`` rises when the core reset takes effect and stays 1 until
+``west_cancel_ack`` is seen at 1 after the reset has ended. No request is
+offered and ``west_ready`` stays 0 from the edge at which the reset takes
+effect until ``west_cancel_ack`` has returned to 0 after ``west_cancel`` fell.
 
 1.3 East port
 -------------
@@ -203,7 +205,7 @@ Offset     Name             Access  Reset        Fields
 =========  ===============  ======  ===========  ============================================
 
 m runs from 0 to 5 and l from 0 to 5. Bits that the table does not name read
-0 and ignore writes.
+0 and ignore writes. Reads of ``CTRL`` return 0.
 
 2.2 Fields
 ----------
@@ -249,13 +251,16 @@ Field                        Meaning
 
 ``STATUS``, ``FRAME``, ``BIST`` and ``BIST_ADDRm`` are a snapshot of the core,
 carried by the status handshake, and lag it by at most 40 core cycles and 10
-fabric cycles. Each IRQ_STATUS bit is set when the snapshot shows the event,
-and a write of 1 clears it. When an event and the clearing write meet in one
-cycle, the event wins. ``irq`` is the OR of the five bits of
-``IRQ_STATUS`` AND ``IRQ_ENABLE``, the bitwise AND of the two registers,
-taken by a ``clk_fab`` register. It is therefore 1 while any event bit is
-set with its enable bit, one fabric cycle after the two registers show it,
-and a fabric reset clears it.
+fabric cycles. ``STATUS.CMD_PENDING`` and ``STATUS.CORE_RESET`` are the
+fabric's own state, not the snapshot, and lag within the same bound. For up
+to four ``clk_fab`` cycles after ``rst_fab_n`` rises, ``CORE_RESET`` reads 1
+even with the core running, and command writes are held. Each IRQ_STATUS
+bit is set when the snapshot shows the event, and a write of 1 clears it.
+When an event and the clearing write meet in one cycle, the event wins.
+``irq`` is the OR of the five bits of ``IRQ_STATUS`` AND ``IRQ_ENABLE``, the
+bitwise AND of the two registers, taken by a ``clk_fab`` register. It is
+therefore 1 while any event bit is set with its enable bit, one fabric cycle
+after the two registers show it, and a fabric reset clears it.
 
 3. Commands
 ===========
@@ -288,7 +293,8 @@ BIST.START      Runs BIST                             Runs BIST, with the tiles 
 ======================
 
 The outcome of each case in which requests meet on one address or resource
-is given in the following table.
+is given in the following table. A reset acts from the edge at which it takes
+effect (specification, section 2.3).
 
 ================================================  ==============================================
 Case                                              Outcome
@@ -315,6 +321,13 @@ Count step just before a core reset               Its ``IRQ_STATUS`` bit can be 
                                                   frame then sets ``IRQ_STATUS.ABORT`` instead
 Core reset with a command in the slot             The command stays in the slot and is taken
                                                   once the core is idle after its reset
+Core reset just after the core takes a command,   ``IRQ_STATUS.ABORT`` is set, and the command
+before any ``clk_fab`` edge has sampled the take  runs again once the core is idle after its
+                                                  reset, with ``STATUS.CMD_PENDING`` at 1 until
+                                                  then. Such a take comes less than one
+                                                  ``clk_fab`` cycle (1,876 ps) before the reset
+                                                  takes effect, at the last ``clk_core`` edge
+                                                  before it (the last two in the 1.2 GHz grade)
 Command write during a core reset                 Held until ``STATUS.CORE_RESET`` is 0
 Fabric reset during a frame                       The frame finishes. A command not yet taken
                                                   is lost with the slot

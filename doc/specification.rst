@@ -95,6 +95,11 @@ The clocks are asynchronous to each other. Every tile clock is ``clk_core``
 behind one clock gate in the top, which the power sequencer closes while the
 tiles are off.
 
+``clk_fab`` may stop between AHB-Lite transfers while ``rst_fab_n`` is high.
+The core goes on, and the status and interrupts follow once ``clk_fab`` runs
+again. ``rst_core_n`` must stay high while ``clk_fab`` is stopped, because the
+fabric sees a core reset only by sampling it on ``clk_fab``.
+
 2.2 Modes
 ---------
 
@@ -110,10 +115,13 @@ typical view.
 ----------
 
 ``rst_core_n`` and ``rst_fab_n`` are asynchronous active-low inputs. Each is
-synchronized in its own domain by ``dtc_reset_sync``. The scan flops of the
-kit have no asynchronous reset, so every register is reset synchronously, and
-each clock must run while its reset is asserted. A reset must be held for at
-least four cycles of its clock.
+synchronized in its own domain by the two stages of ``dtc_reset_sync``. Each
+reset therefore takes effect at the third rising edge of its clock after its
+port falls, and is released two edges after its port rises. The effects below
+and the cases of the interface specification count from those edges. The scan
+flops of the kit have no asynchronous reset, so every register is reset
+synchronously, and each clock must run while its reset is asserted. A reset
+must be held for at least four cycles of its clock.
 
 A reset of one domain leaves the other running. The effect of each is listed
 in the following table.
@@ -123,13 +131,13 @@ Reset               Effect
 ==================  ===============================================================================
 ``rst_core_n``      Every ``clk_core`` register is cleared, including the committed descriptors.
                     The frame, BIST run or power sequence in progress ends. While the reset is
-                    asserted ``west_ready``, ``west_req_valid`` and every east valid are 0. The
+                    in effect ``west_ready``, ``west_req_valid`` and every east valid are 0. The
                     power sequencer closes the clamps and holds the tiles in reset, then turns
                     VDD_SW off and on again (section 10.3). ``west_cancel`` is raised until the
                     fetch engine acknowledges (section 8.3). The next frame is a full refresh.
                     The fabric side sees the reset through a synchronizer, holds every command
-                    write until the core can take it, and sets ``IRQ_STATUS.ABORT`` if work was
-                    cut off.
+                    write until it sees the core out of reset, and sets ``IRQ_STATUS.ABORT``
+                    if work was cut off.
 ``rst_fab_n``       Every ``clk_fab`` register is cleared, including the descriptor registers and
                     the command slot. A transfer that arrives during the reset is held with
                     ``ahb_hreadyout`` low until the reset ends, and is then carried out. A
@@ -226,12 +234,15 @@ awake. The waiting command is taken at edge 14 and BIST starts at edge 15.
 Its first access is made at edge 16, in all six macros, and writes the
 all-zero word to address 0. A ``CTRL.KICK`` that waits in the slot instead
 has its hash request offered, with ``west_ready`` high, for the same edge 16.
-The wake from sleep follows the same sequence. In silicon the acknowledge
-synchronizer can take one edge more to resolve, so the first access comes at
-edge 16 or 17, and in simulation it comes at edge 16. The sequencer raises
-``pmic_sw_req`` only after the acknowledge has been low for 1,024 cycles
-(1,160 in the 1.2 GHz grade, section 14.3), so the first access comes more
-than 1,040 core cycles after the reset ends.
+A kick taken while asleep wakes the block by the same sequence and keeps
+edge 16. After a ``CTRL.WAKE`` the frame control leaves its wake state at edge
+14, so the command waiting behind it is taken one edge later, and its hash
+request or first SRAM access comes at edge 17. In silicon the acknowledge
+synchronizer can take one edge more to resolve, which moves each of these
+edges one later than in simulation. The sequencer raises ``pmic_sw_req``
+only after the acknowledge has been low for 1,024 cycles (1,160 in the
+1.2 GHz grade, section 14.3), so the first access comes more than 1,040 core
+cycles after the reset ends.
 
 Each reset is given in the following table with the testbench runs that
 apply it. The runs are those of the top testbench unless the tile testbench
@@ -615,12 +626,14 @@ cycles. It must not send more beats than it was asked for.
 -----------------------------
 
 After a core reset, the fetch engine may still owe beats of the aborted
-frame. The block therefore raises ``west_cancel`` from the end of the core
-reset, issues no request and keeps ``west_ready`` at 0 until the fetch engine
-raises ``west_cancel_ack``, which means that every earlier request has been
-dropped and no beat of them will be sent. The block then lowers
-``west_cancel``, and the fetch engine lowers ``west_cancel_ack``. The next
-request waits until ``west_cancel_ack`` is 0.
+frame. ``west_cancel`` therefore rises when the core reset takes effect and
+stays 1 until ``west_cancel_ack`` is seen at 1 after the reset has ended. The
+fetch engine raises ``west_cancel_ack`` once every earlier request has been
+dropped and no beat of them will be sent, and an acknowledge given during the
+reset is acted on after it. The block then lowers ``west_cancel``, and the
+fetch engine lowers ``west_cancel_ack``. From the reset until
+``west_cancel_ack`` is 0 again, the block issues no request and keeps
+``west_ready`` at 0.
 
 9. Memories and BIST
 ====================
@@ -1203,9 +1216,9 @@ least                        controller                                         
 ``iso_en`` 2 cycles later                    9.4 ns              8.3 ns              and VDD_SW is good before the count
 (section 10.2)                                                                       starts, since the PMIC raises its
                                                                                      acknowledge only then
-First hash request or SRAM   Fetch engine    Edge 16             Edge 16             No. The fetch engine runs on
-access after the             and software                                            ``clk_core``
-acknowledge (section 2.5)
+First hash request or SRAM   Fetch engine    Edge 16, or 17      Edge 16, or 17      No. The fetch engine runs on
+access after the             and software    after a             after a             ``clk_core``
+acknowledge (section 2.5)                    ``CTRL.WAKE``       ``CTRL.WAKE``
 West-to-east latency         Compressor      17 cycles,          17 cycles,          No. The compressor schedules on
 (section 4.1)                                16.0 ns             14.2 ns             it in ``clk_core`` cycles
 Status snapshot lag          Software        40 core and 10      40 core and 10      No. Software sees each change
