@@ -2,9 +2,16 @@
 # flat_timing.tcl: top and tiles timed flat in one mode and corner
 # ============================================================================
 
-foreach name {MODE CORNER LIBERTY SDC TILE_RUN TILE_DEF TOP_DEF TOP_NETLIST TOP_SPEF SIGNOFF_DIR REPORT} {
+foreach name {MODE CORNER LIBERTY SDC TILE_RUN TILE_DEF TOP_DEF TOP_NETLIST TOP_SPEF SIGNOFF_DIR REPORT
+              FLAT_SETUP_FLOOR_PS FLAT_HOLD_FLOOR_PS} {
     if {![info exists ::env($name)]} {
         puts "flat_timing: setting $name is missing"
+        exit 2
+    }
+}
+foreach name {FLAT_SETUP_FLOOR_PS FLAT_HOLD_FLOOR_PS} {
+    if {![string is double -strict $::env($name)]} {
+        puts "flat_timing: $name is '$::env($name)', not a number"
         exit 2
     }
 }
@@ -199,6 +206,8 @@ foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == 
     lappend top_ends $pin
 }
 
+# Worst slack of each check against its floor
+set floors [dict create setup $::env(FLAT_SETUP_FLOOR_PS) hold $::env(FLAT_HOLD_FLOOR_PS)]
 set rows {}
 foreach side {max min} label {setup hold} {
     set overall [sta::worst_slack_cmd $side]
@@ -206,7 +215,10 @@ foreach side {max min} label {setup hold} {
     set outside [worst $side $top_ends]
     set total   [sta::total_negative_slack_cmd $side]
     dict set rows $label [list $overall $inside $outside $total]
-    if {$overall < 0} { miss "$label slack [ps $overall] ps" }
+    set floor [dict get $floors $label]
+    if {$overall * 1e12 < $floor} {
+        miss "$label slack [format %+.2f [expr {$overall * 1e12}]] ps is below its floor of [format %+g $floor] ps"
+    }
 }
 foreach path $layout_files digest $before {
     if {[digest $path] ne $digest} { miss "$path changed during the run" }
@@ -234,6 +246,8 @@ if {[info exists references]} {
 }
 puts $report [format "  %-16s %s, read for each of %s" "tile parasitics" $tile_spef [join $tiles " "]]
 puts $report [format "  %-16s %d" "unannotated" $unannotated]
+puts $report [format "  %-16s setup %s ps, hold %s ps" "floors" \
+    [format %+g [dict get $floors setup]] [format %+g [dict get $floors hold]]]
 puts $report ""
 puts $report [format "  %-8s %10s %10s %10s %10s %12s %12s" Check Flat "In tiles" "In top" TNS "Tile alone" "Top alone"]
 foreach label {setup hold} {

@@ -112,6 +112,11 @@ CHECK_SDC_dtc_tile := dtc_tile_g12
 CHECK_SDC_dtc_top  := dtc_top_g12
 CHECK_PERIOD_ARGS  := +period_ns=0.833
 
+# The grade's slack limits hold in flat timing too (specification,
+# section 14.4)
+FLAT_SETUP_FLOOR_PS := 15
+FLAT_HOLD_FLOOR_PS  := 10
+
 # ============================================================================
 # Hand-off
 # ============================================================================
