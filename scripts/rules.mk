@@ -210,7 +210,9 @@ FLAT_RUNS := func_SS shift_SS func_FF shift_FF
 FLAT_TILE_SOURCE ?= signoff
 
 # FLAT_SHARED_REFERENCE=1 counts the budgets from the top's own reference
-# registers, which its sign-off run names
+# registers, which its sign-off run names. The script always gets 0 or 1,
+# because make also puts an empty setting of the command line into the
+# environment.
 FLAT_SHARED_REFERENCE ?=
 
 # Least flat slack of each check in every mode and corner, in ps. A grade
@@ -227,7 +229,7 @@ flat-timing-%: $(CHECK_SEQ_LIBS)
 	@$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TOP_DEF) $(CHECK_TOP_SPEF) $(CHECK_TILE_DEF) $(CHECK_TILE_RUN)/report.json)
 	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 		LIBERTY="$(call check_liberty,$(word 2,$(subst _, ,$*)))" SDC=$(CHECK_SDC_DIR)/$(CHECK_SDC_dtc_top).$(word 1,$(subst _, ,$*)).sdc \
-		TILE_RUN=$(CHECK_TILE_RUN) $(flat_tile_files) $(if $(FLAT_SHARED_REFERENCE),FLAT_SHARED_REFERENCE=1) TILE_DEF=$(CHECK_TILE_DEF) TOP_DEF=$(CHECK_TOP_DEF) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+		TILE_RUN=$(CHECK_TILE_RUN) $(flat_tile_files) FLAT_SHARED_REFERENCE=$(if $(FLAT_SHARED_REFERENCE),1,0) TILE_DEF=$(CHECK_TILE_DEF) TOP_DEF=$(CHECK_TOP_DEF) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 		TOP_SPEF=$(CHECK_TOP_SPEF) TOP_FLOW_REPORT=$(CHECK_TOP_REPORT) SIGNOFF_DIR=$(BUILD)/signoff REPORT=$(FLAT)/$*.txt \
 		FLAT_SETUP_FLOOR_PS=$(FLAT_SETUP_FLOOR_PS) FLAT_HOLD_FLOOR_PS=$(FLAT_HOLD_FLOOR_PS) \
 		$(call timer,scripts/flat_timing.tcl,$(FLAT)/$*.log) || { cat $(FLAT)/$*.txt 2>/dev/null || tail -20 $(FLAT)/$*.log; exit 1; }

@@ -201,6 +201,48 @@ pmic-planted: copy $(CHECKS)/cells/asap7_cells.v
 	test $$failed -eq 0
 
 # ============================================================================
+# Planted flat timing cases
+# ============================================================================
+
+# The functional mode at FF on the spare top with the spare tile, as the
+# own checks time it, must pass. Two readings of the same layout must then
+# fail on the hold floor alone: with every budget counted from the mean
+# arrival of all port registers, the tiles' too, as the base grade counts
+# them, and as checked against a hold floor FLAT_PLANTED_STEP_PS above the
+# hold that the passing case read.
+FLAT_PLANTED          = $(CHECKS)_spares/flat_timing/planted
+FLAT_PLANTED_RUN     := func_FF
+FLAT_PLANTED_STEP_PS := 0.1
+FLAT_PLANTED_LINE    := ^FAIL: hold slack [-+0-9.]* ps is below its floor of
+
+# $(call flat_planted,CASE,SETTINGS)
+flat_planted = $(MAKE) --no-print-directory flat-timing-$(FLAT_PLANTED_RUN) $(SPARE_CHECKS) \
+	FLAT=$(FLAT_PLANTED)/$(1) $(2) > $(FLAT_PLANTED)/$(1).log 2>&1
+
+# $(call flat_caught,CASE): the case failed on one line, its hold floor's
+flat_caught = grep -E '^(  (setup|hold) |FAIL|FLAT)' $(FLAT_PLANTED)/$(1).log; \
+	test "$$(grep -c '^FAIL' $(FLAT_PLANTED)/$(1)/$(FLAT_PLANTED_RUN).txt)" -eq 1 \
+	&& grep -q '$(FLAT_PLANTED_LINE)' $(FLAT_PLANTED)/$(1)/$(FLAT_PLANTED_RUN).txt \
+	&& grep -qx 'FLAT FAIL' $(FLAT_PLANTED)/$(1)/$(FLAT_PLANTED_RUN).txt \
+	|| { echo "$@: the $(1) case did not fail on its hold floor alone"; exit 1; }
+
+.PHONY: flat-planted
+flat-planted:
+	@rm -rf $(FLAT_PLANTED) && mkdir -p $(FLAT_PLANTED)
+	@$(call flat_planted,clean,) || { cat $(FLAT_PLANTED)/clean.log; echo "$@: the clean case failed"; exit 1; }
+	@grep -E '^(  (setup|hold) |FLAT)' $(FLAT_PLANTED)/clean.log
+	@if $(call flat_planted,mean,FLAT_SHARED_REFERENCE=); then \
+		cat $(FLAT_PLANTED)/mean.log; echo "$@: the mean case passed"; exit 1; fi
+	@$(call flat_caught,mean)
+	@hold=$$(awk '$$1 == "hold" { print $$2 }' $(FLAT_PLANTED)/clean/$(FLAT_PLANTED_RUN).txt); \
+	floor=$$(awk -v hold="$$hold" -v step=$(FLAT_PLANTED_STEP_PS) 'BEGIN { printf "%.1f", hold + step }'); \
+	echo "$@: hold floor raised to $$floor ps"; \
+	if $(call flat_planted,raised,FLAT_HOLD_FLOOR_PS=$$floor); then \
+		cat $(FLAT_PLANTED)/raised.log; echo "$@: the raised floor passed"; exit 1; fi
+	@$(call flat_caught,raised)
+	@echo "flat-planted: both planted cases fail on the hold floor"
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
