@@ -1324,13 +1324,13 @@ repair counts the west inputs and the chain inputs early (section 13.5) is
 not needed and is not applied.
 
 The grade must meet setup of at least +15 ps (1.8% of the period) and hold
-of at least +10 ps at sign-off, at both levels and in flat timing. The
-flow's slack must agree with sign-off's within 2 ps on the 20 worst setup
-paths at SS and the 20 worst hold paths at FF of each mode and level.
-The layout tool reads every output budget of the top 9 to 53 ps below
-sign-off at SS, where the open timer agrees with sign-off (run 059). That
-difference is pessimistic, and the output ports are judged by sign-off's
-own figures.
+of at least +10 ps at sign-off, at both levels and in flat timing, whose
+check fails below either in any mode and corner. The flow's slack must
+agree with sign-off's within 2 ps on the 20 worst setup paths at SS and
+the 20 worst hold paths at FF of each mode and level. The layout tool
+reads every output budget of the top 9 to 53 ps below sign-off at SS,
+where the open timer agrees with sign-off (run 059). That difference is
+pessimistic, and the output ports are judged by sign-off's own figures.
 
 The grade keeps the repair margins of section 13.5, which were derived for
 the base grade's +20 ps floor, so they leave 7 ps more above the grade's
