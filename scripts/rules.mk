@@ -211,8 +211,16 @@ FLAT_TILE_SOURCE ?= signoff
 
 # Budgets count from the top's own reference registers, which its sign-off
 # run names (FLAT_SHARED_REFERENCE=1), and not from a mean that the tiles'
-# registers move. An empty value counts them from that mean.
+# registers move. An empty value counts them from that mean. The script
+# always gets 0 or 1, because make also puts an empty setting of the command
+# line into the environment.
 FLAT_SHARED_REFERENCE ?= 1
+
+# Least flat slack of each check in every mode and corner, in ps. A grade
+# sets its own.
+FLAT_SETUP_FLOOR_PS ?= 0
+FLAT_HOLD_FLOOR_PS  ?= 0
+
 flat_tile_files = $(if $(filter flow,$(FLAT_TILE_SOURCE)),TILE_NETLIST=$(CHECK_TILE_NETLIST) TILE_SPEF=$(CHECK_TILE_SPEF))
 
 .PHONY: flat-timing
@@ -222,8 +230,9 @@ flat-timing-%: $(CHECK_SEQ_LIBS)
 	@$(call need,$(CHECK_TOP_NETLIST) $(CHECK_TOP_DEF) $(CHECK_TOP_SPEF) $(CHECK_TILE_DEF) $(CHECK_TILE_RUN)/report.json)
 	@MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 		LIBERTY="$(call check_liberty,$(word 2,$(subst _, ,$*)))" SDC=$(CHECK_SDC_DIR)/$(CHECK_SDC_dtc_top).$(word 1,$(subst _, ,$*)).sdc \
-		TILE_RUN=$(CHECK_TILE_RUN) $(flat_tile_files) $(if $(FLAT_SHARED_REFERENCE),FLAT_SHARED_REFERENCE=1) TILE_DEF=$(CHECK_TILE_DEF) TOP_DEF=$(CHECK_TOP_DEF) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+		TILE_RUN=$(CHECK_TILE_RUN) $(flat_tile_files) FLAT_SHARED_REFERENCE=$(if $(FLAT_SHARED_REFERENCE),1,0) TILE_DEF=$(CHECK_TILE_DEF) TOP_DEF=$(CHECK_TOP_DEF) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 		TOP_SPEF=$(CHECK_TOP_SPEF) TOP_FLOW_REPORT=$(CHECK_TOP_REPORT) SIGNOFF_DIR=$(BUILD)/signoff REPORT=$(FLAT)/$*.txt \
+		FLAT_SETUP_FLOOR_PS=$(FLAT_SETUP_FLOOR_PS) FLAT_HOLD_FLOOR_PS=$(FLAT_HOLD_FLOOR_PS) \
 		$(call timer,scripts/flat_timing.tcl,$(FLAT)/$*.log) || { cat $(FLAT)/$*.txt 2>/dev/null || tail -20 $(FLAT)/$*.log; exit 1; }
 	@cat $(FLAT)/$*.txt
 	@grep -q '^FLAT PASS' $(FLAT)/$*.txt
