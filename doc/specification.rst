@@ -367,8 +367,11 @@ Top east output register                          15
 ================================================  =======
 
 A pixel that enters the tile west input register at edge 0 is presented on
-the east port after edge 15 when the east port does not stall. The
-requirement is 17 at most.
+the east port after edge 15 when the east port does not stall and no window
+header is sent ahead of it while it is in flight. Each such header delays it
+by one edge, and at most two headers can (section 7), so with ``east_ready``
+held at 1 every pixel is presented after edge 17 at the latest, for any train
+of windows. The requirement is 17 at most.
 
 4.2 Hash pass
 -------------
@@ -575,22 +578,46 @@ registers as one beat at the next edge when any lane valid is 1. The lane
 registers keep the tile outputs off the skid buffer's write enable, which
 spans the whole column.
 
-The fill of the skid buffer, registered, gives ``room``, which is 1 while the
-fill is 1 or less, and ``ctl_run`` in the blend pass is ``room``. Each tile
-registers ``ctl_run``, and the top register that drives ``west_ready`` loads
-the same value at the same edge, so ``west_ready`` is 1 in exactly the cycles
-in which the tiles advance. The skid buffer holds the beats that are in flight
-while a stall reaches the tiles. A beat that enters the skid buffer at
-edge m + 4 was let through by ``room`` loaded at edge m. The tiles load that
-value into ``ctl_run`` at edge m + 1, advance at edge m + 2, and the lane
-registers take the beat at edge m + 3. That ``room`` needs a fill of 1 or less in cycle
-m - 1, and at most five beats (edges m to m + 4) enter after it, so the fill
-never exceeds six when no beat leaves and the skid buffer has six entries.
-With ``east_ready`` held at 1 each beat leaves one edge after it enters, the
-fill stays at 1, and the tiles never stall. ``east_ready`` enables only the
-east output register and the read side of the skid buffer. A registered copy
-of ``east_ready`` could not promise that a beat leaves, so it is not used for
-``room``. The hash pass sends nothing east and never waits for ``east_ready``.
+The egress counts the beats that can still reach the skid buffer without a
+further advance of the tiles: the fill, the lane registers, the advance made
+at the last edge, the advance that the tiles make at the next edge, and
+``room`` itself. ``room`` is loaded with 1 while that count is five or less,
+and ``ctl_run`` in the blend pass is ``room``. Each tile registers
+``ctl_run``, and the top register that drives ``west_ready`` loads the same
+value at the same edge, so ``west_ready`` is 1 in exactly the cycles in which
+the tiles advance. A beat that enters the skid buffer at edge m + 4 was let
+through by ``room`` loaded at edge m. The tiles load that value into
+``ctl_run`` at edge m + 1, advance at edge m + 2, and the lane registers take
+the beat at edge m + 3. The count grows by at most one at an edge, and only
+when ``room`` is loaded with 1 from a count of five or less, so it never
+exceeds six, whether beats leave or not, and the skid buffer has six entries.
+The advance of the last edge is counted whether or not it brought a valid
+beat, so that the tile outputs stay off the path to ``room``.
+
+With ``east_ready`` held at 1, the skid buffer is read in every cycle except
+those in which a header is sent, and the count stays at five while beats
+stream. A header sent at edge h raises it to six for one cycle, so ``room``
+is loaded with 0 at edge h + 1 and the tiles make no advance at edge h + 3.
+Beats that reach the skid buffer by edge h + 4 wait one cycle more there,
+beats still in the tiles at edge h + 3 wait that cycle in the tiles, and
+beats that enter the tiles after edge h + 2 do not wait. A header therefore
+stalls the tiles for one cycle and delays each beat behind it by one edge at
+most.
+
+The frame control requests a window only after its header has entered the
+two-entry header queue of the egress, which frees an entry when a header is
+sent. When the header of window k - 2 is sent at edge h, the header of window
+k is pushed at edge h + 1 at the earliest, its request is taken at edge
+h + 2, and its first beat enters the tile west input register at edge h + 3.
+The headers of window k - 2 and earlier therefore delay no beat of window k,
+and only those of windows k - 1 and k can, so the latency of section 4.1 is
+at most 15 + 2 = 17 edges for any train of windows, windows of one row or one
+beat included. A deeper header queue would lose this bound.
+
+``east_ready`` enables only the east output register and the read side of
+the skid buffer. A registered copy of ``east_ready`` could not promise that a
+beat leaves, so it is not used for ``room``. The hash pass sends nothing east
+and never waits for ``east_ready``.
 
 8. Fetch port
 =============

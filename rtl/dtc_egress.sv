@@ -40,11 +40,14 @@ module dtc_egress
   localparam int SKID_BITS     = $clog2(SKID_DEPTH + 1);
   localparam int SKID_INDEX    = $clog2(SKID_DEPTH);
   localparam int COLUMN_BITS   = COORD_BITS - 3;
+  localparam int COUNT_BITS    = SKID_BITS + 1;
 
   // ==========================================================================
   // Header queue
   // ==========================================================================
 
+  // Two entries keep a third window out of the tiles, which the latency
+  // bound of the skid buffer below rests on.
   logic [HEADER_BITS-1:0] header_entry [HEADER_DEPTH];
   logic                   header_write_index;
   logic                   header_read_index;
@@ -110,18 +113,33 @@ module dtc_egress
   // Skid buffer
   // ==========================================================================
 
-  // Skid depth, by cycle count. room is loaded at edge m from the fill of
-  // cycle m - 1, tile_run follows it in cycle m, the tiles' ctl_run and
-  // west_ready load it at edge m + 1, the tiles advance at edge m + 2, the
-  // lane registers take the beat that they then present at edge m + 3 and
-  // the skid buffer captures it at edge m + 4. A capture at edge m + 4 thus
-  // needs a fill of at most 1 in cycle m - 1, and at most five beats (edges
-  // m to m + 4) arrive after that, so the fill never exceeds six when no
-  // beat leaves. With east_ready held at 1 each beat leaves one edge after
-  // its capture, the fill stays at 1 and the tiles never stall.
+  // room is loaded at edge m from the values of cycle m - 1, tile_run
+  // follows it in cycle m, the tiles' ctl_run and west_ready load it at edge
+  // m + 1, the tiles advance at edge m + 2, the lane registers take the beat
+  // at edge m + 3 and the skid buffer captures it at edge m + 4. room counts
+  // every beat that can still reach the skid buffer whatever room does next:
+  // the fill, the lane registers, the advance just made (its valid bits are
+  // not read, to keep the tile outputs off this path), the advance about to
+  // be made and room itself. It rises only while that count is five or
+  // less, so the count never exceeds six and the skid buffer has six
+  // entries.
+  //
+  // With east_ready at 1 the skid buffer is read in every cycle except the
+  // one in which a header is sent. That header lifts the count to six for one
+  // cycle, room falls for that cycle, and the tiles hold at edge h + 3 for a
+  // header sent at edge h. Each beat behind the header loses one edge,
+  // either in the skid buffer or in the tiles, and beats that enter the tiles
+  // after edge h + 2 lose nothing. The request of a window is made only
+  // after its header has entered the two-entry header queue, so its first
+  // beat enters the tiles three edges after the header two windows back has
+  // been sent at the earliest. At most two headers, those of the beat's own
+  // window and of the one before it, therefore cost a beat an edge, and the
+  // latency of 15 edges grows to 17 at most for any train of windows.
+  //
   // The registered east_ready is not used: it cannot promise that a beat
   // will leave, and stopping the tiles on it only costs throughput.
   logic                   capture;
+  logic [COUNT_BITS-1:0]  committed;
   logic [LANES-1:0]       skid_valid [SKID_DEPTH];
   logic [EAST_BITS-1:0]   skid_data  [SKID_DEPTH];
   logic [SKID_INDEX-1:0]  skid_write_index;
@@ -129,7 +147,12 @@ module dtc_egress
   logic [SKID_BITS-1:0]   skid_fill;
   logic                   skid_pop;
 
-  assign capture = (lane_valid != '0);
+  assign capture   = (lane_valid != '0);
+  assign committed = COUNT_BITS'(skid_fill)
+                   + COUNT_BITS'(capture)
+                   + COUNT_BITS'(advanced)
+                   + COUNT_BITS'(tiles_advanced)
+                   + COUNT_BITS'(room);
 
   function automatic logic [SKID_INDEX-1:0] skid_next(input logic [SKID_INDEX-1:0] index);
     return (index == SKID_INDEX'(SKID_DEPTH - 1)) ? '0 : index + 1'b1;
@@ -159,7 +182,7 @@ module dtc_egress
       end else if (skid_pop && !capture) begin
         skid_fill <= skid_fill - 1'b1;
       end
-      room <= (skid_fill <= SKID_BITS'(1));
+      room <= (committed < COUNT_BITS'(SKID_DEPTH));
     end
   end
 
@@ -269,6 +292,17 @@ module dtc_egress
   skid_never_overflows: assert property (
     @(posedge clk) disable iff (reset || !reset_seen)
     capture |-> (skid_fill != SKID_BITS'(SKID_DEPTH)) || skid_pop
+  );
+
+  committed_within_depth: assert property (
+    @(posedge clk) disable iff (reset || !reset_seen)
+    committed <= COUNT_BITS'(SKID_DEPTH)
+  );
+
+  // With east_ready at 1, each header holds the tiles for one cycle alone
+  header_holds_one_cycle: assert property (
+    @(posedge clk) disable iff (reset || !reset_seen)
+    !$past(reset) && !$past(room) && $past(east_ready, 2) && $past(east_ready, 3) |-> room
   );
 
 endmodule
