@@ -175,9 +175,15 @@ module dtc_frame_ctrl
   // W and H are at most 2,560 and 2,880, so the tile counts fit six bits
   logic [TX_BITS-1:0] columns;
   logic [TY_BITS-1:0] rows;
+  logic               panel_changed;
 
   assign columns = cmd_panel_w[COORD_BITS-1:6] + TX_BITS'(cmd_panel_w[5:0] != '0);
   assign rows    = cmd_panel_h[COORD_BITS-1:6] + TY_BITS'(cmd_panel_h[5:0] != '0);
+
+  // panel_w and panel_h still hold the previous frame's PANEL, or 0 after a
+  // core reset. A stored word describes the panel only inside the panel of
+  // the frame that wrote it, so a new PANEL forces a full refresh.
+  assign panel_changed = (cmd_panel_w != panel_w) || (cmd_panel_h != panel_h);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -248,7 +254,7 @@ module dtc_frame_ctrl
         IDLE: begin
           if (take_kick) begin
             st_frame_busy <= 1'b1;
-            full_refresh  <= full_refresh || cmd_full;
+            full_refresh  <= full_refresh || cmd_full || panel_changed;
             if (awake) begin
               state       <= HASH;
               frame_start <= 1'b1;
