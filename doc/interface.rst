@@ -235,7 +235,9 @@ Field                        Meaning
 ``IRQ_STATUS.ASLEEP``        A sleep sequence ended with VDD_SW off
 ``IRQ_STATUS.AWAKE``         A wake sequence ended with the tiles running, also the one
                              after a core reset
-``IRQ_STATUS.ABORT``         A core reset cut off a frame, a BIST run or a power sequence
+``IRQ_STATUS.ABORT``         A core reset cut off a frame, a BIST run or a power sequence,
+                             or came while a command was in the slot or had just been taken
+                             (specification, section 2.4)
 ``PANEL.WIDTH``              W, stored clamped to 64 to 2,560
 ``PANEL.HEIGHT``             H, stored clamped to 64 to 2,880
 ``FRAME.COUNT``              Frames ended since the core reset, wrapping
@@ -311,10 +313,14 @@ Core reset during a frame                         The frame ends, ``IRQ_STATUS.A
                                                   ``west_cancel`` runs, and the next frame is a
                                                   full refresh
 Count step just before a core reset               Its ``IRQ_STATUS`` bit can be lost within the
-                                                  window of section 2.4 of the specification. A
-                                                  frame then sets ``IRQ_STATUS.ABORT`` instead
-Core reset with a command in the slot             The command stays in the slot and is taken
-                                                  once the core is idle after its reset
+                                                  window of section 2.4 of the specification.
+                                                  ``IRQ_STATUS.ABORT`` is then set instead
+Core reset with a command in the slot             ``IRQ_STATUS.ABORT`` is set. The command stays
+                                                  in the slot and is taken once the core is idle
+                                                  after its reset
+Core reset just after a command is taken          ``IRQ_STATUS.ABORT`` is set, also for a command
+                                                  that had no effect. The command does not run
+                                                  again
 Command write during a core reset                 Held until ``STATUS.CORE_RESET`` is 0
 Fabric reset during a frame                       The frame finishes. A command not yet taken
                                                   is lost with the slot

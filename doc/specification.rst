@@ -202,10 +202,24 @@ snapshot is loaded while the fabric sees the core out of reset. A step that
 the core makes less than 8 core cycles and 9 fabric cycles before
 ``rst_core_n`` is asserted can therefore be lost: its interrupt bit is not
 set, and the core reset clears the count. The frame control lowers its busy
-bit at the edge at which the frame count steps, so for a lost frame step the
-fabric's last snapshot shows the frame busy and ``IRQ_STATUS.ABORT`` is set
+bit, the BIST its busy bit and the power sequencer its sleeping or waking
+state at the edge at which their count steps, so for a lost step the
+fabric's last snapshot shows the core busy and ``IRQ_STATUS.ABORT`` is set
 instead. A step made earlier is loaded while the fabric still sees the core
 out of reset.
+
+The fabric sets ``IRQ_STATUS.ABORT`` in the first cycle in which it sees the
+core in reset when its last snapshot shows a frame, a BIST run or a power
+sequence in progress, when ``STATUS.CMD_PENDING`` is 1, or when fewer than two
+snapshots have been loaded since ``STATUS.CMD_PENDING`` last fell. That bit
+falls only after the core has taken the command and dropped its acknowledge,
+and the core takes the second of those snapshots after the fabric has loaded
+the first, so that snapshot shows the command running or its count stepped.
+A core reset at any cycle after a command's write therefore leaves the
+command's ``IRQ_STATUS`` bit, ``ABORT``, or the command in the slot, where it
+is taken after the reset. A command taken with no effect (``CTRL.WAKE`` while
+awake, ``CTRL.SLEEP`` while asleep) also sets ``ABORT`` when a core reset
+follows it that closely.
 
 2.5 Reset cases
 ---------------

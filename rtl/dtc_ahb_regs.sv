@@ -251,6 +251,8 @@ module dtc_ahb_regs
   logic                snapshot_new;
   logic [IRQ_BITS-1:0] irq_event;
   logic [IRQ_BITS-1:0] irq_clear;
+  logic [1:0]          command_loads;
+  logic                command_owed;
 
   assign status_busy = st_frame_busy
                      | st_bist_busy
@@ -293,11 +295,27 @@ module dtc_ahb_regs
     end
   end
 
+  // A command that the core has taken shows in the status only some cycles
+  // later, and the slot may be empty by then. The command is owed until two
+  // snapshots have been loaded after the slot emptied, because the second
+  // is taken by the core after the slot emptied, so after the take.
+  always_ff @(posedge clk) begin
+    if (reset || core_in_reset) begin
+      command_loads <= '0;
+    end else if (slot_busy) begin
+      command_loads <= 2'd2;
+    end else if (st_load && command_loads != '0) begin
+      command_loads <= command_loads - 1'b1;
+    end
+  end
+
+  assign command_owed = slot_busy | (command_loads != '0);
+
   assign irq_event[IRQ_FRAME_DONE] = snapshot_new & (st_frame_count != seen_frame_count);
   assign irq_event[IRQ_BIST_DONE]  = snapshot_new & (st_bist_count != seen_bist_count);
   assign irq_event[IRQ_ASLEEP]     = snapshot_new & (st_sleep_count != seen_sleep_count);
   assign irq_event[IRQ_AWAKE]      = snapshot_new & (st_wake_count != seen_wake_count);
-  assign irq_event[IRQ_ABORT]      = core_in_reset & ~seen_core_reset & (status_busy | slot_busy);
+  assign irq_event[IRQ_ABORT]      = core_in_reset & ~seen_core_reset & (status_busy | command_owed);
 
   assign irq_clear = (register_write && data_word == WORD_IRQ_STATUS) ? ahb_hwdata[IRQ_BITS-1:0] : '0;
 
