@@ -11,15 +11,12 @@
    // Scan
 --- a/rtl/dtc_ahb_regs.sv
 +++ b/rtl/dtc_ahb_regs.sv
-@@ -58,7 +58,10 @@
-   localparam int          WORD_BIST_ADDR  = 8;
+@@ -59,7 +59,7 @@
    localparam int          WORD_LAYER      = 16;
  
--  localparam logic [31:0] ID_VALUE        = 32'h4454_4301;
-+  // ID[7:4] base-layer set, ID[3:0] metal revision
-+  localparam logic [3:0]  ID_BASE_LAYERS  = 4'd1;
-+  localparam logic [3:0]  ID_REVISION     = 4'd1;
-+  localparam logic [31:0] ID_VALUE        = {24'h44_5443, ID_BASE_LAYERS, ID_REVISION};
+   // ID[7:4] base-layer set, ID[3:0] metal revision
+-  localparam logic [3:0]  ID_BASE_LAYERS  = 4'd2;
++  localparam logic [3:0]  ID_BASE_LAYERS  = 4'd3;
+   localparam logic [3:0]  ID_REVISION     = 4'd1;
+   localparam logic [31:0] ID_VALUE        = {24'h44_5443, ID_BASE_LAYERS, ID_REVISION};
  
-   // Interrupt bits
-   localparam int          IRQ_FRAME_DONE  = 0;
