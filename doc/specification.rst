@@ -482,9 +482,13 @@ previous one, the new dirty bit is::
            | (cov & (s != sig)) | (moved & (cov | cov_old))
 
 ``full`` is 1 when a full refresh is forced: for the first frame after a core
-reset, the first frame after a BIST run, and a frame kicked with
-``CTRL.FULL``. ``parity_error`` is 1 when any of the five parity bits of the
-stored word is wrong. The word written back is (s, cov, dirty', new parity).
+reset, the first frame after a BIST run, a frame kicked with ``CTRL.FULL``,
+and a frame whose ``PANEL`` width or height differs from that of the frame
+taken before it. A stored word tells what the panel shows only inside the
+panel of the frame that wrote it, because screen tiles outside that panel
+are not compared and the signature of an edge tile counts the pixels
+outside it as 0. ``parity_error`` is 1 when any of the five parity bits of
+the stored word is wrong. The word written back is (s, cov, dirty', new parity).
 The screen tile is dirty when dirty' is 1 for any layer.
 
 5.4 Schedule

@@ -468,6 +468,7 @@ class Model:
     # core
     def reset_core(self):
         self.previous = [DESCRIPTOR_ZERO] * LAYERS
+        self.previous_panel = None
         self.full_pending = True
         self.asleep = False
 
@@ -505,7 +506,10 @@ class Model:
     def kick(self, full=False):
         panel = self.panel
         current = list(self.descriptors)
-        force = full or self.full_pending
+
+        # A stored word tells what the panel shows only for the panel that
+        # wrote it, so a frame with another panel is a full refresh.
+        force = full or self.full_pending or panel != self.previous_panel
         nx, ny = grid_size(*panel)
         self.asleep = False
 
@@ -530,6 +534,7 @@ class Model:
                     if (word >> 33) & 1:
                         dirty[ty][tx] = True
         self.previous = current
+        self.previous_panel = panel
         self.full_pending = False
 
         # coalesce and blend

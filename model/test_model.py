@@ -393,15 +393,76 @@ def test_fabric_reset_clears_layers():
 
 
 def test_unknown_word_is_an_error():
-    with pytest.raises(m.ScenarioError, match="unknown word"):
-        frames_of("panel 640 64\nkick\npanel 640 128\nkick\n")
-    frames = frames_of("panel 640 64\nkick\npanel 640 128\nkick full\nkick\n")
-    assert windows(frames[2]) == []
-    with pytest.raises(m.ScenarioError, match="unknown word"):
-        frames_of("panel 640 128\nkick\nkick_reset_core 9\npanel 640 64\nkick\n"
-                  "panel 640 128\nkick\n")
-    frames = frames_of("panel 640 128\nkick\nbist\npanel 640 64\nkick\npanel 640 128\nkick\n")
-    assert windows(frames[2]) == []
+    model = m.Model()
+    for _, words in m.parse_scenario(SPRITE):
+        m.run_command(model, words)
+    model.kick()
+    model.sram[2][m.address(3, 1)] = None
+    with pytest.raises(m.ModelError, match="unknown word"):
+        model.kick()
+    frames = frames_of("panel 640 128\nkick\nkick_reset_core 9\npanel 640 64\nkick\n"
+                       "panel 640 128\nkick\n")
+    assert frames[2].full and frames[3].full
+
+
+@pytest.mark.parametrize("panels", [((512, 256), (512, 192)), ((512, 192), (512, 256)),
+                                    ((512, 256), (448, 256)), ((448, 256), (512, 256)),
+                                    ((512, 256), (500, 250))])
+def test_panel_change_is_full_refresh(panels):
+    (w0, h0), (w1, h1) = panels
+    text = SPRITE.replace("panel 512 256", f"panel {w0} {h0}")
+    frames = frames_of(text + f"kick\nkick\npanel {w1} {h1}\nkick\nkick\n")
+    assert not frames[1].full and frames[2].full and not frames[3].full
+    nx, ny = m.grid_size(w1, h1)
+    assert windows(frames[2]) == [(0, 0, w1 - 1, h1 - 1)]
+    assert all(all(row) for row in frames[2].dirty) and len(frames[2].dirty) == ny
+    assert windows(frames[3]) == []
+
+
+def test_panel_write_of_the_same_size_is_not_full():
+    frames = frames_of(SPRITE + "kick\npanel 512 256\nkick\npanel 520 256\npanel 512 256\nkick\n")
+    assert not frames[1].full and not frames[2].full
+
+
+# A panel that grows over screen tiles whose stored words the panel does not
+# show: words of BIST (case A), words of a frame cut in its blend pass (case
+# B), and an edge tile whose signature counted pixels outside the panel as 0
+# (case C). Each frame after the growth sends every screen tile.
+SIX_LAYERS = "".join(f"layer {i} 1 0 0 448 64 {0x300 + i}\n" for i in range(6))
+
+
+def test_panel_grows_over_bist_words():
+    text = ("panel 448 64\n" + SIX_LAYERS + "kick\nbist\n"
+            + "".join(f"layer {i} 1 0 0 64 64 {0x300 + i}\n" for i in range(6))
+            + "panel 64 64\nkick\npanel 448 64\nkick\n")
+    frames = frames_of(text)
+    assert windows(frames[1]) == [(0, 0, 63, 63)]
+    assert frames[2].full and windows(frames[2]) == [(0, 0, 447, 63)]
+
+
+def test_panel_grows_over_words_of_a_cut_frame():
+    text = ("panel 448 64\n" + SIX_LAYERS + "kick\ndamage 5 0 0 447 63 0x3F5\n"
+            "kick_reset_core 22000\npanel 64 64\nkick\npanel 448 64\nkick\n")
+    frames = frames_of(text)
+    assert frames[1].aborted
+    assert windows(frames[2]) == [(0, 0, 63, 63)]
+    assert frames[3].full and windows(frames[3]) == [(0, 0, 447, 63)]
+
+
+def test_panel_grows_over_an_edge_tile():
+    model = m.Model()
+    model.write_panel(256, 64)
+    model.contents[0] = m.SolidContent(0xFF102030)
+    model.write_layer(0, 1, 0, 0, 256, 64)
+    model.kick()
+    model.write_panel(212, 64)
+    model.write_layer(0, 1, 0, 0, 212, 64)
+    assert windows(model.kick()) == [(0, 0, 211, 63)]
+    model.write_panel(256, 64)
+    frame = model.kick()
+    assert frame.full and windows(frame) == [(0, 0, 255, 63)]
+    sigs = m.tile_signatures(model.descriptors[0], model.contents[0], model.panel)
+    assert sigs[0][3] == m.tile_signatures(m.Descriptor(1, 0, 0, 212, 64), model.contents[0], (212, 64))[0][3]
 
 
 # ============================================================================
