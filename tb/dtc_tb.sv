@@ -291,6 +291,7 @@ module dtc_tb;
   // ==========================================================================
 
   task automatic report_and_finish();
+    bench_note(u_east.latency_summary());
     $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in test %s", error_count, test_name);

@@ -23,6 +23,16 @@ module dtc_tb_east
   output logic          east_ready
 );
 
+  // A pixel beat may take at most LATENCY_LIMIT edges from the tile west
+  // input register to the east output register while the east port does
+  // not stall. A stall reaches the tiles through the skid buffer's fill and
+  // room, and holds them until the skid buffer has drained, which ends
+  // within STALL_REACH edges of the last cycle with east_ready low. A beat
+  // is therefore checked when east_ready was high from STALL_REACH edges
+  // before it was taken until it was offered.
+  localparam int LATENCY_LIMIT    = 17;
+  localparam int STALL_REACH      = 8;
+
   // Ready patterns
   localparam int READY_ALWAYS     = 0;
   localparam int READY_RANDOM     = 1;
@@ -71,6 +81,13 @@ module dtc_tb_east
   int           hash_held      = 0;
   bit           hash_low       = 1'b0;
   logic         hash_before    = 1'b0;
+
+  // Latency of the beats checked against LATENCY_LIMIT
+  longint       ready_low_cycle   = 0;
+  longint       latency_checked   = 0;
+  longint       latency_unchecked = 0;
+  longint       latency_over      = 0;
+  int           latency_worst     = 0;
 
   initial east_ready = 1'b0;
 
@@ -243,6 +260,19 @@ module dtc_tb_east
           take_cycle = blend_take_cycles.pop_front();
           latency    = int'(core_cycle - 1 - take_cycle);
           if (current != null && latency > current.content.max_latency) current.content.max_latency = latency;
+          if (ready_low_cycle < take_cycle - STALL_REACH) begin
+            latency_checked++;
+            if (latency > latency_worst) latency_worst = latency;
+            if (latency > LATENCY_LIMIT) begin
+              latency_over++;
+              if (latency_over <= 4) begin
+                bench_fail($sformatf("window (%0d,%0d)-(%0d,%0d) beat %0d: west-to-east latency %0d cycles with east_ready high, limit %0d",
+                                     win_x0, win_y0, win_x1, win_y1, beat_index, latency, LATENCY_LIMIT));
+              end
+            end
+          end else begin
+            latency_unchecked++;
+          end
         end
       end
 
@@ -278,6 +308,7 @@ module dtc_tb_east
     end
     hash_before = hash_busy;
     if (offered && east_ready !== 1'b1) stall_cycles++;
+    if (east_ready !== 1'b1) ready_low_cycle = core_cycle;
 
     // Ready for the next cycle
     case (ready_mode)
@@ -316,6 +347,11 @@ module dtc_tb_east
 
   function automatic bit receiving();
     return in_window;
+  endfunction
+
+  function automatic string latency_summary();
+    return $sformatf("west-to-east latency: worst %0d cycles over %0d pixel beats with east_ready high, %0d over %0d, %0d beats with a stall not checked",
+                     latency_worst, latency_checked, latency_over, LATENCY_LIMIT, latency_unchecked);
   endfunction
 
   function automatic void set_ready(int mode, int a, int b);
