@@ -503,6 +503,16 @@ class Model:
         self.reset_core()
         return Frame(aborted=True)
 
+    def bist_write_reset(self):
+        # The reset may cut the run after any word, or leave the command in
+        # the slot to run after it.
+        self.sram = [[None] * SRAM_WORDS for _ in range(LAYERS)]
+        self.reset_core()
+
+    def sleep_write_reset(self):
+        # A sleep that ran after the reset is followed by a wake.
+        self.reset_core()
+
     def kick(self, full=False):
         panel = self.panel
         current = list(self.descriptors)
@@ -633,9 +643,12 @@ def run_command(model, words):
         if args == ["full"]:
             return model.kick(full=True)
         raise ScenarioError(f"kick takes nothing or 'full', not {' '.join(args)}")
-    elif name == "kick_reset_core":
+    elif name in ("kick_reset_core", "kick_request_reset"):
         _numbers(args, 1, name)
         return model.kick_reset_core()
+    elif name in ("bist_write_reset", "sleep_write_reset"):
+        _numbers(args, 1, name)
+        getattr(model, name)()
     elif name == "bist_reset_core":
         _numbers(args, 1, name)
         model.bist_reset_core()

@@ -370,14 +370,23 @@ def test_move_rule_with_unchanged_signatures():
     assert windows(model.kick()) == [(0, 0, 255, 255)]
 
 
-@pytest.mark.parametrize("event", ["kick full", "reset_core", "bist", "kick_reset_core 500", "bist_reset_core 300"])
+@pytest.mark.parametrize("event", ["kick full", "reset_core", "bist", "kick_reset_core 500", "bist_reset_core 300",
+                                   "kick_request_reset 5", "bist_write_reset 3", "sleep_write_reset 3"])
 def test_full_refresh_events(event):
     command = event if event == "kick full" else f"{event}\nkick"
     frames = frames_of(SPRITE + "kick\n" + command + "\n")
     assert windows(frames[-1]) == [(0, 0, 511, 255)]
     assert frames[-1].full
-    if event.startswith("kick_reset_core"):
+    if event.startswith("kick_re"):
         assert frames[1].aborted
+
+
+def test_bist_cut_by_a_reset_leaves_words_unknown():
+    model = m.Model()
+    for _, words in m.parse_scenario(SPRITE + "kick\nbist_write_reset 4\n"):
+        m.run_command(model, words)
+    assert all(word is None for words in model.sram for word in words)
+    assert not model.asleep
 
 
 def test_sleep_keeps_signatures():

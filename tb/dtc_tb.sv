@@ -1200,6 +1200,94 @@ module dtc_tb;
     awake_pending = 1'b0;
   endtask
 
+  // A command cut by a core reset just after the core takes it. The kick's
+  // reset comes a number of core cycles after its hash request is offered,
+  // when the core has taken it and the frame runs, so the frame ends and
+  // ABORT must be set. The reset of BIST.START and CTRL.SLEEP comes a number
+  // of core cycles after the write's data phase ends, before or after the
+  // take, so after the reset and the wake the run must show the command's
+  // done bit, because it stayed in the slot and ran, or ABORT, because the
+  // reset cut it. Each reset lasts five core cycles.
+  localparam int CUT_RESET_CYCLES = 5;
+
+  task automatic do_command_cut(string kind, int cycles);
+    ahb_txn       t;
+    frame_content f;
+    bit [4:0]     done_bit;
+    string        done_name;
+    string        what;
+    string        after;
+    string        outcome;
+    bit [31:0]    status;
+
+    if (kind == "CTRL.KICK") after = "the hash request";
+    else after = "the write";
+    what  = $sformatf("%s with a core reset at cycle %0d after %s", kind, cycles, after);
+    wait_frames({"frames before ", what});
+    wait_idle({"idle before ", what});
+    poll_events();
+    case (kind)
+      "CTRL.KICK":  begin done_bit = EVENT_FRAME_DONE; done_name = "FRAME_DONE"; end
+      "BIST.START": begin done_bit = EVENT_BIST_DONE;  done_name = "BIST_DONE";  end
+      default:      begin done_bit = EVENT_ASLEEP;     done_name = "ASLEEP";     end
+    endcase
+    if ((events & (done_bit | EVENT_ABORT)) != 0) bench_fail($sformatf("%s: IRQ_STATUS %02h before the command", what, events));
+    events = 5'b0;
+
+    // Command and reset
+    f = null;
+    if (kind == "CTRL.KICK") begin
+      start_kick(1'b0, 1'b1, t);
+      f = frames[kicks - 1];
+      for (int i = 0; west_req_valid !== 1'b1; i++) begin
+        @(posedge clk_core);
+        if (i == 4000) begin
+          bench_fail($sformatf("%s: no hash request", what));
+          give_up();
+        end
+      end
+      repeat (cycles - 2) @(posedge clk_core);
+    end else begin
+      t = command((kind == "BIST.START") ? REG_BIST : REG_CTRL, (kind == "BIST.START") ? 32'h1 : 32'h4);
+      wait_txn(t, 2000, what);
+      while (core_cycle < t.done_cycle + cycles - 1) @(posedge clk_core);
+    end
+    pulse_core_reset(CUT_RESET_CYCLES, 1'b0);
+    if (f != null) begin
+      u_east.set_aborted(1'b0, null);
+      u_fetch.drop_frame(f.number);
+    end
+    after_core_reset();
+
+    // Outcome after the wake, once the command has run or been dropped
+    wait_event(EVENT_AWAKE, 8000, {"AWAKE after ", what});
+    awake_pending = 1'b0;
+    wait_idle({"idle after ", what});
+    repeat (100) @(posedge clk_fab);
+    poll_events();
+    if ((events & (done_bit | EVENT_ABORT)) == 0) begin
+      bench_fail($sformatf("%s: neither %s nor ABORT after the reset and the wake", what, done_name));
+    end else if (kind == "CTRL.KICK" && (events & EVENT_ABORT) == 0) begin
+      bench_fail($sformatf("%s: frame cut without ABORT", what));
+    end
+    outcome = ((events & EVENT_ABORT) != 0) ? "ABORT" : "";
+    if ((events & done_bit) != 0) outcome = {outcome, (outcome == "") ? "" : " and ", done_name};
+    bench_note($sformatf("%s: %s", what, outcome));
+
+    // State after the command ran again
+    if (kind == "BIST.START" && (events & EVENT_BIST_DONE) != 0) begin
+      access_bist++;
+      bist_done = 1'b1;
+    end
+    if (kind == "CTRL.SLEEP" && (events & EVENT_ASLEEP) != 0) begin
+      read_reg(REG_STATUS, status);
+      if (status[5:4] != 2) bench_fail($sformatf("%s: ASLEEP with STATUS %08h", what, status));
+      asleep = 1'b1;
+      do_wake();
+    end
+    events = 5'b0;
+  endtask
+
   task automatic do_reset_core();
     bit [31:0] status;
     int        off_delay;
@@ -1642,6 +1730,9 @@ module dtc_tb;
       "kick":            return count == 0 || (count == 1 && line.words[1] == "full");
       "kick_reset_core": return count == 1 && line.is_number(1);
       "bist_reset_core": return count == 1 && line.is_number(1);
+      "kick_request_reset", "bist_write_reset", "sleep_write_reset":
+                         return count == 1 && line.is_number(1) && line.value(1) >= 1 && line.value(1) <= 40 &&
+                                (line.words[0] != "kick_request_reset" || line.value(1) >= 2);
       "upset":           return count == 4;
       "reset_core", "reset_fab", "bist", "sleep", "wake": return count == 0;
       "@west":           return (count == 1 && (line.words[1] == "none" || line.words[1] == "wait_ready")) ||
@@ -1896,6 +1987,9 @@ module dtc_tb;
       "kick":            do_kick(line.words.size() == 2);
       "kick_reset_core": do_kick_reset_core(int'(line.value(1)), index);
       "bist_reset_core": do_bist_reset_core(int'(line.value(1)));
+      "kick_request_reset": do_command_cut("CTRL.KICK", int'(line.value(1)));
+      "bist_write_reset":   do_command_cut("BIST.START", int'(line.value(1)));
+      "sleep_write_reset":  do_command_cut("CTRL.SLEEP", int'(line.value(1)));
       "upset": begin
         if (!sram_line_ok(line)) begin
           bench_fail($sformatf("scenario line %0d not understood: %s", line.number, line.text()));
