@@ -1,23 +1,6 @@
 --- a/tb/dtc_tb.sv
 +++ b/tb/dtc_tb.sv
-@@ -89,6 +89,7 @@
-   logic                      hash_busy;
- 
-   logic [SCAN_PORTS-1:0]     scan_out;
-+  logic                      test_mode = 1'b0;
- 
-   dtc_top dut (
-     .clk_core        (clk_core),
-@@ -129,7 +130,7 @@
-     .pmic_sw_req     (pmic_sw_req),
-     .pmic_sw_ack     (pmic_sw_ack),
-     .scan_en         (1'b0),
--    .test_mode       (1'b0),
-+    .test_mode       (test_mode),
-     .scan_in         ({SCAN_PORTS{1'b0}}),
-     .scan_out        (scan_out)
-   );
-@@ -1514,6 +1515,69 @@
+@@ -1683,6 +1683,68 @@
    endtask
  
    // ==========================================================================
@@ -39,8 +22,7 @@
 +  task automatic set_test_mode(bit value);
 +    @(negedge clk_core);
 +    #(0.1);
-+    test_mode                          = value;
-+    fakeram7_2048x39_faults::test_mode = value;
++    test_mode = value;
 +  endtask
 +
 +  task automatic run_bist();
@@ -87,7 +69,7 @@
    // Register checks
    // ==========================================================================
  
-@@ -1904,7 +1968,7 @@
+@@ -2079,7 +2141,7 @@
        end
        "reset_core":      do_reset_core();
        "reset_fab":       do_reset_fab();
@@ -95,7 +77,7 @@
 +      "bist":            run_bist();
        "sleep":           do_sleep();
        "wake":            do_wake();
-       default:           bench_option(line);
+       "scan_shift":      do_scan_shift();
 --- a/tb/fakeram7_2048x39.sv
 +++ b/tb/fakeram7_2048x39.sv
 @@ -16,8 +16,8 @@
@@ -109,20 +91,18 @@
    localparam int KIND_STUCK   = 0;
    localparam int KIND_COUPLED = 1;
    localparam int KIND_UPSET   = 2;
-@@ -33,6 +33,12 @@
+@@ -33,6 +33,10 @@
    bit [10:0] aggressor  [SLOTS];
    bit [38:0] mask       [SLOTS];
    bit [38:0] value      [SLOTS];
 +  event      upset_armed;
 +
-+  // The model has no test_mode pin. A bench that drives test_mode to 1 sets
-+  // this bit with it, and reads how many idle edges each macro then took.
-+  bit        test_mode          = 1'b0;
++  // Clock edges without an access that each macro took in test mode
 +  int        test_mode_edges [10] = '{default: 0};
  
    function automatic bit arm(int fault_kind, int macro_number, bit [10:0] word_address,
                               bit [10:0] aggressor_address, bit [38:0] fault_mask, bit [38:0] fault_value);
-@@ -47,6 +53,7 @@
+@@ -47,6 +51,7 @@
          value[slot]      = fault_value;
          serial[slot]++;
          armed++;
@@ -130,7 +110,7 @@
          return 1'b1;
        end
      end
-@@ -206,7 +213,7 @@
+@@ -206,7 +211,7 @@
      if (number >= 0) present[number] = 1'b1;
    end
  
@@ -139,7 +119,7 @@
      if (ce_in) begin
        if (we_in) begin
          mem[addr_in] <= stuck(number, addr_in, wd_in);
-@@ -224,13 +231,42 @@
+@@ -224,13 +229,47 @@
          if (ce_in && we_in && coupled(slot, number, addr_in, mem[addr_in], stuck(number, addr_in, wd_in))) begin
            mem[address[slot]] <= (mem[address[slot]] & ~mask[slot]) | (value[slot] & mask[slot]);
          end
@@ -174,13 +154,18 @@
 +  // latch holds the enable, and skips edges while ce_in is unknown, because
 +  // both are arbitrary before reset. The first such edge ends the run with
 +  // $fatal, because an $error alone leaves the exit status at 0.
++  //
++  // The macro has no test_mode pin, so the model reads the mode upward from
++  // the block's own test_mode port, which the RTL and the flat netlists
++  // share. A gate whose test enable stays high in the functional mode
++  // therefore still fails the check.
 +  bit checking_edges = 1'b0;
 +
 +  always @(negedge clk) checking_edges <= 1'b1;
 +
 +  always @(posedge clk) begin
 +    if (checking_edges && ce_in === 1'b0) begin
-+      if (!test_mode) $fatal(1, "%m: rising clock edge with ce_in low in functional mode at %0.3f ns", $realtime);
++      if (dtc_top.test_mode !== 1'b1) $fatal(1, "%m: rising clock edge with ce_in low in functional mode at %0.3f ns", $realtime);
 +      else if (number >= 0) test_mode_edges[number]++;
 +    end
 +  end

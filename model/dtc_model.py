@@ -513,6 +513,13 @@ class Model:
         # A sleep that ran after the reset is followed by a wake.
         self.reset_core()
 
+    def scan_shift(self):
+        # Shift moves the SRAM enables of a netlist too, so any word may be
+        # written, and both resets follow.
+        self.sram = [[None] * SRAM_WORDS for _ in range(LAYERS)]
+        self.reset_fab()
+        self.reset_core()
+
     def kick(self, full=False):
         panel = self.panel
         current = list(self.descriptors)
@@ -652,7 +659,7 @@ def run_command(model, words):
     elif name == "bist_reset_core":
         _numbers(args, 1, name)
         model.bist_reset_core()
-    elif name in ("reset_core", "reset_fab", "bist", "sleep", "wake"):
+    elif name in ("reset_core", "reset_fab", "bist", "sleep", "wake", "scan_shift"):
         if args:
             raise ScenarioError(f"{name} takes no arguments")
         getattr(model, name)()

@@ -389,6 +389,12 @@ def test_bist_cut_by_a_reset_leaves_words_unknown():
     assert not model.asleep
 
 
+def test_scan_shift_resets_both_domains():
+    frames = frames_of(SPRITE + "kick\nscan_shift\npanel 512 256\nkick\n")
+    assert frames[1].full and windows(frames[1]) == [(0, 0, 511, 255)]
+    assert frames[1].windows[0].crc == zlib.crc32(bytes(4 * 512 * 256))
+
+
 def test_sleep_keeps_signatures():
     frames = frames_of(SPRITE + "kick\nsleep\nwake\nkick\nsleep\nkick\n")
     assert windows(frames[1]) == [] and windows(frames[2]) == []

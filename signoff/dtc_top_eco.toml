@@ -157,9 +157,10 @@ name    = "sram_gate_stuck_open"
 build   = "python3 tests/faults/plant.py gate-open build/eco/rtl/dtc_sram.sv"
 fails   = "bench"
 
-# Bench: the SRAM models not told of the BIST run in test mode, so the first
-# clock edge without an access that the open gates pass ends the run
+# Bench: the SRAM models' clock check not reading the block's test mode, so
+# the first clock edge without an access that the open gates pass in test
+# mode ends the run
 [[fault]]
 name    = "sram_test_mode_untold"
-build   = "python3 tests/faults/plant.py test-mode-untold build/eco/tb/dtc_tb.sv"
+build   = "python3 tests/faults/plant.py test-mode-untold build/eco/tb/fakeram7_2048x39.sv"
 fails   = "bench"

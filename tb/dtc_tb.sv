@@ -17,6 +17,7 @@ module dtc_tb;
   localparam real WATCHDOG_NS    = 1_500_000.0;
 
   real    core_period_ns = 0.943;
+  real    scan_period_ns = 0.0;
   logic   clk_core       = 1'b0;
   logic   clk_fab        = 1'b0;
   logic   rst_core_n     = 1'b0;
@@ -31,16 +32,25 @@ module dtc_tb;
     if ($value$plusargs("period_ns=%f", value)) core_period_ns = value;
     high = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
     forever begin
-      #(high) clk_core = 1'b1;
-      #(core_period_ns - high) clk_core = 1'b0;
+      if (scan_period_ns > 0.0) begin
+        #(scan_period_ns / 2.0) clk_core = 1'b1;
+        #(scan_period_ns / 2.0) clk_core = 1'b0;
+      end else begin
+        #(high) clk_core = 1'b1;
+        #(core_period_ns - high) clk_core = 1'b0;
+      end
     end
   end
 
   // The fabric clock starts at an offset near 1/pi ns, so its edges drift
-  // across the core clock's by about 10 ps a cycle.
+  // across the core clock's by about 10 ps a cycle. In scan shift both
+  // clocks run at scan_period_ns.
   initial begin
     #(FAB_PHASE_NS);
-    forever #(FAB_HALF_NS) clk_fab = ~clk_fab;
+    forever begin
+      if (scan_period_ns > 0.0) #(scan_period_ns / 2.0) clk_fab = ~clk_fab;
+      else #(FAB_HALF_NS) clk_fab = ~clk_fab;
+    end
   end
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
@@ -88,6 +98,8 @@ module dtc_tb;
   logic                      power_good;
   logic                      hash_busy;
 
+  logic                      scan_en   = 1'b0;
+  logic                      test_mode = 1'b0;
   logic [SCAN_PORTS-1:0]     scan_out;
 
   dtc_top dut (
@@ -128,8 +140,8 @@ module dtc_tb;
     .irq             (irq),
     .pmic_sw_req     (pmic_sw_req),
     .pmic_sw_ack     (pmic_sw_ack),
-    .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
     .scan_in         ({SCAN_PORTS{1'b0}}),
     .scan_out        (scan_out)
   );
@@ -1369,6 +1381,20 @@ module dtc_tb;
     expect_reg(REG_BIST, 32'h0, "BIST after a core reset");
   endtask
 
+  // A fabric reset clears PANEL and the layer descriptors.
+  function automatic void clear_register_shadow();
+    panel_reg = PANEL_RESET;
+    panel_w   = 2560;
+    panel_h   = 2880;
+    for (int l = 0; l < LAYER_COUNT; l++) begin
+      layer_enable[l] = 1'b0;
+      layer_x0[l]     = 0;
+      layer_y0[l]     = 0;
+      layer_w[l]      = 0;
+      layer_h[l]      = 0;
+    end
+  endfunction
+
   task automatic do_reset_fab();
     ahb_txn    second;
     ahb_txn    third;
@@ -1391,16 +1417,7 @@ module dtc_tb;
     end
     fab_during = 1'b0;
 
-    panel_reg = PANEL_RESET;
-    panel_w   = 2560;
-    panel_h   = 2880;
-    for (int l = 0; l < LAYER_COUNT; l++) begin
-      layer_enable[l] = 1'b0;
-      layer_x0[l]     = 0;
-      layer_y0[l]     = 0;
-      layer_w[l]      = 0;
-      layer_h[l]      = 0;
-    end
+    clear_register_shadow();
     expect_reg(REG_PANEL, PANEL_RESET, "PANEL after a fabric reset");
     for (int l = 0; l < LAYER_COUNT; l++) begin
       for (int r = 0; r < 3; r++) expect_reg(REG_LAYER + 12'(16 * l + 4 * r), 32'h0, "layer register after a fabric reset");
@@ -1603,6 +1620,69 @@ module dtc_tb;
   endtask
 
   // ==========================================================================
+  // Scan shift
+  // ==========================================================================
+
+  // After the frames before it, both clocks go to the shift period, and
+  // scan_en and test_mode rise together while clk_core is low. Every clock
+  // gate is then open on every edge, the SRAM clock gates of release 1.2
+  // among them. Both resets are asserted before the block leaves shift mode
+  // and held at the functional periods, because a netlist's chains leave any
+  // state behind them. The port checks stop from the start of shift mode
+  // until the resets have reached every register, since the ports carry no
+  // transfers in between.
+  localparam real SHIFT_PERIOD_NS = 5.0;
+  localparam int  SHIFT_CYCLES    = 40;
+
+  task automatic do_scan_shift();
+    wait_frames("frames before scan shift");
+    wait_idle("idle before scan shift");
+
+    // Shift mode
+    @(negedge clk_core);
+    checks_on      = 1'b0;
+    scan_period_ns = SHIFT_PERIOD_NS;
+    @(negedge clk_core);
+    #(SHIFT_PERIOD_NS / 4.0);
+    scan_en   = 1'b1;
+    test_mode = 1'b1;
+    repeat (SHIFT_CYCLES) @(posedge clk_core);
+
+    // Both resets, then the functional mode
+    #(SHIFT_PERIOD_NS / 4.0);
+    rst_core_n = 1'b0;
+    rst_fab_n  = 1'b0;
+    @(negedge clk_core);
+    #(SHIFT_PERIOD_NS / 4.0);
+    scan_en        = 1'b0;
+    test_mode      = 1'b0;
+    scan_period_ns = 0.0;
+    repeat (RESET_SETTLE) @(posedge clk_core);
+    checks_on = 1'b1;
+    repeat (12) @(posedge clk_core);
+    #(0.41);
+    rst_fab_n = 1'b1;
+    repeat (3) @(posedge clk_core);
+    #(0.23);
+    rst_core_n        = 1'b1;
+    core_release_time = $realtime;
+    blend_take_cycles.delete();
+    after_core_reset();
+    clear_register_shadow();
+    write_reg(REG_IRQ_ENABLE, {27'b0, irq_enable});
+
+    // The state that shift left may set ABORT, as at power-up.
+    wait_event(EVENT_AWAKE, 8000, "AWAKE after scan shift");
+    awake_pending = 1'b0;
+    repeat (20) @(posedge clk_fab);
+    poll_events();
+    events = 5'b0;
+    expect_reg(REG_STATUS, 32'h0, "STATUS after scan shift and both resets");
+    expect_reg(REG_PANEL, PANEL_RESET, "PANEL after scan shift and both resets");
+    bench_note($sformatf("scan shift for %0d cycles of %0.1f ns", SHIFT_CYCLES, SHIFT_PERIOD_NS));
+  endtask
+
+  // ==========================================================================
   // Register checks
   // ==========================================================================
 
@@ -1734,7 +1814,7 @@ module dtc_tb;
                          return count == 1 && line.is_number(1) && line.value(1) >= 1 && line.value(1) <= 40 &&
                                 (line.words[0] != "kick_request_reset" || line.value(1) >= 2);
       "upset":           return count == 4;
-      "reset_core", "reset_fab", "bist", "sleep", "wake": return count == 0;
+      "reset_core", "reset_fab", "bist", "sleep", "wake", "scan_shift": return count == 0;
       "@west":           return (count == 1 && (line.words[1] == "none" || line.words[1] == "wait_ready")) ||
                                 (count == 2 && line.words[1] == "random" && line.is_number(2)) ||
                                 (count == 3 && line.words[1] == "periodic" && line.is_number(2) && line.is_number(3) &&
@@ -2002,6 +2082,7 @@ module dtc_tb;
       "bist":            do_bist();
       "sleep":           do_sleep();
       "wake":            do_wake();
+      "scan_shift":      do_scan_shift();
       default:           bench_option(line);
     endcase
   endtask

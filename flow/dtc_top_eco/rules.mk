@@ -207,7 +207,7 @@ eco-bench-check: eco-copy
 # planted copy must exit with a failing status, print the clock check's
 # message and not print BENCH PASS.
 ECO_PLANTED       := $(ECO_COPY)/planted
-ECO_PLANTED_CASES := none gate-open=rtl/dtc_sram.sv test-mode-untold=tb/dtc_tb.sv
+ECO_PLANTED_CASES := none gate-open=rtl/dtc_sram.sv test-mode-untold=tb/fakeram7_2048x39.sv
 ECO_PLANTED_ARGS  := +test=bist +test_mode_bist=1
 ECO_CLOCK_MESSAGE := rising clock edge with ce_in low in functional mode
 ECO_SIM_FILES      = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \

@@ -207,10 +207,10 @@ def pmic_guard_short(text):
 # ============================================================================
 
 def test_mode_untold(text):
-    """The patched bench drives test_mode without setting the SRAM models' bit."""
-    changed, count = re.subn(r"^[ \t]*fakeram7_2048x39_faults::test_mode\s*=\s*value;\n", "", text, flags=re.MULTILINE)
+    """The patched SRAM model's clock check no longer reads the block's test mode."""
+    changed, count = re.subn(r"dtc_top\.test_mode !== 1'b1", "1'b1", text)
     if count != 1:
-        sys.exit(f"plant: the SRAM models' test mode bit set {count} times")
+        sys.exit(f"plant: the SRAM model's test mode read {count} times")
     print("plant: the SRAM models are not told of test mode")
     return changed
 
