@@ -1,6 +1,6 @@
 --- a/tb/dtc_tb.sv
 +++ b/tb/dtc_tb.sv
-@@ -1683,6 +1683,68 @@
+@@ -1684,6 +1684,68 @@
    endtask
  
    // ==========================================================================
@@ -69,7 +69,7 @@
    // Register checks
    // ==========================================================================
  
-@@ -2079,7 +2141,7 @@
+@@ -2080,7 +2142,7 @@
        end
        "reset_core":      do_reset_core();
        "reset_fab":       do_reset_fab();

@@ -45,12 +45,11 @@ module dtc_tb;
   // The fabric clock starts at an offset near 1/pi ns, so its edges drift
   // across the core clock's by about 10 ps a cycle. In scan shift both
   // clocks run at scan_period_ns.
+  real fab_half_ns = FAB_HALF_NS;
+
   initial begin
     #(FAB_PHASE_NS);
-    forever begin
-      if (scan_period_ns > 0.0) #(scan_period_ns / 2.0) clk_fab = ~clk_fab;
-      else #(FAB_HALF_NS) clk_fab = ~clk_fab;
-    end
+    forever #(fab_half_ns) clk_fab = ~clk_fab;
   end
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
@@ -1642,6 +1641,7 @@ module dtc_tb;
     @(negedge clk_core);
     checks_on      = 1'b0;
     scan_period_ns = SHIFT_PERIOD_NS;
+    fab_half_ns    = SHIFT_PERIOD_NS / 2.0;
     @(negedge clk_core);
     #(SHIFT_PERIOD_NS / 4.0);
     scan_en   = 1'b1;
@@ -1657,6 +1657,7 @@ module dtc_tb;
     scan_en        = 1'b0;
     test_mode      = 1'b0;
     scan_period_ns = 0.0;
+    fab_half_ns    = FAB_HALF_NS;
     repeat (RESET_SETTLE) @(posedge clk_core);
     checks_on = 1'b1;
     repeat (12) @(posedge clk_core);
