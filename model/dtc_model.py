@@ -468,6 +468,7 @@ class Model:
     # core
     def reset_core(self):
         self.previous = [DESCRIPTOR_ZERO] * LAYERS
+        self.previous_panel = None
         self.full_pending = True
         self.asleep = False
 
@@ -502,10 +503,30 @@ class Model:
         self.reset_core()
         return Frame(aborted=True)
 
+    def bist_write_reset(self):
+        # The reset may cut the run after any word, or leave the command in
+        # the slot to run after it.
+        self.sram = [[None] * SRAM_WORDS for _ in range(LAYERS)]
+        self.reset_core()
+
+    def sleep_write_reset(self):
+        # A sleep that ran after the reset is followed by a wake.
+        self.reset_core()
+
+    def scan_shift(self):
+        # Shift moves the SRAM enables of a netlist too, so any word may be
+        # written, and both resets follow.
+        self.sram = [[None] * SRAM_WORDS for _ in range(LAYERS)]
+        self.reset_fab()
+        self.reset_core()
+
     def kick(self, full=False):
         panel = self.panel
         current = list(self.descriptors)
-        force = full or self.full_pending
+
+        # A stored word tells what the panel shows only for the panel that
+        # wrote it, so a frame with another panel is a full refresh.
+        force = full or self.full_pending or panel != self.previous_panel
         nx, ny = grid_size(*panel)
         self.asleep = False
 
@@ -530,6 +551,7 @@ class Model:
                     if (word >> 33) & 1:
                         dirty[ty][tx] = True
         self.previous = current
+        self.previous_panel = panel
         self.full_pending = False
 
         # coalesce and blend
@@ -628,13 +650,16 @@ def run_command(model, words):
         if args == ["full"]:
             return model.kick(full=True)
         raise ScenarioError(f"kick takes nothing or 'full', not {' '.join(args)}")
-    elif name == "kick_reset_core":
+    elif name in ("kick_reset_core", "kick_request_reset"):
         _numbers(args, 1, name)
         return model.kick_reset_core()
+    elif name in ("bist_write_reset", "sleep_write_reset"):
+        _numbers(args, 1, name)
+        getattr(model, name)()
     elif name == "bist_reset_core":
         _numbers(args, 1, name)
         model.bist_reset_core()
-    elif name in ("reset_core", "reset_fab", "bist", "sleep", "wake"):
+    elif name in ("reset_core", "reset_fab", "bist", "sleep", "wake", "scan_shift"):
         if args:
             raise ScenarioError(f"{name} takes no arguments")
         getattr(model, name)()

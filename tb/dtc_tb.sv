@@ -17,6 +17,7 @@ module dtc_tb;
   localparam real WATCHDOG_NS    = 1_500_000.0;
 
   real    core_period_ns = 0.943;
+  real    scan_period_ns = 0.0;
   logic   clk_core       = 1'b0;
   logic   clk_fab        = 1'b0;
   logic   rst_core_n     = 1'b0;
@@ -31,16 +32,24 @@ module dtc_tb;
     if ($value$plusargs("period_ns=%f", value)) core_period_ns = value;
     high = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
     forever begin
-      #(high) clk_core = 1'b1;
-      #(core_period_ns - high) clk_core = 1'b0;
+      if (scan_period_ns > 0.0) begin
+        #(scan_period_ns / 2.0) clk_core = 1'b1;
+        #(scan_period_ns / 2.0) clk_core = 1'b0;
+      end else begin
+        #(high) clk_core = 1'b1;
+        #(core_period_ns - high) clk_core = 1'b0;
+      end
     end
   end
 
   // The fabric clock starts at an offset near 1/pi ns, so its edges drift
-  // across the core clock's by about 10 ps a cycle.
+  // across the core clock's by about 10 ps a cycle. In scan shift both
+  // clocks run at scan_period_ns.
+  real fab_half_ns = FAB_HALF_NS;
+
   initial begin
     #(FAB_PHASE_NS);
-    forever #(FAB_HALF_NS) clk_fab = ~clk_fab;
+    forever #(fab_half_ns) clk_fab = ~clk_fab;
   end
 
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
@@ -88,8 +97,9 @@ module dtc_tb;
   logic                      power_good;
   logic                      hash_busy;
 
-  logic [SCAN_PORTS-1:0]     scan_out;
+  logic                      scan_en   = 1'b0;
   logic                      test_mode = 1'b0;
+  logic [SCAN_PORTS-1:0]     scan_out;
 
   dtc_top dut (
     .clk_core        (clk_core),
@@ -129,7 +139,7 @@ module dtc_tb;
     .irq             (irq),
     .pmic_sw_req     (pmic_sw_req),
     .pmic_sw_ack     (pmic_sw_ack),
-    .scan_en         (1'b0),
+    .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         ({SCAN_PORTS{1'b0}}),
     .scan_out        (scan_out)
@@ -292,6 +302,7 @@ module dtc_tb;
   // ==========================================================================
 
   task automatic report_and_finish();
+    bench_note(u_east.latency_summary());
     $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
@@ -1200,6 +1211,94 @@ module dtc_tb;
     awake_pending = 1'b0;
   endtask
 
+  // A command cut by a core reset just after the core takes it. The kick's
+  // reset comes a number of core cycles after its hash request is offered,
+  // when the core has taken it and the frame runs, so the frame ends and
+  // ABORT must be set. The reset of BIST.START and CTRL.SLEEP comes a number
+  // of core cycles after the write's data phase ends, before or after the
+  // take, so after the reset and the wake the run must show the command's
+  // done bit, because it stayed in the slot and ran, or ABORT, because the
+  // reset cut it. Each reset lasts five core cycles.
+  localparam int CUT_RESET_CYCLES = 5;
+
+  task automatic do_command_cut(string kind, int cycles);
+    ahb_txn       t;
+    frame_content f;
+    bit [4:0]     done_bit;
+    string        done_name;
+    string        what;
+    string        after;
+    string        outcome;
+    bit [31:0]    status;
+
+    if (kind == "CTRL.KICK") after = "the hash request";
+    else after = "the write";
+    what  = $sformatf("%s with a core reset at cycle %0d after %s", kind, cycles, after);
+    wait_frames({"frames before ", what});
+    wait_idle({"idle before ", what});
+    poll_events();
+    case (kind)
+      "CTRL.KICK":  begin done_bit = EVENT_FRAME_DONE; done_name = "FRAME_DONE"; end
+      "BIST.START": begin done_bit = EVENT_BIST_DONE;  done_name = "BIST_DONE";  end
+      default:      begin done_bit = EVENT_ASLEEP;     done_name = "ASLEEP";     end
+    endcase
+    if ((events & (done_bit | EVENT_ABORT)) != 0) bench_fail($sformatf("%s: IRQ_STATUS %02h before the command", what, events));
+    events = 5'b0;
+
+    // Command and reset
+    f = null;
+    if (kind == "CTRL.KICK") begin
+      start_kick(1'b0, 1'b1, t);
+      f = frames[kicks - 1];
+      for (int i = 0; west_req_valid !== 1'b1; i++) begin
+        @(posedge clk_core);
+        if (i == 4000) begin
+          bench_fail($sformatf("%s: no hash request", what));
+          give_up();
+        end
+      end
+      repeat (cycles - 2) @(posedge clk_core);
+    end else begin
+      t = command((kind == "BIST.START") ? REG_BIST : REG_CTRL, (kind == "BIST.START") ? 32'h1 : 32'h4);
+      wait_txn(t, 2000, what);
+      while (core_cycle < t.done_cycle + cycles - 1) @(posedge clk_core);
+    end
+    pulse_core_reset(CUT_RESET_CYCLES, 1'b0);
+    if (f != null) begin
+      u_east.set_aborted(1'b0, null);
+      u_fetch.drop_frame(f.number);
+    end
+    after_core_reset();
+
+    // Outcome after the wake, once the command has run or been dropped
+    wait_event(EVENT_AWAKE, 8000, {"AWAKE after ", what});
+    awake_pending = 1'b0;
+    wait_idle({"idle after ", what});
+    repeat (100) @(posedge clk_fab);
+    poll_events();
+    if ((events & (done_bit | EVENT_ABORT)) == 0) begin
+      bench_fail($sformatf("%s: neither %s nor ABORT after the reset and the wake", what, done_name));
+    end else if (kind == "CTRL.KICK" && (events & EVENT_ABORT) == 0) begin
+      bench_fail($sformatf("%s: frame cut without ABORT", what));
+    end
+    outcome = ((events & EVENT_ABORT) != 0) ? "ABORT" : "";
+    if ((events & done_bit) != 0) outcome = {outcome, (outcome == "") ? "" : " and ", done_name};
+    bench_note($sformatf("%s: %s", what, outcome));
+
+    // State after the command ran again
+    if (kind == "BIST.START" && (events & EVENT_BIST_DONE) != 0) begin
+      access_bist++;
+      bist_done = 1'b1;
+    end
+    if (kind == "CTRL.SLEEP" && (events & EVENT_ASLEEP) != 0) begin
+      read_reg(REG_STATUS, status);
+      if (status[5:4] != 2) bench_fail($sformatf("%s: ASLEEP with STATUS %08h", what, status));
+      asleep = 1'b1;
+      do_wake();
+    end
+    events = 5'b0;
+  endtask
+
   task automatic do_reset_core();
     bit [31:0] status;
     int        off_delay;
@@ -1281,6 +1380,20 @@ module dtc_tb;
     expect_reg(REG_BIST, 32'h0, "BIST after a core reset");
   endtask
 
+  // A fabric reset clears PANEL and the layer descriptors.
+  function automatic void clear_register_shadow();
+    panel_reg = PANEL_RESET;
+    panel_w   = 2560;
+    panel_h   = 2880;
+    for (int l = 0; l < LAYER_COUNT; l++) begin
+      layer_enable[l] = 1'b0;
+      layer_x0[l]     = 0;
+      layer_y0[l]     = 0;
+      layer_w[l]      = 0;
+      layer_h[l]      = 0;
+    end
+  endfunction
+
   task automatic do_reset_fab();
     ahb_txn    second;
     ahb_txn    third;
@@ -1303,16 +1416,7 @@ module dtc_tb;
     end
     fab_during = 1'b0;
 
-    panel_reg = PANEL_RESET;
-    panel_w   = 2560;
-    panel_h   = 2880;
-    for (int l = 0; l < LAYER_COUNT; l++) begin
-      layer_enable[l] = 1'b0;
-      layer_x0[l]     = 0;
-      layer_y0[l]     = 0;
-      layer_w[l]      = 0;
-      layer_h[l]      = 0;
-    end
+    clear_register_shadow();
     expect_reg(REG_PANEL, PANEL_RESET, "PANEL after a fabric reset");
     for (int l = 0; l < LAYER_COUNT; l++) begin
       for (int r = 0; r < 3; r++) expect_reg(REG_LAYER + 12'(16 * l + 4 * r), 32'h0, "layer register after a fabric reset");
@@ -1515,6 +1619,71 @@ module dtc_tb;
   endtask
 
   // ==========================================================================
+  // Scan shift
+  // ==========================================================================
+
+  // After the frames before it, both clocks go to the shift period, and
+  // scan_en and test_mode rise together while clk_core is low. Every clock
+  // gate is then open on every edge, the SRAM clock gates of release 1.2
+  // among them. Both resets are asserted before the block leaves shift mode
+  // and held at the functional periods, because a netlist's chains leave any
+  // state behind them. The port checks stop from the start of shift mode
+  // until the resets have reached every register, since the ports carry no
+  // transfers in between.
+  localparam real SHIFT_PERIOD_NS = 5.0;
+  localparam int  SHIFT_CYCLES    = 40;
+
+  task automatic do_scan_shift();
+    wait_frames("frames before scan shift");
+    wait_idle("idle before scan shift");
+
+    // Shift mode
+    @(negedge clk_core);
+    checks_on      = 1'b0;
+    scan_period_ns = SHIFT_PERIOD_NS;
+    fab_half_ns    = SHIFT_PERIOD_NS / 2.0;
+    @(negedge clk_core);
+    #(SHIFT_PERIOD_NS / 4.0);
+    scan_en   = 1'b1;
+    test_mode = 1'b1;
+    repeat (SHIFT_CYCLES) @(posedge clk_core);
+
+    // Both resets, then the functional mode
+    #(SHIFT_PERIOD_NS / 4.0);
+    rst_core_n = 1'b0;
+    rst_fab_n  = 1'b0;
+    @(negedge clk_core);
+    #(SHIFT_PERIOD_NS / 4.0);
+    scan_en        = 1'b0;
+    test_mode      = 1'b0;
+    scan_period_ns = 0.0;
+    fab_half_ns    = FAB_HALF_NS;
+    repeat (RESET_SETTLE) @(posedge clk_core);
+    checks_on = 1'b1;
+    repeat (12) @(posedge clk_core);
+    #(0.41);
+    rst_fab_n = 1'b1;
+    repeat (3) @(posedge clk_core);
+    #(0.23);
+    rst_core_n        = 1'b1;
+    core_release_time = $realtime;
+    blend_take_cycles.delete();
+    after_core_reset();
+    clear_register_shadow();
+    write_reg(REG_IRQ_ENABLE, {27'b0, irq_enable});
+
+    // The state that shift left may set ABORT, as at power-up.
+    wait_event(EVENT_AWAKE, 8000, "AWAKE after scan shift");
+    awake_pending = 1'b0;
+    repeat (20) @(posedge clk_fab);
+    poll_events();
+    events = 5'b0;
+    expect_reg(REG_STATUS, 32'h0, "STATUS after scan shift and both resets");
+    expect_reg(REG_PANEL, PANEL_RESET, "PANEL after scan shift and both resets");
+    bench_note($sformatf("scan shift for %0d cycles of %0.1f ns", SHIFT_CYCLES, SHIFT_PERIOD_NS));
+  endtask
+
+  // ==========================================================================
   // BIST in test mode
   // ==========================================================================
 
@@ -1533,8 +1702,7 @@ module dtc_tb;
   task automatic set_test_mode(bit value);
     @(negedge clk_core);
     #(0.1);
-    test_mode                          = value;
-    fakeram7_2048x39_faults::test_mode = value;
+    test_mode = value;
   endtask
 
   task automatic run_bist();
@@ -1705,8 +1873,11 @@ module dtc_tb;
       "kick":            return count == 0 || (count == 1 && line.words[1] == "full");
       "kick_reset_core": return count == 1 && line.is_number(1);
       "bist_reset_core": return count == 1 && line.is_number(1);
+      "kick_request_reset", "bist_write_reset", "sleep_write_reset":
+                         return count == 1 && line.is_number(1) && line.value(1) >= 1 && line.value(1) <= 40 &&
+                                (line.words[0] != "kick_request_reset" || line.value(1) >= 2);
       "upset":           return count == 4;
-      "reset_core", "reset_fab", "bist", "sleep", "wake": return count == 0;
+      "reset_core", "reset_fab", "bist", "sleep", "wake", "scan_shift": return count == 0;
       "@west":           return (count == 1 && (line.words[1] == "none" || line.words[1] == "wait_ready")) ||
                                 (count == 2 && line.words[1] == "random" && line.is_number(2)) ||
                                 (count == 3 && line.words[1] == "periodic" && line.is_number(2) && line.is_number(3) &&
@@ -1959,6 +2130,9 @@ module dtc_tb;
       "kick":            do_kick(line.words.size() == 2);
       "kick_reset_core": do_kick_reset_core(int'(line.value(1)), index);
       "bist_reset_core": do_bist_reset_core(int'(line.value(1)));
+      "kick_request_reset": do_command_cut("CTRL.KICK", int'(line.value(1)));
+      "bist_write_reset":   do_command_cut("BIST.START", int'(line.value(1)));
+      "sleep_write_reset":  do_command_cut("CTRL.SLEEP", int'(line.value(1)));
       "upset": begin
         if (!sram_line_ok(line)) begin
           bench_fail($sformatf("scenario line %0d not understood: %s", line.number, line.text()));
@@ -1971,6 +2145,7 @@ module dtc_tb;
       "bist":            run_bist();
       "sleep":           do_sleep();
       "wake":            do_wake();
+      "scan_shift":      do_scan_shift();
       default:           bench_option(line);
     endcase
   endtask

@@ -35,9 +35,7 @@ package fakeram7_2048x39_faults;
   bit [38:0] value      [SLOTS];
   event      upset_armed;
 
-  // The model has no test_mode pin. A bench that drives test_mode to 1 sets
-  // this bit with it, and reads how many idle edges each macro then took.
-  bit        test_mode          = 1'b0;
+  // Clock edges without an access that each macro took in test mode
   int        test_mode_edges [10] = '{default: 0};
 
   function automatic bit arm(int fault_kind, int macro_number, bit [10:0] word_address,
@@ -257,13 +255,18 @@ module fakeram7_2048x39 (
   // latch holds the enable, and skips edges while ce_in is unknown, because
   // both are arbitrary before reset. The first such edge ends the run with
   // $fatal, because an $error alone leaves the exit status at 0.
+  //
+  // The macro has no test_mode pin, so the model reads the mode upward from
+  // the block's own test_mode port, which the RTL and the flat netlists
+  // share. A gate whose test enable stays high in the functional mode
+  // therefore still fails the check.
   bit checking_edges = 1'b0;
 
   always @(negedge clk) checking_edges <= 1'b1;
 
   always @(posedge clk) begin
     if (checking_edges && ce_in === 1'b0) begin
-      if (!test_mode) $fatal(1, "%m: rising clock edge with ce_in low in functional mode at %0.3f ns", $realtime);
+      if (dtc_top.test_mode !== 1'b1) $fatal(1, "%m: rising clock edge with ce_in low in functional mode at %0.3f ns", $realtime);
       else if (number >= 0) test_mode_edges[number]++;
     end
   end
