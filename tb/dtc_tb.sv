@@ -17,7 +17,9 @@ module dtc_tb;
   localparam real WATCHDOG_NS    = 1_500_000.0;
 
   real    core_period_ns = 0.943;
-  real    scan_period_ns = 0.0;
+  real    core_low_ns    = 0.472;
+  real    core_high_ns   = 0.471;
+  real    fab_half_ns    = FAB_HALF_NS;
   logic   clk_core       = 1'b0;
   logic   clk_fab        = 1'b0;
   logic   rst_core_n     = 1'b0;
@@ -26,27 +28,21 @@ module dtc_tb;
   logic   checks_on      = 1'b0;
   logic   bus_enable     = 1'b0;
 
+  // Each phase is read as it starts, so the scan shift case changes the
+  // periods of both clocks by setting these variables.
   initial begin
     real value;
-    real high;
     if ($value$plusargs("period_ns=%f", value)) core_period_ns = value;
-    high = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
+    core_low_ns  = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
+    core_high_ns = core_period_ns - core_low_ns;
     forever begin
-      if (scan_period_ns > 0.0) begin
-        #(scan_period_ns / 2.0) clk_core = 1'b1;
-        #(scan_period_ns / 2.0) clk_core = 1'b0;
-      end else begin
-        #(high) clk_core = 1'b1;
-        #(core_period_ns - high) clk_core = 1'b0;
-      end
+      #(core_low_ns) clk_core = 1'b1;
+      #(core_high_ns) clk_core = 1'b0;
     end
   end
 
   // The fabric clock starts at an offset near 1/pi ns, so its edges drift
-  // across the core clock's by about 10 ps a cycle. In scan shift both
-  // clocks run at scan_period_ns.
-  real fab_half_ns = FAB_HALF_NS;
-
+  // across the core clock's by about 10 ps a cycle.
   initial begin
     #(FAB_PHASE_NS);
     forever #(fab_half_ns) clk_fab = ~clk_fab;
@@ -302,7 +298,7 @@ module dtc_tb;
   // ==========================================================================
 
   task automatic report_and_finish();
-    bench_note(u_east.latency_summary());
+    u_east.report_latency();
     $display("FIGURE cycles %0d", core_cycle);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
@@ -310,25 +306,31 @@ module dtc_tb;
   endtask
 
   // After the first failure the run goes on for a short time to show more,
-  // then stops.
+  // then stops. give_up and the watchdog stop it at once. The report is made
+  // in this one place, because each call of it is expanded in the sign-off's
+  // build, and the setup code of the run must stay small for that build to
+  // compile.
+  bit finish_now = 1'b0;
+
   always @(posedge clk_core) begin
     if (error_count > 0 && !stopping) stopping <= 1'b1;
   end
 
   initial begin
-    wait (stopping);
-    repeat (64) @(posedge clk_core);
+    wait (stopping || finish_now);
+    for (int i = 0; i < 64 && !finish_now; i++) @(posedge clk_core);
     report_and_finish();
   end
 
   initial begin
     #(WATCHDOG_NS);
     bench_fail("watchdog: the run did not end");
-    report_and_finish();
+    finish_now = 1'b1;
   end
 
   task automatic give_up();
-    report_and_finish();
+    finish_now = 1'b1;
+    wait (1'b0);
   endtask
 
   // ==========================================================================
@@ -1234,6 +1236,10 @@ module dtc_tb;
     if (kind == "CTRL.KICK") after = "the hash request";
     else after = "the write";
     what  = $sformatf("%s with a core reset at cycle %0d after %s", kind, cycles, after);
+    if (cycles < ((kind == "CTRL.KICK") ? 2 : 1) || cycles > 40) begin
+      bench_fail($sformatf("%s: the cycle count must lie between %0d and 40", what, (kind == "CTRL.KICK") ? 2 : 1));
+      give_up();
+    end
     wait_frames({"frames before ", what});
     wait_idle({"idle before ", what});
     poll_events();
@@ -1634,16 +1640,21 @@ module dtc_tb;
   localparam int  SHIFT_CYCLES    = 40;
 
   task automatic do_scan_shift();
+    real low_ns;
+    real high_ns;
     wait_frames("frames before scan shift");
     wait_idle("idle before scan shift");
 
-    // Shift mode
-    @(negedge clk_core);
-    checks_on      = 1'b0;
-    scan_period_ns = SHIFT_PERIOD_NS;
-    fab_half_ns    = SHIFT_PERIOD_NS / 2.0;
-    @(negedge clk_core);
-    #(SHIFT_PERIOD_NS / 4.0);
+    // Shift mode, entered three quarters into a shift cycle, with clk_core low
+    @(posedge clk_core);
+    checks_on    = 1'b0;
+    low_ns       = core_low_ns;
+    high_ns      = core_high_ns;
+    core_low_ns  = SHIFT_PERIOD_NS / 2.0;
+    core_high_ns = SHIFT_PERIOD_NS / 2.0;
+    fab_half_ns  = SHIFT_PERIOD_NS / 2.0;
+    repeat (2) @(posedge clk_core);
+    #(SHIFT_PERIOD_NS * 0.75);
     scan_en   = 1'b1;
     test_mode = 1'b1;
     repeat (SHIFT_CYCLES) @(posedge clk_core);
@@ -1652,12 +1663,13 @@ module dtc_tb;
     #(SHIFT_PERIOD_NS / 4.0);
     rst_core_n = 1'b0;
     rst_fab_n  = 1'b0;
-    @(negedge clk_core);
-    #(SHIFT_PERIOD_NS / 4.0);
-    scan_en        = 1'b0;
-    test_mode      = 1'b0;
-    scan_period_ns = 0.0;
-    fab_half_ns    = FAB_HALF_NS;
+    @(posedge clk_core);
+    #(SHIFT_PERIOD_NS * 0.75);
+    scan_en      = 1'b0;
+    test_mode    = 1'b0;
+    core_low_ns  = low_ns;
+    core_high_ns = high_ns;
+    fab_half_ns  = FAB_HALF_NS;
     repeat (RESET_SETTLE) @(posedge clk_core);
     checks_on = 1'b1;
     repeat (12) @(posedge clk_core);
@@ -1871,11 +1883,8 @@ module dtc_tb;
                            return count == 6 && line.value(1) < LAYER_COUNT;
                          end
       "kick":            return count == 0 || (count == 1 && line.words[1] == "full");
-      "kick_reset_core": return count == 1 && line.is_number(1);
-      "bist_reset_core": return count == 1 && line.is_number(1);
-      "kick_request_reset", "bist_write_reset", "sleep_write_reset":
-                         return count == 1 && line.is_number(1) && line.value(1) >= 1 && line.value(1) <= 40 &&
-                                (line.words[0] != "kick_request_reset" || line.value(1) >= 2);
+      "kick_reset_core", "bist_reset_core", "kick_request_reset", "bist_write_reset", "sleep_write_reset":
+                         return count == 1 && line.is_number(1);
       "upset":           return count == 4;
       "reset_core", "reset_fab", "bist", "sleep", "wake", "scan_shift": return count == 0;
       "@west":           return (count == 1 && (line.words[1] == "none" || line.words[1] == "wait_ready")) ||

@@ -349,9 +349,9 @@ module dtc_tb_east
     return in_window;
   endfunction
 
-  function automatic string latency_summary();
-    return $sformatf("west-to-east latency: worst %0d cycles over %0d pixel beats with east_ready high, %0d over %0d, %0d beats with a stall not checked",
-                     latency_worst, latency_checked, latency_over, LATENCY_LIMIT, latency_unchecked);
+  function void report_latency();
+    bench_note($sformatf("west-to-east latency: worst %0d cycles over %0d pixel beats with east_ready high, %0d over %0d, %0d beats with a stall not checked",
+                         latency_worst, latency_checked, latency_over, LATENCY_LIMIT, latency_unchecked));
   endfunction
 
   function automatic void set_ready(int mode, int a, int b);
