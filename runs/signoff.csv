@@ -182,26 +182,26 @@ dtc_top_metal,setup_slack_ns,0.045674
 dtc_top_metal,synth_cells,23448
 dtc_top_metal,timed_endpoints,26245
 dtc_top_metal,wire_length_um,509292
-dtc_top_spares,bench_bist_cycles,20511
+dtc_top_spares,bench_bist_cycles,20505
 dtc_top_spares,bench_blend_cycles_per_beat,1.0007
 dtc_top_spares,bench_blend_end_ns,78877.7
 dtc_top_spares,bench_blend_start_ns,59566
 dtc_top_spares,bench_cycles,83900
-dtc_top_spares,bench_split_blend_cycles_per_beat,1.001
-dtc_top_spares,bench_split_cycles_per_kpixel,247.49
+dtc_top_spares,bench_split_blend_cycles_per_beat,1.0008
+dtc_top_spares,bench_split_cycles_per_kpixel,247.46
 dtc_top_spares,bench_update_cycles_per_kpixel,250.58
 dtc_top_spares,bench_west_to_east_cycles,15
-dtc_top_spares,cell_area_um2,4402.64
+dtc_top_spares,cell_area_um2,4396.63
 dtc_top_spares,core_area_um2,110048
 dtc_top_spares,die_area_um2,110048
 dtc_top_spares,excepted_endpoints,4400
 dtc_top_spares,exceptions,22
-dtc_top_spares,hold_slack_ns,0.012937
+dtc_top_spares,hold_slack_ns,0.015985
 dtc_top_spares,max_delays_ns,5.943
 dtc_top_spares,multicycles,3
 dtc_top_spares,period_ns,0.943
-dtc_top_spares,power_mw,86.8767
-dtc_top_spares,setup_slack_ns,0.045674
-dtc_top_spares,synth_cells,23448
-dtc_top_spares,timed_endpoints,26245
-dtc_top_spares,wire_length_um,509292
+dtc_top_spares,power_mw,86.7951
+dtc_top_spares,setup_slack_ns,0.031968
+dtc_top_spares,synth_cells,23746
+dtc_top_spares,timed_endpoints,26253
+dtc_top_spares,wire_length_um,508157
