@@ -1634,8 +1634,14 @@ module dtc_tb;
   // among them. Both resets are asserted before the block leaves shift mode
   // and held at the functional periods, because a netlist's chains leave any
   // state behind them. The port checks stop from the start of shift mode
-  // until the resets have reached every register, since the ports carry no
-  // transfers in between.
+  // until the resets have reached every register, since the ports carry
+  // chain data in between.
+  //
+  // The bus leaves the block deselected from before shift mode until both
+  // resets have ended, as an interconnect in reset does at power-up. Its
+  // ready is then 1, so the fabric reset clears a data phase that the chains
+  // left behind in the AHB front end, whose reset synchronizer never saw
+  // rst_fab_n high after shift.
   localparam real SHIFT_PERIOD_NS = 5.0;
   localparam int  SHIFT_CYCLES    = 40;
 
@@ -1644,6 +1650,10 @@ module dtc_tb;
     real high_ns;
     wait_frames("frames before scan shift");
     wait_idle("idle before scan shift");
+
+    // Bus off
+    bus_enable = 1'b0;
+    repeat (4) @(posedge clk_fab);
 
     // Shift mode, entered three quarters into a shift cycle, with clk_core low
     @(posedge clk_core);
@@ -1679,6 +1689,7 @@ module dtc_tb;
     #(0.23);
     rst_core_n        = 1'b1;
     core_release_time = $realtime;
+    bus_enable        = 1'b1;
     blend_take_cycles.delete();
     after_core_reset();
     clear_register_shadow();

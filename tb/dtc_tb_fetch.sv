@@ -261,8 +261,10 @@ module dtc_tb_fetch
     end
     ready_before = west_ready;
 
-    // Request taken
-    request_taken = (west_req_valid === 1'b1) && (west_req_ready === 1'b1) && !quiet && rst_core_n === 1'b1;
+    // Request taken, never while the checks are off, because the port then
+    // carries chain data in scan shift
+    request_taken = (west_req_valid === 1'b1) && (west_req_ready === 1'b1) && !quiet && rst_core_n === 1'b1 &&
+                    checks_on;
     if (request_taken) accept_request();
     request_held = (west_req_valid === 1'b1) && (west_req_ready !== 1'b1) && rst_core_n === 1'b1;
     held_fields  = {west_req_hash, west_req_x0, west_req_y0, west_req_x1, west_req_y1};
