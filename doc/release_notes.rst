@@ -10,7 +10,7 @@ table, newest first, with the runs that signed them off.
 =======  ===========  ========  ============================================================
 Release  Commit       Runs      Change
 =======  ===========  ========  ============================================================
-1.5      pending      058-066   A 1.2 GHz speed grade beside the base grade
+1.5      ``033f498``  058-071   A 1.2 GHz speed grade beside the base grade
 1.4      ``bb77c3e``  053-057   Spare cells in both levels, metal revision 02, DRC of every window
 1.3      ``083770f``  052       Testbenches and their documents. Layouts of release 1.2
 1.2      ``5a4a87d``  047, 048  SRAM clock gates, a functional ECO on the routed top of 1.1
@@ -159,11 +159,10 @@ hold buffers draw 0.080 mW (run 065).
 ---------------
 
 The release run of release 1.5, one uninterrupted ``make signoff`` from a
-clean checkout with an empty build folder, has not yet been made, so the
-release has no commit. Each of its steps was run alone on a build from an
-empty build folder, and every one passed (run 066). The layouts were built
-at commit ``84bd123``, and the records of the runs stand at commit
-``ccdf00b``. The steps were the following:
+clean checkout of commit ``033f498`` with an empty build folder, passed 12
+of 12 steps in 2 hours 54 minutes (run 071), with the figures of run 066.
+Before it, each step had been run alone on a build from an empty build
+folder, and every one passed (run 066). The steps were the following:
 
 - the build of every layout of both grades, in 22 minutes, and the layout
   sums, 18 of 18 files, seen to fail on one flipped byte of the grade's

@@ -113,3 +113,4 @@ dtc_top_g12,066,signoff,21.6,0.0,15.2,,0,4290.4,1249,84bd123,066_g12_signoff.rst
 dtc_tile_g12_spares,066,release,25.7,0.0,13.7,0,0,2518.2,1664,84bd123,066_g12_signoff.rst
 dtc_top_g12_spares,066,release,23.6,0.0,15.2,0,0,4356.4,1249,84bd123,066_g12_signoff.rst
 dtc_top_g12_spares,067,flat timing,23.6,0.0,13.6,,,,,a5f67fb,067_flat_floor.rst
+dtc_top_g12_spares,071,release,23.6,0.0,15.2,0,0,4356.4,1249,033f498,071_release_1.5.rst
