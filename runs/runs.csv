@@ -120,3 +120,4 @@ dtc_top,069,5_3_route,13.4,0.0,16.2,0,0,4256.9,1031,38a268e,069_base_new_run.rst
 dtc_top,069,5_4_eco,32.1,0.0,16.2,0,0,4256.9,1031,38a268e,069_base_new_run.rst
 dtc_top,069,signoff timing,32.2,0.0,16.2,,,4256.9,1031,38a268e,069_base_new_run.rst
 dtc_top_spares,069,7_1_spares signoff timing,33.5,0.0,16.2,0,0,4324.5,1031,38a268e,069_base_new_run.rst
+dtc_top_g12_spares,071,release,23.6,0.0,15.2,0,0,4356.4,1249,033f498,071_release_1.5.rst
