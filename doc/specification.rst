@@ -746,28 +746,18 @@ Self-refresh (tiles off)                    Closed, because a sleep is taken onl
 Scan shift and capture (``test_mode`` 1)    Open on every edge, as at release 1.1
 ==========================================  ==================================================
 
-Release 1.2 is built as a functional ECO on the routed top of release 1.1.
-The RTL and scripts of release 1.1 stay as they are, so that the build
-still makes its database, and the change is applied to that database. Each
-gate takes the place of the macro's own clock buffer (``sram_clock_N``). It
-is driven from that buffer's input net and placed in or beside its site,
-so the macro's clock passes the same number of stages as before, and no
-other cell is moved or removed. The ECO database must meet the following:
-
-* The clock arrival at each macro, at SS and at FF, is within 5 ps of
-  release 1.1's. The macro's inputs need about 50 ps of hold, and its read
-  data feeds the coalescer's one-cycle loop.
-* The enable meets the clock-gating setup check of the gate at SS, where the
-  gate's clock pin sits one stage ahead of the macro's.
-
-The macro's clock pin is a load of 25 fF, so each gate takes the drive that
-brings the macro's clock nearest its buffer's arrival at both corners. The
-gates of ``u_sram_1`` and 4 are ICGx3 and those of 2 and 5 ICGx5p33DC, in
-LVT. The buffers of ``u_sram_0`` and 3 were BUFx12f, and no LVT gate came
-within 5 ps of them, so their gates are ICGx8DC in SLVT, the only SLVT logic
-cells of the top, with SLVT fill beside them.
-
-The tile is not changed.
+The gates come from synthesis of ``dtc_sram``. The floorplan finds each
+clock gate that drives a macro's clock pin and places it beside that pin,
+just outside the halo on the channel side. The clock tree stage then
+connects the gate's clock input to the net above the leaf buffer nearest
+the pin, so the macro's clock is balanced against the registers that
+write it. The macro's inputs need about 50 ps of hold, and its read data
+feeds the coalescer's one-cycle loop, so the gates are judged on each
+macro's clock arrival, the SRAM inputs' hold at FF, the read paths' setup
+at SS and each gate's enable setup at SS (``make g12-sram-clock-table`` in
+the 1.2 GHz grade). On the base grade's routed top of run 069 the six
+gates are ``ICGx2_ASAP7_75t_R``, their enables meet setup by +51.1 ps at
+SS and the SRAM inputs hold by +35.5 ps at FF.
 
 10. Power
 =========
@@ -892,11 +882,10 @@ Top       163.296 x 673.920       110,048            110,050
 From release 1.4 both levels hold spare cells, so that a logic fix can be
 made in metal alone on base layers that are already made. Each level gets
 them in a spare stage of its own on its routed database, the tile's final
-database and the top of release 1.2, under the ECO rule of section 9.3.
-Neither level is rebuilt. The stage removes fill cells, places the spare
-clusters in the gaps, ties the spare inputs, routes the tie nets and fills
-again. No other cell is moved, removed or resized and no existing net is
-rerouted.
+database and the top's database after its ECO stage. The stage removes
+fill cells, places the spare clusters in the gaps, ties the spare inputs,
+routes the tie nets and fills again. No other cell is moved, removed or
+resized and no existing net is rerouted.
 
 A cluster holds the 15 RVT cells of the following table. Every spare input
 is tied to the TIELO of its own cluster, and every spare output is left
@@ -980,32 +969,36 @@ Spare cells                                180 (1.19%)         180 (1.19%)
 Farthest point or register from a cluster  17.6 um             17.4 um
 =========================================  ==================  ==================
 
-The top holds 32,458 logic cells and 5,386 registers, with the tiles and
-SRAMs between them, so a grid would put clusters over the macros. Its
-cluster centres come instead from a greedy cover of its registers on a
-4 um grid of candidates kept off the macros. Each new centre reaches the
-most registers not yet within 20 um. The planning distance of 20 um leaves
-5 um of the 25 um rule for a cluster placed off its centre. The cover
-gives 46 clusters, 690 cells, against the 325 cells, or 22 clusters, that
-1% asks for. Three of them lie within 20 um of the median point of the 380
-registers of ``u_ahb_regs``. Those registers spread over about 48 x 130 um,
-so no cluster can be within 25 um of all of them, and the three reach 144,
-172 and 200 of them. Two more clusters stand at the median point of the 32
-cells on the ``ahb_hrdata`` ports, where the read multiplexer ends and a
-change of read data such as revision 02's lands. The top's figures are
-given in the following table, from run 055.
+The top holds about 32,000 logic cells and 5,400 registers, with the
+tiles and SRAMs between them, so a grid would put clusters over the
+macros. Its cluster centres come instead from a greedy cover of its
+registers on a 4 um grid of candidates kept off the macros. Each new
+centre reaches the most registers not yet within 20 um. The planning
+distance of 20 um leaves 5 um of the 25 um rule for a cluster placed off
+its centre. The cover runs on the registers of the layout that the stage
+starts from, so its cluster count belongs to that layout. On release
+1.4's top it gave 46 clusters, 690 cells, against the 325 cells, or 22
+clusters, that 1% asks for. Three of them lay within 20 um of the median
+point of the 380 registers of ``u_ahb_regs``. Those registers spread over
+about 48 x 130 um, so no cluster can be within 25 um of all of them, and
+the three reached 144, 172 and 200 of them. Two more clusters stand at the
+median point of the 32 cells on the ``ahb_hrdata`` ports, where the read
+multiplexer ends and a change of read data such as a new ``ID`` lands.
+The top's figures are given in the following table for release 1.4's top
+(run 055) and for the base grade's top of run 069, laid out from
+synthesis before the RTL mends of release 1.6.
 
-===================================================  ===================
-Figure                                               Top (run 055)
-===================================================  ===================
-Logic cells, registers                               32,458, 5,386
-Planning distance, candidate grid                    20 um, 4 um
-Clusters                                             48
-Spare cells                                          720 (2.22%)
-Farthest register from a cluster                     19.9 um
-Clusters within 25 um of the ``u_ahb_regs`` median   3 (7.9 to 16.1 um)
-Clusters within 25 um of the ``ahb_hrdata`` median   2 (2.2 and 5.9 um)
-===================================================  ===================
+===================================================  ===================  ====================
+Figure                                               Release 1.4 top      Top of run 069
+===================================================  ===================  ====================
+Logic cells, registers                               32,458, 5,386        31,431, 5,386
+Planning distance, candidate grid                    20 um, 4 um          20 um, 4 um
+Clusters                                             48                   45
+Spare cells                                          720 (2.22%)          675 (2.15%)
+Farthest register from a cluster                     19.9 um              21.2 um
+Clusters within 25 um of the ``u_ahb_regs`` median   3 (7.9 to 16.1 um)   3
+Clusters within 25 um of the ``ahb_hrdata`` median   2 (2.2 and 5.9 um)   2
+===================================================  ===================  ====================
 
 A spare flop that a metal fix uses must join the scan chain of its clock
 domain, and it is stitched in by metal alone. Its SI takes the previous bit
@@ -1019,23 +1012,18 @@ chain grows by one flop.
 --------------------
 
 ``ID[3:0]`` is the metal revision and ``ID[7:4]`` the base-layer set
-(section 14.2). The revision reads 1 on the base layers of release 1.4, the
-value of every release so far, and is stepped by each metal revision. ``ID[31:8]`` reads 0x445443 in every revision. Every metal
-revision must fit wafers made on release 1.4's base layers, so the release
-run holds the spare tile and the spare top to release 1.4's layouts, byte
-for byte.
+(section 14.2). ``ID[31:8]`` reads 0x445443. The revision reads 1 on each
+set of base layers and is stepped by each metal revision of that set. A
+metal revision changes metal and vias alone, on the spare layouts of its
+base layers, and reconnects spare cells and tie outputs without adding,
+removing, moving or resizing a cell. It must fit wafers made on those base
+layers, so the release run holds every layout that a later release keeps
+to its committed sums, byte for byte (section 14.7).
 
-Revision 02 reads ``ID`` as 0x44544302 and changes nothing else. It works on
-the spare top's database and changes metal and vias only. Spare gates and tie
-outputs near ``dtc_ahb_regs`` are reconnected to make the new read value,
-with no cell added, removed, moved or resized and the fill untouched. ``ID``
-is read through the AHB read multiplexer on ``clk_fab`` (1,876 ps), so the
-new gates sit on paths with ample slack. The revision reroutes at most 20
-nets and must meet setup of +20 ps and hold of +10 ps at sign-off, and a top
-power of at most 90 mW on the blend workload. The RTL change (``ID_VALUE``
-in ``dtc_ahb_regs``) and the testbench's expected ``ID`` are patches in
-``eco/``, applied to a copy after release 1.2's patch. The patched copy is
-synthesized for the equivalence proof only. The tile is not changed.
+Metal revision 02 (``ID`` 0x44544302) revised the base layers of release
+1.4, and its stage, patches and configuration build at release 1.4's
+commit ``bb77c3e`` (release notes). Release 1.6 has new base layers in
+both grades, so no metal revision applies to them yet.
 
 13. Timing budgets
 ==================
@@ -1138,18 +1126,22 @@ Tile   hold    10           2           1          13
 The top's repair after the clock tree and on global routes works on
 estimates. Setup keeps a margin of 30 ps there, since the global-route
 estimate read setup up to 44 ps better than the extraction (run 041), and
-the ECO closes the rest on extracted wires. Hold is repaired to 14 ps,
-the ECO's margin and 2 ps for the estimate, which read hold up to 1.3 ps
-better than the extraction.
+the ECO closes the rest on extracted wires. The hold margin there is
+13.3 ps, the ECO's 12 ps and the 1.3 ps by which the estimates read hold
+better than the extraction. It is carried in the hold uncertainty, as the
+ECO stage carries its own, so only the ends whose slack is below it are
+padded.
 
-Flat timing (the project's own check) counts the port budgets from the
-mean arrival of all port registers, the tiles' too, and at FF the tiles'
-registers arrive before the top's own. It read hold from the ``clk_core``
-data and chain inputs, into the tiles and the egress, up to 20.3 ps worse
-than the top does on the tiles' views (run 041). Hold repair at the top
-therefore counts those inputs' minimum delay 20 ps early: the flat floor of
-10 ps, plus the 20.3 ps, plus 1 ps, less the ECO's margin of 12 ps, rounded
-up.
+Every port budget counts from sign-off's mean clock arrival of the
+clock's registers (section 14.4). Flat timing (the project's own check)
+of the top with its tiles counts every budget from the reference
+registers that the top's own sign-off run chose at that mode and corner,
+which its constraints take from the environment
+(``BUDGET_REFERENCE_clk_core`` and ``BUDGET_REFERENCE_clk_fab``), so the
+tiles' registers do not move the reference, and flat timing and the top
+read a port path alike. Flat timing fails when no sign-off run of the top
+names the registers. The west bus and chain inputs are therefore not
+padded for hold beyond the top's own margin.
 
 14. 1.2 GHz grade
 =================
@@ -1157,9 +1149,9 @@ up.
 From release 1.5 the design has a second speed grade, which runs
 ``clk_core`` at 833 ps (1.200 GHz) and is named ``g12`` in file names. Its
 function, registers, ports, outline, pins, floorplan, bump map and power
-intent are those of the base grade of release 1.4, which stays as released.
-The grade is a new implementation of them on base layers of its own, built
-by ``make GRADE=g12`` or the ``g12-`` targets into build folders of its own.
+intent are those of the base grade. The grade is an implementation of them
+on base layers of its own, built by ``make GRADE=g12`` or the ``g12-``
+targets into build folders of its own.
 
 14.1 The grade
 --------------
@@ -1167,7 +1159,7 @@ by ``make GRADE=g12`` or the ``g12-`` targets into build folders of its own.
 The grade is compared with the base grade in the following table.
 
 =========================  ===============================  ===============================
-Item                       Base grade (release 1.4)         1.2 GHz grade
+Item                       Base grade                       1.2 GHz grade
 =========================  ===============================  ===============================
 ``clk_core`` period        943 ps                           833 ps
 ``clk_fab``, scan shift    1,876 ps, 5,000 ps               The same
@@ -1178,13 +1170,11 @@ Update cycles per          287 at most (2 ms)               271 at most (1.67 ms
 kilopixel
 West-to-east latency       17 cycles at most                The same
 Tile RTL                   ``rtl/``                         The same
-Top RTL                    ``rtl/`` (release 1.2's SRAM     ``rtl/`` with release 1.2's
-                           gates by ECO on the layout)      SRAM gates and the grade
-                                                            patch, in a copy
-``ID``                     0x44544301, revision 02          0x44544311
-                           0x44544302
+Top RTL                    ``rtl/``                         ``rtl/`` with the grade patch,
+                                                            in a copy
+``ID``                     0x44544321                       0x44544331
 ``PMIC_OFF_CYCLES``        1,024 (0.97 us)                  1,160 (0.97 us)
-Function, registers,       Release 1.4                      The same
+Function, registers,       The base grade's                 The same
 ports, outline, pins,
 floorplan, bump map, UPF
 =========================  ===============================  ===============================
@@ -1194,15 +1184,15 @@ instead of 1.74 ms, so a 144 Hz panel keeps the share of its frame that
 2 ms is of a 120 Hz frame. The update limit of 271 cycles per kilopixel is
 1.67 ms over the full panel at 833 ps.
 
-The grade's top RTL is a copy of ``rtl/`` with ``eco/rtl.patch`` (the SRAM
-clock gates of section 9.3) and ``eco/g12_rtl.patch`` applied in that
-order, and it is synthesized as it is, so the gates come from synthesis and
-not from an ECO. The grade patch changes ``ID_VALUE`` (section 14.2) and
-``PMIC_OFF_CYCLES`` (section 14.3) and nothing else. The top testbench is
-the SRAM gate ECO's copy with ``eco/tb.patch`` and ``eco/g12_tb.patch``, run
-with the SRAM clock check define and the BIST run in test mode. The tile
-testbench is ``tb/`` unchanged. Both take the core period as
-``+period_ns``, and every run of the grade uses 0.833 ns.
+The grade's top RTL is a copy of ``rtl/`` with ``eco/g12_rtl.patch``
+applied, and its SRAM clock gates come from synthesis as the base grade's
+do (section 9.3). The grade patch changes ``ID_BASE_LAYERS`` (section
+14.2) and ``PMIC_OFF_CYCLES`` (section 14.3) and nothing else. The top
+testbench is a copy of ``tb/`` with ``eco/g12_tb.patch``, which changes
+the expected ``ID`` and adds the late PMIC case of section 14.3, run with
+the SRAM clock check define and the BIST run in test mode as the base
+grade's is. The tile testbench is ``tb/`` unchanged. Both take the core
+period as ``+period_ns``, and every run of the grade uses 0.833 ns.
 
 14.2 ID encoding
 ----------------
@@ -1210,10 +1200,10 @@ testbench is ``tb/`` unchanged. Both take the core period as
 From release 1.5 ``ID[7:0]`` is divided into the base-layer set
 (``ID[7:4]``) and the metal revision (``ID[3:0]``). ``ID[31:8]`` reads
 0x445443 in every grade and revision. A metal revision steps ``ID[3:0]`` and
-keeps ``ID[7:4]``, and a new set of base layers steps ``ID[7:4]``, so
-software and production test can tell both the grade and its metal fix
-from the register alone. The base grade's values are unchanged, since its
-base-layer set is 0. The values in use are given in the following table.
+keeps ``ID[7:4]``, and a new set of base layers takes a new ``ID[7:4]``,
+so software and production test can tell the grade, its base layers and
+its metal fix from the register alone. The values in use are given in the
+following table.
 
 ==========  ======================  ======================  =====================================
 ``ID``      Base-layer set [7:4]    Metal revision [3:0]    Layout
@@ -1223,11 +1213,16 @@ base-layer set is 0. The values in use are given in the following table.
 0x44544302  0                       2                       Base grade, metal revision 02
 0x44544311  1                       1                       1.2 GHz grade, base layers of
                                                             release 1.5
+0x44544321  2                       1                       Base grade, base layers of release
+                                                            1.6
+0x44544331  3                       1                       1.2 GHz grade, base layers of
+                                                            release 1.6
 ==========  ======================  ======================  =====================================
 
-The grade patch composes ``ID_VALUE`` in ``dtc_ahb_regs`` from the
-localparams ``ID_BASE_LAYERS`` and ``ID_REVISION``. The grade's testbench
-expects 0x44544311 as a plain value.
+``dtc_ahb_regs`` composes ``ID_VALUE`` from the localparams
+``ID_BASE_LAYERS`` and ``ID_REVISION``, and the grade patch sets
+``ID_BASE_LAYERS`` to 3. Each testbench expects its grade's value as a
+plain value.
 
 14.3 Timed constants
 --------------------
@@ -1368,14 +1363,7 @@ capture well away from the mean are clocked nearer it by the tree
 (section 14.5), and the reference is never moved.
 
 Flat timing of the grade's top with its tiles counts every budget from the
-reference registers that the top's own sign-off run chose at that mode and
-corner, which its constraints take from the environment
-(``BUDGET_REFERENCE_clk_core`` and ``BUDGET_REFERENCE_clk_fab``). The
-tiles' registers therefore do not move the reference, and flat timing and
-the top read a port path alike. Flat timing fails when no sign-off run of
-the top names the registers. The 20 ps by which the base grade's hold
-repair counts the west inputs and the chain inputs early (section 13.5) is
-not needed and is not applied.
+reference registers of the top's own sign-off run, as section 13.5 gives.
 
 The grade must meet setup of at least +15 ps (1.8% of the period) and hold
 of at least +10 ps at sign-off, at both levels and in flat timing, whose
@@ -1388,10 +1376,8 @@ pessimistic, and the output ports are judged by sign-off's own figures.
 
 The grade keeps the repair margins of section 13.5, which were derived for
 the base grade's +20 ps floor, so they leave 7 ps more above the grade's
-+15 ps floor than that derivation needs. Hold repair before the ECO
-carries its margin in the hold uncertainty, as the ECO stage does, so it
-pads only the ends whose slack is below the margin. The margins are given
-in the following table, in ps.
++15 ps floor than that derivation needs. The margins are given in the
+following table, in ps.
 
 =====  ===================================  ======  ======
 Level  Stage                                Setup   Hold
@@ -1401,11 +1387,8 @@ Top    ECO on extracted wires               22      12
 Tile   ECO on extracted wires               22      13
 =====  ===================================  ======  ======
 
-The top's hold margin before the ECO is the ECO's 12 ps and the 1.3 ps by
-which the estimates read hold better than the extraction (section 13.5),
-without the further 0.7 ps that the base grade keeps. At 14 ps the top
-took 1,366 hold buffers, over its limit of 1,300, and at 13.3 ps it takes
-1,249 (run 061).
+At a hold margin of 14 ps before the ECO the grade's top took 1,366 hold
+buffers, over its limit of 1,300, and at 13.3 ps it took 1,249 (run 061).
 
 14.5 Threshold voltage rule
 ---------------------------
@@ -1413,7 +1396,8 @@ took 1,366 hold buffers, over its limit of 1,300, and at 13.3 ps it takes
 RVT stays the main flavour. LVT and SLVT are used only on paths that fail
 in RVT. The tile is synthesized with RVT and LVT cells and the top with
 RVT, LVT and SLVT. SLVT cells must be at most 35% of the instances of each
-level, counted by the project's level figures (``slvt_share``).
+level, counted by the project's level figures (``slvt_share``). The base
+grade's top is built with the same flavours and the two measures below.
 
 The ECO stage of the routed top puts the faster flavours on before it
 sizes and buffers. Its first step gives every logic cell of a path at SS
@@ -1477,18 +1461,13 @@ and must still be a drop-in in the top's column. Placement, clock trees and rout
 The stage scripts are the base grade's, with the period, the RTL copy, the
 settings and the build folders set by ``flow/grades/g12.mk``.
 
-The SRAM clock gates of section 9.3 come from synthesis of the grade's RTL
-copy. The floorplan finds each clock gate that drives a macro's clock pin
-and places it beside that pin, just outside the halo on the channel side.
-The clock tree stage then connects the gate's clock input to the net above
-the leaf buffer nearest the pin, so the macro's clock is balanced against
-the registers that write it. The gates are judged by a table as run 046's
-on the SRAM inputs' hold at FF, the read paths' setup at SS and each
-gate's enable setup at SS, which was about 180 ps at 943 ps (run 046) and
-so comes to about 70 ps at 833 ps.
+The SRAM clock gates are synthesized and placed as section 9.3 gives.
+The enable setup of a gate placed beside its buffer was about 180 ps at
+943 ps (run 046), so about 70 ps at 833 ps.
 
 The top's hold buffers, counted by interface with run 049's script, must
-be at most 1,300, against the base grade's 2,526.
+be at most 1,300, against the 2,526 of the base grade's top of release
+1.4.
 
 The spare stage of section 12.4 runs on the grade's routed tile and top,
 with the same cluster contents and distance rules. The top's greedy cover
@@ -1518,7 +1497,10 @@ Configuration            Layout                   Frozen against              Ke
 ``dtc_top_g12_spares``   Spare top                The grade's routed top      As the spare tile
 =======================  =======================  ==========================  ===================================
 
-The release run holds the base grade's layouts to the sums of releases 1.2
-and 1.4 and the grade's routed and spare layouts to the sums of release
-1.5 (``runs/layouts_1.5.sha256``). The grade's hand-off is gathered from
-its spare top and spare tile.
+The routed top of the base grade is in turn frozen against the grade's
+spare top on ports, pins, pin order and outline (``dtc_top``), so the
+boundary of release 1.4's floorplan holds in both. The tiles of both
+grades are kept from the releases that made them, and the release run
+holds them to those releases' sums, the base grade's to releases 1.2 and
+1.4 and the grade's to release 1.5 (``runs/layouts_1.5.sha256``). The
+grade's hand-off is gathered from its spare top and spare tile.
