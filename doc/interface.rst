@@ -6,12 +6,16 @@ This document gives what is seen at the ports and registers of ``dtc_top``
 and of the tile partition ``dtc_tile``. Sizes and rules that it does not
 repeat are in the specification.
 
-It holds for releases 1.1 to 1.5. Release 1.2 gates the clock of each SRAM
-macro in the top (section 9.3 of the specification), and release 1.4 adds
-spare cells that connect to nothing (section 12.4 of the specification).
-Neither adds a port, register, field or command, or changes a timing,
-ordering or reset value seen at the ports. Metal revisions change only the
-value read from ``ID`` (section 2.2).
+It holds for release 1.6. Release 1.2 gates the clock of each SRAM macro in
+the top (section 9.3 of the specification), and release 1.4 adds spare
+cells that connect to nothing (section 12.4 of the specification). Neither
+adds a port, register, field or command, or changes a timing, ordering or
+reset value seen at the ports. Metal revisions change only the value read
+from ``ID`` (section 2.2). Release 1.6 changes three outcomes at the ports
+and no port or register: a window header delays the pixels behind it by
+one cycle at most (specification, section 7), a kick whose ``PANEL``
+differs from the last frame's runs a full refresh, and a core reset just
+after the core takes a command sets ``IRQ_STATUS.ABORT`` (section 4).
 
 From release 1.5 the block comes in two speed grades, the base grade with
 ``clk_core`` at 943 ps and the 1.2 GHz grade at 833 ps (specification,
@@ -215,13 +219,13 @@ The fields are described in the following table.
 ===========================  ==============================================================
 Field                        Meaning
 ===========================  ==============================================================
-``ID``                       [31:8] is always 0x445443. [7:4] is the base-layer set, 0 for
-                             the base grade and 1 for the 1.2 GHz grade. [3:0] is the metal
-                             revision, stepped by each metal revision of a base-layer set.
-                             The values in use are 0x44544301 (base grade, base layers of
-                             release 1.4 and every earlier release), 0x44544302 (base
-                             grade, metal revision 02) and 0x44544311 (1.2 GHz grade, base
-                             layers of release 1.5)
+``ID``                       [31:8] is always 0x445443. [7:4] is the base-layer set and
+                             [3:0] the metal revision, stepped by each metal revision of a
+                             base-layer set. Release 1.6 reads 0x44544321 in the base grade
+                             (set 2) and 0x44544331 in the 1.2 GHz grade (set 3). Earlier
+                             layouts read 0x44544301 (base grade, base layers of release 1.4
+                             and every earlier release), 0x44544302 (base grade, metal
+                             revision 02) and 0x44544311 (1.2 GHz grade, release 1.5)
 ``CTRL.KICK``                Command: run one frame with the panel and descriptors as they
                              are at this write. ``CTRL.FULL`` with it forces a full refresh
 ``CTRL.SLEEP``               Command: turn VDD_SW off after the work taken before it
@@ -305,6 +309,8 @@ Kick during a frame                               Enters the slot, and runs afte
                                                   the descriptors of its own write
 Descriptor or PANEL write during a frame          Takes effect at the next kick. A kick already
                                                   in the slot or running is not changed
+Kick whose ``PANEL`` differs from that of the     The frame is a full refresh
+frame taken before it
 Second command while one is in the slot           Held with ``ahb_hreadyout`` low until the
                                                   slot frees
 Sleep written right after a kick                  The frame runs first, then the sleep sequence
