@@ -40,8 +40,7 @@ File                               Contents
 ``dtc_tile_SS.lib`` (TT, FF)       Timing models of the tile, one for each corner
 ``dtc_tile.v``                     Routed netlist of the tile
 ``dtc_tile.spef``                  Parasitics of the tile's routed nets
-``dtc_top_spares.tsv``             Spare map of the top, with the spares that revision 02
-                                   uses (section 9)
+``dtc_top_spares.tsv``             Spare map of the top (section 9)
 ``dtc_tile_spares.tsv``            Spare map of the tile (section 9)
 ``integration.rst``                These notes
 =================================  ===========================================================
@@ -51,19 +50,14 @@ level. The tile's files serve a flat analysis, which reads the tile's netlist
 and parasitics once for each of the eight instances. The netlists carry no
 supply pins, and the UPF assigns the supplies.
 
-The files belong to release 1.4. Its top is metal revision 02 (run 056)
-on the spare top (run 055), which added spare cells to the SRAM clock gate
-ECO of release 1.2, and its tile is the spare tile (run 054), release 1.2's
-tile with spare cells. ``make handoff`` gathers them from those layouts by
-default, and ``HANDOFF_LAYOUT=eco`` gathers the files of releases 1.2 and
-1.3 instead. The parasitics are the flow's extraction, made with the same
-rules, model and via resistance as sign-off's own. The spare stages and
-revision 02 moved no cell and rerouted no net but the tie nets and the six
-nets of the revision, none of them a clock, so the figures of sections 4
-and 5, measured on release 1.2's layout (run 047), are expected to hold.
-The release run of release 1.4 gave sign-off's setup and hold slack, port
-skew, power and static drop of both levels within 0.3 ps and 0.2 ps of
-run 047's (run 057); the port tables were not measured again.
+The files belong to release 1.6. Its top is the spare top, a routed top
+laid out anew from synthesis with spare cells added, and its tile is the
+spare tile of release 1.4 (run 054), byte for byte. The parasitics are the
+flow's extraction, made with the same rules, model and via resistance as
+sign-off's own. The insertion delays of section 4 and the reference
+registers of section 5 were measured on release 1.2's layout (run 047)
+and do not belong to release 1.6's top. The timing models and constraint
+files of the hand-off carry those of its own layout.
 
 After gathering, ``make handoff`` reads each constraint file once in a plain
 OpenSTA session, with the gathered netlist, parasitics and tile model and the
@@ -71,7 +65,7 @@ kit's RVT, LVT and SLVT Liberty (with the sequential views of section 10), as
 a new user would. The target fails and removes the manifest when any message
 is printed while a file is read, or when a port's setup or hold slack differs
 by more than 0.1 ps from that of the source constraints on the same layout.
-The records of these sessions stand in ``build/dtc_top_metal/views/read/``.
+The records of these sessions stand in ``build/dtc_top_spares/views/read/``.
 Linking the netlist prints a warning for each kind of fill, decap and tap
 cell, since these have no timing view and are taken as black boxes.
 
@@ -224,8 +218,8 @@ FF      303 to 361 ps       133 to 143 ps
 ======  ==================  ==================
 
 These figures are the rising edge's, on the layout of release 1.2 (run
-047), and move with the layout. The models carry them as the clock pins'
-tree delays. OpenSTA adds them to the models' arcs where the next level's
+047), and move with the layout. The models of each hand-off carry those of
+its layout as the clock pins' tree delays. OpenSTA adds them to the models' arcs where the next level's
 clocks are propagated, and with ideal clocks it takes the edge to arrive at
 the block's registers.
 
@@ -233,9 +227,8 @@ From release 1.2 the clock of each SRAM macro passes a clock gate of its
 own inside the block, which opens only in the cycles that access the macro
 and is held open while ``test_mode`` is 1 (specification, section 9.3).
 The gates add no port, register or command, and nothing seen at the ports
-and registers changes (interface specification). Each gate took the place
-of its macro's clock buffer, and each macro's clock arrives within 2.6 ps of
-release 1.1's at SS and FF (run 046).
+and registers changes (interface specification). Each gate is placed
+beside its macro's clock pin (specification, section 9.3).
 
 ``rst_core_n`` and ``rst_fab_n`` are asynchronous and active low. Each is
 synchronized in its own domain, must be held for at least four cycles of its
@@ -365,26 +358,17 @@ instances of the kit's layouts. The six ``fakeram7_2048x39`` instances are
 empty cells, because the kit gives this macro an abstract and a typical
 timing view but no layout.
 
-The logic cells of both levels are RVT and LVT, except two of the six SRAM
-clock gates, which are SLVT. The gates are listed in the following table.
-
-=========================  ==========================  =======
-Instance                   Cell                        Flavour
-=========================  ==========================  =======
-``u_sram_0.u_icg.u_cell``  ``ICGx8DC_ASAP7_75t_SL``    SLVT
-``u_sram_1.u_icg.u_cell``  ``ICGx3_ASAP7_75t_L``       LVT
-``u_sram_2.u_icg.u_cell``  ``ICGx5p33DC_ASAP7_75t_L``  LVT
-``u_sram_3.u_icg.u_cell``  ``ICGx8DC_ASAP7_75t_SL``    SLVT
-``u_sram_4.u_icg.u_cell``  ``ICGx3_ASAP7_75t_L``       LVT
-``u_sram_5.u_icg.u_cell``  ``ICGx5p33DC_ASAP7_75t_L``  LVT
-=========================  ==========================  =======
-
-The top's netlist and GDS also hold ten SLVT fill and decap cells, placed
-by the ECO's fill in the row between the two SLVT gates. A next level that
-reads the top's netlist or its cells with the kit's views, as flat timing,
-a GDS merge or a layout check of its own does, needs the kit's SLVT LEF,
-GDS and Liberty beside the RVT and LVT ones. The abstract blocks the SLVT
-implant layers with the others.
+The tile's logic cells are RVT and LVT. The top's are RVT, LVT and SLVT,
+with SLVT on the paths that needed it and on the late clock buffers of
+the egress's ``east_data`` registers, within the limit of 35%
+(specification, section 14.5), and its fill and decap cells can be of
+any of the three. Each of the six SRAM clock gates is the synthesized
+``ICGx2_ASAP7_75t_R`` of its ``u_sram_N.u_icg``, placed beside its
+macro's clock pin (runs 062 and 069). A next level that reads the top's
+netlist or its cells with the kit's views, as flat timing, a GDS merge or
+a layout check of its own does, needs the kit's SLVT LEF, GDS and Liberty
+beside the RVT and LVT ones. The abstract blocks the SLVT implant layers
+with the others.
 
 9. Spare cells
 ==============
@@ -395,13 +379,14 @@ Both levels hold clusters of spare cells for logic fixes in metal alone
 a TIELO and a TIEHI. Every spare input is on the cluster's TIELO net
 (``spare_<cluster>_lo``) and every output is open. The tile holds 12
 clusters (180 cells) on the tile's own supply, which is VDD_SW in the
-block, and the top 48 clusters (720 cells) on VDD. A top spare can
-therefore take a tile output only behind its clamp.
+block. The top's clusters are on VDD, and their number follows the
+registers of its layout (45 clusters, 675 cells, on the base grade's top
+of run 069). A top spare can therefore take a tile output only behind its
+clamp.
 
 The spare maps of the hand-off list every spare, one a line, with the
 columns of the following table. ``dtc_top_spares.tsv`` is written from
-revision 02's DEF, so it lists the spares that the revision uses with their
-new nets, and ``dtc_tile_spares.tsv`` from the spare tile's DEF.
+the spare top's DEF and ``dtc_tile_spares.tsv`` from the spare tile's.
 
 =============  ===========================================================
 Column         Contents
@@ -421,13 +406,12 @@ stitched into the scan chain of its clock domain, with SI on the chain's
 previous bit, SE on ``scan_en``, its clock pin on the domain's clock net
 and QN on the SI of the next bit. The scan flop has only an inverted
 output, so the bits of the chain after it are inverted and the chain's
-expected shift pattern must follow. Revision 02 uses ``spare_c36_xor2_1``
-and ``spare_c36_or2_1`` of the top.
+expected shift pattern must follow. No spare is used in the hand-off.
 
 ``ID[3:0]`` gives the metal revision of the block and ``ID[7:4]`` its
-base-layer set (interface specification). It reads 0x02 for this hand-off,
-so ``ID`` reads 0x44544302, and 0x01 on the base layers of release 1.4 and
-every earlier release. The 1.2 GHz grade reads 0x44544311.
+base-layer set (interface specification). ``ID`` reads 0x44544321 for
+this hand-off, the first metal of release 1.6's base layers, and
+0x44544331 in the 1.2 GHz grade.
 
 10. Open and estimated
 ======================
@@ -436,20 +420,19 @@ The following points are open, or rest on estimates.
 
 * The SRAM has a typical view only, which serves every corner with a 10%
   derate, so the top's timing around the SRAMs is an estimate at SS and FF.
-* Each SRAM is counted at 3 mW in the power and static IR drop of run 047,
+* Each SRAM is counted at 3 mW in the sign-off's power and static IR drop,
   a figure that the requirements give, on top of what the macro's Liberty
   charges. With its clock gated, an idle macro is charged its leakage alone
-  (0.13 mW). Run 047 gives 86.9 mW for the block at TT on the full-panel
-  blend workload (104.1 mW at release 1.1), and a static drop in the top's
-  grid of 1.04% on VDD, 0.34% on VDD_SW and 0.98% on VSS, against the top's
-  share of 2.0%.
+  (0.13 mW). The power and static drop of release 1.6's top wait for its
+  release run (run 070). On the base grade's spare top of run 069 the top
+  alone read 31.62 mW at TT on the full-panel blend workload, about 86.7
+  mW with eight spare tiles, an estimate that no whole run measured.
 * The SRAM's layout must be supplied at the next level (section 8).
 * The sign-off's DRC draws a fifth of the top's 1,156 windows in a run.
-  The project's DRC check ran the same deck on every window that the
-  draws did not reach, on release 1.3's top and tile, and both passed, so
-  every window of both was checked (run 053). On the layouts of this
-  hand-off it passed on every window that the whole runs did not draw, so
-  every window of the spare tile and of revision 02 was checked (run 057).
+  The project's DRC check runs the same deck on every window that the
+  draws did not reach. It passed on every such window of the spare tile
+  (run 057), so every window of the tile of this hand-off was checked, and
+  it has not yet run on release 1.6's spare top.
 * The tool that writes the models leaves out path exceptions with
   ``-through`` or ``-to``. ``pmic_sw_req`` is therefore modelled as an
   ordinary ``clk_core`` output, without the 943 ps bound and the absent hold
@@ -493,18 +476,16 @@ placed, and files of the two grades must not be mixed.
 ===================================  ===============================  ===============================
 Files                                Base grade                       1.2 GHz grade
 ===================================  ===============================  ===============================
-``dtc_top.gds``, ``dtc_tile.gds``    Revision 02 on the spare top,    The grade's spare top with its
-                                     with the spare tile              spare tile
+``dtc_top.gds``, ``dtc_tile.gds``    The spare top with the spare     The grade's spare top with its
+                                     tile                             spare tile
 ``dtc_top_*.lib``,                   Timed with ``clk_core`` at       Timed with ``clk_core`` at
 ``dtc_tile_*.lib``                   943 ps                           833 ps
 ``dtc_top_*.sdc``                    ``clk_core`` at 943 ps, with     ``clk_core`` at 833 ps, with
                                      the arrivals of that layout      the arrivals of that layout
-``dtc_top.v``, ``dtc_tile.v``        Revision 02's and the spare      The grade's netlists, with SRAM
-                                     tile's netlists                  clock gates from synthesis
+``dtc_top.v``, ``dtc_tile.v``        The netlists of those layouts    The grade's netlists
 ``dtc_top.spef``, ``dtc_tile.spef``  Parasitics of those layouts      Parasitics of the grade's
                                                                       layouts
-``dtc_top_spares.tsv``               Revision 02's map, with the      The spare top's map, with no
-                                     spares that it uses              spare used
+``dtc_top_spares.tsv``               The spare top's map              The grade's spare top's map
 ===================================  ===============================  ===============================
 
 The timing figures that the integrator works with change with the period,
@@ -525,7 +506,7 @@ Maximum delay between ``clk_core`` and             943 ps               833 ps
 ``clk_fab``
 ``PMIC_OFF_CYCLES``, PMIC response bound           1,024 core cycles    1,160 core cycles
 (section 3)
-``ID``                                             0x44544302           0x44544311
+``ID``                                             0x44544321           0x44544331
 =================================================  ===================  ===================
 
 Every other bound of sections 3 and 4 stated in core cycles is the same
@@ -535,21 +516,20 @@ bound as 943 ps, it reads 833 ps in the 1.2 GHz grade.
 The grade draws up to 1.25 times the base grade's supply current, at the
 same voltages. The specification bounds its power on the full-panel blend
 workload at TT at 8.6 mW a tile and 105 mW for the block, and holds its
-static drop to the same shares as section 2.2 gives, at the grade's power. The supplies and bumps of the next level must be sized for
-the grade if it may be placed.
+static drop to the same shares as section 2.2 gives, at the grade's power.
+The supplies and bumps of the next level must be sized for the grade if it
+may be placed.
 
-The grade's netlists can hold LVT and SLVT cells wherever its timing
-needed them, within the same limit of 35% SLVT, so the kit's SLVT views are
-needed beside the RVT and LVT ones, as section 8 says. The table of SRAM
-clock gates in section 8 is the base grade's. In the 1.2 GHz grade each of
-the six gates is the synthesized ``ICGx2_ASAP7_75t_R`` of its
-``u_sram_N.u_icg``, placed beside its macro's clock pin (run 062).
+The grade's netlists, like the base grade's, hold LVT and SLVT cells
+wherever its timing needed them, within the same limit of 35% SLVT, so the
+kit's SLVT views are needed beside the RVT and LVT ones, as section 8
+says.
 
-``ID[7:4]`` gives the set of base layers (0 for the base grade, 1 for the
-1.2 GHz grade) and ``ID[3:0]`` the metal revision, as section 9 gives it.
-The grade's hand-off has the first metal of its base layers and reads
-0x44544311. A metal revision of one grade applies to that grade's base
-layers alone.
+``ID[7:4]`` gives the set of base layers (2 for the base grade and 3 for
+the 1.2 GHz grade in release 1.6) and ``ID[3:0]`` the metal revision, as
+section 9 gives it. The grade's hand-off has the first metal of its base
+layers and reads 0x44544331. A metal revision of one grade applies to that
+grade's base layers alone.
 
 11.2 What stays the same
 ------------------------
@@ -573,10 +553,10 @@ where the other was:
 * the 40 scan chains and their ports (section 6), each at most 800 flops,
   though a chain's length can differ between the grades.
 
-The insertion delays of section 4, the reference registers of section 5
-and the figures of section 10 belong to the base grade. In the 1.2 GHz
-grade each hand-off constraint file names its reference registers and
-their arrivals in its port budget section, and the timing models carry the
+The insertion delays of section 4 and the reference registers of section
+5 belong to the base grade's layout of release 1.2. In each grade's
+hand-off every constraint file names its reference registers and their
+arrivals in its port budget section, and the timing models carry the
 clock insertion delays of its layout. The measured figures of each grade
 (slack, power, static drop and SLVT share) stand in the README's targets
 table.
@@ -591,7 +571,7 @@ table gives.
 =================  ======================  ========================  ========================================
 Grade              Command                 Folder                    Layouts
 =================  ======================  ========================  ========================================
-Base, 943 ps       ``make handoff``        ``build/handoff/``        Revision 02 on the spare top, spare tile
+Base, 943 ps       ``make handoff``        ``build/handoff/``        The spare top and spare tile
 1.2 GHz, 833 ps    ``make g12-handoff``    ``build/handoff_g12/``    The grade's spare top and spare tile
 =================  ======================  ========================  ========================================
 
