@@ -10,6 +10,7 @@ table, newest first, with the runs that signed them off.
 =======  ===========  ========  ============================================================
 Release  Commit       Runs      Change
 =======  ===========  ========  ============================================================
+1.6      pending      069       Three RTL mends at the ports, the top of both grades laid out again
 1.5      pending      058-066   A 1.2 GHz speed grade beside the base grade
 1.4      ``bb77c3e``  053-057   Spare cells in both levels, metal revision 02, DRC of every window
 1.3      ``083770f``  052       Testbenches and their documents. Layouts of release 1.2
@@ -18,10 +19,108 @@ Release  Commit       Runs      Change
 1.0      ``ddceaf8``  039       Both levels to GDS, signed off
 =======  ===========  ========  ============================================================
 
-1. Release 1.5
+1. Release 1.6
 ==============
 
 1.1 Changes
+-----------
+
+Release 1.6 mends three faults that showed at the ports of ``dtc_top`` in
+both grades, and lays out the top of each grade again with them. No port,
+register, field or command is added, and the tiles of both grades are
+unchanged.
+
+- Back-to-back windows stalled the tiles. A window's header is sent from
+  the east output register after the last pixel beat of the window before
+  it, which lifted the skid buffer's fill to 2 and held ``room`` low for
+  the four cycles that its loop takes to answer, so the tiles stopped for
+  five cycles and the beats inside them reached the east port 20 core
+  cycles after they entered, against the 17 that the requirements allow.
+  ``room`` now counts every beat that can still reach the skid buffer
+  without a further advance and falls only above five, so a header holds
+  the tiles for one cycle, and with ``east_ready`` at 1 every beat is
+  presented within 17 cycles for any train of windows (specification,
+  sections 4.1 and 7).
+- A panel that grew showed stale pixels. The dirty rule takes every stored
+  signature word to describe what the panel shows, which holds only inside
+  the panel of the frame that wrote it, so screen tiles that a smaller
+  panel had left out (after BIST, after a frame cut by a core reset, or
+  over an edge tile whose signature counted pixels outside the panel as 0)
+  were found clean and not sent. A kick whose ``PANEL`` differs from that
+  of the frame taken before it now runs a full refresh (specification,
+  section 5.3).
+- A command cut by a core reset just after the core took it could leave
+  neither its done bit nor ``IRQ_STATUS.ABORT``, so software that waited
+  for either waited for ever. The fabric set ``ABORT`` from its last
+  status snapshot and the slot's busy bit, and the first snapshot that
+  shows the command running can come up to 8 core and 9 fabric cycles
+  after the take. The fabric now counts a command as owed until two
+  snapshots have been loaded after the slot emptied, and sets ``ABORT``
+  when it first sees the core in reset while a command is owed
+  (specification, section 2.4, and interface specification, sections 2.2
+  and 4).
+
+``ID`` reads 0x44544321 in the base grade (base-layer set 2) and
+0x44544331 in the 1.2 GHz grade (set 3), composed in ``dtc_ahb_regs`` from
+``ID_BASE_LAYERS`` and ``ID_REVISION`` (specification, section 14.2), so
+that software and production test tell the new layouts from those of
+releases 1.4 and 1.5.
+
+``rtl/`` and ``tb/`` now hold release 1.2's SRAM clock gates and their
+bench changes, which were ``eco/rtl.patch`` and ``eco/tb.patch``, and the
+1.2 GHz grade's copy applies only ``eco/g12_rtl.patch`` and
+``eco/g12_tb.patch``. The base grade's top is a new run from synthesis at
+943 ps with the settings that closed the 1.2 GHz grade: RVT, LVT and SLVT
+cells, the ECO stage's flavour steps, hold repaired only below a margin of
+13.3 ps with the west bus and chain inputs unpadded, the ``east_data``
+registers behind late SLVT buffers, the synthesized gates placed at their
+macros' clock pins, and flat timing counted from the top's own reference
+registers (run 069). Its spare stage starts from that routed top, and its
+sign-off holds the routed top's ports, pins, pin order and outline to the
+1.2 GHz grade's spare top. The 1.2 GHz grade's top is a new run of its
+own flow on the mended RTL.
+
+The SRAM clock gate ECO and metal revision 02 are no longer stages of the
+build or of CI. Their rules, scripts, patches and sign-off configurations
+stay in the tree and build at release 1.4's commit ``bb77c3e``. ``make
+signoff`` builds both grades, checks the layout sums, gathers both
+hand-offs from the spare layouts with the drop-in check, and runs for the
+base grade the whole sign-off of the routed tile and top, the whole and
+release runs of the spare tile and spare top, the own checks on the spare
+top and the DRC of the undrawn windows, then the same steps for the 1.2
+GHz grade. ``make signoff-base`` is gone, and CI has 11 steps in four
+lanes.
+
+1.2 Results
+-----------
+
+The flow's figures of the new tops are given in the following table, from
+the stage reports of a build of commit ``5e932da`` after the ECO stage,
+beside the base grade's top of run 069 before the mends and the 1.2 GHz
+grade's top of release 1.5 (run 061, round I). Setup is at SS and hold at
+FF. The sign-off figures of release 1.6 wait for its release run (run
+070).
+
+=========================  ==========  ==========  ============  ===============
+Figure                     Base grade  Run 069     1.2 GHz       Release 1.5
+                                                   grade         (1.2 GHz)
+=========================  ==========  ==========  ============  ===============
+Setup slack                +27.7 ps    +32.1 ps    +22.1 ps      +22.1 ps
+Hold slack                 +16.0 ps    +16.2 ps    +16.3 ps      +15.1 ps
+Hold buffers               923         1,031       1,188         1,249
+=========================  ==========  ==========  ============  ===============
+
+1.3 Release run
+---------------
+
+The release run of release 1.6 (run 070), one uninterrupted ``make
+signoff`` from a clean checkout with an empty build folder, has not yet
+been made, so the release has no commit.
+
+2. Release 1.5
+==============
+
+2.1 Changes
 -----------
 
 Release 1.5 adds a second speed grade of the design, which runs
@@ -73,25 +172,25 @@ The release also adds the following:
 - A fourth CI lane with the grade's testbenches, the PMIC plant and the
   grade's flow through placement at both levels, with its checks, proof
   and early sign-off.
-- ``make signoff`` now runs release 1.5: both grades built, the layout
-  sums, both hand-offs with the drop-in check and its plant, the whole
-  runs of the grade's routed tile and top, the whole and release runs of
-  its spare tile and spare top, and the own checks and the DRC of every
-  window on the grade's spare layouts. ``make signoff-base`` runs release
-  1.4's steps.
+- At release 1.5, ``make signoff`` runs its release run: both grades
+  built, the layout sums, both hand-offs with the drop-in check and its
+  plant, the whole runs of the grade's routed tile and top, the whole and
+  release runs of its spare tile and spare top, and the own checks and the
+  DRC of every window on the grade's spare layouts. ``make signoff-base``
+  at that commit runs release 1.4's steps.
 
-1.2 What stays the same
+2.2 What stays the same
 -----------------------
 
-The base grade is release 1.4 as released. Its stage settings are
-unchanged, and the release run holds its layouts to the sums of releases
-1.2 and 1.4, byte for byte. Its sign-off stands from run 057 on those
-layouts, and ``make signoff-base`` runs it again. Its hand-off constraint
-files, written again with the changed hand-off script, are byte for byte
-those of the release 1.4 hand-off. Releases 1.0 to 1.4 stay buildable
-from their commits.
+In release 1.5 the base grade is release 1.4 as released. Its stage
+settings are those of release 1.4, and release 1.5's release run holds its
+layouts to the sums of releases 1.2 and 1.4, byte for byte. Its sign-off
+stands from run 057 on those layouts. Its hand-off constraint files,
+written again with the changed hand-off script, are byte for byte those of
+the release 1.4 hand-off. Releases 1.0 to 1.4 stay buildable from their
+commits.
 
-1.3 Results
+2.3 Results
 -----------
 
 The targets of release 1.5 are given in the following table against the
@@ -155,7 +254,7 @@ ECO top. It holds eight tiles at 7.991 mW (63.93 mW), the SRAMs' fixed
 18.0 mW, 0.77 mW of SRAM leakage and 14.61 mW of top logic, of which the
 hold buffers draw 0.080 mW (run 065).
 
-1.4 Release run
+2.4 Release run
 ---------------
 
 The release run of release 1.5, one uninterrupted ``make signoff`` from a
@@ -185,7 +284,7 @@ discarded and the run was repeated after the tile's. Every other check of
 that run passed, with +21.6 ps of setup, +15.2 ps of hold and 11 of 11
 faults caught, ``pmic_guard_short`` among them (run 066).
 
-1.5 Known limits
+2.5 Known limits
 ----------------
 
 The following limits are known.
@@ -237,10 +336,10 @@ The following limits are known.
   edited netlist on the routed wires, not from a layout built without
   them, and the shift mode and TT were not timed for it (run 062).
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
-2.1 Changes
+3.1 Changes
 -----------
 
 Release 1.4 adds spare cells to both levels and makes the top's first metal
@@ -276,7 +375,7 @@ The structure check of sign-off flags neither open spare outputs nor tied
 inputs, so neither spare configuration lists them as allowed, and an
 entry that allows them fails as matching no finding (run 054).
 
-2.2 Results
+3.2 Results
 -----------
 
 The targets of release 1.4 are given in the following table against the
@@ -305,7 +404,7 @@ DRC windows checked, top / tile             every window        1,156 of 1,156 /
 Layouts of releases 1.2 and 1.4             byte for byte       10 of 10 files                       057
 ==========================================  ==================  ===================================  ==========
 
-2.3 Release run
+3.3 Release run
 ---------------
 
 ``make signoff`` on a clean checkout of ``bb77c3e`` with an empty build
@@ -318,10 +417,10 @@ draw, with no marker outside the 13 stock rules. A first attempt at
 ``3780533`` failed on one of revision 02's faults and on two own-check runs
 sharing one folder, and both were fixed before the run (run 057).
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
-3.1 Changes
+4.1 Changes
 -----------
 
 Release 1.3 is commit ``083770f`` (run 052). It changes only the
@@ -360,7 +459,7 @@ The following were closed in this release:
   slack without them, the clock arrivals at each end and what in the clock
   plan makes them necessary (run 049). Nothing was changed.
 
-3.2 Results
+4.2 Results
 -----------
 
 The targets of release 1.3 are given in the following table against
@@ -409,7 +508,7 @@ Sequencer restart          only with a core reset      ``resets_core``: hash    
                            ``resets_core``)
 =========================  ==========================  ==========================  ==========================
 
-3.3 Release run
+4.3 Release run
 ---------------
 
 ``make signoff`` on a clean checkout of ``083770f`` with an empty build
@@ -420,10 +519,10 @@ and the release runs of the tile, release 1.1's top and the ECO, with
 SIGNOFF PASS in each of the six sign-off runs. Later commits change only
 documents, run records and the open items.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.2 is commit ``5a4a87d`` (runs 047 and 048). It gates the clock of
@@ -466,7 +565,7 @@ The following were closed in this release:
 - The tile and release 1.1's top signed off again from an empty build
   folder (run 048).
 
-4.2 Results
+5.2 Results
 -----------
 
 The targets of release 1.2 are given in the following table against
@@ -500,7 +599,7 @@ of the top, since no LVT gate brought the clock of the two macros that
 BUFx12f drove within the 5 ps. The ECO's fill put ten SLVT fill and decap
 cells in the row between them.
 
-4.3 Release run
+5.3 Release run
 ---------------
 
 The layouts of releases 1.2 and 1.3 were built from an empty build folder
@@ -520,10 +619,10 @@ of run 047, byte for byte. The commits after it and before release 1.3
 changed only documents, run records, the open items and the DRC window
 scripts and their target.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.1 is commit ``b4d2b22`` (runs 043 and 044), and its routed top is
@@ -563,7 +662,7 @@ The following were closed in this release:
 - DRC of the tile: the deck ran on all 40 of its windows in two draws (run
   043).
 
-5.2 Results
+6.2 Results
 -----------
 
 The targets of release 1.1 are given in the following table against
@@ -591,7 +690,7 @@ rarely. Ten draws of release 1.1's top covered 778 of its 1,156 windows
 (67.3%), each draw taking 25 to 50 minutes on 3 or 4 jobs, and the tenth
 added only 37 (run 043). The item stays in ``signoff/pending``.
 
-5.3 Release run
+6.3 Release run
 ---------------
 
 The layouts of release 1.1 were built from an empty build folder and signed
@@ -605,10 +704,10 @@ checks, and both release runs, with SIGNOFF PASS at each level. Its layouts
 were those of run 043, byte for byte. CI took 12 minutes on a clean clone
 of ``b4d2b22``.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Changes
+7.1 Changes
 -----------
 
 Release 1.0 is commit ``ddceaf8`` (run 039), the first release of both
@@ -641,7 +740,7 @@ The following were closed in this release:
   checks. It took 13 minutes on a clean clone of ``ddceaf8``, beside a
   sign-off run on 8 jobs.
 
-6.2 Results
+7.2 Results
 -----------
 
 The targets of the requirements are given against the measured results of
@@ -680,7 +779,7 @@ DRC was sampled. The sign-off deck ran on 232 of the top's 1,156 windows in
 the whole run, and two more draws of the same GDS covered 431 windows
 together (37.3%). The tile's deck ran on 36 of its 40 windows.
 
-6.3 Release run
+7.3 Release run
 ---------------
 
 ``make signoff`` on a clean checkout of commit ``e7b073e`` with an empty
