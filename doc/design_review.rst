@@ -183,10 +183,10 @@ DR-17  serious   The 25 um rule for top spares named four regions of the top  A 
                                                                                                                                            distances to the drivers that
                                                                                                                                            they join and to the decode
                                                                                                                                            (run 056).
-DR-18  serious   The release run held only release 1.2's layouts byte for     From release 1.4 on the release run also holds the spare     The layout sums step of the     passed, run 057
-                 byte. A rebuild of the spare top that placed one fill cell   tile and the spare top to release 1.4's layouts              release run, with release
-                 differently would pass, and so would the next metal          (specification, section 12.5).                               1.4's sums committed, and a
-                 revision's base layers check against the spare top rebuilt                                                                flipped byte seen to fail it
+DR-18  serious   The release run held only release 1.2's layouts byte for     The release run holds every layout that a later release      The layout sums step of the     passed, run 057
+                 byte. A rebuild of the spare top that placed one fill cell   keeps to its committed sums: from release 1.4 the spare      release run, with release
+                 differently would pass, and so would the next metal          tile, and the spare top until release 1.6 laid out a new     1.4's sums committed, and a
+                 revision's base layers check against the spare top rebuilt   top (specification, sections 12.5 and 14.7).                 flipped byte seen to fail it
                  in the same run, although its metal would no longer fit                                                                   (run 057).
                  wafers made on release 1.4's base layers. Time stamps in
                  the GDS were also expected to break the byte check, but run
@@ -307,7 +307,7 @@ The review's lesser remarks were taken into the plan as follows.
 
 * The SRAM clock gate table is run 046's, and for a new tree it is judged
   on the SRAM inputs' hold, the read paths' setup and each gate's enable
-  setup (specification, section 14.7).
+  setup (specification, sections 9.3 and 14.7).
 * The top's power bound was 109 mW, with the SRAMs' fixed 18 mW scaled as
   if it followed the clock. It is 105 mW (specification, section 14.6).
 * The constraints and the supply current change for the integrator as
@@ -328,3 +328,54 @@ supports it: the base grade's 2,526 less run 049's 1,508 west bus buffers
 and the 320 that its tables show unneeded leave about 700. The review did
 not read the README, the interface specification, most of the RTL or the
 flow scripts.
+
+6. Release 1.6 faults
+=====================
+
+Four faults were found at the ports of ``dtc_top``, in both grades, each
+with a failing case whose every input is legal by the interface
+specification. They are numbered from DR-26 and listed in the following
+table with the tests that cover them. A finding stays open until its test
+has passed.
+
+=====  ========  ===========================================================  ===========================================================  ==============================  =====================
+ID     Severity  Failing case                                                 Fix                                                          Covered by                      Status
+=====  ========  ===========================================================  ===========================================================  ==============================  =====================
+DR-26  serious   PANEL 256 x 64 with six layers over it, a frame, then        ``room`` counts every beat that can still reach the skid     The testbench's latency check   open: not yet run on
+                 screen tiles (0,0) and (2,0) change and a kick sends two     buffer without a further advance and falls only when that    of every pixel beat against 17  the release 1.6 RTL
+                 windows of 512 beats back to back, with ``east_ready`` at 1  count is above five, so a header holds the tiles for one     cycles while ``east_ready`` is  in sign-off (run 070)
+                 and the fetch engine sending each window at once. The        cycle. A window is requested only after its header has       high, in every run, and the
+                 header of window 1, sent from the east output register       entered the two-entry header queue, so at most two headers   ``split`` run's back-to-back
+                 right after the last beat of window 0, lifts the skid        delay a beat, and every beat is presented within 17 edges    windows and trains of short
+                 buffer's fill to 2, and ``room`` falls for the four cycles   for any train of windows (specification, sections 4.1 and    windows.
+                 of its loop. ``west_ready`` is 0 for five cycles, and the    7).
+                 beats inside the tiles reach the east port 20 cycles after
+                 they entered, against the 17 of the requirements.
+DR-27  serious   PANEL 448 x 64 with six layers over it and a frame, then     A kick whose ``PANEL`` differs from that of the frame taken  Cases of a panel that grows     open: not yet run on
+                 ``BIST.START``, a frame on a 64 x 64 panel (the full         before it runs a full refresh. The panel registers hold the  over BIST's words (``bist``),   the release 1.6 RTL
+                 refresh after BIST, screen tile 0 only) and PANEL 448 x 64   last frame's ``PANEL`` and are cleared by a core reset       over the words of a frame cut   in sign-off (run 070)
+                 again. Screen tiles 1 to 6 hold BIST's zero words and no     (specification, section 5.3).                                in its blend pass
+                 layer covers them, so they compare clean and are not sent,                                                                (``resets_core``) and over an
+                 and pixel (64, 0) keeps the first frame's blend. A frame                                                                  edge tile (``edges``), checked
+                 cut by a core reset after its compare, and a panel that                                                                   against the reference model.
+                 comes back from 212 to 256 pixels wide over an edge tile
+                 whose signature counted the pixels outside it as 0, leave
+                 stale pixels the same way.
+DR-28  serious   PANEL 64 x 64. A frame ends and ``IRQ_STATUS`` is cleared,   The fabric counts a command as owed from the slot's busy     ``kick_request_reset`` in       open: not yet run on
+                 ``CTRL.KICK`` is written, and ``rst_core_n`` falls for 5     bit until two snapshots have been loaded after it fell, and  ``resets_core``,                the release 1.6 RTL
+                 core cycles 2 to 10 cycles after ``west_req_valid`` rises.   sets ``ABORT`` when it first sees the core in reset while a  ``bist_write_reset`` in         in sign-off (run 070)
+                 The same with ``BIST.START`` or ``CTRL.SLEEP`` written       command is owed (specification, section 2.4, and interface   ``bist`` and
+                 while idle and the reset 1 to 15 cycles after the write. In  specification, section 4).                                   ``sleep_write_reset`` in
+                 some of these cuts the command does not run again and                                                                     ``power``, each of which must
+                 ``IRQ_STATUS`` shows neither its done bit nor ``ABORT``,                                                                  end in the command's done bit
+                 because the fabric's last snapshot can be up to 8 core and                                                                or ``ABORT``.
+                 9 fabric cycles older than the take, and software that
+                 waits for either waits for ever.
+DR-29  minor     After a frame both clocks go to 5,000 ps, and ``scan_en``    The model takes test mode from the block's ``test_mode``     The ``regs`` run's scan shift   open: not yet run in
+                 and ``test_mode`` rise together at the port while            port. No RTL or layout changes.                              case after a frame. The         sign-off (run 070)
+                 ``clk_core`` is low. At the next rising edge the project's                                                                planted fault
+                 SRAM model stops the run in every ``u_sram_N.u_macro`` with                                                               ``sram_test_mode_untold``.
+                 a clock edge while ``ce_in`` is low in functional mode,
+                 because its clock check exempts test mode only when the
+                 testbench also sets a bit of the model's fault package.
+=====  ========  ===========================================================  ===========================================================  ==============================  =====================
