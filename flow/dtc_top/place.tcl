@@ -57,6 +57,42 @@ detailed_placement
 check_placement -verbose
 
 # ============================================================================
+# Port buffers held
+# ============================================================================
+
+# Later repair may remove a buffer, or remap it with the gate behind it,
+# and hand its loads to the port net, so that a gate, not a buffer, meets
+# the port. The buffers and inverters that stand on a port's net once
+# placement repair has sized and rebuffered them are kept as they are from
+# here on. Hold buffers may still be inserted on the port side of them.
+proc hold_port_buffers {} {
+    set held 0
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set found 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                $inst setDoNotTouch 1
+                incr found
+            }
+        }
+        if {$found == 0} {
+            lappend bare [$bterm getName]
+        } else {
+            incr held $found
+        }
+    }
+    puts "port buffers and inverters held: $held"
+    puts "signal ports with no buffer or inverter on their net: [llength $bare] ([lsort $bare])"
+}
+hold_port_buffers
+
+# ============================================================================
 # Supplies of the new cells
 # ============================================================================
 
