@@ -214,12 +214,13 @@ SIGNOFF_STEPS := \
 	"SIGNOFF:signoff/dtc_top_g12_spares.toml --release --out $(BUILD)/signoff/dtc_top_g12_spares.release|drc-rest-dtc_top_g12_spares DRC_REST_JOBS=$(SIGNOFF_DRC_JOBS)"
 
 # Every later release keeps the base grade's tiles of releases 1.2 and 1.4
-# and the 1.2 GHz grade's layouts of release 1.5, byte for byte. The base
-# grade's top is laid out anew, so the lines of its release 1.2 and 1.4
-# layouts (dtc_top, dtc_top_eco and dtc_top_spares) are left out of the
-# check, and the files keep them as those releases' record.
+# and the 1.2 GHz grade's tiles of release 1.5, byte for byte. The tops of
+# both grades are laid out anew on the mended RTL, so the lines of the
+# earlier tops (dtc_top, dtc_top_eco and dtc_top_spares of releases 1.2 and
+# 1.4, dtc_top_g12 and dtc_top_g12_spares of release 1.5) are left out of
+# the check, and the files keep them as those releases' record.
 LAYOUT_SUMS    := runs/layouts_1.2.sha256 runs/layouts_1.4.sha256 runs/layouts_1.5.sha256
-LAYOUT_NEW_TOP := dtc_top dtc_top_eco dtc_top_spares
+LAYOUT_NEW_TOP := dtc_top dtc_top_eco dtc_top_spares dtc_top_g12 dtc_top_g12_spares
 
 .PHONY: layout-sums
 layout-sums:
