@@ -47,12 +47,13 @@ figure = "cells_resized"
 max = 0
 
 # Sign-off counts a net as rerouted when its wiring differs from the start,
-# and a new net as well, so the tie net of each of the 44 clusters counts
-# and nothing else may.
+# and a new net as well, so the tie net of each cluster counts and nothing
+# else may. The cover of the registers gives this layout 48 clusters (the
+# stage's report, line Clusters), and the count changes with the layout.
 [[goal]]
 figure = "nets_rerouted"
-min = 44
-max = 44
+min = 48
+max = 48
 
 # ============================================================================
 # Macros

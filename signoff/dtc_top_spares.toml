@@ -51,12 +51,13 @@ figure = "cells_resized"
 max = 0
 
 # Sign-off counts a net as rerouted when its wiring differs from the start,
-# and a new net as well, so the tie net of each of the 45 clusters counts
-# and nothing else may.
+# and a new net as well, so the tie net of each cluster counts and nothing
+# else may. The cover of the registers gives this layout 57 clusters (the
+# stage's report, line Clusters), and the count changes with the layout.
 [[goal]]
 figure = "nets_rerouted"
-min = 45
-max = 45
+min = 57
+max = 57
 
 [[goal]]
 figure = "setup_slack_ns"
