@@ -113,6 +113,7 @@ dtc_top_g12,066,signoff,21.6,0.0,15.2,,0,4290.4,1249,84bd123,066_g12_signoff.rst
 dtc_tile_g12_spares,066,release,25.7,0.0,13.7,0,0,2518.2,1664,84bd123,066_g12_signoff.rst
 dtc_top_g12_spares,066,release,23.6,0.0,15.2,0,0,4356.4,1249,84bd123,066_g12_signoff.rst
 dtc_top_g12_spares,067,flat timing,23.6,0.0,13.6,,,,,a5f67fb,067_flat_floor.rst
+dtc_top,068,bench,,,,,,,,de6275b,068_port_faults_bench.rst
 dtc_top,069,3_3_place,75.0,0.0,,,,4149.6,3,38a268e,069_base_new_run.rst
 dtc_top,069,4_1_cts,4.2,0.0,17.1,,,4242.0,828,38a268e,069_base_new_run.rst
 dtc_top,069,5_1_global_route,20.5,0.0,17.0,0,,4256.9,1031,38a268e,069_base_new_run.rst
