@@ -17,6 +17,9 @@ gds   = "build/dtc_tile/6_final.gds"
 # Own checks
 # ============================================================================
 
+# Sign-off's copy of a project over 3 GB leaves out built files over 1 MB,
+# so each fault lists the built files that its check reads.
+
 # Scan shift of the tile: two neighbouring flops of chain 0 swapped in the
 # routed netlist, which keeps the chain's length and polarity
 [[fault]]
@@ -24,6 +27,7 @@ name    = "tile_chain_reordered"
 build   = "python3 tests/faults/plant.py chain-reorder build/dtc_tile/6_final.v --instance u_blend."
 command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift-tile"
 says    = "leaves the stitched order"
+needs   = ["build/dtc_tile/6_final.v", "build/dtc_tile/3_3_place.v"]
 
 # Scan shift of the tile: chain cut at a flop whose scan input is tied low
 [[fault]]
@@ -31,4 +35,5 @@ name    = "tile_chain_broken"
 build   = "python3 tests/faults/plant.py chain-break build/dtc_tile/6_final.v --instance u_egress."
 command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift-tile"
 says    = "chain loads after"
+needs   = ["build/dtc_tile/6_final.v", "build/dtc_tile/3_3_place.v"]
 

@@ -67,6 +67,8 @@ model = ["tb/fakeram7_2048x39.sv"]
 # Each own check fails on one planted bad input. The checks run on one
 # thread each, since the faults run side by side, and the netlist and layout
 # faults are planted in the built files.
+# Sign-off's copy of a project over 3 GB leaves out built files over 1 MB,
+# so each fault lists the built files that its check reads.
 
 # Clamp check: a buffer behind a clamp moved onto the tile output ahead of it
 [[fault]]
@@ -74,6 +76,11 @@ name    = "clamp_bypassed"
 build   = "python3 tests/faults/plant.py clamp-bypass build/dtc_top/5_4_eco.v --instance 'g_lane[3].g_clamp[40].u_clamp.u_cell'"
 command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 check-clamps"
 says    = "tile outputs reach other cells than their clamp alone"
+needs   = ["build/dtc_top/5_4_eco.v", "build/dtc_top/5_4_eco.def", "build/dtc_top/5_4_eco.spef",
+           "build/dtc_top/3_3_place.v", "build/dtc_top/reports/scan_chains.txt",
+           "build/dtc_tile/6_final.v", "build/dtc_tile/6_final.def", "build/dtc_tile/6_final.spef",
+           "build/dtc_tile/3_3_place.v", "build/dtc_tile/reports/scan_chains.txt",
+           "build/dtc_tile/dtc_tile_SS.lib", "build/dtc_tile/dtc_tile_FF.lib"]
 
 # Scan shift: a top chain cut at a flop whose scan input is tied low
 [[fault]]
@@ -81,6 +88,11 @@ name    = "chain_broken"
 build   = "python3 tests/faults/plant.py chain-break build/dtc_top/5_4_eco.v --instance u_frame_ctrl."
 command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
 says    = "chain loads after"
+needs   = ["build/dtc_top/5_4_eco.v", "build/dtc_top/5_4_eco.def", "build/dtc_top/5_4_eco.spef",
+           "build/dtc_top/3_3_place.v", "build/dtc_top/reports/scan_chains.txt",
+           "build/dtc_tile/6_final.v", "build/dtc_tile/6_final.def", "build/dtc_tile/6_final.spef",
+           "build/dtc_tile/3_3_place.v", "build/dtc_tile/reports/scan_chains.txt",
+           "build/dtc_tile/dtc_tile_SS.lib", "build/dtc_tile/dtc_tile_FF.lib"]
 
 # Scan shift: two neighbouring flops of a top chain swapped, which keeps the
 # chain's length and polarity
@@ -89,6 +101,11 @@ name    = "chain_reordered"
 build   = "python3 tests/faults/plant.py chain-reorder build/dtc_top/5_4_eco.v --instance u_coalesce."
 command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 scan-shift"
 says    = "leaves the stitched order"
+needs   = ["build/dtc_top/5_4_eco.v", "build/dtc_top/5_4_eco.def", "build/dtc_top/5_4_eco.spef",
+           "build/dtc_top/3_3_place.v", "build/dtc_top/reports/scan_chains.txt",
+           "build/dtc_tile/6_final.v", "build/dtc_tile/6_final.def", "build/dtc_tile/6_final.spef",
+           "build/dtc_tile/3_3_place.v", "build/dtc_tile/reports/scan_chains.txt",
+           "build/dtc_tile/dtc_tile_SS.lib", "build/dtc_tile/dtc_tile_FF.lib"]
 
 # Four-state simulation: one clamp's enable tied high, so it passes the
 # unknown tile output while the tiles are off
@@ -97,6 +114,11 @@ name    = "clamp_open_netlist"
 build   = "python3 tests/faults/plant.py clamp-open build/dtc_top/5_4_eco.v --instance 'g_lane[2].g_clamp[60].u_clamp.u_cell'"
 command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
 says    = "passes x while the tile is off"
+needs   = ["build/dtc_top/5_4_eco.v", "build/dtc_top/5_4_eco.def", "build/dtc_top/5_4_eco.spef",
+           "build/dtc_top/3_3_place.v", "build/dtc_top/reports/scan_chains.txt",
+           "build/dtc_tile/6_final.v", "build/dtc_tile/6_final.def", "build/dtc_tile/6_final.spef",
+           "build/dtc_tile/3_3_place.v", "build/dtc_tile/reports/scan_chains.txt",
+           "build/dtc_tile/dtc_tile_SS.lib", "build/dtc_tile/dtc_tile_FF.lib"]
 
 # Four-state simulation: an always-on register of the fabric side fed from
 # a tile output ahead of its clamp, so it takes an unknown in each sleep
@@ -105,12 +127,22 @@ name    = "register_unclamped"
 build   = "python3 tests/faults/plant.py register-unclamped build/dtc_top/5_4_eco.v --instance 'u_ahb_regs.irq_enable[1]$_DFFE_PP_' --clamp 'g_lane[6].g_clamp[100].u_clamp.u_cell'"
 command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 four-state"
 says    = "went unknown"
+needs   = ["build/dtc_top/5_4_eco.v", "build/dtc_top/5_4_eco.def", "build/dtc_top/5_4_eco.spef",
+           "build/dtc_top/3_3_place.v", "build/dtc_top/reports/scan_chains.txt",
+           "build/dtc_tile/6_final.v", "build/dtc_tile/6_final.def", "build/dtc_tile/6_final.spef",
+           "build/dtc_tile/3_3_place.v", "build/dtc_tile/reports/scan_chains.txt",
+           "build/dtc_tile/dtc_tile_SS.lib", "build/dtc_tile/dtc_tile_FF.lib"]
 
 # Tiles off: the clamp of one tile chain output held open in the RTL
 [[fault]]
 patch   = "tests/faults/tiles_off_clamp_open.patch"
 command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 tiles-off"
 says    = "on scan_out while the tiles are isolated"
+needs   = ["build/dtc_top/5_4_eco.v", "build/dtc_top/5_4_eco.def", "build/dtc_top/5_4_eco.spef",
+           "build/dtc_top/3_3_place.v", "build/dtc_top/reports/scan_chains.txt",
+           "build/dtc_tile/6_final.v", "build/dtc_tile/6_final.def", "build/dtc_tile/6_final.spef",
+           "build/dtc_tile/3_3_place.v", "build/dtc_tile/reports/scan_chains.txt",
+           "build/dtc_tile/dtc_tile_SS.lib", "build/dtc_tile/dtc_tile_FF.lib"]
 
 # Level figures: a tile moved 0.6 um south, which widens its north channel
 # past 10 um
@@ -119,6 +151,11 @@ name    = "channel_widened"
 build   = "python3 tests/faults/plant.py tile-move build/dtc_top/5_4_eco.def --instance u_tile_4 --dy -0.6"
 command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
 says    = "a channel of 10.320 um between tiles"
+needs   = ["build/dtc_top/5_4_eco.v", "build/dtc_top/5_4_eco.def", "build/dtc_top/5_4_eco.spef",
+           "build/dtc_top/3_3_place.v", "build/dtc_top/reports/scan_chains.txt",
+           "build/dtc_tile/6_final.v", "build/dtc_tile/6_final.def", "build/dtc_tile/6_final.spef",
+           "build/dtc_tile/3_3_place.v", "build/dtc_tile/reports/scan_chains.txt",
+           "build/dtc_tile/dtc_tile_SS.lib", "build/dtc_tile/dtc_tile_FF.lib"]
 
 # Level figures: a tile moved 0.216 um east, out of the column
 [[fault]]
@@ -126,6 +163,11 @@ name    = "tile_out_of_column"
 build   = "python3 tests/faults/plant.py tile-move build/dtc_top/5_4_eco.def --instance u_tile_3 --dx 0.216"
 command = "make CHECK_THREADS=1 SIMULATE_THREADS=1 level-figures"
 says    = "stands out of the column"
+needs   = ["build/dtc_top/5_4_eco.v", "build/dtc_top/5_4_eco.def", "build/dtc_top/5_4_eco.spef",
+           "build/dtc_top/3_3_place.v", "build/dtc_top/reports/scan_chains.txt",
+           "build/dtc_tile/6_final.v", "build/dtc_tile/6_final.def", "build/dtc_tile/6_final.spef",
+           "build/dtc_tile/3_3_place.v", "build/dtc_tile/reports/scan_chains.txt",
+           "build/dtc_tile/dtc_tile_SS.lib", "build/dtc_tile/dtc_tile_FF.lib"]
 
 # Flat timing: every LVT cell of the tile's routed netlist swapped for its
 # RVT twin, a tile slower than its timing view. The sign-off's copy of the
