@@ -218,14 +218,16 @@ SIGNOFF_STEPS := \
 # both grades are laid out anew on the mended RTL, so the lines of the
 # earlier tops (dtc_top, dtc_top_eco and dtc_top_spares of releases 1.2 and
 # 1.4, dtc_top_g12 and dtc_top_g12_spares of release 1.5) are left out of
-# the check, and the files keep them as those releases' record.
+# the check, and the files keep them as those releases' record. The new
+# tops are held to the sums of release 1.6's layouts.
 LAYOUT_SUMS    := runs/layouts_1.2.sha256 runs/layouts_1.4.sha256 runs/layouts_1.5.sha256
 LAYOUT_NEW_TOP := dtc_top dtc_top_eco dtc_top_spares dtc_top_g12 dtc_top_g12_spares
+LAYOUT_SUMS_16 := runs/layouts_1.6.sha256
 
 .PHONY: layout-sums
 layout-sums:
-	cat $(LAYOUT_SUMS) | grep -v '^#' | grep -v -E ' ($(subst $(space),|,$(LAYOUT_NEW_TOP)))/' \
-		| (cd $(BUILD) && sha256sum --check --strict -)
+	{ cat $(LAYOUT_SUMS) | grep -v '^#' | grep -v -E ' ($(subst $(space),|,$(LAYOUT_NEW_TOP)))/'; \
+	  grep -v '^#' $(LAYOUT_SUMS_16); } | (cd $(BUILD) && sha256sum --check --strict -)
 
 # $(call signoff_steps,STEPS)
 define signoff_steps
