@@ -341,41 +341,41 @@ has passed.
 =====  ========  ===========================================================  ===========================================================  ==============================  =====================
 ID     Severity  Failing case                                                 Fix                                                          Covered by                      Status
 =====  ========  ===========================================================  ===========================================================  ==============================  =====================
-DR-26  serious   PANEL 256 x 64 with six layers over it, a frame, then        ``room`` counts every beat that can still reach the skid     The testbench's latency check   open: not yet run on
-                 screen tiles (0,0) and (2,0) change and a kick sends two     buffer without a further advance and falls only when that    of every pixel beat against 17  the release 1.6 RTL
-                 windows of 512 beats back to back, with ``east_ready`` at 1  count is above five, so a header holds the tiles for one     cycles while ``east_ready`` is  in sign-off (run 070)
-                 and the fetch engine sending each window at once. The        cycle. A window is requested only after its header has       high, in every run, and the
-                 header of window 1, sent from the east output register       entered the two-entry header queue, so at most two headers   ``split`` run's back-to-back
+DR-26  serious   PANEL 256 x 64 with six layers over it, a frame, then        ``room`` counts every beat that can still reach the skid     The testbench's latency check   closed: fails with
+                 screen tiles (0,0) and (2,0) change and a kick sends two     buffer without a further advance and falls only when that    of every pixel beat against 17  the fix undone (run
+                 windows of 512 beats back to back, with ``east_ready`` at 1  count is above five, so a header holds the tiles for one     cycles while ``east_ready`` is  068); passes in both
+                 and the fetch engine sending each window at once. The        cycle. A window is requested only after its header has       high, in every run, and the     grades' sign-off
+                 header of window 1, sent from the east output register       entered the two-entry header queue, so at most two headers   ``split`` run's back-to-back    (run 070)
                  right after the last beat of window 0, lifts the skid        delay a beat, and every beat is presented within 17 edges    windows and trains of short
                  buffer's fill to 2, and ``room`` falls for the four cycles   for any train of windows (specification, sections 4.1 and    windows.
                  of its loop. ``west_ready`` is 0 for five cycles, and the    7).
                  beats inside the tiles reach the east port 20 cycles after
                  they entered, against the 17 of the requirements.
-DR-27  serious   PANEL 448 x 64 with six layers over it and a frame, then     A kick whose ``PANEL`` differs from that of the frame taken  Cases of a panel that grows     open: not yet run on
-                 ``BIST.START``, a frame on a 64 x 64 panel (the full         before it runs a full refresh. The panel registers hold the  over BIST's words (``bist``),   the release 1.6 RTL
-                 refresh after BIST, screen tile 0 only) and PANEL 448 x 64   last frame's ``PANEL`` and are cleared by a core reset       over the words of a frame cut   in sign-off (run 070)
-                 again. Screen tiles 1 to 6 hold BIST's zero words and no     (specification, section 5.3).                                in its blend pass
-                 layer covers them, so they compare clean and are not sent,                                                                (``resets_core``) and over an
+DR-27  serious   PANEL 448 x 64 with six layers over it and a frame, then     A kick whose ``PANEL`` differs from that of the frame taken  Cases of a panel that grows     closed: fails with
+                 ``BIST.START``, a frame on a 64 x 64 panel (the full         before it runs a full refresh. The panel registers hold the  over BIST's words (``bist``),   the fix undone (run
+                 refresh after BIST, screen tile 0 only) and PANEL 448 x 64   last frame's ``PANEL`` and are cleared by a core reset       over the words of a frame cut   068); passes in both
+                 again. Screen tiles 1 to 6 hold BIST's zero words and no     (specification, section 5.3).                                in its blend pass               grades' sign-off
+                 layer covers them, so they compare clean and are not sent,                                                                (``resets_core``) and over an   (run 070)
                  and pixel (64, 0) keeps the first frame's blend. A frame                                                                  edge tile (``edges``), checked
                  cut by a core reset after its compare, and a panel that                                                                   against the reference model.
                  comes back from 212 to 256 pixels wide over an edge tile
                  whose signature counted the pixels outside it as 0, leave
                  stale pixels the same way.
-DR-28  serious   PANEL 64 x 64. A frame ends and ``IRQ_STATUS`` is cleared,   The fabric counts a command as owed from the slot's busy     ``kick_request_reset`` in       open: not yet run on
-                 ``CTRL.KICK`` is written, and ``rst_core_n`` falls for 5     bit until two snapshots have been loaded after it fell, and  ``resets_core``,                the release 1.6 RTL
-                 core cycles 2 to 10 cycles after ``west_req_valid`` rises.   sets ``ABORT`` when it first sees the core in reset while a  ``bist_write_reset`` in         in sign-off (run 070)
-                 The same with ``BIST.START`` or ``CTRL.SLEEP`` written       command is owed (specification, section 2.4, and interface   ``bist`` and
-                 while idle and the reset 1 to 15 cycles after the write. In  specification, section 4).                                   ``sleep_write_reset`` in
+DR-28  serious   PANEL 64 x 64. A frame ends and ``IRQ_STATUS`` is cleared,   The fabric counts a command as owed from the slot's busy     ``kick_request_reset`` in       closed: fails with
+                 ``CTRL.KICK`` is written, and ``rst_core_n`` falls for 5     bit until two snapshots have been loaded after it fell, and  ``resets_core``,                the fix undone (run
+                 core cycles 2 to 10 cycles after ``west_req_valid`` rises.   sets ``ABORT`` when it first sees the core in reset while a  ``bist_write_reset`` in         068); passes in both
+                 The same with ``BIST.START`` or ``CTRL.SLEEP`` written       command is owed (specification, section 2.4, and interface   ``bist`` and                    grades' sign-off
+                 while idle and the reset 1 to 15 cycles after the write. In  specification, section 4).                                   ``sleep_write_reset`` in        (run 070)
                  some of these cuts the command does not run again and                                                                     ``power``, each of which must
                  ``IRQ_STATUS`` shows neither its done bit nor ``ABORT``,                                                                  end in the command's done bit
                  because the fabric's last snapshot can be up to 8 core and                                                                or ``ABORT``.
                  9 fabric cycles older than the take, and software that
                  waits for either waits for ever.
-DR-29  minor     After a frame both clocks go to 5,000 ps, and ``scan_en``    The model takes test mode from the block's ``test_mode``     The ``regs`` run's scan shift   open: not yet run in
-                 and ``test_mode`` rise together at the port while            port. No RTL or layout changes.                              case after a frame. The         sign-off (run 070)
-                 ``clk_core`` is low. At the next rising edge the project's                                                                planted fault
-                 SRAM model stops the run in every ``u_sram_N.u_macro`` with                                                               ``sram_test_mode_untold``.
-                 a clock edge while ``ce_in`` is low in functional mode,
+DR-29  minor     After a frame both clocks go to 5,000 ps, and ``scan_en``    The model takes test mode from the block's ``test_mode``     The ``regs`` run's scan shift   closed: fails with
+                 and ``test_mode`` rise together at the port while            port. No RTL or layout changes.                              case after a frame. The         the old model (run
+                 ``clk_core`` is low. At the next rising edge the project's                                                                planted fault                   068); passes on RTL
+                 SRAM model stops the run in every ``u_sram_N.u_macro`` with                                                               ``sram_test_mode_untold``.      and netlists of both
+                 a clock edge while ``ce_in`` is low in functional mode,                                                                                                   grades (run 070)
                  because its clock check exempts test mode only when the
                  testbench also sets a bit of the model's fault package.
 =====  ========  ===========================================================  ===========================================================  ==============================  =====================
