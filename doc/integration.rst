@@ -380,8 +380,8 @@ a TIELO and a TIEHI. Every spare input is on the cluster's TIELO net
 (``spare_<cluster>_lo``) and every output is open. The tile holds 12
 clusters (180 cells) on the tile's own supply, which is VDD_SW in the
 block. The top's clusters are on VDD, and their number follows the
-registers of its layout (45 clusters, 675 cells, on the base grade's top
-of run 069). A top spare can therefore take a tile output only behind its
+registers of its layout: 57 clusters (855 cells) on the base grade's
+spare top and 48 (720 cells) on the 1.2 GHz grade's (run 070). A top spare can therefore take a tile output only behind its
 clamp.
 
 The spare maps of the hand-off list every spare, one a line, with the
@@ -423,10 +423,10 @@ The following points are open, or rest on estimates.
 * Each SRAM is counted at 3 mW in the sign-off's power and static IR drop,
   a figure that the requirements give, on top of what the macro's Liberty
   charges. With its clock gated, an idle macro is charged its leakage alone
-  (0.13 mW). The power and static drop of release 1.6's top wait for its
-  release run (run 070). On the base grade's spare top of run 069 the top
-  alone read 31.62 mW at TT on the full-panel blend workload, about 86.7
-  mW with eight spare tiles, an estimate that no whole run measured.
+  (0.13 mW). On the full-panel blend workload at TT, the base grade's
+  spare top reads 86.98 mW with its eight spare tiles at 6.882 mW each,
+  and the 1.2 GHz grade's 97.93 mW, with static drops of 0.88% and 1.09%
+  (run 070).
 * The SRAM's layout must be supplied at the next level (section 8).
 * The sign-off's DRC draws a fifth of the top's 1,156 windows in a run.
   The project's DRC check runs the same deck on every window that the

@@ -65,7 +65,9 @@ of 248-bit beats hold about 2,400 flops between them. The planned sizes are
 therefore 12,300 synthesized instances for the tile and 21,900 for the top,
 about 120,300 in all, and no function was added or removed to move them. The
 lane registers and the sixth skid buffer entry of section 7 later brought the
-top to 23,507 synthesized instances and 5,386 flops.
+top to 23,507 synthesized instances and 5,386 flops. Sign-off counts
+23,746 synthesized cells and 5,388 registers in release 1.6's base grade
+top, and 23,644 and 5,389 in the 1.2 GHz grade's (run 070).
 
 1.2 Sizing parameter
 --------------------
@@ -759,9 +761,11 @@ write it. The macro's inputs need about 50 ps of hold, and its read data
 feeds the coalescer's one-cycle loop, so the gates are judged on each
 macro's clock arrival, the SRAM inputs' hold at FF, the read paths' setup
 at SS and each gate's enable setup at SS (``make g12-sram-clock-table`` in
-the 1.2 GHz grade). On the base grade's routed top of run 069 the six
-gates are ``ICGx2_ASAP7_75t_R``, their enables meet setup by +51.1 ps at
-SS and the SRAM inputs hold by +35.5 ps at FF.
+the 1.2 GHz grade). On the base grade's routed top of run 069, before
+release 1.6's mends, the six gates are ``ICGx2_ASAP7_75t_R``, their
+enables meet setup by +51.1 ps at SS and the SRAM inputs hold by +35.5 ps
+at FF. Release 1.6's tops were not tabled so, and sign-off's slack checks
+of them hold the same paths (run 070).
 
 10. Power
 =========
@@ -989,20 +993,21 @@ the three reached 144, 172 and 200 of them. Two more clusters stand at the
 median point of the 32 cells on the ``ahb_hrdata`` ports, where the read
 multiplexer ends and a change of read data such as a new ``ID`` lands.
 The top's figures are given in the following table for release 1.4's top
-(run 055) and for the base grade's top of run 069, laid out from
-synthesis before the RTL mends of release 1.6.
+(run 055) and for release 1.6's spare tops of both grades, laid out from
+synthesis on the mended RTL (run 070).
 
-===================================================  ===================  ====================
-Figure                                               Release 1.4 top      Top of run 069
-===================================================  ===================  ====================
-Logic cells, registers                               32,458, 5,386        31,431, 5,386
-Planning distance, candidate grid                    20 um, 4 um          20 um, 4 um
-Clusters                                             48                   45
-Spare cells                                          720 (2.22%)          675 (2.15%)
-Farthest register from a cluster                     19.9 um              21.2 um
-Clusters within 25 um of the ``u_ahb_regs`` median   3 (7.9 to 16.1 um)   3
-Clusters within 25 um of the ``ahb_hrdata`` median   2 (2.2 and 5.9 um)   2
-===================================================  ===================  ====================
+===================================================  ===================  ====================  ====================
+Figure                                               Release 1.4 top      Base grade, 1.6       1.2 GHz grade, 1.6
+===================================================  ===================  ====================  ====================
+Logic cells, registers                               32,458, 5,386        31,957, 5,388         31,940, 5,389
+Planning distance, candidate grid                    20 um, 4 um          20 um, 4 um           20 um, 4 um
+Clusters                                             48                   57                    48
+Spare cells                                          720 (2.22%)          855 (2.68%)           720 (2.25%)
+Farthest register from a cluster                     19.9 um              20.4 um               20.2 um
+Clusters within 25 um of the ``u_ahb_regs`` median   3 (7.9 to 16.1 um)   5 (3.9 to 15.7 um     2 (8.6 and 15.5 um)
+                                                                          for the nearest 3)
+Clusters within 25 um of the ``ahb_hrdata`` median   2 (2.2 and 5.9 um)   2 (3.3 and 4.8 um)    2 (2.1 and 5.8 um)
+===================================================  ===================  ====================  ====================
 
 A spare flop that a metal fix uses must join the scan chain of its clock
 domain, and it is stitched in by metal alone. Its SI takes the previous bit
