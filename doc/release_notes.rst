@@ -10,7 +10,7 @@ table, newest first, with the runs that signed them off.
 =======  ===========  ========  ============================================================
 Release  Commit       Runs      Change
 =======  ===========  ========  ============================================================
-1.6      pending      069       Three RTL mends at the ports, the top of both grades laid out again
+1.6      pending      068-070   Three RTL mends at the ports, the top of both grades laid out again
 1.5      ``033f498``  058-071   A 1.2 GHz speed grade beside the base grade
 1.4      ``bb77c3e``  053-057   Spare cells in both levels, metal revision 02, DRC of every window
 1.3      ``083770f``  052       Testbenches and their documents. Layouts of release 1.2
@@ -94,28 +94,47 @@ lanes.
 1.2 Results
 -----------
 
-The flow's figures of the new tops are given in the following table, from
-the stage reports of a build of commit ``5e932da`` after the ECO stage,
-beside the base grade's top of run 069 before the mends and the 1.2 GHz
-grade's top of release 1.5 (run 061, round I). Setup is at SS and hold at
-FF. The sign-off figures of release 1.6 wait for its release run (run
-070).
+The figures of the new tops are given in the following table, beside the
+base grade's top of run 069 before the mends and the 1.2 GHz grade's top
+of release 1.5 (run 066). The layouts were built at commit ``b6c7291``.
+The flow's figures are from the ECO stage's report on extracted wires,
+and sign-off's from the whole runs of the spare tops with their spare
+tiles (run 070). Setup is at SS and hold at FF.
 
-=========================  ==========  ==========  ============  ===============
-Figure                     Base grade  Run 069     1.2 GHz       Release 1.5
-                                                   grade         (1.2 GHz)
-=========================  ==========  ==========  ============  ===============
-Setup slack                +27.7 ps    +32.1 ps    +22.1 ps      +22.1 ps
-Hold slack                 +16.0 ps    +16.2 ps    +16.3 ps      +15.1 ps
-Hold buffers               923         1,031       1,188         1,249
-=========================  ==========  ==========  ============  ===============
+==========================  ==========  ==========  ============  ===============
+Figure                      Base grade  Run 069     1.2 GHz       Release 1.5
+                                                    grade         (1.2 GHz)
+==========================  ==========  ==========  ============  ===============
+Setup slack, flow           +31.8 ps    +32.1 ps    +22.6 ps      +22.1 ps
+Hold slack, flow            +13.0 ps    +16.2 ps    +14.4 ps      +15.1 ps
+Setup slack, sign-off       +37.4 ps    +33.5 ps    +22.5 ps      +23.6 ps
+Hold slack, sign-off        +15.7 ps    +16.2 ps    +14.2 ps      +15.2 ps
+Hold buffers                888         1,031       1,103         1,249
+Spare clusters              57          45          48            44
+Power, blend workload, TT   86.98 mW    (not run)   97.93 mW      97.32 mW
+Static IR drop, top         0.88%       (not run)   1.09%         0.97%
+``clk_core`` port skew, SS  35.1 ps     36.0 ps     33.1 ps       37.9 ps
+==========================  ==========  ==========  ============  ===============
+
+Placement now holds the buffer or inverter on every switching port's net
+from the end of placement repair. On the first build of the mended base
+top, repair at global routing removed ``east_ready``'s buffer and left an
+OR2 on the port, which sign-off's electrical check failed. The goal of
+each spare top on rerouted nets is the count of clusters that its stage
+places, one tie net each, which the cover of the registers sets anew for
+each layout.
+
+Each grade's spare top and routed top passed whole sign-off runs, and the
+project's own checks passed on each grade's spare top with its spare
+tile, 6 of 6 (run 070). The bench's cases of the four faults fail with
+each mend undone and pass with it (run 068).
 
 1.3 Release run
 ---------------
 
-The release run of release 1.6 (run 070), one uninterrupted ``make
-signoff`` from a clean checkout with an empty build folder, has not yet
-been made, so the release has no commit.
+The release run of release 1.6, one uninterrupted ``make signoff`` from a
+clean checkout with an empty build folder, has not yet been made, so the
+release has no commit.
 
 2. Release 1.5
 ==============
