@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 068: the top bench's cases of the four port faults
-=====================================================
+======================================================
 
 Four faults showed at the ports of ``dtc_top`` in both grades, on inputs
 that the interface specification allows:
@@ -92,5 +92,5 @@ holds the same cases. It passes on the mended RTL in its grade's sign-off
 
 * The cases with a mend undone in gate simulation, or in the 1.2 GHz
   grade's bench.
-* The issue's own inputs at the ports, apart from as the bench's cases
-  above hold them.
+* The exact input sequences of section 1's failing cases at the ports,
+  apart from as the bench's cases above hold them.
