@@ -122,3 +122,9 @@ dtc_top,069,5_4_eco,32.1,0.0,16.2,0,0,4256.9,1031,38a268e,069_base_new_run.rst
 dtc_top,069,signoff timing,32.2,0.0,16.2,,,4256.9,1031,38a268e,069_base_new_run.rst
 dtc_top_spares,069,7_1_spares signoff timing,33.5,0.0,16.2,0,0,4324.5,1031,38a268e,069_base_new_run.rst
 dtc_top_g12_spares,071,release,23.6,0.0,15.2,0,0,4356.4,1249,033f498,071_release_1.5.rst
+dtc_top,070,3_3_place,75.8,0.0,,,,,0,b6c7291,070_release_1.6_signoff.rst
+dtc_top,070,5_4_eco,31.8,0.0,13.0,0,0,4332.3,888,b6c7291,070_release_1.6_signoff.rst
+dtc_top_spares,070,signoff,37.4,0.0,15.7,0,0,4417.9,888,b6c7291,070_release_1.6_signoff.rst
+dtc_top_g12,070,3_3_place,-29.6,-568.3,,,,,9,b6c7291,070_release_1.6_signoff.rst
+dtc_top_g12,070,5_4_eco,22.6,0.0,14.4,0,0,4357.2,1103,b6c7291,070_release_1.6_signoff.rst
+dtc_top_g12_spares,070,signoff,22.5,0.0,14.2,0,0,4429.3,1103,b6c7291,070_release_1.6_signoff.rst
