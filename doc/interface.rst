@@ -338,8 +338,9 @@ before any ``clk_fab`` edge has sampled the take  runs again once the core is id
                                                   takes effect, at the last ``clk_core`` edge
                                                   before it (the last two in the 1.2 GHz grade)
 Core reset after a ``clk_fab`` edge has sampled   ``IRQ_STATUS.ABORT`` is set, also for a command
-the take                                          that had no effect. The command does not run
-                                                  again
+the take, while fewer than two snapshots have     that had no effect. The command does not run
+been loaded since ``STATUS.CMD_PENDING`` fell     again
+(specification, section 2.4)
 Command write during a core reset                 Held until ``STATUS.CORE_RESET`` is 0
 Fabric reset during a frame                       The frame finishes. A command not yet taken
                                                   is lost with the slot

@@ -395,10 +395,10 @@ Top east output register                          15
 
 A pixel that enters the tile west input register at edge 0 is presented on
 the east port after edge 15 when the east port does not stall and no window
-header is sent ahead of it while it is in flight. Each such header delays it
-by one edge, and at most two headers can (section 7), so with ``east_ready``
-held at 1 every pixel is presented after edge 17 at the latest, for any train
-of windows. The requirement is 17 at most.
+header is sent from edge -2 until the pixel is presented. Each such header
+delays it by one edge (section 7), and at most two can, so with
+``east_ready`` held at 1 every pixel is presented after edge 17 at the
+latest, for any train of windows. The requirement is 17 at most.
 
 4.2 Hash pass
 -------------
